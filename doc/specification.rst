@@ -1,0 +1,395 @@
+Gardant-RX specification
+========================
+
+Gardant-RX is the uplink receiver of an eight-carrier TETRA site. It sits
+between the multicarrier down-converter and the channel decoder. Samples of
+both antennas are written into per-carrier slot buffers as they arrive. When a
+carrier's burst is complete it is queued, and one processing chain takes the
+queued bursts in turn: a joint least-squares channel estimate from the
+midamble, a tracked interference-plus-noise covariance, a whitening combiner
+and a 16-state reduced-state sequence detector that sends 6-bit soft bits to
+the decoder. The block is one flat level, ``gardant_rx``, in IHP SG13G2 with
+ten single-port SRAMs, clocked at 100.8 MHz (18 ksym/s times 5,600).
+
+Ports, registers and output formats are specified in the interface document
+(doc/interface.rst). This document gives the function exactly enough for the
+bit-exact reference model in ``model/`` and the RTL to agree, then the
+sizing, floorplan and clocking.
+
+Notation
+--------
+
+All values are integers. ``x >>> n`` is an arithmetic shift right (rounding
+toward minus infinity), ``x << n`` a shift left. ``satN(x)`` clamps ``x`` to the
+range of an N-bit two's complement number, ``usatN(x)`` to ``0 .. 2**N - 1``.
+A complex value is a pair (re, im) and every complex product is formed exactly
+as ``(a + jb)(c + jd) = (ac - bd) + j(ad + bc)``. ``conj(a)·b`` is
+``(ar·br + ai·bi) + j(ar·bi - ai·br)``. A shift or saturation of a complex
+value applies to each component. Sums are exact unless a saturation is named.
+
+A QPSK symbol is stored as its index ``a`` in 0..3 and stands for ``j**a``
+(1, j, -1, -j). Multiplying by ``j**a`` is a swap and negation:
+``rot(x, 0) = x``, ``rot(x, 1) = (-xi, xr)``, ``rot(x, 2) = (-xr, -xi)``,
+``rot(x, 3) = (xi, -xr)``.
+
+Burst geometry
+--------------
+
+A slot is 510 sample words, two per symbol, counted from the first sample
+after the carrier's slot tag changes (word 0). The normal uplink burst of the
+TETRA air-interface standard (EN 300 392-2, clause 9.4.4.2) is 462 bits, or
+231 symbols, and starts at slot symbol 17. Burst symbol ``b`` (0 to 230) is
+carried by words ``2(b + 17)`` (sample phase 0) and ``2(b + 17) + 1`` (phase 1),
+so the burst occupies words 34 to 495. Word 496 is the sample after the last
+tail symbol, and its arrival completes the burst.
+
+Burst bits are numbered 0 to 461 and form dibits ``q_b`` (``b`` = 0 to 230) of
+bits ``2b`` and ``2b + 1``.
+
+=============  ============  =========================
+bits           dibits        content
+=============  ============  =========================
+0 to 3         0, 1          tail bits 1, 1, 0, 0
+4 to 219       2 to 109      block 1 (data bits 0 to 215)
+220 to 241     110 to 120    normal training sequence
+242 to 457     121 to 228    block 2 (data bits 216 to 431)
+458 to 461     229, 230      tail bits 1, 1, 0, 0
+=============  ============  =========================
+
+Differential symbols
+~~~~~~~~~~~~~~~~~~~~
+
+The pi/4-DQPSK phase change of dibit (B1, B2) is +pi/4 for 00, +3pi/4 for 01,
+-3pi/4 for 11 and -pi/4 for 10. After the receiver removes the pi/4 rotation
+(below) the symbols ``d_b`` are plain QPSK and ``d_b = d_(b-1) · j**q_b`` with
+the dibit value ``q`` of 0 for 00, 1 for 01, 2 for 11 and 3 for 10. Back from
+``q`` to bits: ``B1 = (q == 2 or q == 3)`` and ``B2 = (q == 1 or q == 2)``.
+
+Training symbols
+~~~~~~~~~~~~~~~~
+
+The three normal training sequences are, as 22 bits in transmission order
+(EN 300 392-2, clause 9.4.4.3.2):
+
+========  ==========================
+sequence  bits
+========  ==========================
+1 (n)     1101000011101001110100
+2 (p)     0111101001000011011110
+3 (q)     1011011100000110101101
+========  ==========================
+
+For a sequence, the 11 dibits give ``q_110`` to ``q_120``. We take
+``d_109 = 1`` (index 0) as the phase reference, so that the twelve symbols
+``d_109`` to ``d_120`` are known. The channel estimate absorbs the unknown
+common phase. The training symbols proper are ``d_110`` to ``d_120``.
+
+De-rotation and branch samples
+------------------------------
+
+A sample word is ``{ant1_q, ant1_i, ant0_q, ant0_i}``, 16 bits each. Both
+samples of symbol ``b`` are de-rotated by ``exp(-j·pi·m/4)`` with ``m = b mod
+8``. For one antenna's sample ``x`` (16-bit I and Q):
+
+#. Quarter turns ``r = m >> 1``: ``x1 = (xr, xi)`` for r = 0, ``(xi, -xr)`` for
+   1, ``(-xr, -xi)`` for 2 and ``(-xi, xr)`` for 3, each negation as
+   ``sat16(-v)``.
+#. If ``m`` is odd: ``x2 = (sat16(((x1r + x1i) · 181) >>> 8), sat16(((x1i - x1r) · 181) >>> 8))``,
+   else ``x2 = x1``.
+#. The branch sample is ``x2 >>> 4``, 12 bits signed.
+
+The symbol vector ``y_b`` has four branches: 0 is antenna 0 phase 0, 1 is
+antenna 0 phase 1, 2 is antenna 1 phase 0 and 3 is antenna 1 phase 1. The
+channel model behind the estimator and tracker is
+``y_k = sum over m = 0..2 of h_m · d_(k-m)`` plus the interferer and noise,
+with ``h_m`` a 4-vector for each of the three symbol-spaced taps.
+
+Joint estimator
+---------------
+
+The estimator fits three taps on each branch from the nine positions
+``k = 112 .. 120`` in which ``d_k``, ``d_(k-1)`` and ``d_(k-2)`` are all training
+symbols. For a fit with user sequences ``A`` and (optionally) ``B``, ``S`` is the
+9 by 6 matrix with ``S[k][m] = d^A_(k-m)`` and ``S[k][3 + m] = d^B_(k-m)``
+(9 by 3 with ``A`` alone), and ``P = (S^H S)^-1 S^H``. The constant tables are
+``PQ = round(P · 2**14)`` (each component rounded half away from zero),
+computed in double precision by ``model/gen_tables.py``, which also writes
+``rtl/est_tables_pkg.sv``. Five fits are used:
+
+=====  =============================  =======
+fit    columns                        size
+=====  =============================  =======
+J13    desired 1, interferer 3        6 x 9
+J23    desired 2, interferer 3        6 x 9
+J12    sequence 1, then sequence 2    6 x 9
+D1     sequence 1 alone               3 x 9
+D2     sequence 2 alone               3 x 9
+=====  =============================  =======
+
+For each branch ``β`` and unknown ``u``:
+``hfit[u][β] = sat17((sum over k of PQ[u][k] · y_k[β]) >>> 10)``. An estimate
+is therefore 17 bits, in branch-sample units times 16. Units 0 to 2 are the
+first user's taps 0 to 2 and units 3 to 5 the second user's.
+
+Energy of one user's taps: ``E = usat32(sum over m, β of (hr >>> 4)**2 + (hi >>> 4)**2)``.
+
+Residual power of a fit with desired taps ``hd`` and interferer taps ``hi``
+(zero for D1 and D2):
+``e_k[β] = y_k[β] - sum over m of (rot(hd_m[β] >>> 4, a_(k-m)) + rot(hi_m[β] >>> 4, c_(k-m)))``
+with ``a`` and ``c`` the desired and interferer symbol indices, and
+``Pres = usat32(sum over k, β of er**2 + ei**2)``.
+
+Choice of hypothesis, by the carrier's interferer setting ``I``:
+
+=====  ==========================================================================
+``I``  rule
+=====  ==========================================================================
+0      D1 and D2. The lower ``Pres`` wins, sequence 1 on a tie.
+3      J13 and J23. The lower ``Pres`` wins, sequence 1 on a tie.
+1      J12, with ``E1`` and ``E2`` the energies of its two users. If ``E2 > E1`` the
+       desired user is sequence 2 with J12's second user as ``hd`` and its first as
+       ``hi``. Otherwise the desired user is sequence 1, fitted by D1.
+2      J12. If ``E1 > E2`` the desired user is sequence 1 with ``hd`` J12's first
+       user and ``hi`` its second. Otherwise the desired user is sequence 2, by D2.
+=====  ==========================================================================
+
+With ``I`` equal to 1 or 2 a desired user on the interferer's sequence is
+recognised by its larger fitted energy. A residual comparison would always
+favour the joint fit, because its columns contain the desired-only fit's.
+``Pres`` of the chosen fit seeds the covariance (below), and ``Ed``, the energy
+of the chosen ``hd``, is the training energy.
+
+Channel store and threshold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each carrier and timeslot has a 16-word entry in the channel store and a valid
+bit. Word ``6u + 2m + p`` (``u`` 0 desired, 1 interferer, tap ``m``, branch pair
+``p``) holds ``{im[2p+1], re[2p+1], im[2p], re[2p]}`` of that user's tap, 16 bits
+each. Word 12 holds ``{32'd0, Ed}``. Words 13 to 15 are not written.
+
+* ``Ed >= threshold``: the new ``hd`` is used and the entry is written back.
+* ``Ed < threshold`` and the entry is valid: the stored desired taps are used,
+  as ``stored << 1``, and nothing is written (header flag *kept*).
+* ``Ed < threshold`` and the entry is not valid: the new ``hd`` is used and
+  written back (header flag *weak*).
+
+Write-back narrows each 17-bit component to 16 bits: the base revision stores
+``h >>> 1`` (truncation). The functional ECO stores ``sat16((h + 1) >>> 1)``
+(round to nearest, saturating). The narrowing is one stage that takes one
+component a cycle from the estimate register, with a free cycle before and
+after it. The combiner reads the same 17-bit estimate register, so the bit
+that rounding needs is a live register bit in the base netlist. The valid bit
+is cleared when a write-back starts and set when it ends.
+
+The channel used by the tracker and combiner is ``hu`` (17 bits), and
+``hh = hu >>> 4`` (13 bits, branch-sample units).
+
+Covariance tracker
+------------------
+
+``R`` is the Hermitian 4 by 4 interference-plus-noise covariance, held as 16
+signed 32-bit values: the diagonal ``R00 .. R33`` and the upper triangle
+``R01, R02, R03, R12, R13, R23`` as (re, im). Below the diagonal
+``R_ij = conj(R_ji)``.
+
+Covariance store entry (8 words, ``{high, low}`` halves of 32 bits):
+``{R11, R00}``, ``{R33, R22}``, then ``{im, re}`` of ``R01, R02, R03, R12, R13, R23``.
+
+Forgetting shift ``F = 3 + ff_shift`` (the carrier's two-bit setting), so
+the forgetting factor is ``1 - 2**-F``. ``R`` is held scaled by ``2**F``.
+
+Seed, at the start of each half of a burst: the stored entry if its valid bit
+is set, else the identity times ``max(1, min(2**31 - 1, (Pres << F) >> 5))``
+(header flag *cov identity*).
+
+Update, once in every trellis step ``t`` of a half, from the best survivor
+after the previous step (ages 3, 4 and 5 of its path, see the detector):
+
+* forward half: ``k = t - 4``, symbols ``d_(t-4), d_(t-5), d_(t-6)``;
+* backward half: ``k = t + 6``, symbols ``d_(t+6), d_(t+5), d_(t+4)``.
+
+``e[β] = sat12(y_k[β] - sum over m of rot(hh_m[β], a_(k-m)))``, then for every
+stored value
+
+* ``R_ii = sat32(R_ii - (R_ii >>> F) + er_i**2 + ei_i**2)``,
+* ``R_ij = sat32(R_ij - (R_ij >>> F) + conj(e_j)·e_i)`` for ``i < j``, that is
+  re ``er_i·er_j + ei_i·ei_j`` and im ``ei_i·er_j - er_i·ei_j``.
+
+The newest decision is not used because it reaches the combined stream only
+through a small outer tap (flat channel: not at all), and three wrong decisions
+in four would add the wanted signal to ``R`` and cancel it.
+
+Snapshots: after the update of step ``n`` of a half (``n`` counts the half's
+steps from 0) with ``n mod 16 = 15``, ``R`` is copied. The snapshot of block
+``j`` (steps ``16j .. 16j + 15``) gives the weights of block ``j + 2``. Blocks 0
+and 1 of both halves use the seed weights. After the last update of the
+forward half, ``R`` is written back and the store entry's valid bit set.
+
+Whitening combiner
+------------------
+
+Weights from a covariance ``R`` (seed or snapshot) and ``hh``:
+
+#. ``mx = max(R00, R11, R22, R33)``, ``p`` the position of its leading one,
+   ``sh = p - 13``. ``Rn = R >>> sh`` if ``sh >= 0``, else ``R << -sh``, then
+   ``sat16`` on every component. ``δ = (max diag of Rn >> 8) + 1`` and
+   ``A = Rn + δ·I``.
+#. LDL^H with ``L`` unit lower triangular (Q12, complex) and ``D`` real, for
+   ``j = 0 .. 3``:
+
+   * ``D_j = max(1, A_jj - sum over k < j of ((((Lr_jk**2 + Li_jk**2) >>> 12) · D_k) >>> 12))``
+   * ``inv_j = floor(2**30 / D_j)``
+   * for ``i > j``: ``num = A_ij - sum over k < j of (((L_ik · conj(L_jk)) >>> 12) · D_k) >>> 12``
+     and ``L_ij = sat18((num · inv_j) >>> 18)``.
+
+#. For each tap ``l`` with ``b = hh_l``: ``v_i = sat20(b_i - ((sum over k < i of L_ik · v_k) >>> 12))``,
+   ``u_i = sat24((v_i · inv_i) >>> 16)``, then from ``i = 3`` down,
+   ``wr_i = sat24(u_i - ((sum over k > i of conj(L_ki) · wr_k) >>> 12))``.
+#. ``G = sum over l, β of re(conj(wr_l[β]) · hh_l[β])``. ``ws = P(G) - 25`` if
+   ``G >= 2**25`` (``P`` the leading-one position), else 0.
+   ``w_l[β] = sat18(wr_l[β] >>> ws)``.
+#. Effective taps ``g_n = sat16((sum over m - l = n, β of conj(w_l[β]) · hh_m[β]) >>> 14)``
+   for ``n = -2 .. 2``.
+
+Combined stream: ``z_k = sat16((sum over l, β of conj(w_l[β]) · y_(k+l)[β]) >>> 14)``,
+so ``z_k = sum over n of g_n · d_(k-n)`` plus residual noise, with ``g_0`` real
+and the main tap.
+
+The detector reads, for step ``t``, the observation ``z_(t-2)`` (forward) or
+``z_(t+2)`` (backward) and the taps by symbol age ``f_0 .. f_4``:
+``(g_-2, g_-1, g_0, g_1, g_2)`` forward and ``(g_2, g_1, g_0, g_-1, g_-2)``
+backward. Age 0 is the symbol being decided.
+
+Detector
+--------
+
+The trellis state is the two newest symbols, ``s = 4a + c`` with ``a`` the
+index of the age-0 symbol and ``c`` that of age 1. Each state keeps a metric
+``M(s)`` (16 bits unsigned, ``MAX = 65535``) and a survivor of ages 2 to 8 (7
+symbol indices). The predecessors of ``(a, c)`` are ``(c, x)`` for ``x = 0..3``.
+
+Step ``t`` (forward ``t = 121 .. 230``, backward ``t = 108`` down to ``-1``):
+
+#. For every state ``s = (a, c)`` and predecessor ``p = (c, x)``, with the symbols
+   ``sym_0 = a``, ``sym_1 = c``, ``sym_2 = x`` and ``sym_3, sym_4`` from ages 2 and 3
+   of ``p``'s survivor: ``S = sum over i of rot(f_i, sym_i)``,
+   ``er = sat13(zr - Sr)``, ``ei = sat13(zi - Si)``,
+   ``bm = (er**2 + ei**2) >> 12``.
+#. ``cand_x = M(p) - m + bm`` with ``m`` the smallest metric after the previous
+   step. The winner is the smallest ``cand_x``, the lowest ``x`` on a tie.
+   ``M'(s) = min(MAX, cand)``. The survivor of ``s`` is ``p``'s aged by one:
+   ``p``'s ages 0 and 1 are ``c`` and ``x``, so the new age 2 is ``x`` and the new
+   ages 3 to 8 are ``p``'s ages 2 to 7.
+#. On a forced step every state whose transition differs from the tail dibit
+   gets ``M'(s) = MAX``, its survivor chosen as above.
+#. ``m`` for the next step is the smallest ``M'``. The best state is the
+   lowest-numbered state holding it.
+
+The dibit of a transition from the older symbol ``c`` to the newer ``a`` is
+``q = (a - c) mod 4`` forward and ``q = (c - a) mod 4`` backward, where the
+dibit index belongs to the later symbol in time. Forced steps: forward ``t =
+229`` (``q_229 = 2``) and ``t = 230`` (``q_230 = 0``); backward ``t = 0``
+(``q_1 = 0``) and ``t = -1`` (``q_0 = 2``).
+
+Start of a half: ``M = 0`` for the known state and ``MAX`` elsewhere, every
+survivor holding the known symbols, ``m = 0``. Forward: ages 0 to 8 are
+``d_120`` down to ``d_112``. Backward: ages 0 to 8 are ``d_109`` up to ``d_117``.
+
+Soft values
+~~~~~~~~~~~
+
+After step ``t`` each state's path gives a dibit at the decision delay of 8,
+from its ages 7 and 8: ``q = (age7 - age8) mod 4`` forward, where age 7 is the
+later symbol, and ``q = (age8 - age7) mod 4`` backward, where age 8 is. For each of the dibit's two bits, ``m0`` and ``m1`` are
+the smallest ``M'`` over states whose dibit has that bit 0 or 1 (``MAX`` if
+none). The soft value is ``clamp((m1 - m0) >>> 6, -31, 31)``, six bits, positive
+for a 0 bit.
+
+* Forward step ``t`` gives dibit ``b = t - 7`` (ages 7 and 8 are ``d_b`` and
+  ``d_(b-1)``), output for ``b`` in 121 .. 223.
+* Backward step ``t`` gives dibit ``b = t + 8`` (ages 8 and 7 are ``d_b`` and
+  ``d_(b-1)``), output for ``b`` in 2 .. 109.
+* After the last step of a half the remaining data dibits come from the final
+  metrics and paths, in the same way: forward ``b = 224 .. 228`` from ages
+  ``230 - b`` and ``231 - b``, backward ``b = 6`` down to ``2`` from ages ``b + 1``
+  and ``b``.
+
+Output words
+~~~~~~~~~~~~
+
+A burst leaves as one header word and 108 data words. Data word ``w`` holds
+data bits ``4w .. 4w + 3``, so words 0 to 53 carry block 1 (dibits ``2 + 2w``
+and ``3 + 2w``) and words 54 to 107 block 2 (dibits ``121 + 2(w - 54)`` and
+``122 + 2(w - 54)``). A word leaves when both its dibits are known: the
+backward half sends words 53 down to 0, then the forward half 54 up to 107.
+Formats are in the interface document.
+
+Sequencing and latencies
+------------------------
+
+One burst at a time is detected. Its chain runs the backward half first, then
+the forward half, each from the seed. The step is ``16 / ACS_UNITS + 2`` cycles
+(10 at two units): one state for each unit per cycle, then two cycles of
+survivor feedback. An assertion in the detector holds every started step to
+this length. The step latencies that the model must match are all given
+above in steps (decision ages 3 to 5 for the update, a block of 16 steps and
+one block of latency for the weights, a decision delay of 8); the cycle
+schedule inside a step is free.
+
+Stall: the detector starts a step, or a half's flush, only when the output
+FIFO (4 words) has room for every word that it can produce, and otherwise waits
+at the step boundary. The tracker and combiner advance only with the detector's
+steps, so the three stay aligned however long ``soft_ready`` is low.
+
+The estimator works on the next queued burst while the chain detects the
+current one, so its time is hidden in the steady state. The next burst's seed
+covariance is read and its seed weights computed when the combiner's weight
+engine is free, before the burst's first step.
+
+Capture
+-------
+
+Capture keeps, for each carrier, its slot tag, the word count of the current
+slot, the half it writes and whether it is armed. After a core reset a carrier
+is not armed: capture writes nothing for it until its slot tag next changes,
+so a burst is never queued from a slot entered part way.
+
+At the first sample of a slot (the tag has changed) the slot's half is the
+other one. If that half is busy at this moment the whole slot is dropped: no
+word is written and nothing is queued, even if the half is freed later, and
+the carrier's overrun flag is set. Otherwise words 0 to 495 are written at
+``{half, word[8:0]}`` and word 496 queues the burst and sets the half's busy bit.
+Later words of the slot are counted and neither written nor flagged. When the
+tag changes again and the finished slot's count is not 510, its slot length
+error flag is set (not for the first tag change after reset). The busy bit is
+cleared when the chain has finished the burst.
+
+The queue holds up to 16 bursts (carrier, timeslot, half), one for each busy
+half, so it never overflows.
+
+Units and their boundaries
+--------------------------
+
+=================  =================  ======================================================
+unit               clock              boundary
+=================  =================  ======================================================
+``cap_``           ``clk_core``       sample ports in, slot-buffer writes and queue out
+``sb_``            ``clk_core``       one wrapper per macro: write holding register, read
+                                      data register
+``rdm_``           gated              two requesters (chain first, then estimator) with
+                                      valid and ready, never the same slot buffer in two
+                                      consecutive cycles, two registered mux levels and the
+                                      de-rotation, response valid with a requester tag
+``sch_``           ``clk_core``       queue pop, configuration sampling, estimator and
+                                      chain start, busy-bit release, root clock gate enable
+``est_``           gated              fits, choice, threshold, channel store and its valid
+                                      bits, result registers held until the chain takes them
+``cov_``           gated              seed, update, snapshots, covariance store and its
+                                      valid bits
+``wcb_``           gated              weight engine, combined stream, taps by age, the
+                                      chain's reads
+``det_``           gated              trellis, soft values, output FIFO and words, header,
+                                      step timing and stall
+``reg_``           ``pclk`` and       APB bridge, registers, interrupt
+                   ``clk_core``
+=================  =================  ======================================================
