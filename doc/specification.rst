@@ -393,3 +393,39 @@ unit               clock              boundary
 ``reg_``           ``pclk`` and       APB bridge, registers, interrupt
                    ``clk_core``
 =================  =================  ======================================================
+
+Chain handshakes
+~~~~~~~~~~~~~~~~
+
+All signals below are on the gated clock and active high.
+
+The scheduler starts the estimator with ``est_start`` and the burst's carrier,
+timeslot, half, interferer setting and threshold. The estimator raises
+``est_done`` with its results (desired sequence, ``hu``, ``Pres``, ``Ed``, *kept*
+and *weak*) and holds them until ``est_take``. The scheduler pulses
+``chain_start`` and ``est_take`` together once the estimator is done and the
+previous burst has left the chain, with the burst descriptor (carrier,
+timeslot, half, ``ff_shift`` and the estimator's results), which the chain's
+units latch.
+
+Between the detector and the combiner and tracker:
+
+==================  ========  ==============================================================
+signal              from      meaning
+==================  ========  ==============================================================
+``half_start``      det       pulse, a half begins; ``half_dir`` 1 backward, 0 forward
+``z_valid``         wcb       ``z``, and the taps ``f_0 .. f_4`` by age, are ready for the
+                              next step; held until ``step_go``
+``step_go``         det       pulse, a step starts with the sampled ``z`` and taps;
+                              ``best_sym`` carries ages 3, 4 and 5 of the best path after
+                              the previous step (2 bits each, age 3 in bits 1:0)
+``cov_idle``        cov       no update or write-back in progress
+``chain_done``      det       pulse, the burst's last word is in the output FIFO and
+                              ``cov_idle`` is high; the slot-buffer half is released
+==================  ========  ==============================================================
+
+The detector sends ``step_go`` only with ``z_valid`` high and room in the
+output FIFO, and never sooner than ``STEP_CYCLES`` after the previous one. The
+combiner takes the tracker's snapshot at block ends and holds ``z_valid`` low
+until the weights that the next step needs are ready, so a late weight
+computation stalls the chain instead of corrupting it.
