@@ -137,7 +137,8 @@ Residual power of a fit with desired taps ``hd`` and interferer taps ``hi``
 (zero for D1 and D2):
 ``e_k[β] = y_k[β] - sum over m of (rot(hd_m[β] >>> 4, a_(k-m)) + rot(hi_m[β] >>> 4, c_(k-m)))``
 with ``a`` and ``c`` the desired and interferer symbol indices, and
-``Pres = usat32(sum over k, β of er**2 + ei**2)``.
+``Pres = usat32(sum over k, β of er**2 + ei**2)`` over the nine positions
+``k = 112 .. 120`` of the fit.
 
 Choice of hypothesis, by the carrier's interferer setting ``I``:
 
@@ -157,7 +158,8 @@ With ``I`` equal to 1 or 2 a desired user on the interferer's sequence is
 recognised by its larger fitted energy. A residual comparison would always
 favour the joint fit, because its columns contain the desired-only fit's.
 ``Pres`` of the chosen fit seeds the covariance (below), and ``Ed``, the energy
-of the chosen ``hd``, is the training energy.
+of the chosen ``hd``, is the training energy. The header reports this ``Ed``
+also when the stored taps are used.
 
 Channel store and threshold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -165,7 +167,8 @@ Channel store and threshold
 Each carrier and timeslot has a 16-word entry in the channel store and a valid
 bit. Word ``6u + 2m + p`` (``u`` 0 desired, 1 interferer, tap ``m``, branch pair
 ``p``) holds ``{im[2p+1], re[2p+1], im[2p], re[2p]}`` of that user's tap, 16 bits
-each. Word 12 holds ``{32'd0, Ed}``. Words 13 to 15 are not written.
+each. The interferer's words hold zero after a D1 or D2 fit. Word 12 holds
+``{32'd0, Ed}``. Words 13 to 15 are not written.
 
 * ``Ed >= threshold``: the new ``hd`` is used and the entry is written back.
 * ``Ed < threshold`` and the entry is valid: the stored desired taps are used,
@@ -233,7 +236,8 @@ Weights from a covariance ``R`` (seed or snapshot) and ``hh``:
 #. ``mx = max(R00, R11, R22, R33)``, ``p`` the position of its leading one,
    ``sh = p - 13``. ``Rn = R >>> sh`` if ``sh >= 0``, else ``R << -sh``, then
    ``sat16`` on every component. ``δ = (max diag of Rn >> 8) + 1`` and
-   ``A = Rn + δ·I``.
+   ``A = Rn + δ·I``. Below the diagonal ``A_ij = conj(A_ji)`` is formed after
+   the saturation, so its imaginary part can reach 32,768.
 #. LDL^H with ``L`` unit lower triangular (Q12, complex) and ``D`` real, for
    ``j = 0 .. 3``:
 
@@ -246,8 +250,12 @@ Weights from a covariance ``R`` (seed or snapshot) and ``hh``:
    ``u_i = sat24((v_i · inv_i) >>> 16)``, then from ``i = 3`` down,
    ``wr_i = sat24(u_i - ((sum over k > i of conj(L_ki) · wr_k) >>> 12))``.
 #. ``G = sum over l, β of re(conj(wr_l[β]) · hh_l[β])``. ``ws = P(G) - 25`` if
-   ``G >= 2**25`` (``P`` the leading-one position), else 0.
-   ``w_l[β] = sat18(wr_l[β] >>> ws)``.
+   ``G > 0`` (``P`` the leading-one position), else 0.
+   ``w_l[β] = sat18(wr_l[β] >>> ws)``, or ``sat18(wr_l[β] << -ws)`` when ``ws``
+   is negative. The shift works both ways because without interference ``G`` is
+   only about twice the channel energy (near ``2**21`` at usual input levels),
+   and it places ``g_0`` in 2,048 to 4,095 at any level at which ``w`` does not
+   saturate.
 #. Effective taps ``g_n = sat16((sum over m - l = n, β of conj(w_l[β]) · hh_m[β]) >>> 14)``
    for ``n = -2 .. 2``.
 
@@ -277,6 +285,7 @@ Step ``t`` (forward ``t = 121 .. 230``, backward ``t = 108`` down to ``-1``):
    ``bm = (er**2 + ei**2) >> 12``.
 #. ``cand_x = M(p) - m + bm`` with ``m`` the smallest metric after the previous
    step. The winner is the smallest ``cand_x``, the lowest ``x`` on a tie.
+   Candidates are compared before the clamp below.
    ``M'(s) = min(MAX, cand)``. The survivor of ``s`` is ``p``'s aged by one:
    ``p``'s ages 0 and 1 are ``c`` and ``x``, so the new age 2 is ``x`` and the new
    ages 3 to 8 are ``p``'s ages 2 to 7.
@@ -429,3 +438,423 @@ output FIFO, and never sooner than ``STEP_CYCLES`` after the previous one. The
 combiner takes the tracker's snapshot at block ends and holds ``z_valid`` low
 until the weights that the next step needs are ready, so a late weight
 computation stalls the chain instead of corrupting it.
+
+Sizing and throughput
+---------------------
+
+The figures in this section and the five that follow are derived from the
+planned cell counts, the kit's macro views and its Liberty data at the slow
+(1.08 V, 125 C) and fast corners. None of them has been measured yet. The
+measured figures are recorded in runs/ with the run that produced them, and
+where the two differ the measured figure holds.
+
+``ACS_UNITS`` in ``gardant_rx_pkg`` is the sizing parameter. It is planned at
+2 and accepted from 1 to 4. The planned cell count at two units:
+
+===========================================  ======
+unit                                         cells
+===========================================  ======
+detector (3,000 for each ACS unit)           9,000
+whitening combiner                           6,000
+joint estimator                              5,500
+covariance tracker                           4,000
+slot-buffer wrappers and read mux            2,500
+register file                                2,200
+capture and scheduler                        1,800
+total                                        31,000
+===========================================  ======
+
+About 6,000 of these are flip-flops. Layout adds the hold cells (see Memories
+and Clocks, resets and modes) and the clock tree. We count the cells at the
+first synthesis and then set ``ACS_UNITS`` to the value in 1 to 4 that comes
+nearest 31,000. The burst bound follows the parameter (2,500 cycles at two
+units or more, 4,400 at one) and the locked limit is changed with it.
+
+Burst cycles
+~~~~~~~~~~~~
+
+A burst takes 220 trellis steps, 110 in each half, and a step takes
+``16 / ACS_UNITS + 2`` cycles, rounded up. On top of the steps we allow 150
+cycles a burst: 40 for the prologue of each half (the first slot-buffer reads
+through the two-cycle wrapper and the two mux levels, and the first combined
+sample and taps), 30 for the flush of each half (the last five dibits, up to
+three output words and, after the forward half, the eight-word covariance
+write-back) and 10 for the hand-over from ``chain_done`` to the next
+``chain_start``.
+
+=============  ==========  ===============  ==============  =======
+``ACS_UNITS``  step        220 steps        with overhead   bound
+=============  ==========  ===============  ==============  =======
+1              18          3,960            4,110           4,400
+2              10          2,200            2,350           2,500
+3              8           1,760            1,910           2,500
+4              6           1,320            1,470           2,500
+=============  ==========  ===============  ==============  =======
+
+At two units this leaves 150 cycles, or 6% of the bound. A data word leaves
+every two steps, so the output port is busy in one cycle of 20 and
+``soft_ready`` only stalls the chain when the decoder holds it low for more
+than the four words of the output FIFO.
+
+Latency of a full queue
+~~~~~~~~~~~~~~~~~~~~~~~
+
+All eight carriers complete a burst within a few cycles of each other. The
+first burst's estimate cannot be hidden behind a previous burst, and we allow
+600 cycles for it and 300 for its seed weights (covariance store read, the
+LDL^H and the three tap solves). After that the bursts leave at the chain's
+pace, so the last one has left after
+
+``900 + 8 × 2,350 = 19,700`` cycles (195 us)
+
+at two units, 49% of the 40,320 cycles (400 us) allowed. At the bound itself
+it is ``900 + 8 × 2,500 = 20,900``. At one unit it is ``900 + 8 × 4,110 =
+33,780``, and at that bound 36,100, or 90% of the limit, which is why one unit
+is the smallest accepted.
+
+A slot lasts 14.17 ms (1,428,000 cycles), so a full queue keeps the chain busy
+for about 1.4% of the time.
+
+Measured figures
+~~~~~~~~~~~~~~~~
+
+The workload run of the testbench drives one timeslot on all eight carriers,
+with the eight bursts completed within a few cycles of each other and
+``soft_ready`` held high. It measures both figures at the ports, from the
+sample that completes a burst and from the burst's last data word.
+
+============================  =====================================================  ======
+line                          meaning                                                bound
+============================  =====================================================  ======
+``FIGURE burst_cycles N``     largest interval between the last data words of two    2,500
+                              consecutive bursts of the timeslot
+``FIGURE latency_cycles N``   largest time from a burst's completion to its last     40,320
+                              data word
+============================  =====================================================  ======
+
+Memories
+--------
+
+================  =====================================  ================  ============  =========================
+instance          macro                                  outline (um)      words used    contents
+================  =====================================  ================  ============  =========================
+``u_sb[0..7]``    ``RM_IHPSG13_1P_1024x64_c2_bm_bist``   784.48 x 336.46   992 of 1,024  slot buffer, two slots of
+                                                                                         one carrier
+``u_chs``         ``RM_IHPSG13_1P_512x64_c2_bm_bist``    784.48 x 191.34   416 of 512    channel store
+``u_cvs``         ``RM_IHPSG13_1P_256x64_c2_bm_bist``    784.48 x 118.78   256 of 256    covariance store
+================  =====================================  ================  ============  =========================
+
+Every macro sits in ``sram_sp_wrap`` with ``A_DLY`` tied to 1, the bit mask
+tied high and the BIST port tied off.
+
+Slot buffer geometry
+~~~~~~~~~~~~~~~~~~~~
+
+A slot is 255 symbols at two samples a symbol, or 510 words, so one slot fits
+a 512-word half and the address is ``{half, word[8:0]}``. Only words 0 to 495
+are written. The half that holds slot n is needed again at the first word of
+slot n + 2, which comes 14 + 510 = 524 words after the burst completed. A
+carrier delivers 36,000 words a second, one every 2,800 cycles, so the half
+is free again after about 1,467,000 cycles (14.6 ms). That is 36 times the
+latency limit, and a slot is only dropped for overrun when the decoder holds
+``soft_ready`` low for most of a slot.
+
+The eight carriers together deliver one word in 350 cycles on average. The
+burst-done word count, the 510-word check and the overrun rule are in section
+Capture.
+
+Read path
+~~~~~~~~~
+
+We read the macro timing from the kit's Liberty views of the three macros at
+a clock slew of 0.15 ns and a 5 fF load. Clock to ``A_DOUT`` (rising, the
+slower edge):
+
+==========================  ========  ========
+macro                       slow      fast
+==========================  ========  ========
+1024x64                     7.34 ns   2.71 ns
+512x64                      6.47 ns   2.39 ns
+256x64                      5.21 ns   1.92 ns
+==========================  ========  ========
+
+The slot-buffer read then leaves little of the period at the slow corner:
+
+=============================================  ========
+item                                           ns
+=============================================  ========
+period                                         9.92
+setup uncertainty                              -0.30
+clock to ``A_DOUT``, 1024x64                   -7.35
+5% OCV derate on it                            -0.37
+setup of a scan flip-flop                      -0.30
+left for wire and logic                        1.60
+=============================================  ========
+
+The 8:1 read mux spans both channels, and the wire from the west end of a
+channel to its east mouth is about 1.6 mm long on its own. The read data is
+therefore registered in the wrapper, right at the macro's pin edge, and the
+mux follows in two registered levels. A read started in cycle n has its data
+in the wrapper register from cycle n + 2. The two stores have more margin but
+use the same wrapper, so every macro has the same read latency.
+
+The kit characterises the macros' fast view at -55 C and the standard cells'
+at -40 C. The fast corner uses both as they are.
+
+Hold at the macro inputs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same Liberty views give large hold times at the macro inputs, and setup
+times that are negative or small. At a 0.15 ns clock slew and a 0.08 ns data
+slew (rising data, the larger of the two edges):
+
+===============================  =======  =======
+pin                              slow     fast
+===============================  =======  =======
+``A_DIN``, ``A_BM``              1.03     0.38
+``A_ADDR``                       0.91     0.40
+``A_MEN``, ``A_WEN``, ``A_REN``  0.48     0.24
+===============================  =======  =======
+
+A scan flip-flop's clock to Q is 0.34 ns at slow and 0.16 ns at fast. The
+capture writes launch from the ungated branch, like the macro clocks, so skew
+gives them no help. With the 50 ps hold uncertainty the shortfall at
+``A_DIN`` is about 0.74 ns at slow and 0.27 ns at fast. One
+``sg13g2_dlygate4sd3_1`` gives 0.60 to 0.63 ns at slow and 0.28 to 0.29 ns at
+fast, and its slower output edge lowers the ``A_DIN`` hold time to about
+0.9 ns, so one cell covers most pins and the worst take a second one.
+
+We count 767 pins that need a delay cell: 77 on each slot buffer (64 data, 10
+address, 3 controls), 76 on the channel store and 75 on the covariance store.
+The budget is 1,000 cells (about 0.016 mm2), placed in the channels along the
+pin edges. Unusually for hold, the slow corner needs as much delay as the
+fast one.
+
+Clocks, resets and modes
+------------------------
+
+========  ==========  ==========================  ==============  ================================
+clock     port        ``func``                    ``shift``       drives
+========  ==========  ==========================  ==============  ================================
+core      clk_core    9.92 ns (100.8 MHz)         40 ns           all but the APB side of the
+                                                                  bridge
+APB       pclk        20 ns (50 MHz),             40 ns           APB side of the bridge
+                      asynchronous to clk_core
+========  ==========  ==========================  ==============  ================================
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+``clk_core`` has an ungated branch and a gated one. The ungated branch
+reaches the ten macros and their wrappers, capture, the scheduler and the
+core side of the register file. The root clock gate ``u_cg_core`` (a
+``sg13g2_slgcp_1``) feeds the processing units: read mux, estimator,
+covariance tracker, combiner and detector. The scheduler opens it while a
+burst is queued or in process and until the output FIFO is empty. Because the
+chain is busy for about 1.4% of a slot, the gated branch is stopped nearly all
+the time.
+
+In idle the clock still runs on the ungated branch. Its wide banks (the
+wrapper registers, the capture state, the configuration registers) load at
+most once in 350 cycles, so synthesis gives each its own clock gate, and only
+the tree stub, the gates' latches and leakage remain. This is how idle
+standard-cell power stays under 15% of full load.
+
+The macro clocks are taken ahead of the root gate. Read addresses, which
+launch from the gated branch, therefore arrive at least one gate delay
+(about 0.2 ns at slow) after the macro clock, which helps their hold check.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+``clk_core`` enters on the south edge at x 1,430, the middle of the long
+edge. The farthest sinks are the read-data registers at the west end of
+channel A (about 3.1 mm of Manhattan wire) and the estimator under the
+channel store in the north-east (about 3.3 mm). The limit is 3.0 ns at the
+slow corner. We plan the trunk on Metal5 with double width and spacing,
+repeated every 400 um by ``sg13g2_buf_16``, which drives 400 um of that wire
+and the next buffer (about 0.1 pF) in about 0.17 ns:
+
+=========================================  ========
+stage                                      ns
+=========================================  ========
+input buffer at the pin                    0.20
+trunk, 3.3 mm at 0.17 ns per 400 um        1.40
+root clock gate (gated branch only)        0.20
+three levels of local tree                 0.60
+total                                      2.40
+=========================================  ========
+
+That leaves about 0.6 ns against the limit. Over row 4 Metal1 to Metal4 are
+blocked by the macro, so the trunk crosses ``u_sb[7]`` on Metal5, and the
+Metal5 straps over that macro leave a gap for it (see Power grid). From
+channel B the tree reaches channel A through the 30 um gap between the two
+columns, and the processing logic to the east, so the trunk crosses no other
+macro.
+
+Every data input drives flip-flops and has a minimum input delay of zero, so
+it needs hold delay of about the clock insertion at its flip-flops less their
+own hold time. For the 70 sample inputs on the west edge, about 2.4 mm from
+the clock pin, that is about 2 ns at slow, or three to four delay cells each.
+With ``soft_ready``, the eight ``scan_in`` ports and one cell on each APB
+input (``pclk`` has a short tree beside its pins), we plan about 350 delay
+cells at the ports, on top of the 1,000 at the macros.
+
+Resets
+~~~~~~
+
+``rst_core_n`` and ``presetn`` are asserted asynchronously and released
+through the two-flop synchronizer ``reset_sync`` of their own domain. Either
+can be asserted alone. What each does at the ports, and the minimum length of
+each, are in the interface document's section Resets.
+
+Modes
+~~~~~
+
+=========  ==============  ==========  ===========  ===========================  ================
+mode       clocks          scan_en     test_mode    clock gates                  synchronizers
+=========  ==============  ==========  ===========  ===========================  ================
+func       9.92 and 20 ns  0           0            by their enables             in use
+shift      both 40 ns      1           1            open through test enable     bypassed
+=========  ==============  ==========  ===========  ===========================  ================
+
+The test enable of every clock gate is ``test_mode | scan_en``. In
+``test_mode`` the reset synchronizers pass the reset pins straight through,
+so the tester controls both resets directly. The two clocks stay
+asynchronous in ``shift``, and no chain mixes them.
+
+Scan
+~~~~
+
+Every flip-flop is a scan flip-flop, stitched in layout into eight chains.
+
+======  ===========  ============================================
+chain   clock        flip-flops (derived)
+======  ===========  ============================================
+0 to 6  clk_core     about 840 each
+7       pclk         about 100 (the APB side of the bridge)
+======  ===========  ============================================
+
+At 25 MHz a load of the longest chain takes about 34 us. The scan ports have
+10 ns each way in ``shift``, a quarter of the period.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+Utilization is standard cells and macros over the core area, as the flow's
+core utilization counts it.
+
+=================================================  ============
+item                                               mm2
+=================================================  ============
+standard cells: about 6,000 scan flip-flops at     0.68
+66 um2 and 27,000 other cells at 10.5 um2
+macros: 8 x 0.2639 + 0.1501 + 0.0932               2.355
+sum                                                3.035
+core at 52%                                        5.84
+=================================================  ============
+
+At 1.4:1 the core is 2,860 by 2,040 um. Standard cells then fill about 20% of
+the area left free by the macros, so the outline is set by the macros and
+their channels, not by the cells. Counting cells alone over the free area
+would give 2,266 by 1,619 um, in which the 784 um wide stores do not fit east
+of the slot buffers (606 um is left) and the channels shrink to 127 um. The
+exact outline is fixed from the synthesized area at RTL freeze.
+
+Every macro has all its pins on one horizontal edge, on Metal2, spread over
+its whole width (350 signal pins on a slot buffer, 139 to logic and the rest
+to tie cells). Macros are therefore placed R0 or MX only, and facing pairs
+share a channel.
+
+Regions
+~~~~~~~
+
+Coordinates are from the core's lower left, in um. The slot buffers stand in
+two columns, x 60 to 845 (even carriers) and 875 to 1,660 (odd carriers).
+
+====================================  ==================  ==========================
+region                                y                   orientation
+====================================  ==================  ==========================
+row 1, ``u_sb[0]``, ``u_sb[1]``       1,703 to 2,040      R0, pins down
+channel A                             1,366 to 1,703
+row 2, ``u_sb[2]``, ``u_sb[3]``       1,030 to 1,366      MX, pins up
+row 3, ``u_sb[4]``, ``u_sb[5]``       673 to 1,010        R0, pins down
+channel B                             336 to 673
+row 4, ``u_sb[6]``, ``u_sb[7]``       0 to 336            MX, pins up
+``u_chs``, x 2,076 to 2,860           1,849 to 2,040      R0, pins down
+``u_cvs``, x 2,076 to 2,860           0 to 119            MX, pins up
+====================================  ==================  ==========================
+
+Rows 2 and 3 stand back to back, 20 um apart, so each channel is
+``(2,040 - 4 x 336.46 - 20) / 2 = 337`` um tall. Each channel carries four pin
+edges (1,400 signal pins), the wrappers and first mux level of four slot
+buffers (about 1,250 cells) and about 400 hold cells, which fill some 15% of
+its 0.54 mm2. Across it run the write data, address and controls from capture
+and the 64 bits of the first mux level, under 200 wires against about 800
+tracks on each of Metal3 and Metal5. The pin edges, not the channel's width,
+are where routing is tight.
+
+The processing logic takes x 1,660 to 2,860 between the two stores, about
+2.2 mm2 for some 27,000 cells. The 2:1 mux level sits at the channels' east
+mouths, where the estimator and combiner begin. The estimator lies under the
+channel store, the covariance tracker over the covariance store, and the
+detector east of the combiner with its output framing at the east edge.
+Capture lies in the west corridor (x 0 to 60) at mid-height, between the two
+channels, beside the sample pins. The register file lies under the APB pins
+on the north edge, between the slot buffers and the channel store.
+
+About 5,000 um2 (for example 100 by 50 um) is kept free of cells beside the
+channel store's data pins for the functional ECO, which may add up to 150
+cells of about 16 um2 and plans about 60.
+
+Power grid
+----------
+
+The block has one supply pair, ``VDD`` and ``VSS``. Every macro's ``VDD!``
+and ``VDDARRAY!`` join ``VDD``.
+
+* Metal1 follow-pin rails feed the standard-cell rows.
+* TopMetal1 stripes run north to south over the whole core and are the
+  block's supply pins. Over the logic the rails reach them through via
+  stacks.
+* Metal5 stripes run east to west over each macro and cross its Metal4
+  ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins.
+* One Metal5 pair on each macro lies within 38 um of the pin edge, whatever
+  the orientation, because 64 of the 68 ``VDD!`` shapes end 38.8 um from that
+  edge. ``VDDARRAY!`` starts 45.5 um from it and ``VSS!`` runs the full
+  height, so the other pairs can lie anywhere above.
+* Over ``u_sb[7]`` the Metal5 stripes leave a gap for the clock trunk. Each
+  piece is fed from its own TopMetal1 crossing, so the gap costs no
+  connection.
+
+TopMetal2 belongs to the chip. For the IR check the block is fed only where
+the chip's TopMetal2 straps would cross our TopMetal1 stripes, taken as
+horizontal pairs every 100 um. Feeding at those points rather than along
+whole straps keeps our figure from being optimistic. The limit is 3% on each
+rail for this partition, measured from the feed points down to the cell
+rails. The drop above our TopMetal1 pins is the chip's own share.
+
+Main sizes and margins
+----------------------
+
+All figures below are derived in the sections above. The last column names
+the run that will measure each one.
+
+========================  ===============  ==============  ========  ==========================================
+item                      derived          limit           margin    measured by
+========================  ===============  ==============  ========  ==========================================
+core outline              2,860 x 2,040    1.4:1, 52%                floorplan check in CI
+channel height            337 um                                     floorplan check, global routing overflow
+cells                     31,000                                     first synthesis cell count
+burst cycles              2,350            2,500           6%        workload run, ``burst_cycles``
+latency of a full queue   19,700 cycles    40,320          51%       workload run, ``latency_cycles``
+slot-buffer read          1.60 ns left                               sign-off timing, slow corner
+hold cells at the macros  767 pins         1,000 cells     23%       first full pass, hold at both corners
+hold cells at the ports   about 350                                  first full pass, hold at both corners
+clock insertion           2.4 ns           3.0 ns          0.6 ns    first clock-tree run, insertion script
+IR drop                                    3% a rail                 sign-off grid and IR checks
+ECO space                 about 5,000 um2  150 cells                 ECO run on the frozen database
+========================  ===============  ==============  ========  ==========================================
