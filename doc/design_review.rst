@@ -1,0 +1,182 @@
+Gardant-RX design review
+========================
+
+Before design work the plan was read against the requirements in independent
+passes, one over ordinary operation, one over limits, errors and mode changes
+and one over the budgets, and each fault was reported only with a case that
+fails. A later pass over the plan found the last five cases below. Every
+case now has a fix in the specification (doc/specification.rst) or a written
+reason for none, and a test or run that covers it. Bench runs are named by
+their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 33 20
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - With a flat channel the newest symbol touches no metric, so three
+       decisions in four are wrong. Updating R with them adds the wanted
+       signal to R, and the weights cancel it.
+     - high
+     - R is updated at step k from symbol k-4 with the best survivor's
+       decisions for k-4 to k-6 (Covariance tracker).
+     - ``+test=channels``, flat channel with a strong interferer
+   * - 2
+     - The mobile chooses training sequence 1 or 2 burst by burst, and an
+       interferer on the same sequence makes the 6x6 joint fit singular.
+     - high
+     - The desired user is tried under both sequences, the interferer is
+       chosen from the three by register, and an equal pair falls back to a
+       desired-only fit (Joint estimator).
+     - ``+test=channels``
+   * - 3
+     - Under differential encoding the tail fixes only the last transitions,
+       so forcing a known end state is wrong in three bursts of four.
+     - medium
+     - The tail transitions are forced and the half ends on the best state
+       consistent with them (Detector).
+     - ``+test=channels``, bursts whose last data dibits differ
+   * - 4
+     - The backward half produces block 1 last bit first, and in-order output
+       needs 1,296 to 2,592 bits of reorder storage that no budget holds.
+     - medium
+     - Each data word carries its 7-bit word index, and the decoder writes
+       words by index (Output words).
+     - ``+test=ready``, scoreboard by index
+   * - 5
+     - The step length and a queue that never runs empty cannot be seen at
+       the ports.
+     - medium
+     - ``burst_cycles`` and ``latency_cycles`` are defined from port events,
+       and an assertion in the detector holds the step length (Sizing and
+       throughput).
+     - ``+test=workload``, and the assertion in every run
+   * - 6
+     - After reset the first burst seeds R from an uncleared store (all ones
+       in gate simulation, a negative pivot). A reset during write-back leaves
+       a torn entry.
+     - high
+     - Each store has a valid bit per carrier and timeslot, cleared by reset
+       and while a write-back is in progress.
+     - ``+test=stores``
+   * - 7
+     - A core reset in the cycle the bridge's read hold register loads lets
+       the APB side take torn data with PSLVERR low.
+     - medium
+     - The held address, write data and read data registers have no reset and
+       load only while the handshake is idle, and the error bit travels with
+       the data.
+     - ``+test=apb``, ``+test=resets``
+   * - 8
+     - With ``soft_ready`` registered, the block loads a new word while the
+       decoder stalls, so words are lost or repeated.
+     - medium
+     - ``soft_ready`` drives the output load directly.
+     - ``+test=ready``
+   * - 9
+     - At one sample a cycle a queued half is overwritten after about 550
+       cycles, and back-to-back writes starve the combiner's reads.
+     - medium
+     - Reads win and a write waits in a one-entry holding register, samples of
+       one carrier are at least two cycles apart, and a busy half drops the
+       slot with an overrun flag.
+     - ``+test=overrun``
+   * - 10
+     - A core reset released at word 5 of a slot makes capture count from the
+       wrong sample and queue a shifted burst.
+     - medium
+     - After reset capture waits for a slot tag change, and a slot whose
+       count is not 510 is flagged (Capture).
+     - ``+test=align``
+   * - 11
+     - Macro input hold is 0.4 to 1.0 ns at the slow corner against 0.34 ns
+       of clock to Q, and the capture writes share the macros' ungated branch.
+     - medium
+     - About 1,000 delay cells are budgeted in the channels for 767 pins
+       (Memories).
+     - first full pass, hold slack at the slow and fast corners
+   * - 12
+     - On an MX macro the short ``VDD!`` shapes lie at the top, so a Metal5
+       pair in the bottom 38 um leaves 64 of 68 shapes unstrapped.
+     - medium
+     - One pair lies within 38 um of the pin edge in either orientation
+       (Power grid).
+     - sign-off grid and IR checks, and a picture of one mirrored macro's
+       straps
+   * - 13
+     - The chip's own drop adds to the block's, so the whole 3% cannot be
+       the block's.
+     - none
+     - No change. The hand-off sheet gives 3% to this partition, so the
+       chip's share lies above our TopMetal1 pins. The block is fed only at
+       assumed TopMetal2 crossings, so its figure is not optimistic.
+     - sign-off IR check with those feed points, and the integration notes
+   * - 14
+     - The unit cell counts summed to 31,800, and choosing ``ACS_UNITS`` by
+       count could pick one unit while the bounds stayed at the two-unit
+       values.
+     - medium
+     - The breakdown sums to 31,000, and the burst bound follows the
+       parameter (2,500 at two units or more, 4,400 at one) with the locked
+       limit changed with it.
+     - first synthesis cell count, and ``+test=workload`` figures
+   * - 15
+     - From a clock pin at x 1,800 the west end of channel A is 3.4 mm away
+       and the corridor flip-flops up to 3.8 mm.
+     - medium
+     - The pin moves to x 1,430 and capture to mid-height, so the farthest
+       sinks are about 3.3 mm away (Clocks, resets and modes).
+     - first clock-tree run, insertion-delay script at every sink including
+       the macro clock pins
+   * - 16
+     - With the interferer on sequence 1 or 2, the joint fit of both
+       sequences contains the desired-only fit, so its residual always wins
+       and a desired user on the interferer's sequence is never found.
+     - high
+     - With the interferer on sequence 1 or 2, one joint fit of both is made
+       and the user with the larger fitted energy is taken as desired
+       (Joint estimator).
+     - ``+test=channels``, interferer settings 1 and 2 with the desired user
+       on the same sequence
+   * - 17
+     - A half that is busy when a slot starts and is freed mid-slot gets the
+       rest of the slot, so a burst mixed from two slots is queued under a
+       valid header.
+     - high
+     - Busy is decided at the first sample of a slot, and a slot that finds
+       its half busy is dropped whole, even if the half is freed later
+       (Capture).
+     - ``+test=overrun``, a half freed mid-slot
+   * - 18
+     - With ``soft_ready`` held low for 100 cycles the detector keeps its
+       fixed step, so words are overwritten, or the detector alone pauses and
+       loses step with the combiner and tracker.
+     - high
+     - The detector starts a step only when the output FIFO has room, and
+       the tracker and combiner advance only with its steps (Sequencing and
+       latencies).
+     - ``+test=ready``, long low stretches
+   * - 19
+     - The base revision truncates at write-back, so synthesis removes the
+       bit that the ECO must round on, and restoring it after the freeze
+       needs more than 150 cells.
+     - medium
+     - A 17-bit estimate register feeds both the combiner and the narrowing
+       stage, so the bit is live in the base netlist (Channel store and
+       threshold).
+     - first synthesis netlist, bit 0 of the estimate register present at the
+       narrowing stage, and the ECO equivalence proof
+   * - 20
+     - Samples of a slot that arrive after its burst is queued hit a busy
+       half, so nearly every normal slot sets the overrun flag and fails the
+       510-word check.
+     - medium
+     - Later words of the slot are counted for the 510-word check, but
+       neither written nor flagged (Capture).
+     - ``+test=overrun``, normal samples after the burst end, and
+       ``+test=workload`` with no flag set
