@@ -129,8 +129,9 @@ their plusargs.
      - From a clock pin at x 1,800 the west end of channel A is 3.4 mm away
        and the corridor flip-flops up to 3.8 mm.
      - medium
-     - The pin moves to x 1,430 and capture to mid-height, so the farthest
-       sinks are about 3.3 mm away (Clocks, resets and modes).
+     - Capture moves to mid-height and the pin to x 1,700, just east of the
+       slot-buffer columns, so that the trunk crosses no macro and the
+       farthest sinks are about 3.2 mm away (Clocks, resets and modes).
      - first clock-tree run, insertion-delay script at every sink including
        the macro clock pins
    * - 16

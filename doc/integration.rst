@@ -26,7 +26,7 @@ north        ``pclk``, ``presetn``, ``apb_paddr[11:0]``,         pclk         8 
              ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``,
              ``apb_pready``, ``apb_pslverr``, ``irq``, between
              the slot buffers and the channel store
-south        ``clk_core`` at x 1,430, ``rst_core_n``,            clk_core     scan ports 10 ns each way
+south        ``clk_core`` at x 1,700, ``rst_core_n``,            clk_core     scan ports 10 ns each way
              ``scan_en``, ``test_mode``, ``scan_in[7:0]``,                    in shift
              ``scan_out[7:0]``
 ===========  ==================================================  ===========  ===========================

@@ -667,38 +667,39 @@ launch from the gated branch, therefore arrive at least one gate delay
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-``clk_core`` enters on the south edge at x 1,430, the middle of the long
-edge. The farthest sinks are the read-data registers at the west end of
-channel A (about 3.1 mm of Manhattan wire) and the estimator under the
-channel store in the north-east (about 3.3 mm). The limit is 3.0 ns at the
-slow corner. We plan the trunk on Metal5 with double width and spacing,
-repeated every 400 um by ``sg13g2_buf_16``, which drives 400 um of that wire
-and the next buffer (about 0.1 pF) in about 0.17 ns:
+``clk_core`` enters on the south edge at x 1,700, just east of the two
+slot-buffer columns (which end at x 1,660) and at the west edge of the
+processing logic. A pin at x 1,430, the middle of the long edge, would put
+the trunk over ``u_sb[7]``, where Metal1 to Metal4 are blocked and Metal5
+carries the macro's power straps, so we move it east of the columns. The
+trunk then runs north through the logic region and crosses no macro. The
+farthest sinks are the read-data registers at the west end of channel A
+(about 1,640 um west and 1,530 um north, 3.2 mm of Manhattan wire) and the
+logic in the north-east corner (about 1,160 um east and 2,040 um north,
+3.2 mm). The limit is 3.0 ns at the slow corner. We plan the trunk on Metal5
+with double width and spacing, repeated every 400 um by ``sg13g2_buf_16``,
+which drives 400 um of that wire and the next buffer (about 0.1 pF) in about
+0.17 ns:
 
 =========================================  ========
 stage                                      ns
 =========================================  ========
 input buffer at the pin                    0.20
-trunk, 3.3 mm at 0.17 ns per 400 um        1.40
+trunk, 3.2 mm at 0.17 ns per 400 um        1.36
 root clock gate (gated branch only)        0.20
 three levels of local tree                 0.60
-total                                      2.40
+total                                      2.36
 =========================================  ========
 
-That leaves about 0.6 ns against the limit. Over row 4 Metal1 to Metal4 are
-blocked by the macro, so the trunk crosses ``u_sb[7]`` on Metal5, and the
-Metal5 straps over that macro leave a gap for it (see Power grid). From
-channel B the tree reaches channel A through the 30 um gap between the two
-columns, and the processing logic to the east, so the trunk crosses no other
-macro.
+That leaves about 0.6 ns against the limit. Channel A is reached through
+channel B and the 30 um gap between the two columns, or along the east
+edge of the columns.
 
-Every data input drives flip-flops and has a minimum input delay of zero, so
-it needs hold delay of about the clock insertion at its flip-flops less their
-own hold time. For the 70 sample inputs on the west edge, about 2.4 mm from
-the clock pin, that is about 2 ns at slow, or three to four delay cells each.
-With ``soft_ready``, the eight ``scan_in`` ports and one cell on each APB
-input (``pclk`` has a short tree beside its pins), we plan about 350 delay
-cells at the ports, on top of the 1,000 at the macros.
+Port budgets count from the mean clock arrival at the registers, so a
+minimum input delay of zero asks only that a port register's clock lies
+near that mean. Port registers therefore need no delay cells beyond those
+for the spread of the tree, which the sign-off clock check holds to 300 ps
+(500 ps with macros).
 
 Resets
 ~~~~~~
@@ -826,9 +827,6 @@ and ``VDDARRAY!`` join ``VDD``.
   the orientation, because 64 of the 68 ``VDD!`` shapes end 38.8 um from that
   edge. ``VDDARRAY!`` starts 45.5 um from it and ``VSS!`` runs the full
   height, so the other pairs can lie anywhere above.
-* Over ``u_sb[7]`` the Metal5 stripes leave a gap for the clock trunk. Each
-  piece is fed from its own TopMetal1 crossing, so the gap costs no
-  connection.
 
 TopMetal2 belongs to the chip. For the IR check the block is fed only where
 the chip's TopMetal2 straps would cross our TopMetal1 stripes, taken as
