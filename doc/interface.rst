@@ -111,3 +111,92 @@ address                    name   type  fields
 ``c`` is the carrier, 0 to 7. A carrier's configuration (CFG, THR) is sampled
 when its burst is taken from the queue, so a write during a carrier's burst
 takes effect from that carrier's next burst.
+
+Resets
+------
+
+Each clock domain has its own reset. ``rst_core_n`` and ``presetn`` are
+asserted asynchronously and released through a two-flop synchronizer on their
+own clock, so the logic behind a port leaves reset two rising edges of its
+clock after the reset port rises. In test mode the synchronizers are bypassed
+and the reset ports act directly.
+
+==============  ==============================================================  ===============================================================
+reset           cleared                                                         seen at the ports
+==============  ==============================================================  ===============================================================
+``rst_core_n``  capture (every carrier waits for its next slot tag change),     Samples are ignored and ``soft_valid`` is low. An APB transfer
+                the burst queue and busy halves, the chain and output stage,    started during the reset ends with PSLVERR and read data 0.
+                every register, the valid bits of both stores                   ``irq`` falls within three ``pclk`` cycles.
+``presetn``     the APB side of the bridge                                      PREADY, PSLVERR, PRDATA and ``irq`` are low. The core, its
+                                                                                registers and the sample and soft-bit traffic carry on.
+==============  ==============================================================  ===============================================================
+
+A transfer that is in progress when ``rst_core_n`` falls either completes
+normally, if the core had already answered it, or ends with PSLVERR and read
+data 0. Either way the reset leaves every register at its reset value, so a
+write in such a transfer has no lasting effect.
+
+The contents of the slot buffers and stores survive a core reset, but they
+are not used again before they are rewritten, because capture waits for a new
+slot and the cleared valid bits mark every store entry as empty.
+
+A transfer that is in progress when ``presetn`` falls is abandoned by the
+master. If its request had already reached the core, the core completes that
+one register access in full, otherwise the access does not take place. A
+write is therefore done entirely or not at all, and the core side of the
+bridge returns to idle by itself.
+
+Both clocks must run during a reset, and each reset must be held low for at
+least 5 ``pclk`` cycles and 11 ``clk_core`` cycles (100 ns at the functional
+clocks). The longest sequence that a reset must clear is the bridge
+handshake. After a core reset starts, the APB side needs up to three ``pclk``
+cycles to see it and withdraw a pending request, and the core must not leave
+reset before then, or it would take that request again. After an APB reset
+starts, the core side needs up to three ``clk_core`` cycles to see the request
+fall and drop its acknowledge. Both resets may be asserted and released
+together or in either order.
+
+After a reset ends:
+
+* Samples are taken from the third rising edge of ``clk_core`` after
+  ``rst_core_n`` rises. Capture then writes nothing for a carrier until its
+  slot tag changes.
+* An APB transfer may start in the first ``pclk`` cycle after ``presetn``
+  rises. It is served normally, with PREADY held low for a few more cycles
+  while the synchronizers settle.
+* An APB transfer whose setup phase starts 5 or more ``pclk`` cycles after
+  ``rst_core_n`` rises is served normally. One that starts earlier may still
+  end with PSLVERR, because the core's reset reaches the APB side through a
+  synchronizer.
+
+Conflicts
+---------
+
+The table gives the outcome wherever two requests can meet on one register or
+resource in the same cycle.
+
+==========================================  =========================================================================
+requests                                    outcome
+==========================================  =========================================================================
+capture write and a chain or estimator      The read goes first and the write waits one cycle in a holding register.
+read on one slot buffer                     Nothing is seen at the ports, and no sample is lost as long as two
+                                            samples of one carrier are at least two cycles apart.
+a status bit set by the core and a write    The set wins and the bit stays set. A write of 1 clears only bits that
+of 1 to it in IRQ                           were set before the cycle of the write.
+an event and an APB read of IRQ, STAT,      The order is free. The read returns the whole register either before or
+LAST or CNT                                 after the update.
+a write to CFG or THR and that carrier's    The configuration is sampled when the burst is taken from the queue. A
+burst                                       write that completes before the burst is queued is used for it, and one
+                                            that completes after the burst's header word has left is used from the
+                                            next burst. A write in between may be used for either.
+an APB transfer and a core reset            PSLVERR, read data 0 and no effect, as given under Resets.
+the first sample of a slot and the end of   The half is still busy in that cycle, so the slot is dropped and the
+the burst held in the same half             overrun flag is set.
+==========================================  =========================================================================
+
+A half is busy from the sample that completes its burst until the chain has
+finished the burst, that is when its last data word has entered the output
+stage and the covariance has been written back. Seen at the ports, a slot
+whose first sample arrives before the header word of that burst has left is
+always dropped, and one whose first sample arrives 64 or more ``clk_core``
+cycles after the burst's last data word has been accepted is always written.

@@ -1,0 +1,72 @@
+// Slot buffer of one carrier, with a one-entry write holding register
+module sb_slot_buffer
+  import gardant_rx_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+
+  // capture writes
+  input  logic                     wr_valid,
+  input  logic [SB_ADDR_BITS-1:0]  wr_addr,
+  input  logic [MEM_DATA_BITS-1:0] wr_data,
+
+  // read mux
+  input  logic                     rd_valid,
+  input  logic [SB_ADDR_BITS-1:0]  rd_addr,
+  output logic [MEM_DATA_BITS-1:0] rd_data
+);
+
+  // held write
+  logic                     hold_valid;
+  logic [SB_ADDR_BITS-1:0]  hold_addr;
+  logic [MEM_DATA_BITS-1:0] hold_data;
+
+  // A read takes the macro and a write in the same cycle waits here one
+  // cycle. Reads never come in two consecutive cycles and samples of one
+  // carrier are two cycles apart, so the holding register is free again in time.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+    end else begin
+      if (rd_valid && wr_valid) begin
+        hold_valid <= 1'b1;
+      end else if (!rd_valid) begin
+        hold_valid <= 1'b0;
+      end
+
+      held_write_free : assert (!hold_valid || (!rd_valid && !wr_valid))
+        else $error("slot buffer access while a write is held");
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rd_valid && wr_valid) begin
+      hold_addr <= wr_addr;
+      hold_data <= wr_data;
+    end
+  end
+
+  // macro port
+  logic                     mem_en;
+  logic                     mem_we;
+  logic [SB_ADDR_BITS-1:0]  mem_addr;
+  logic [MEM_DATA_BITS-1:0] mem_wdata;
+
+  assign mem_en = rd_valid | wr_valid | hold_valid;
+  assign mem_we = ~rd_valid & (wr_valid | hold_valid);
+  assign mem_addr = rd_valid ? rd_addr : (hold_valid ? hold_addr : wr_addr);
+  assign mem_wdata = hold_valid ? hold_data : wr_data;
+
+  sram_sp_wrap #(
+    .ADDR_BITS (SB_ADDR_BITS)
+  ) u_sram (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .en    (mem_en),
+    .we    (mem_we),
+    .addr  (mem_addr),
+    .wdata (mem_wdata),
+    .rdata (rd_data)
+  );
+
+endmodule
