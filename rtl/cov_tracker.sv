@@ -1,0 +1,400 @@
+// Interference-plus-noise covariance of the four branches. R is held as
+// eight 64-bit words in covariance-store order and rotates through one
+// update stage, so an eight-cycle pass updates every value or moves every
+// word to or from the store. The seed shifts in the stored entry or a
+// scaled identity, and the forward half ends with a write-back pass.
+module cov_tracker (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // burst and half
+  input  logic         chain_start,
+  input  logic [2:0]   start_carrier,
+  input  logic [1:0]   start_ts,
+  input  logic [1:0]   start_ff_shift,
+  input  logic [31:0]  start_pres,
+  input  logic         half_start,
+  input  logic         half_dir,
+  input  logic         seed_request,
+  output logic         seed_identity,
+
+  // update
+  input  logic         update_go,
+  input  logic         update_last,
+  input  logic [5:0]   best_sym,
+  input  logic [95:0]  sample,
+  output logic         sample_late,
+  input  logic [311:0] hh,
+  output logic         accept,
+  output logic [511:0] cov,
+  output logic         cov_idle,
+
+  // covariance store
+  output logic         cvs_en,
+  output logic         cvs_we,
+  output logic [7:0]   cvs_addr,
+  output logic [63:0]  cvs_wdata,
+  input  logic [63:0]  cvs_rdata
+);
+
+  // burst descriptor
+  logic [2:0]  carrier;
+  logic [1:0]  timeslot;
+  logic [2:0]  forget;
+  logic [31:0] pres;
+  logic        backward;
+
+  // the entry address is reset so that the store address is never unknown
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carrier <= 3'd0;
+      timeslot <= 2'd0;
+    end else if (chain_start) begin
+      carrier <= start_carrier;
+      timeslot <= start_ts;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (chain_start) begin
+      forget <= 3'd3 + 3'(start_ff_shift);
+      pres <= start_pres;
+    end
+    if (half_start) begin
+      backward <= half_dir;
+    end
+  end
+
+  // store valid bits
+  logic [31:0] entry_valid;
+  logic [4:0]  entry;
+
+  assign entry = {carrier, timeslot};
+
+  // identity seed value max(1, min(2^31 - 1, (Pres << F) >> 5))
+  logic [37:0] scaled_pres;
+  logic [31:0] identity_value;
+
+  assign scaled_pres = ({6'd0, pres} << forget) >> 5;
+
+  always_comb begin
+    if (scaled_pres > 38'h007fff_ffff) begin
+      identity_value = 32'h7fff_ffff;
+    end else if (scaled_pres == 38'd0) begin
+      identity_value = 32'd1;
+    end else begin
+      identity_value = scaled_pres[31:0];
+    end
+  end
+
+  // sequencing
+  logic       seeding;
+  logic       seed_from_store;
+  logic [3:0] seed_count;
+  logic       updating;
+  logic [3:0] update_count;
+  logic       write_pending;
+  logic       writing;
+  logic [2:0] write_count;
+
+  assign cov_idle = !seeding && !updating && !writing && !write_pending;
+
+  // The last cycle of an update only rotates the last word in, from
+  // products already registered, so the next update may start there.
+  assign accept = !seeding && !writing && !write_pending && (!updating || update_count == 4'd8);
+
+  // error vector
+  logic signed [11:0] error_re [4];
+  logic signed [11:0] error_im [4];
+
+  function automatic logic signed [63:0] clamp(input logic signed [63:0] value, input int bits);
+    logic signed [63:0] top;
+    logic signed [63:0] bottom;
+    top = (64'sd1 <<< (bits - 1)) - 64'sd1;
+    bottom = -(64'sd1 <<< (bits - 1));
+    if (value > top) begin
+      return top;
+    end else if (value < bottom) begin
+      return bottom;
+    end
+    return value;
+  endfunction
+
+  // Branches 0 and 1 are formed with the update and branches 2 and 3 a
+  // cycle later, just in time for the second store word.
+  logic               error_late;
+  logic [5:0]         symbols_held;
+  logic [5:0]         symbols;
+  logic signed [11:0] error_next_re [2];
+  logic signed [11:0] error_next_im [2];
+
+  assign error_late = updating && (update_count == 4'd0);
+  assign sample_late = error_late;
+  assign symbols = error_late ? symbols_held : best_sym;
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [1:0]         branch;
+      logic signed [15:0] model_re;
+      logic signed [15:0] model_im;
+      branch = {error_late, 1'(lane)};
+      model_re = 16'sd0;
+      model_im = 16'sd0;
+      for (int tap = 0; tap < 3; tap++) begin
+        logic signed [12:0] channel_re;
+        logic signed [12:0] channel_im;
+        logic [1:0]         symbol;
+        channel_re = hh[(2 * (4 * tap + 32'(branch))) * 13 +: 13];
+        channel_im = hh[(2 * (4 * tap + 32'(branch)) + 1) * 13 +: 13];
+        symbol = backward ? symbols[2 * (2 - tap) +: 2] : symbols[2 * tap +: 2];
+        case (symbol)
+          2'd0: begin
+            model_re = model_re + 16'(channel_re);
+            model_im = model_im + 16'(channel_im);
+          end
+          2'd1: begin
+            model_re = model_re - 16'(channel_im);
+            model_im = model_im + 16'(channel_re);
+          end
+          2'd2: begin
+            model_re = model_re - 16'(channel_re);
+            model_im = model_im - 16'(channel_im);
+          end
+          default: begin
+            model_re = model_re + 16'(channel_im);
+            model_im = model_im - 16'(channel_re);
+          end
+        endcase
+      end
+      error_next_re[lane] = 12'(clamp(64'(signed'(sample[(2 * 32'(branch)) * 12 +: 12])) - 64'(model_re), 12));
+      error_next_im[lane] = 12'(clamp(64'(signed'(sample[(2 * 32'(branch) + 1) * 12 +: 12])) - 64'(model_im), 12));
+    end
+  end
+
+  // four products of one store word
+  logic               product_diagonal;
+  logic               product_valid;
+  logic signed [23:0] product [4];
+  logic signed [11:0] factor_a [4];
+  logic signed [11:0] factor_b [4];
+  logic [1:0]         pair_first;
+  logic [1:0]         pair_second;
+
+  always_comb begin
+    // words 2..7 hold pairs 01, 02, 03, 12, 13, 23
+    case (update_count[2:0])
+      3'd2: begin
+        pair_first = 2'd0;
+        pair_second = 2'd1;
+      end
+      3'd3: begin
+        pair_first = 2'd0;
+        pair_second = 2'd2;
+      end
+      3'd4: begin
+        pair_first = 2'd0;
+        pair_second = 2'd3;
+      end
+      3'd5: begin
+        pair_first = 2'd1;
+        pair_second = 2'd2;
+      end
+      3'd6: begin
+        pair_first = 2'd1;
+        pair_second = 2'd3;
+      end
+      default: begin
+        pair_first = 2'd2;
+        pair_second = 2'd3;
+      end
+    endcase
+
+    if (update_count[2:1] == 2'd0) begin
+      // two diagonal entries
+      factor_a[0] = error_re[2 * update_count[0]];
+      factor_b[0] = error_re[2 * update_count[0]];
+      factor_a[1] = error_im[2 * update_count[0]];
+      factor_b[1] = error_im[2 * update_count[0]];
+      factor_a[2] = error_re[2 * update_count[0] + 1];
+      factor_b[2] = error_re[2 * update_count[0] + 1];
+      factor_a[3] = error_im[2 * update_count[0] + 1];
+      factor_b[3] = error_im[2 * update_count[0] + 1];
+    end else begin
+      // conj(e_j) e_i
+      factor_a[0] = error_re[pair_first];
+      factor_b[0] = error_re[pair_second];
+      factor_a[1] = error_im[pair_first];
+      factor_b[1] = error_im[pair_second];
+      factor_a[2] = error_im[pair_first];
+      factor_b[2] = error_re[pair_second];
+      factor_a[3] = error_re[pair_first];
+      factor_b[3] = error_im[pair_second];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (updating && !update_count[3]) begin
+      for (int index = 0; index < 4; index++) begin
+        product[index] <= factor_a[index] * factor_b[index];
+      end
+      product_diagonal <= (update_count[2:1] == 2'd0);
+    end
+  end
+
+  // head word update
+  logic [63:0]        stage [8];
+  logic signed [31:0] head_low;
+  logic signed [31:0] head_high;
+  logic signed [31:0] updated_low;
+  logic signed [31:0] updated_high;
+  logic signed [63:0] increment_low;
+  logic signed [63:0] increment_high;
+
+  assign head_low = stage[0][31:0];
+  assign head_high = stage[0][63:32];
+  assign increment_low = 64'(product[0]) + 64'(product[1]);
+  assign increment_high = product_diagonal ? 64'(product[2]) + 64'(product[3]) : 64'(product[2]) - 64'(product[3]);
+  assign updated_low = 32'(clamp(64'(head_low) - 64'(head_low >>> forget) + increment_low, 32));
+  assign updated_high = 32'(clamp(64'(head_high) - 64'(head_high >>> forget) + increment_high, 32));
+
+  // incoming word of a seed
+  logic [63:0] seed_word;
+  logic        seed_diagonal;
+
+  // words 0 and 1 arrive at counts 2 and 3
+  assign seed_diagonal = (seed_count[3:1] == 3'd1);
+
+  always_comb begin
+    if (seed_from_store) begin
+      seed_word = cvs_rdata;
+    end else if (seed_diagonal) begin
+      seed_word = {identity_value, identity_value};
+    end else begin
+      seed_word = 64'd0;
+    end
+  end
+
+  // rotation
+  logic        rotate;
+  logic [63:0] rotate_in;
+
+  always_comb begin
+    rotate = 1'b0;
+    rotate_in = stage[0];
+    if (seeding && seed_count >= 4'd2) begin
+      rotate = 1'b1;
+      rotate_in = seed_word;
+    end else if (product_valid) begin
+      rotate = 1'b1;
+      rotate_in = {updated_high, updated_low};
+    end else if (writing) begin
+      rotate = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rotate) begin
+      for (int index = 0; index < 7; index++) begin
+        stage[index] <= stage[index + 1];
+      end
+      stage[7] <= rotate_in;
+    end
+    if (update_go) begin
+      symbols_held <= best_sym;
+      error_re[0] <= error_next_re[0];
+      error_im[0] <= error_next_im[0];
+      error_re[1] <= error_next_re[1];
+      error_im[1] <= error_next_im[1];
+    end
+    if (error_late) begin
+      error_re[2] <= error_next_re[0];
+      error_im[2] <= error_next_im[0];
+      error_re[3] <= error_next_re[1];
+      error_im[3] <= error_next_im[1];
+    end
+  end
+
+  for (genvar index = 0; index < 8; index++) begin : g_cov
+    assign cov[64 * index +: 64] = stage[index];
+  end
+
+  // control
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seeding <= 1'b0;
+      seed_from_store <= 1'b0;
+      seed_count <= 4'd0;
+      seed_identity <= 1'b0;
+      updating <= 1'b0;
+      update_count <= 4'd0;
+      product_valid <= 1'b0;
+      write_pending <= 1'b0;
+      writing <= 1'b0;
+      write_count <= 3'd0;
+      entry_valid <= 32'd0;
+    end else begin
+      // seed at the burst start and when the forward half is prepared
+      if (chain_start || seed_request) begin
+        seeding <= 1'b1;
+        seed_count <= 4'd0;
+      end else if (seeding) begin
+        seed_count <= seed_count + 4'd1;
+        if (seed_count == 4'd9) begin
+          seeding <= 1'b0;
+        end
+      end
+      if (seeding && seed_count == 4'd0) begin
+        seed_from_store <= entry_valid[entry];
+        seed_identity <= !entry_valid[entry];
+      end
+
+      // update pass
+      product_valid <= updating && !update_count[3];
+      if (update_go) begin
+        updating <= 1'b1;
+        update_count <= 4'd0;
+        write_pending <= update_last;
+      end else if (updating) begin
+        update_count <= update_count + 4'd1;
+        if (update_count == 4'd8) begin
+          updating <= 1'b0;
+        end
+      end
+
+      // write-back pass after the last update
+      if (write_pending && !updating) begin
+        write_pending <= 1'b0;
+        writing <= 1'b1;
+        write_count <= 3'd0;
+        entry_valid[entry] <= 1'b0;
+      end else if (writing) begin
+        write_count <= write_count + 3'd1;
+        if (write_count == 3'd7) begin
+          writing <= 1'b0;
+          entry_valid[entry] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // The first read goes out in the cycle the valid bit is looked up.
+  logic seed_from_store_now;
+
+  assign seed_from_store_now = (seed_count == 4'd0) ? entry_valid[entry] : seed_from_store;
+
+  // store port
+  always_comb begin
+    cvs_en = 1'b0;
+    cvs_we = 1'b0;
+    cvs_addr = {entry, seed_count[2:0]};
+    cvs_wdata = stage[0];
+    if (writing) begin
+      cvs_en = 1'b1;
+      cvs_we = 1'b1;
+      cvs_addr = {entry, write_count};
+    end else if (seeding && seed_from_store_now && seed_count < 4'd8) begin
+      cvs_en = 1'b1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,550 @@
+// Whitening combiner with the chain's sample reads, the covariance tracker
+// and the weight engine. Symbol vectors are fetched in step order into an
+// eight-entry ring, and z for the next step is formed ahead on two complex
+// multipliers. Blocks 0 and 1 of a half use the seed weights and block
+// j + 2 those of block j's snapshot, and z_valid waits for them.
+module wcb_combiner
+  import gardant_rx_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // burst descriptor
+  input  logic         chain_start,
+  input  logic [2:0]   start_carrier,
+  input  logic [1:0]   start_ts,
+  input  logic         start_half,
+  input  logic [1:0]   start_ff_shift,
+  input  logic         start_seq,
+  input  logic [407:0] start_hu,
+  input  logic [31:0]  start_pres,
+  output logic         seed_identity,
+
+  // detector
+  input  logic         half_start,
+  input  logic         half_dir,
+  output logic         z_valid,
+  output logic [31:0]  z,
+  output logic [159:0] taps,
+  input  logic         step_go,
+  input  logic [5:0]   best_sym,
+  output logic         cov_idle,
+
+  // slot-buffer reads
+  output logic         rd_req_valid,
+  input  logic         rd_req_ready,
+  output logic [2:0]   rd_carrier,
+  output logic         rd_half,
+  output logic [8:0]   rd_word,
+  output logic [2:0]   rd_rot,
+  input  logic         rd_rsp_valid,
+  input  logic [47:0]  rd_rsp_data,
+
+  // covariance store
+  output logic         cvs_en,
+  output logic         cvs_we,
+  output logic [7:0]   cvs_addr,
+  output logic [63:0]  cvs_wdata,
+  input  logic [63:0]  cvs_rdata
+);
+
+  // Vector s_i of a half is y_(117 + i) forward and y_(114 - i) backward.
+  // Step n updates R from s_n and forms z from s_(n+2) .. s_(n+4).
+  localparam int VECTORS = HALF_STEPS + 4;
+  localparam int RING = 8;
+  localparam int FORWARD_FIRST = TRAIN_LAST_SYM + 1 - 4;
+  localparam int BACKWARD_FIRST = TRAIN_FIRST_SYM - 2 + 6;
+  localparam int WORD_OFFSET = 2 * BURST_FIRST_SYM;
+
+  // descriptor
+  logic [2:0]   carrier;
+  logic         buffer_half;
+  logic [311:0] hh;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carrier <= 3'd0;
+      buffer_half <= 1'b0;
+    end else if (chain_start) begin
+      carrier <= start_carrier;
+      buffer_half <= start_half;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (chain_start) begin
+      for (int index = 0; index < 24; index++) begin
+        hh[13 * index +: 13] <= start_hu[17 * index + 4 +: 13];
+      end
+    end
+  end
+
+  // The low four bits of each estimate component and the training
+  // sequence are not used here.
+  // verilator lint_off UNUSEDSIGNAL
+  logic unused_inputs;
+  assign unused_inputs = ^{start_seq, start_hu};
+  // verilator lint_on UNUSEDSIGNAL
+
+  // half progress: steps taken, z produced, vectors fetched and arrived.
+  // The forward half is prepared as soon as the backward half's last step
+  // is taken, and its z is shown once its half_start has come.
+  logic       active;
+  logic       running;
+  logic       prepared;
+  logic       reseed_pending;
+  logic       seed_request;
+  logic       prepare;
+  logic       half_begin;
+  logic       backward;
+  logic [6:0] taken;
+  logic [6:0] produced;
+  logic [6:0] fetched;
+  logic       fetch_phase;
+  logic [6:0] arrived;
+  logic       arrive_phase;
+
+  // fetch, two words a vector
+  logic [7:0] fetch_symbol;
+  logic       fetch_room;
+
+  assign fetch_symbol = backward ? 8'(BACKWARD_FIRST) - 8'(fetched) : 8'(FORWARD_FIRST) + 8'(fetched);
+  assign fetch_room = (8'(fetched) < 8'(taken) + 8'(RING));
+  assign rd_req_valid = active && (fetched < 7'(VECTORS)) && fetch_room;
+  assign rd_carrier = carrier;
+  assign rd_half = buffer_half;
+  assign rd_word = 9'({fetch_symbol, 1'b0} + 9'(WORD_OFFSET) + 9'(fetch_phase));
+  assign rd_rot = fetch_symbol[2:0];
+
+  // sample ring, branches 0 and 2 from phase 0, 1 and 3 from phase 1
+  logic signed [11:0] ring_re [RING][4];
+  logic signed [11:0] ring_im [RING][4];
+
+  always_ff @(posedge clk) begin
+    if (rd_rsp_valid) begin
+      ring_re[arrived[2:0]][{1'b0, arrive_phase}] <= rd_rsp_data[11:0];
+      ring_im[arrived[2:0]][{1'b0, arrive_phase}] <= rd_rsp_data[23:12];
+      ring_re[arrived[2:0]][{1'b1, arrive_phase}] <= rd_rsp_data[35:24];
+      ring_im[arrived[2:0]][{1'b1, arrive_phase}] <= rd_rsp_data[47:36];
+    end
+  end
+
+  // covariance tracker
+  logic         tracker_ready;
+  logic         tracker_accept;
+  logic [511:0] tracker_cov;
+  logic         update_go;
+  logic         update_last;
+  logic [95:0]  tracker_sample;
+  logic         sample_late;
+  logic [2:0]   sample_entry;
+
+  assign tracker_ready = cov_idle;
+  assign update_go = step_go && running;
+  assign update_last = !backward && (taken == 7'(HALF_STEPS - 1));
+
+  // the tracker reads the vector of the step it updates, and again one
+  // cycle later once taken has moved on
+  assign sample_entry = sample_late ? 3'(taken[2:0] - 3'd1) : taken[2:0];
+
+  for (genvar branch = 0; branch < 4; branch++) begin : g_tracker_sample
+    assign tracker_sample[24 * branch +: 12] = ring_re[sample_entry][branch];
+    assign tracker_sample[24 * branch + 12 +: 12] = ring_im[sample_entry][branch];
+  end
+
+  cov_tracker u_cov (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .chain_start    (chain_start),
+    .start_carrier  (start_carrier),
+    .start_ts       (start_ts),
+    .start_ff_shift (start_ff_shift),
+    .start_pres     (start_pres),
+    .half_start     (half_start),
+    .half_dir       (half_dir),
+    .seed_request   (seed_request),
+    .seed_identity  (seed_identity),
+    .update_go      (update_go),
+    .update_last    (update_last),
+    .best_sym       (best_sym),
+    .sample         (tracker_sample),
+    .sample_late    (sample_late),
+    .hh             (hh),
+    .accept         (tracker_accept),
+    .cov            (tracker_cov),
+    .cov_idle       (cov_idle),
+    .cvs_en         (cvs_en),
+    .cvs_we         (cvs_we),
+    .cvs_addr       (cvs_addr),
+    .cvs_wdata      (cvs_wdata),
+    .cvs_rdata      (cvs_rdata)
+  );
+
+  // weight engine jobs: the seed at the burst start, then one snapshot
+  // per block whose weights are used two blocks later
+  logic         engine_start;
+  logic         engine_busy;
+  logic         engine_done;
+  logic [431:0] engine_weights;
+  logic [159:0] engine_taps;
+  logic         seed_pending;
+  logic         seed_ready;
+  logic         job_is_seed;
+  logic         snap_pending;
+  logic [2:0]   snap_block;
+  logic [2:0]   job_block;
+  logic         result_valid;
+  logic [2:0]   result_block;
+  logic         snap_step;
+
+  assign snap_step = (taken[3:0] == 4'hf) && ((32'(taken[6:4]) + 2) * BLOCK_STEPS < HALF_STEPS);
+  assign engine_start = tracker_ready && !engine_busy && !engine_done && (seed_pending || snap_pending);
+
+  wcb_weight_engine u_engine (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .start    (engine_start),
+    .cov      (tracker_cov),
+    .hh       (hh),
+    .out_free (!result_valid),
+    .busy     (engine_busy),
+    .done     (engine_done),
+    .weights  (engine_weights),
+    .taps     (engine_taps)
+  );
+
+  // weights in use and the seed weights
+  logic [431:0] seed_weights;
+  logic [159:0] seed_taps;
+  logic signed [17:0] weight_re [12];
+  logic signed [17:0] weight_im [12];
+  logic [159:0] block_taps;
+  logic         weights_valid;
+  logic [2:0]   weights_block;
+
+  logic [2:0] wanted_block;
+  logic       have_weights;
+  logic       source_ready;
+  logic       switch_weights;
+
+  // blocks 0 and 1 share the seed weights, kept under block number 1
+  assign wanted_block = (produced[6:4] == 3'd0) ? 3'd1 : produced[6:4];
+  assign have_weights = weights_valid && (weights_block == wanted_block);
+  assign source_ready = (wanted_block == 3'd1) ? seed_ready : (result_valid && (result_block == wanted_block));
+
+  // combined stream
+  logic        stream_busy;
+  logic [3:0]  stream_count;
+  logic [2:0]  stream_index;
+  logic        next_valid;
+  logic [31:0] next_z;
+  logic        out_present;
+  logic        stream_start;
+
+  assign switch_weights = active && !have_weights && source_ready && !next_valid && !stream_busy;
+  assign stream_start = active && (produced < 7'(HALF_STEPS)) && have_weights && !next_valid && !stream_busy && (8'(arrived) >= 8'(produced) + 8'd5);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seed_pending <= 1'b0;
+      seed_ready <= 1'b0;
+      job_is_seed <= 1'b0;
+      snap_pending <= 1'b0;
+      snap_block <= 3'd0;
+      job_block <= 3'd0;
+      result_valid <= 1'b0;
+      result_block <= 3'd0;
+      weights_valid <= 1'b0;
+      weights_block <= 3'd0;
+    end else begin
+      if (chain_start) begin
+        seed_pending <= 1'b1;
+        seed_ready <= 1'b0;
+        snap_pending <= 1'b0;
+        result_valid <= 1'b0;
+        weights_valid <= 1'b0;
+      end else begin
+        if (half_begin) begin
+          weights_valid <= 1'b0;
+          result_valid <= 1'b0;
+        end
+
+        if (update_go && snap_step) begin
+          snap_pending <= 1'b1;
+          snap_block <= taken[6:4] + 3'd2;
+        end
+
+        if (engine_start) begin
+          job_is_seed <= seed_pending;
+          job_block <= snap_block;
+          if (seed_pending) begin
+            seed_pending <= 1'b0;
+          end else begin
+            snap_pending <= 1'b0;
+          end
+        end
+
+        if (engine_done) begin
+          if (job_is_seed) begin
+            seed_ready <= 1'b1;
+          end else begin
+            result_valid <= 1'b1;
+            result_block <= job_block;
+          end
+        end
+
+        if (switch_weights) begin
+          weights_valid <= 1'b1;
+          weights_block <= wanted_block;
+          if (wanted_block != 3'd1) begin
+            result_valid <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (engine_done && job_is_seed) begin
+      seed_weights <= engine_weights;
+      seed_taps <= engine_taps;
+    end
+    if (switch_weights) begin
+      for (int index = 0; index < 12; index++) begin
+        if (wanted_block == 3'd1) begin
+          weight_re[index] <= seed_weights[36 * index +: 18];
+          weight_im[index] <= seed_weights[36 * index + 18 +: 18];
+        end else begin
+          weight_re[index] <= engine_weights[36 * index +: 18];
+          weight_im[index] <= engine_weights[36 * index + 18 +: 18];
+        end
+      end
+      block_taps <= (wanted_block == 3'd1) ? seed_taps : engine_taps;
+    end
+  end
+
+  // Stream operands, two products a cycle over (tap l, branch). The pair
+  // shares tap l = slot / 2 and takes branches {slot[0], lane}, and the
+  // first pair is read in the start cycle.
+  logic       stream_load;
+  logic [2:0] stream_slot;
+  logic [2:0] stream_base;
+  logic [2:0] stream_tap;
+  logic [2:0] stream_entry;
+
+  assign stream_load = stream_start || (stream_busy && stream_count < 4'd6);
+  assign stream_slot = stream_start ? 3'd0 : stream_count[2:0];
+  assign stream_base = stream_start ? produced[2:0] : stream_index;
+  assign stream_tap = {1'b0, stream_slot[2:1]};
+  assign stream_entry = backward ? 3'(stream_base + 3'd4 - stream_tap) : 3'(stream_base + 3'd2 + stream_tap);
+
+  logic               operand_valid;
+  logic               operand_first;
+  logic               operand_last;
+  logic signed [17:0] operand_w_re [2];
+  logic signed [17:0] operand_w_im [2];
+  logic signed [11:0] operand_y_re [2];
+  logic signed [11:0] operand_y_im [2];
+
+  logic               product_valid;
+  logic               product_first;
+  logic               product_last;
+  logic signed [29:0] product [2][4];
+
+  logic signed [39:0] sum_re;
+  logic signed [39:0] sum_im;
+
+  always_ff @(posedge clk) begin
+    if (stream_load) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        operand_w_re[lane] <= weight_re[{stream_slot, 1'(lane)}];
+        operand_w_im[lane] <= weight_im[{stream_slot, 1'(lane)}];
+        operand_y_re[lane] <= ring_re[stream_entry][{stream_slot[0], 1'(lane)}];
+        operand_y_im[lane] <= ring_im[stream_entry][{stream_slot[0], 1'(lane)}];
+      end
+      operand_first <= (stream_slot == 3'd0);
+      operand_last <= (stream_slot == 3'd5);
+    end
+    if (operand_valid) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        product[lane][0] <= operand_w_re[lane] * operand_y_re[lane];
+        product[lane][1] <= operand_w_im[lane] * operand_y_im[lane];
+        product[lane][2] <= operand_w_re[lane] * operand_y_im[lane];
+        product[lane][3] <= operand_w_im[lane] * operand_y_re[lane];
+      end
+      product_first <= operand_first;
+      product_last <= operand_last;
+    end
+  end
+
+  // conj(w) y summed over both lanes
+  logic signed [39:0] term_re;
+  logic signed [39:0] term_im;
+  logic signed [39:0] total_re;
+  logic signed [39:0] total_im;
+
+  assign term_re = 40'(product[0][0]) + 40'(product[0][1]) + 40'(product[1][0]) + 40'(product[1][1]);
+  assign term_im = 40'(product[0][2]) - 40'(product[0][3]) + 40'(product[1][2]) - 40'(product[1][3]);
+  assign total_re = product_first ? term_re : sum_re + term_re;
+  assign total_im = product_first ? term_im : sum_im + term_im;
+
+  function automatic logic signed [15:0] round_out(input logic signed [39:0] value);
+    logic signed [39:0] shifted;
+    shifted = value >>> 14;
+    if (shifted > 40'sd32767) begin
+      return 16'sh7fff;
+    end else if (shifted < -40'sd32768) begin
+      return 16'sh8000;
+    end
+    return 16'(shifted);
+  endfunction
+
+  logic sum_done;
+
+  assign sum_done = product_valid && product_last;
+
+  always_ff @(posedge clk) begin
+    if (product_valid) begin
+      sum_re <= total_re;
+      sum_im <= total_im;
+    end
+    if (sum_done) begin
+      next_z <= {round_out(total_im), round_out(total_re)};
+    end
+  end
+
+  // stream control
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_busy <= 1'b0;
+      stream_count <= 4'd0;
+      stream_index <= 3'd0;
+      operand_valid <= 1'b0;
+      product_valid <= 1'b0;
+    end else begin
+      operand_valid <= stream_load;
+      product_valid <= operand_valid;
+      if (stream_start) begin
+        stream_busy <= 1'b1;
+        stream_count <= 4'd1;
+        stream_index <= produced[2:0];
+      end else if (stream_busy) begin
+        stream_count <= stream_count + 4'd1;
+        if (sum_done) begin
+          stream_busy <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // taps by age
+  logic [159:0] aged_taps;
+
+  for (genvar age = 0; age < 5; age++) begin : g_aged
+    assign aged_taps[32 * age +: 32] = backward ? block_taps[32 * (4 - age) +: 32] : block_taps[32 * age +: 32];
+  end
+
+  // half progress and the presented step
+  assign prepare = active && backward && !prepared && (taken == 7'(HALF_STEPS));
+  assign half_begin = prepare || (half_start && !(prepared && !half_dir));
+  assign seed_request = reseed_pending && tracker_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      running <= 1'b0;
+      prepared <= 1'b0;
+      reseed_pending <= 1'b0;
+      backward <= 1'b0;
+      taken <= 7'd0;
+      produced <= 7'd0;
+      fetched <= 7'd0;
+      fetch_phase <= 1'b0;
+      arrived <= 7'd0;
+      arrive_phase <= 1'b0;
+      next_valid <= 1'b0;
+      out_present <= 1'b0;
+    end else begin
+      if (seed_request) begin
+        reseed_pending <= 1'b0;
+      end
+
+      if (chain_start) begin
+        active <= 1'b0;
+        running <= 1'b0;
+        prepared <= 1'b0;
+        reseed_pending <= 1'b0;
+        next_valid <= 1'b0;
+        out_present <= 1'b0;
+      end else if (half_begin) begin
+        active <= 1'b1;
+        running <= half_start;
+        prepared <= prepare;
+        reseed_pending <= prepare || (half_start && !half_dir);
+        backward <= prepare ? 1'b0 : half_dir;
+        taken <= 7'd0;
+        produced <= 7'd0;
+        fetched <= 7'd0;
+        fetch_phase <= 1'b0;
+        arrived <= 7'd0;
+        arrive_phase <= 1'b0;
+        next_valid <= 1'b0;
+        out_present <= 1'b0;
+      end else begin
+        if (half_start) begin
+          running <= 1'b1;
+          prepared <= 1'b0;
+        end
+
+        if (rd_req_valid && rd_req_ready) begin
+          fetch_phase <= !fetch_phase;
+          if (fetch_phase) begin
+            fetched <= fetched + 7'd1;
+          end
+        end
+
+        if (rd_rsp_valid) begin
+          arrive_phase <= !arrive_phase;
+          if (arrive_phase) begin
+            arrived <= arrived + 7'd1;
+          end
+        end
+
+        if (stream_start) begin
+          produced <= produced + 7'd1;
+        end
+
+        if (update_go) begin
+          taken <= taken + 7'd1;
+          if (taken == 7'(HALF_STEPS - 1)) begin
+            running <= 1'b0;
+          end
+        end
+
+        // z moves to the output when the presented one is taken
+        if (sum_done) begin
+          next_valid <= 1'b1;
+        end else if (next_valid && (!out_present || update_go)) begin
+          next_valid <= 1'b0;
+        end
+        if (next_valid && (!out_present || update_go)) begin
+          out_present <= 1'b1;
+        end else if (update_go) begin
+          out_present <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (next_valid && (!out_present || update_go)) begin
+      z <= next_z;
+      taps <= aged_taps;
+    end
+  end
+
+  // A step may start only when the tracker can take its update, and a
+  // pending snapshot holds z_valid low until the engine has copied R.
+  assign z_valid = running && out_present && tracker_accept && !snap_pending && !reseed_pending;
+
+endmodule
