@@ -1,8 +1,9 @@
 // Least-squares fit and statistics datapath of the joint estimator.
-// A fit issues one complex multiply-accumulate a cycle, PQ times y, and nine
-// of them make one estimate. For the statistics the same four multipliers
-// square one residual or one estimate a cycle, each real square as two
-// 16 x 12 products, into the residual power and the two users' energies.
+// Every issue takes two cycles on two real multipliers. A fit issue is one
+// complex multiply-accumulate, PQ times y, with the real part in the first
+// cycle and the imaginary part in the second, and nine of them make one
+// estimate. For the statistics each cycle squares one component of a
+// residual or an estimate into the residual power or a user's energy.
 module est_datapath
   import est_tables_pkg::*;
 (
@@ -11,6 +12,7 @@ module est_datapath
   input  logic             mac_issue,
   input  logic             residual_issue,
   input  logic             energy_issue,
+  input  logic             part,
   input  logic             energy_from_last_tap,
   input  logic             energy_of_second,
   input  logic             stats_clear,
@@ -33,12 +35,16 @@ module est_datapath
   localparam logic [1:0] KIND_FIRST  = 2'd2;
   localparam logic [1:0] KIND_SECOND = 2'd3;
 
-  function automatic logic signed [16:0] saturate17(logic signed [33:0] value);
-    logic signed [23:0] shifted;
-    shifted = 24'(value >>> 10);
-    if (shifted > 24'sd65535) begin
+  // |PQ| summed over a row, re and im, is at most 34,270, so a fit sum stays
+  // within 2048 * 34,270 < 2**27 and 28 bits hold it.
+  localparam int SUM_BITS = 28;
+
+  function automatic logic signed [16:0] saturate17(logic signed [SUM_BITS-1:0] value);
+    logic signed [SUM_BITS-11:0] shifted;
+    shifted = (SUM_BITS-10)'(value >>> 10);
+    if (shifted > $signed((SUM_BITS-10)'(65535))) begin
       return 17'sd65535;
-    end else if (shifted < -24'sd65536) begin
+    end else if (shifted < $signed(-(SUM_BITS-10)'(65536))) begin
       return -17'sd65536;
     end
     return shifted[16:0];
@@ -92,28 +98,23 @@ module est_datapath
     endcase
   end
 
-  // Residual y - sum of rot(h >>> 4, symbol) over the six slots. Each term is
-  // one component of the tap, inverted where rot negates it, and the count of
-  // inversions is added once to complete the two's complement negations.
-  logic signed [15:0] residual_re;
-  logic signed [15:0] residual_im;
+  // Residual y - sum of rot(h >>> 4, symbol) over the six slots, re in the
+  // first cycle and im in the second. Each term is one component of the tap,
+  // inverted where rot negates it, and the count of inversions is added once
+  // to complete the two's complement negations.
+  logic signed [15:0] residual;
 
   always_comb begin
     logic [1:0]         symbol;
     logic [3:0]         age;
     logic signed [12:0] tap_re;
     logic signed [12:0] tap_im;
-    logic signed [12:0] term_re;
-    logic signed [12:0] term_im;
-    logic signed [16:0] sum_re;
-    logic signed [16:0] sum_im;
-    logic [2:0]         inversions_re;
-    logic [2:0]         inversions_im;
+    logic signed [12:0] term;
+    logic signed [16:0] sum;
+    logic [2:0]         inversions;
 
-    sum_re        = 17'(sample_re);
-    sum_im        = 17'(sample_im);
-    inversions_re = '0;
-    inversions_im = '0;
+    sum        = 17'(part ? sample_im : sample_re);
+    inversions = '0;
     for (int slot = 0; slot < 6; slot++) begin
       // TRAIN_SYM starts at d_109 and the positions at k = 112
       age    = position + 4'd3 - 4'(slot % 3);
@@ -121,43 +122,42 @@ module est_datapath
       if (age < 4'd12) begin
         symbol = TRAIN_SYM[slot < 3 ? first_sequence : second_sequence][age];
       end
-      tap_re  = 13'($signed(taps_re[slot]) >>> 4);
-      tap_im  = 13'($signed(taps_im[slot]) >>> 4);
-      term_re = symbol[0] ? tap_im : tap_re;
-      term_im = symbol[0] ? tap_re : tap_im;
+      tap_re = 13'($signed(taps_re[slot]) >>> 4);
+      tap_im = 13'($signed(taps_im[slot]) >>> 4);
+      term   = (symbol[0] ^ part) ? tap_im : tap_re;
       // -rot re: -hr, +hi, +hr, -hi; -rot im: -hi, -hr, +hi, +hr
-      if (symbol == 2'd0 || symbol == 2'd3) begin
-        term_re       = ~term_re;
-        inversions_re = inversions_re + 3'd1;
+      if (symbol == 2'd0 || symbol == (part ? 2'd1 : 2'd3)) begin
+        term       = ~term;
+        inversions = inversions + 3'd1;
       end
-      if (symbol == 2'd0 || symbol == 2'd1) begin
-        term_im       = ~term_im;
-        inversions_im = inversions_im + 3'd1;
-      end
-      sum_re = sum_re + 17'(term_re);
-      sum_im = sum_im + 17'(term_im);
+      sum = sum + 17'(term);
     end
     // The residual never exceeds 2048 + 6 * 4096 in magnitude, so 16 bits hold it.
-    residual_re = 16'(sum_re + 17'(inversions_re));
-    residual_im = 16'(sum_im + 17'(inversions_im));
+    residual = 16'(sum + 17'(inversions));
   end
 
-  // estimate >>> 4 for the energies
-  logic signed [15:0] scaled_re;
-  logic signed [15:0] scaled_im;
+  // estimate >>> 4 for the energies, re then im
+  logic signed [16:0] energy_tap;
+  logic signed [15:0] scaled;
 
-  assign scaled_re = 16'($signed(energy_from_last_tap ? taps_re[5] : taps_re[0]) >>> 4);
-  assign scaled_im = 16'($signed(energy_from_last_tap ? taps_im[5] : taps_im[0]) >>> 4);
+  always_comb begin
+    if (energy_from_last_tap) begin
+      energy_tap = part ? taps_im[5] : taps_re[5];
+    end else begin
+      energy_tap = part ? taps_im[0] : taps_re[0];
+    end
+  end
+
+  assign scaled = 16'(energy_tap >>> 4);
 
   // operand stage
-  // fit: operand0/1 = PQ re/im, operand2/3 = y re/im
-  // statistics: operand0/1 = the value to square, re/im
+  // fit: operand0/1 = PQ re/im, with y read from the store a cycle later
+  // statistics: operand0 = the component to square
   logic signed [15:0] operand0;
   logic signed [15:0] operand1;
-  logic signed [11:0] operand2;
-  logic signed [11:0] operand3;
   logic               operand_mac;
   logic               operand_mac_valid;
+  logic               operand_part;
   logic               operand_first;
   logic               operand_last;
   logic [1:0]         operand_kind;
@@ -185,48 +185,47 @@ module est_datapath
   end
 
   always_ff @(posedge clk) begin
+    operand_part <= part;
     if (mac_issue) begin
       operand0      <= coefficient_re;
       operand1      <= coefficient_im;
-      operand2      <= sample_re;
-      operand3      <= sample_im;
       operand_first <= position == 4'd0;
       operand_last  <= position == 4'd8;
     end else if (residual_issue) begin
-      operand0 <= residual_re;
-      operand1 <= residual_im;
+      operand0 <= residual;
     end else if (energy_issue) begin
-      operand0 <= scaled_re;
-      operand1 <= scaled_im;
+      operand0 <= scaled;
     end
   end
 
   // multipliers
+  // fit, first cycle: PQr * yr and PQi * yi; second cycle: PQr * yi and PQi * yr
   // A square x * x is taken as x * x[10:0] + (x * (x >>> 11) << 11), so that
-  // the second factors stay within 12 bits.
+  // the second factors stay within 12 bits. With |PQ| <= 5120 a fit product
+  // takes 25 bits, and the two parts of a square 27 and 21 bits.
   logic signed [15:0] factor0;
   logic signed [15:0] factor1;
-  logic signed [15:0] factor2;
-  logic signed [15:0] factor3;
   logic signed [11:0] multiplier0;
   logic signed [11:0] multiplier1;
-  logic signed [11:0] multiplier2;
-  logic signed [11:0] multiplier3;
 
-  assign factor0     = operand0;
-  assign factor1     = operand_mac ? operand1 : operand0;
-  assign factor2     = operand_mac ? operand0 : operand1;
-  assign factor3     = operand1;
-  assign multiplier0 = operand_mac ? operand2 : {1'b0, operand0[10:0]};
-  assign multiplier1 = operand_mac ? operand3 : 12'(operand0 >>> 11);
-  assign multiplier2 = operand_mac ? operand3 : {1'b0, operand1[10:0]};
-  assign multiplier3 = operand_mac ? operand2 : 12'(operand1 >>> 11);
+  always_comb begin
+    if (operand_mac) begin
+      factor0     = operand0;
+      factor1     = operand1;
+      multiplier0 = operand_part ? sample_im : sample_re;
+      multiplier1 = operand_part ? sample_re : sample_im;
+    end else begin
+      factor0     = operand0;
+      factor1     = operand0;
+      multiplier0 = {1'b0, operand0[10:0]};
+      multiplier1 = 12'(operand0 >>> 11);
+    end
+  end
 
-  logic signed [27:0] product0;
-  logic signed [27:0] product1;
-  logic signed [27:0] product2;
-  logic signed [27:0] product3;
+  logic signed [26:0] product0;
+  logic signed [24:0] product1;
   logic               product_mac_valid;
+  logic               product_part;
   logic               product_first;
   logic               product_last;
   logic [1:0]         product_kind;
@@ -242,93 +241,100 @@ module est_datapath
   end
 
   always_ff @(posedge clk) begin
-    product0      <= factor0 * multiplier0;
-    product1      <= factor1 * multiplier1;
-    product2      <= factor2 * multiplier2;
-    product3      <= factor3 * multiplier3;
+    product0      <= 27'(factor0 * multiplier0);
+    product1      <= 25'(factor1 * multiplier1);
+    product_part  <= operand_part;
     product_first <= operand_first;
     product_last  <= operand_last;
   end
 
-  // fit accumulators
-  logic signed [33:0] accumulator_re;
-  logic signed [33:0] accumulator_im;
-  logic signed [33:0] accumulator_base_re;
-  logic signed [33:0] accumulator_base_im;
-  logic               accumulator_last;
+  // Accumulators. One adder serves the fit and the statistics, which never
+  // overlap. The fit sums share their registers with the residual power and
+  // the first energy, which are cleared at the start of every statistics pass
+  // and read before the next fit.
+  logic [31:0] sum_first;
+  logic [29:0] sum_second;
+  logic [29:0] sum_third;
+  logic        error_saturated;
+  logic        accumulator_last;
+  logic [32:0] adder_base;
+  logic [32:0] adder_second;
+  logic [32:0] adder_next;
 
-  assign accumulator_base_re = product_first ? 34'sd0 : accumulator_re;
-  assign accumulator_base_im = product_first ? 34'sd0 : accumulator_im;
+  always_comb begin
+    if (product_mac_valid) begin
+      if (product_first) begin
+        adder_base = '0;
+      end else if (product_part) begin
+        adder_base = 33'($signed(sum_second[SUM_BITS-1:0]));
+      end else begin
+        adder_base = 33'($signed(sum_first[SUM_BITS-1:0]));
+      end
+    end else begin
+      case (product_kind)
+        KIND_FIRST:  adder_base = 33'(sum_second);
+        KIND_SECOND: adder_base = 33'(sum_third);
+        default:     adder_base = 33'(sum_first);
+      endcase
+    end
+  end
+
+  // PQi * yi is subtracted in the first cycle of a fit issue, as its inverse
+  // plus one. A square adds its upper product 11 places up.
+  always_comb begin
+    if (!product_mac_valid) begin
+      adder_second = 33'(product1) <<< 11;
+    end else if (product_part) begin
+      adder_second = 33'(product1);
+    end else begin
+      adder_second = ~33'(product1);
+    end
+  end
+
+  assign adder_next = adder_base + 33'(product0) + adder_second + 33'(product_mac_valid && !product_part);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       accumulator_last <= 1'b0;
     end else begin
-      accumulator_last <= product_mac_valid && product_last;
+      accumulator_last <= product_mac_valid && product_part && product_last;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (product_mac_valid) begin
-      accumulator_re <= accumulator_base_re + 34'(product0) - 34'(product1);
-      accumulator_im <= accumulator_base_im + 34'(product2) + 34'(product3);
-    end
-  end
-
-  assign result_valid = accumulator_last;
-  assign result_re    = saturate17(accumulator_re);
-  assign result_im    = saturate17(accumulator_im);
-
-  // statistics accumulators, one adder shared by the three sums
-  logic [30:0] square_pair;
-  logic [1:0]  square_kind;
-  logic [36:0] error_sum;
-  logic [29:0] energy_sum_first;
-  logic [29:0] energy_sum_second;
-  logic [36:0] statistic_base;
-  logic [36:0] statistic_next;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      square_kind <= KIND_NONE;
-    end else begin
-      square_kind <= product_kind;
-    end
-  end
-
-  // |x| <= 26624, so x**2 + y**2 stays below 2**31
-  always_ff @(posedge clk) begin
-    square_pair <= 31'(33'(product0) + (33'(product1) <<< 11) + 33'(product2) + (33'(product3) <<< 11));
-  end
-
-  always_comb begin
-    case (square_kind)
-      KIND_FIRST:  statistic_base = 37'(energy_sum_first);
-      KIND_SECOND: statistic_base = 37'(energy_sum_second);
-      default:     statistic_base = error_sum;
-    endcase
-  end
-
-  assign statistic_next = statistic_base + 37'(square_pair);
-
+  // The residual power only grows, so a carry out of 32 bits saturates it for
+  // the rest of the pass.
   always_ff @(posedge clk) begin
     if (stats_clear) begin
-      error_sum         <= '0;
-      energy_sum_first  <= '0;
-      energy_sum_second <= '0;
+      sum_first       <= '0;
+      sum_second      <= '0;
+      sum_third       <= '0;
+      error_saturated <= 1'b0;
+    end else if (product_mac_valid) begin
+      if (product_part) begin
+        sum_second <= adder_next[29:0];
+      end else begin
+        sum_first <= adder_next[31:0];
+      end
     end else begin
-      case (square_kind)
-        KIND_PRES:   error_sum         <= statistic_next;
-        KIND_FIRST:  energy_sum_first  <= statistic_next[29:0];
-        KIND_SECOND: energy_sum_second <= statistic_next[29:0];
+      case (product_kind)
+        KIND_PRES: begin
+          sum_first       <= adder_next[31:0];
+          error_saturated <= error_saturated || adder_next[32];
+        end
+        KIND_FIRST:  sum_second <= adder_next[29:0];
+        KIND_SECOND: sum_third  <= adder_next[29:0];
         default:     ;
       endcase
     end
   end
 
+  assign result_valid = accumulator_last;
+  assign result_re    = saturate17(sum_first[SUM_BITS-1:0]);
+  assign result_im    = saturate17(sum_second[SUM_BITS-1:0]);
+
   // usat32
-  assign pres          = error_sum[36:32] != '0 ? 32'hFFFF_FFFF : error_sum[31:0];
-  assign energy_first  = {2'b00, energy_sum_first};
-  assign energy_second = {2'b00, energy_sum_second};
+  assign pres          = error_saturated ? 32'hFFFF_FFFF : sum_first;
+  assign energy_first  = {2'b00, sum_second};
+  assign energy_second = {2'b00, sum_third};
 
 endmodule

@@ -2,7 +2,6 @@
 module est_estimate_ring (
   input  logic              clk,
   input  logic              fill_result,
-  input  logic              fill_zero,
   input  logic              fill_stored,
   input  logic              rotate,
   input  logic [16:0]       result_re,
@@ -22,16 +21,13 @@ module est_estimate_ring (
   logic [16:0] fill_re;
   logic [16:0] fill_im;
 
-  assign shift = fill_result || fill_zero || fill_stored || rotate;
+  assign shift = fill_result || fill_stored || rotate;
 
   // a stored tap is used as stored << 1
   always_comb begin
     if (fill_result) begin
       fill_re = result_re;
       fill_im = result_im;
-    end else if (fill_zero) begin
-      fill_re = '0;
-      fill_im = '0;
     end else if (fill_stored) begin
       fill_re = {stored[15:0], 1'b0};
       fill_im = {stored[31:16], 1'b0};

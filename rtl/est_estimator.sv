@@ -1,7 +1,7 @@
 // Joint estimator: least-squares channel of the desired user and one co-channel
 // interferer from the midamble, on four branches. We read the 18 midamble
 // words once and run the fits that the interferer setting asks for through
-// one complex multiply-accumulate datapath, keeping only the latest fit and
+// one datapath of two multipliers, keeping only the latest fit and
 // recomputing an earlier one when it wins. The threshold then chooses between
 // the new estimate, which is written back to the channel store, and the
 // stored one.
@@ -184,6 +184,21 @@ module est_estimator
     end
   end
 
+  // Fit, residual and energy issues take two cycles each, re then im, and
+  // their counters move on the second.
+  logic paced;
+  logic beat;
+
+  assign paced = state == MAC || state == RESIDUAL || state == ENERGY;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat <= 1'b0;
+    end else begin
+      beat <= paced && !beat;
+    end
+  end
+
   // statistics of the pass just finished
   logic [31:0] pres;
   logic [31:0] energy_first;
@@ -240,15 +255,17 @@ module est_estimator
 
         // slot, then branch, then position, so that results arrive in ring order
         MAC: begin
-          issue_position <= issue_position + 4'd1;
-          if (issue_position == 4'd8) begin
-            issue_position <= '0;
-            issue_branch   <= issue_branch + 2'd1;
-            if (issue_branch == 2'd3) begin
-              issue_slot <= issue_slot + 3'd1;
-              if (issue_slot == last_slot) begin
-                state       <= MAC_DRAIN;
-                drain_count <= '0;
+          if (beat) begin
+            issue_position <= issue_position + 4'd1;
+            if (issue_position == 4'd8) begin
+              issue_position <= '0;
+              issue_branch   <= issue_branch + 2'd1;
+              if (issue_branch == 2'd3) begin
+                issue_slot <= issue_slot + 3'd1;
+                if (issue_slot == last_slot) begin
+                  state       <= MAC_DRAIN;
+                  drain_count <= '0;
+                end
               end
             end
           end
@@ -275,22 +292,26 @@ module est_estimator
         end
 
         RESIDUAL: begin
-          issue_position <= issue_position + 4'd1;
-          step           <= '0;
-          if (issue_position == 4'd8) begin
-            issue_position <= '0;
-            issue_branch   <= issue_branch + 2'd1;
-            if (issue_branch == 2'd3) begin
-              state <= ENERGY;
+          step <= '0;
+          if (beat) begin
+            issue_position <= issue_position + 4'd1;
+            if (issue_position == 4'd8) begin
+              issue_position <= '0;
+              issue_branch   <= issue_branch + 2'd1;
+              if (issue_branch == 2'd3) begin
+                state <= ENERGY;
+              end
             end
           end
         end
 
         ENERGY: begin
-          step <= step + 6'd1;
-          if (step == 6'd23) begin
-            state       <= STATS_DRAIN;
-            drain_count <= '0;
+          if (beat) begin
+            step <= step + 6'd1;
+            if (step == 6'd23) begin
+              state       <= STATS_DRAIN;
+              drain_count <= '0;
+            end
           end
         end
 
@@ -443,13 +464,23 @@ module est_estimator
   assign residual_issue = state == RESIDUAL;
   assign energy_issue   = state == ENERGY;
 
+  // The multipliers read the sample one cycle after each fit issue, so the
+  // store turns one cycle late in a fit.
+  logic mac_rotate;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mac_rotate <= 1'b0;
+    end else begin
+      mac_rotate <= mac_issue && beat;
+    end
+  end
+
   est_sample_store u_samples (
     .clk         (clk),
     .shift_in    (response_accept),
-    .shift_phase (response_phase),
     .sample_pair (rd_rsp_data),
-    .rotate      (mac_issue || residual_issue),
-    .branch      (issue_branch),
+    .rotate      (mac_rotate || (residual_issue && beat)),
     .head        (sample)
   );
 
@@ -460,7 +491,6 @@ module est_estimator
   logic [16:0]      result_re;
   logic [16:0]      result_im;
   logic             fill_result;
-  logic             fill_zero;
   logic             fill_stored;
   logic             rotate;
   logic [31:0]      stored_lane;
@@ -473,16 +503,17 @@ module est_estimator
   assign energy_of_second     = step >= 6'd11 && step <= 6'd22;
   assign stored_lane          = step[0] ? chs_rdata[31:0] : chs_rdata[63:32];
 
-  assign fill_result = result_valid;
-  assign fill_zero   = state == ZERO_FILL;
+  // The accumulators are cleared at the end of a fit, so that the result
+  // reads zero for the interferer slots of a desired-only fit.
+  assign fill_result = result_valid || state == ZERO_FILL;
 
   // stored words 0 to 5 arrive three steps after each read
   assign fill_stored = state == LOAD && step >= 6'd3 && step <= 6'd14;
 
   always_comb begin
     case (state)
-      RESIDUAL: rotate = issue_position == 4'd8 && issue_branch != 2'd3;
-      ENERGY:   rotate = step != 6'd2 && step != 6'd4 && step != 6'd23;
+      RESIDUAL: rotate = beat && issue_position == 4'd8 && issue_branch != 2'd3;
+      ENERGY:   rotate = beat && step != 6'd2 && step != 6'd4 && step != 6'd23;
       LOAD:     rotate = step >= 6'd15;
       WRITE:    rotate = step[0];
       default:  rotate = 1'b0;
@@ -492,7 +523,6 @@ module est_estimator
   est_estimate_ring u_ring (
     .clk         (clk),
     .fill_result (fill_result),
-    .fill_zero   (fill_zero),
     .fill_stored (fill_stored),
     .rotate      (rotate),
     .result_re   (result_re),
@@ -509,9 +539,10 @@ module est_estimator
     .mac_issue            (mac_issue),
     .residual_issue       (residual_issue),
     .energy_issue         (energy_issue),
+    .part                 (beat),
     .energy_from_last_tap (energy_from_last_tap),
     .energy_of_second     (energy_of_second),
-    .stats_clear          (state == MAC_DRAIN),
+    .stats_clear          (state == MAC_DRAIN && drain_count == 2'd2),
     .fit                  (pass_fit),
     .unknown              (issue_unknown),
     .position             (issue_position),

@@ -1,33 +1,30 @@
-// Midamble samples of one burst, one ring of nine positions per branch
+// Midamble samples of one burst, one ring of 36 entries, branch by branch
 module est_sample_store (
   input  logic        clk,
   input  logic        shift_in,
-  input  logic        shift_phase,
   input  logic [47:0] sample_pair,
   input  logic        rotate,
-  input  logic [1:0]  branch,
   output logic [23:0] head
 );
 
-  // ring[beta][0] is the oldest position; a rotation brings the next one up
-  logic [23:0] ring [4][9];
+  // The ring is two chains of 18 entries. While filling, the first chain takes
+  // antenna 0 and the second antenna 1, phase 0 and then phase 1 of each
+  // position, so that entry 9 * beta + position holds branch beta. A rotation
+  // moves every entry one place towards the head, and 36 of them realign it.
+  logic [23:0] first_chain [18];
+  logic [23:0] second_chain [18];
 
   always_ff @(posedge clk) begin
-    for (int beta = 0; beta < 4; beta++) begin
-      if (shift_in && beta[0] == shift_phase) begin
-        for (int position = 0; position < 8; position++) begin
-          ring[beta][position] <= ring[beta][position + 1];
-        end
-        ring[beta][8] <= beta[1] ? sample_pair[47:24] : sample_pair[23:0];
-      end else if (rotate && beta[1:0] == branch) begin
-        for (int position = 0; position < 8; position++) begin
-          ring[beta][position] <= ring[beta][position + 1];
-        end
-        ring[beta][8] <= ring[beta][0];
+    if (shift_in || rotate) begin
+      for (int index = 0; index < 17; index++) begin
+        first_chain[index]  <= first_chain[index + 1];
+        second_chain[index] <= second_chain[index + 1];
       end
+      first_chain[17]  <= shift_in ? sample_pair[23:0] : second_chain[0];
+      second_chain[17] <= shift_in ? sample_pair[47:24] : first_chain[0];
     end
   end
 
-  assign head = ring[branch][0];
+  assign head = first_chain[0];
 
 endmodule
