@@ -351,9 +351,11 @@ at the step boundary. The tracker and combiner advance only with the detector's
 steps, so the three stay aligned however long ``soft_ready`` is low.
 
 The estimator works on the next queued burst while the chain detects the
-current one, so its time is hidden in the steady state. The next burst's seed
-covariance is read and its seed weights computed when the combiner's weight
-engine is free, before the burst's first step.
+current one, so its time is hidden in the steady state. Once the next
+burst's estimate is done, its seed covariance is read and its seed weights
+computed while the current burst's forward half finishes, so that the next
+burst starts with them ready. If both bursts have the same carrier and
+timeslot, the seed is read only after the current burst's write-back.
 
 Capture
 -------

@@ -1,8 +1,9 @@
 // Interference-plus-noise covariance of the four branches. R is held as
 // eight 64-bit words in covariance-store order and rotates through one
 // update stage, so an eight-cycle pass updates every value or moves every
-// word to or from the store. The seed shifts in the stored entry or a
-// scaled identity, and the forward half ends with a write-back pass.
+// word to or from the store. A read pass fetches a seed entry, or makes a
+// scaled identity, either into R or out to the weight engine, which also
+// receives the updated words of each snapshot pass.
 module cov_tracker (
   input  logic         clk,
   input  logic         rst_n,
@@ -18,15 +19,22 @@ module cov_tracker (
   input  logic         seed_request,
   output logic         seed_identity,
 
+  // covariance words to the weight engine
+  input  logic         stream_request,
+  input  logic         stream_next,
+  output logic         stream_accept,
+  output logic         load_valid,
+  output logic [63:0]  load_word,
+
   // update
   input  logic         update_go,
   input  logic         update_last,
+  input  logic         update_snapshot,
   input  logic [5:0]   best_sym,
   input  logic [95:0]  sample,
   output logic         sample_late,
   input  logic [311:0] hh,
   output logic         accept,
-  output logic [511:0] cov,
   output logic         cov_idle,
 
   // covariance store
@@ -68,14 +76,36 @@ module cov_tracker (
   // store valid bits
   logic [31:0] entry_valid;
   logic [4:0]  entry;
+  logic [4:0]  next_entry;
 
   assign entry = {carrier, timeslot};
+  assign next_entry = {start_carrier, start_ts};
+
+  // Read passes. A pass for the prepared burst takes its entry, Pres and
+  // forgetting shift straight from the descriptor inputs, which hold until
+  // its chain_start.
+  logic       pass_active;
+  logic       pass_to_stage;
+  logic       pass_next;
+  logic       pass_from_store;
+  logic [3:0] pass_count;
+  logic       stage_pending;
+  logic       writeback_done;
+  logic       stage_begin;
+  logic       stream_blocked;
+  logic [4:0] pass_entry;
+
+  assign pass_entry = pass_next ? next_entry : entry;
 
   // identity seed value max(1, min(2^31 - 1, (Pres << F) >> 5))
+  logic [31:0] pass_pres;
+  logic [2:0]  pass_forget;
   logic [37:0] scaled_pres;
   logic [31:0] identity_value;
 
-  assign scaled_pres = ({6'd0, pres} << forget) >> 5;
+  assign pass_pres = pass_next ? start_pres : pres;
+  assign pass_forget = pass_next ? 3'd3 + 3'(start_ff_shift) : forget;
+  assign scaled_pres = ({6'd0, pass_pres} << pass_forget) >> 5;
 
   always_comb begin
     if (scaled_pres > 38'h007fff_ffff) begin
@@ -87,21 +117,27 @@ module cov_tracker (
     end
   end
 
-  // sequencing
-  logic       seeding;
-  logic       seed_from_store;
-  logic [3:0] seed_count;
+  // update and write-back sequencing
   logic       updating;
   logic [3:0] update_count;
+  logic       snapshot_pass;
   logic       write_pending;
   logic       writing;
   logic [2:0] write_count;
+  logic       stage_pass;
 
-  assign cov_idle = !seeding && !updating && !writing && !write_pending;
+  assign stage_pass = pass_active && pass_to_stage;
+  assign cov_idle = !stage_pending && !stage_pass && !updating && !writing && !write_pending;
 
   // The last cycle of an update only rotates the last word in, from
   // products already registered, so the next update may start there.
-  assign accept = !seeding && !writing && !write_pending && (!updating || update_count == 4'd8);
+  assign accept = !stage_pending && !stage_pass && !writing && !write_pending && (!updating || update_count == 4'd8);
+
+  // The prepared burst's entry is read only after the current burst has
+  // written the same entry back.
+  assign stream_blocked = stream_next && (next_entry == entry) && !writeback_done;
+  assign stage_begin = stage_pending && !pass_active && !updating && !writing && !write_pending;
+  assign stream_accept = stream_request && !stream_blocked && !stage_pending && !pass_active && !writing && !write_pending;
 
   // error vector
   logic signed [11:0] error_re [4];
@@ -257,15 +293,15 @@ module cov_tracker (
   assign updated_low = 32'(clamp(64'(head_low) - 64'(head_low >>> forget) + increment_low, 32));
   assign updated_high = 32'(clamp(64'(head_high) - 64'(head_high >>> forget) + increment_high, 32));
 
-  // incoming word of a seed
+  // incoming word of a read pass
   logic [63:0] seed_word;
   logic        seed_diagonal;
 
   // words 0 and 1 arrive at counts 2 and 3
-  assign seed_diagonal = (seed_count[3:1] == 3'd1);
+  assign seed_diagonal = (pass_count[3:1] == 3'd1);
 
   always_comb begin
-    if (seed_from_store) begin
+    if (pass_from_store) begin
       seed_word = cvs_rdata;
     end else if (seed_diagonal) begin
       seed_word = {identity_value, identity_value};
@@ -281,7 +317,7 @@ module cov_tracker (
   always_comb begin
     rotate = 1'b0;
     rotate_in = stage[0];
-    if (seeding && seed_count >= 4'd2) begin
+    if (stage_pass && pass_count >= 4'd2) begin
       rotate = 1'b1;
       rotate_in = seed_word;
     end else if (product_valid) begin
@@ -314,38 +350,58 @@ module cov_tracker (
     end
   end
 
-  for (genvar index = 0; index < 8; index++) begin : g_cov
-    assign cov[64 * index +: 64] = stage[index];
-  end
+  // words to the engine
+  assign load_valid = (pass_active && !pass_to_stage && pass_count >= 4'd2) || (product_valid && snapshot_pass);
+  assign load_word = pass_active ? seed_word : {updated_high, updated_low};
 
   // control
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      seeding <= 1'b0;
-      seed_from_store <= 1'b0;
-      seed_count <= 4'd0;
+      pass_active <= 1'b0;
+      pass_to_stage <= 1'b0;
+      pass_next <= 1'b0;
+      pass_from_store <= 1'b0;
+      pass_count <= 4'd0;
+      stage_pending <= 1'b0;
+      writeback_done <= 1'b1;
       seed_identity <= 1'b0;
       updating <= 1'b0;
       update_count <= 4'd0;
+      snapshot_pass <= 1'b0;
       product_valid <= 1'b0;
       write_pending <= 1'b0;
       writing <= 1'b0;
       write_count <= 3'd0;
       entry_valid <= 32'd0;
     end else begin
-      // seed at the burst start and when the forward half is prepared
+      // seed of R at the burst start and when the forward half is prepared
+      if (chain_start) begin
+        seed_identity <= !entry_valid[next_entry];
+        writeback_done <= 1'b0;
+      end
       if (chain_start || seed_request) begin
-        seeding <= 1'b1;
-        seed_count <= 4'd0;
-      end else if (seeding) begin
-        seed_count <= seed_count + 4'd1;
-        if (seed_count == 4'd9) begin
-          seeding <= 1'b0;
+        stage_pending <= 1'b1;
+      end else if (stage_begin) begin
+        stage_pending <= 1'b0;
+      end
+
+      // read passes
+      if (stage_begin || stream_accept) begin
+        pass_active <= 1'b1;
+        pass_to_stage <= stage_begin;
+        pass_next <= !stage_begin && stream_next && !chain_start;
+        pass_count <= 4'd0;
+      end else if (pass_active) begin
+        pass_count <= pass_count + 4'd1;
+        if (pass_count == 4'd9) begin
+          pass_active <= 1'b0;
+        end
+        if (chain_start) begin
+          pass_next <= 1'b0;
         end
       end
-      if (seeding && seed_count == 4'd0) begin
-        seed_from_store <= entry_valid[entry];
-        seed_identity <= !entry_valid[entry];
+      if (pass_active && pass_count == 4'd0) begin
+        pass_from_store <= entry_valid[pass_entry];
       end
 
       // update pass
@@ -353,6 +409,7 @@ module cov_tracker (
       if (update_go) begin
         updating <= 1'b1;
         update_count <= 4'd0;
+        snapshot_pass <= update_snapshot;
         write_pending <= update_last;
       end else if (updating) begin
         update_count <= update_count + 4'd1;
@@ -362,7 +419,7 @@ module cov_tracker (
       end
 
       // write-back pass after the last update
-      if (write_pending && !updating) begin
+      if (write_pending && !updating && !pass_active) begin
         write_pending <= 1'b0;
         writing <= 1'b1;
         write_count <= 3'd0;
@@ -371,6 +428,7 @@ module cov_tracker (
         write_count <= write_count + 3'd1;
         if (write_count == 3'd7) begin
           writing <= 1'b0;
+          writeback_done <= 1'b1;
           entry_valid[entry] <= 1'b1;
         end
       end
@@ -378,21 +436,21 @@ module cov_tracker (
   end
 
   // The first read goes out in the cycle the valid bit is looked up.
-  logic seed_from_store_now;
+  logic pass_from_store_now;
 
-  assign seed_from_store_now = (seed_count == 4'd0) ? entry_valid[entry] : seed_from_store;
+  assign pass_from_store_now = (pass_count == 4'd0) ? entry_valid[pass_entry] : pass_from_store;
 
   // store port
   always_comb begin
     cvs_en = 1'b0;
     cvs_we = 1'b0;
-    cvs_addr = {entry, seed_count[2:0]};
+    cvs_addr = {pass_entry, pass_count[2:0]};
     cvs_wdata = stage[0];
     if (writing) begin
       cvs_en = 1'b1;
       cvs_we = 1'b1;
       cvs_addr = {entry, write_count};
-    end else if (seeding && seed_from_store_now && seed_count < 4'd8) begin
+    end else if (pass_active && pass_from_store_now && pass_count < 4'd8) begin
       cvs_en = 1'b1;
     end
   end

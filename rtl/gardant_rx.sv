@@ -165,6 +165,7 @@ module gardant_rx
   logic         est_busy;
   logic         est_done;
   logic         est_take;
+  logic         chain_prepare;
   logic         chain_start;
   logic [2:0]   chain_carrier;
   logic [1:0]   chain_ts;
@@ -197,6 +198,7 @@ module gardant_rx
     .est_busy         (est_busy),
     .est_done         (est_done),
     .est_take         (est_take),
+    .chain_prepare    (chain_prepare),
     .chain_start      (chain_start),
     .chain_carrier    (chain_carrier),
     .chain_ts         (chain_ts),
@@ -287,6 +289,7 @@ module gardant_rx
   wcb_combiner u_wcb (
     .clk            (clk_gated),
     .rst_n          (rst_n),
+    .chain_prepare  (chain_prepare),
     .chain_start    (chain_start),
     .start_carrier  (chain_carrier),
     .start_ts       (chain_ts),

@@ -1,8 +1,9 @@
 // Burst scheduler and root clock-gate control.
 // Completed bursts wait in the queue. The head is popped when the estimator
-// is free, with its carrier's configuration sampled at that moment, and it
-// moves on to the chain once the estimate is done and the previous burst has
-// left. The chain's end releases the slot-buffer half.
+// is free, with its carrier's configuration sampled at that moment. Once the
+// estimate is done the burst is announced to the chain with chain_prepare,
+// and it moves on to the chain once the previous burst has left. The
+// chain's end releases the slot-buffer half.
 module sch_scheduler
   import gardant_rx_pkg::*;
 (
@@ -37,6 +38,7 @@ module sch_scheduler
   output logic         est_take,
 
   // chain
+  output logic         chain_prepare,
   output logic         chain_start,
   output logic [2:0]   chain_carrier,
   output logic [1:0]   chain_ts,
@@ -74,11 +76,14 @@ module sch_scheduler
   // occupancy of the estimator and the chain
   logic est_loaded;
   logic chain_loaded;
+  logic prepared;
+  logic prepare;
   logic move_to_chain;
   logic [1:0] est_ff_shift;
 
   assign pop = gate_enable & (queue_count != 5'd0) & ~est_loaded;
-  assign move_to_chain = est_loaded & est_done & ~est_start & ~chain_loaded & ~chain_busy;
+  assign prepare = est_loaded & est_done & ~est_start & ~prepared;
+  assign move_to_chain = est_loaded & est_done & ~est_start & prepared & ~chain_loaded & ~chain_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -86,12 +91,20 @@ module sch_scheduler
       chain_loaded <= 1'b0;
       est_start <= 1'b0;
       est_take <= 1'b0;
+      chain_prepare <= 1'b0;
       chain_start <= 1'b0;
+      prepared <= 1'b0;
       release_valid <= 1'b0;
     end else begin
       est_start <= pop;
       est_take <= move_to_chain;
+      chain_prepare <= prepare;
       chain_start <= move_to_chain;
+      if (prepare) begin
+        prepared <= 1'b1;
+      end else if (move_to_chain) begin
+        prepared <= 1'b0;
+      end
       release_valid <= chain_loaded & chain_done;
       if (pop) begin
         est_loaded <= 1'b1;
@@ -125,13 +138,19 @@ module sch_scheduler
     end
   end
 
+  // The descriptor goes out with chain_prepare and holds through
+  // chain_start, while the burst in the chain keeps its own copy for the
+  // release.
+  logic [2:0] run_carrier;
+  logic       run_half;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       chain_carrier <= '0;
       chain_ts <= '0;
       chain_half <= 1'b0;
       chain_ff_shift <= '0;
-    end else if (move_to_chain) begin
+    end else if (prepare) begin
       chain_carrier <= start_carrier;
       chain_ts <= start_ts;
       chain_half <= start_half;
@@ -141,11 +160,21 @@ module sch_scheduler
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      run_carrier <= '0;
+      run_half <= 1'b0;
+    end else if (move_to_chain) begin
+      run_carrier <= chain_carrier;
+      run_half <= chain_half;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       release_carrier <= '0;
       release_half <= 1'b0;
     end else if (chain_loaded && chain_done) begin
-      release_carrier <= chain_carrier;
-      release_half <= chain_half;
+      release_carrier <= run_carrier;
+      release_half <= run_half;
     end
   end
 

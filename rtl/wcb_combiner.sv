@@ -2,7 +2,10 @@
 // and the weight engine. Symbol vectors are fetched in step order into an
 // eight-entry ring, and z for the next step is formed ahead on two complex
 // multipliers. Blocks 0 and 1 of a half use the seed weights and block
-// j + 2 those of block j's snapshot, and z_valid waits for them.
+// j + 2 those of block j's snapshot, and z_valid waits for them. The seed
+// weights are computed again for the forward half during the backward
+// half's last block, and those of a prepared burst during the forward
+// half's last block.
 module wcb_combiner
   import gardant_rx_pkg::*;
 (
@@ -10,6 +13,7 @@ module wcb_combiner
   input  logic         rst_n,
 
   // burst descriptor
+  input  logic         chain_prepare,
   input  logic         chain_start,
   input  logic [2:0]   start_carrier,
   input  logic [1:0]   start_ts,
@@ -94,7 +98,7 @@ module wcb_combiner
   logic       prepared;
   logic       reseed_pending;
   logic       seed_request;
-  logic       prepare;
+  logic       forward_setup;
   logic       half_begin;
   logic       backward;
   logic [6:0] taken;
@@ -132,16 +136,24 @@ module wcb_combiner
   // covariance tracker
   logic         tracker_ready;
   logic         tracker_accept;
-  logic [511:0] tracker_cov;
   logic         update_go;
   logic         update_last;
   logic [95:0]  tracker_sample;
   logic         sample_late;
   logic [2:0]   sample_entry;
+  logic         snap_step;
+  logic         snap_take;
+  logic         stream_request;
+  logic         stream_next;
+  logic         stream_accept;
+  logic         load_valid;
+  logic [63:0]  load_word;
 
   assign tracker_ready = cov_idle;
   assign update_go = step_go && running;
   assign update_last = !backward && (taken == 7'(HALF_STEPS - 1));
+  assign snap_step = (taken[3:0] == 4'hf) && ((32'(taken[6:4]) + 2) * BLOCK_STEPS < HALF_STEPS);
+  assign snap_take = update_go && snap_step;
 
   // the tracker reads the vector of the step it updates, and again one
   // cycle later once taken has moved on
@@ -153,69 +165,83 @@ module wcb_combiner
   end
 
   cov_tracker u_cov (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .chain_start    (chain_start),
-    .start_carrier  (start_carrier),
-    .start_ts       (start_ts),
-    .start_ff_shift (start_ff_shift),
-    .start_pres     (start_pres),
-    .half_start     (half_start),
-    .half_dir       (half_dir),
-    .seed_request   (seed_request),
-    .seed_identity  (seed_identity),
-    .update_go      (update_go),
-    .update_last    (update_last),
-    .best_sym       (best_sym),
-    .sample         (tracker_sample),
-    .sample_late    (sample_late),
-    .hh             (hh),
-    .accept         (tracker_accept),
-    .cov            (tracker_cov),
-    .cov_idle       (cov_idle),
-    .cvs_en         (cvs_en),
-    .cvs_we         (cvs_we),
-    .cvs_addr       (cvs_addr),
-    .cvs_wdata      (cvs_wdata),
-    .cvs_rdata      (cvs_rdata)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .chain_start     (chain_start),
+    .start_carrier   (start_carrier),
+    .start_ts        (start_ts),
+    .start_ff_shift  (start_ff_shift),
+    .start_pres      (start_pres),
+    .half_start      (half_start),
+    .half_dir        (half_dir),
+    .seed_request    (seed_request),
+    .seed_identity   (seed_identity),
+    .stream_request  (stream_request),
+    .stream_next     (stream_next),
+    .stream_accept   (stream_accept),
+    .load_valid      (load_valid),
+    .load_word       (load_word),
+    .update_go       (update_go),
+    .update_last     (update_last),
+    .update_snapshot (snap_step),
+    .best_sym        (best_sym),
+    .sample          (tracker_sample),
+    .sample_late     (sample_late),
+    .hh              (hh),
+    .accept          (tracker_accept),
+    .cov_idle        (cov_idle),
+    .cvs_en          (cvs_en),
+    .cvs_we          (cvs_we),
+    .cvs_addr        (cvs_addr),
+    .cvs_wdata       (cvs_wdata),
+    .cvs_rdata       (cvs_rdata)
   );
 
-  // weight engine jobs: the seed at the burst start, then one snapshot
-  // per block whose weights are used two blocks later
-  logic         engine_start;
+  // Weight engine jobs: a seed, or one snapshot per block whose weights are
+  // used two blocks later. A seed job for the prepared burst reads that
+  // burst's channel from the estimator, which holds it until chain_start.
+  localparam int LAST_BLOCK = (HALF_STEPS - 1) / BLOCK_STEPS;
+
   logic         engine_busy;
   logic         engine_done;
   logic [431:0] engine_weights;
   logic [159:0] engine_taps;
-  logic         seed_pending;
-  logic         seed_ready;
-  logic         job_is_seed;
-  logic         snap_pending;
-  logic [2:0]   snap_block;
+  logic [311:0] engine_hh;
+  logic [311:0] prepared_hh;
+  logic         job_open;
+  logic         job_for_next;
   logic [2:0]   job_block;
   logic         result_valid;
+  logic         result_for_next;
   logic [2:0]   result_block;
-  logic         snap_step;
+  logic         seed_wanted;
+  logic         prepare_wanted;
+  logic         prepared_burst;
+  logic         burst_released;
+  logic         forward_seed_asked;
 
-  assign snap_step = (taken[3:0] == 4'hf) && ((32'(taken[6:4]) + 2) * BLOCK_STEPS < HALF_STEPS);
-  assign engine_start = tracker_ready && !engine_busy && !engine_done && (seed_pending || snap_pending);
+  for (genvar index = 0; index < 24; index++) begin : g_prepared_hh
+    assign prepared_hh[13 * index +: 13] = start_hu[17 * index + 4 +: 13];
+  end
+
+  assign engine_hh = job_for_next ? prepared_hh : hh;
+  assign stream_next = !seed_wanted;
+  assign stream_request = !job_open && !engine_busy && !result_valid && !snap_step && (seed_wanted || (prepare_wanted && burst_released));
 
   wcb_weight_engine u_engine (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .start    (engine_start),
-    .cov      (tracker_cov),
-    .hh       (hh),
-    .out_free (!result_valid),
-    .busy     (engine_busy),
-    .done     (engine_done),
-    .weights  (engine_weights),
-    .taps     (engine_taps)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .load_valid (load_valid),
+    .load_word  (load_word),
+    .hh         (engine_hh),
+    .out_free   (!result_valid),
+    .busy       (engine_busy),
+    .done       (engine_done),
+    .weights    (engine_weights),
+    .taps       (engine_taps)
   );
 
-  // weights in use and the seed weights
-  logic [431:0] seed_weights;
-  logic [159:0] seed_taps;
+  // weights in use
   logic signed [17:0] weight_re [12];
   logic signed [17:0] weight_im [12];
   logic [159:0] block_taps;
@@ -230,7 +256,7 @@ module wcb_combiner
   // blocks 0 and 1 share the seed weights, kept under block number 1
   assign wanted_block = (produced[6:4] == 3'd0) ? 3'd1 : produced[6:4];
   assign have_weights = weights_valid && (weights_block == wanted_block);
-  assign source_ready = (wanted_block == 3'd1) ? seed_ready : (result_valid && (result_block == wanted_block));
+  assign source_ready = result_valid && !result_for_next && (result_block == wanted_block);
 
   // combined stream
   logic        stream_busy;
@@ -246,80 +272,94 @@ module wcb_combiner
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      seed_pending <= 1'b0;
-      seed_ready <= 1'b0;
-      job_is_seed <= 1'b0;
-      snap_pending <= 1'b0;
-      snap_block <= 3'd0;
+      job_open <= 1'b0;
+      job_for_next <= 1'b0;
       job_block <= 3'd0;
       result_valid <= 1'b0;
+      result_for_next <= 1'b0;
       result_block <= 3'd0;
+      seed_wanted <= 1'b0;
+      prepare_wanted <= 1'b0;
+      prepared_burst <= 1'b0;
+      burst_released <= 1'b1;
+      forward_seed_asked <= 1'b0;
       weights_valid <= 1'b0;
       weights_block <= 3'd0;
     end else begin
-      if (chain_start) begin
-        seed_pending <= 1'b1;
-        seed_ready <= 1'b0;
-        snap_pending <= 1'b0;
+      if (engine_done) begin
+        job_open <= 1'b0;
+        result_valid <= 1'b1;
+        result_block <= job_block;
+        result_for_next <= job_for_next;
+      end
+
+      if (stream_accept) begin
+        job_open <= 1'b1;
+        job_for_next <= stream_next;
+        job_block <= 3'd1;
+        if (stream_next) begin
+          prepare_wanted <= 1'b0;
+        end else begin
+          seed_wanted <= 1'b0;
+        end
+      end
+
+      if (snap_take) begin
+        job_open <= 1'b1;
+        job_for_next <= 1'b0;
+        job_block <= taken[6:4] + 3'd2;
+      end
+
+      if (switch_weights) begin
+        weights_valid <= 1'b1;
+        weights_block <= wanted_block;
         result_valid <= 1'b0;
+      end
+
+      if (half_begin) begin
         weights_valid <= 1'b0;
-      end else begin
-        if (half_begin) begin
-          weights_valid <= 1'b0;
+      end
+
+      // the engine is free for the forward seed once the backward half's
+      // last block has its weights, and for the next burst likewise
+      if (active && backward && weights_valid && weights_block == 3'(LAST_BLOCK) && !forward_seed_asked) begin
+        seed_wanted <= 1'b1;
+        forward_seed_asked <= 1'b1;
+      end
+      if (active && !backward && weights_valid && weights_block == 3'(LAST_BLOCK)) begin
+        burst_released <= 1'b1;
+      end
+
+      if (chain_prepare) begin
+        prepare_wanted <= 1'b1;
+        prepared_burst <= 1'b1;
+      end
+
+      // A prepared job still waiting becomes the started burst's seed job,
+      // and one already running or done serves it as it is.
+      if (chain_start) begin
+        seed_wanted <= !prepared_burst || (prepare_wanted && !(stream_accept && stream_next));
+        prepare_wanted <= 1'b0;
+        prepared_burst <= 1'b0;
+        job_for_next <= 1'b0;
+        result_for_next <= 1'b0;
+        if (result_valid && !result_for_next) begin
           result_valid <= 1'b0;
         end
-
-        if (update_go && snap_step) begin
-          snap_pending <= 1'b1;
-          snap_block <= taken[6:4] + 3'd2;
-        end
-
-        if (engine_start) begin
-          job_is_seed <= seed_pending;
-          job_block <= snap_block;
-          if (seed_pending) begin
-            seed_pending <= 1'b0;
-          end else begin
-            snap_pending <= 1'b0;
-          end
-        end
-
-        if (engine_done) begin
-          if (job_is_seed) begin
-            seed_ready <= 1'b1;
-          end else begin
-            result_valid <= 1'b1;
-            result_block <= job_block;
-          end
-        end
-
-        if (switch_weights) begin
-          weights_valid <= 1'b1;
-          weights_block <= wanted_block;
-          if (wanted_block != 3'd1) begin
-            result_valid <= 1'b0;
-          end
-        end
+        burst_released <= 1'b0;
+        forward_seed_asked <= 1'b0;
+        weights_valid <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (engine_done && job_is_seed) begin
-      seed_weights <= engine_weights;
-      seed_taps <= engine_taps;
-    end
     if (switch_weights) begin
       for (int index = 0; index < 12; index++) begin
-        if (wanted_block == 3'd1) begin
-          weight_re[index] <= seed_weights[36 * index +: 18];
-          weight_im[index] <= seed_weights[36 * index + 18 +: 18];
-        end else begin
-          weight_re[index] <= engine_weights[36 * index +: 18];
-          weight_im[index] <= engine_weights[36 * index + 18 +: 18];
-        end
+        weight_re[index] <= engine_weights[36 * index +: 18];
+        weight_im[index] <= engine_weights[36 * index + 18 +: 18];
       end
-      block_taps <= (wanted_block == 3'd1) ? seed_taps : engine_taps;
+      block_taps <= engine_taps;
     end
   end
 
@@ -445,8 +485,8 @@ module wcb_combiner
   end
 
   // half progress and the presented step
-  assign prepare = active && backward && !prepared && (taken == 7'(HALF_STEPS));
-  assign half_begin = prepare || (half_start && !(prepared && !half_dir));
+  assign forward_setup = active && backward && !prepared && (taken == 7'(HALF_STEPS));
+  assign half_begin = forward_setup || (half_start && !(prepared && !half_dir));
   assign seed_request = reseed_pending && tracker_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -479,9 +519,9 @@ module wcb_combiner
       end else if (half_begin) begin
         active <= 1'b1;
         running <= half_start;
-        prepared <= prepare;
-        reseed_pending <= prepare || (half_start && !half_dir);
-        backward <= prepare ? 1'b0 : half_dir;
+        prepared <= forward_setup;
+        reseed_pending <= forward_setup || (half_start && !half_dir);
+        backward <= forward_setup ? 1'b0 : half_dir;
         taken <= 7'd0;
         produced <= 7'd0;
         fetched <= 7'd0;
@@ -543,8 +583,8 @@ module wcb_combiner
     end
   end
 
-  // A step may start only when the tracker can take its update, and a
-  // pending snapshot holds z_valid low until the engine has copied R.
-  assign z_valid = running && out_present && tracker_accept && !snap_pending && !reseed_pending;
+  // A step may start only when the tracker can take its update, and the
+  // step that ends a block only when the engine is free to take R.
+  assign z_valid = running && out_present && tracker_accept && !(snap_step && job_open) && !reseed_pending;
 
 endmodule

@@ -1,5 +1,6 @@
-// Whitening weights and effective taps from one covariance snapshot. The
-// snapshot is normalized and loaded in place, then factored as L D L^H with
+// Whitening weights and effective taps from one covariance. The eight
+// covariance words are shifted in as the tracker or the store delivers
+// them, normalized in place, then factored as L D L^H with
 // right-looking column updates, so each pivot's divide starts as soon as its
 // last update lands and the forward solves run beside it. The back
 // substitution interleaves the three taps and never waits, while a smaller
@@ -7,8 +8,8 @@
 module wcb_weight_engine (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         start,
-  input  logic [511:0] cov,
+  input  logic         load_valid,
+  input  logic [63:0]  load_word,
   input  logic [311:0] hh,
   input  logic         out_free,
   output logic         busy,
@@ -19,6 +20,7 @@ module wcb_weight_engine (
 
   typedef enum logic [3:0] {
     ST_IDLE,
+    ST_LOAD,
     ST_MAX,
     ST_NORM,
     ST_DELTA,
@@ -87,6 +89,7 @@ module wcb_weight_engine (
   logic signed [47:0] gain;
   logic signed [5:0]  weight_shift;
 
+  logic [2:0] load_count;
   logic [1:0] column;
   logic [1:0] row;
   logic [2:0] count_a;
@@ -814,6 +817,7 @@ module wcb_weight_engine (
       state <= ST_IDLE;
       busy <= 1'b0;
       done <= 1'b0;
+      load_count <= 3'd0;
       column <= 2'd0;
       row <= 2'd0;
       count_a <= 3'd0;
@@ -854,9 +858,19 @@ module wcb_weight_engine (
           gain_row <= 2'd3;
           gain_tap <= 2'd0;
           gain_done <= 1'b0;
-          if (start) begin
+          load_count <= 3'd1;
+          if (load_valid) begin
             busy <= 1'b1;
-            state <= ST_MAX;
+            state <= ST_LOAD;
+          end
+        end
+
+        ST_LOAD: begin
+          if (load_valid) begin
+            load_count <= load_count + 3'd1;
+            if (load_count == 3'd7) begin
+              state <= ST_MAX;
+            end
           end
         end
 
@@ -1057,15 +1071,19 @@ module wcb_weight_engine (
 
   // datapath registers
   always_ff @(posedge clk) begin
-    if (state == ST_IDLE && start) begin
-      diagonal[0] <= cov[31:0];
-      diagonal[1] <= cov[63:32];
-      diagonal[2] <= cov[95:64];
-      diagonal[3] <= cov[127:96];
-      for (int index = 0; index < 6; index++) begin
-        pair_re[index] <= cov[128 + 64 * index +: 32];
-        pair_im[index] <= cov[160 + 64 * index +: 32];
+    // Words arrive in store order, so after eight shifts the first word
+    // sits in diagonal 0 and 1.
+    if (load_valid && (state == ST_IDLE || state == ST_LOAD)) begin
+      diagonal[0] <= diagonal[2];
+      diagonal[1] <= diagonal[3];
+      diagonal[2] <= pair_re[0];
+      diagonal[3] <= pair_im[0];
+      for (int index = 0; index < 5; index++) begin
+        pair_re[index] <= pair_re[index + 1];
+        pair_im[index] <= pair_im[index + 1];
       end
+      pair_re[5] <= load_word[31:0];
+      pair_im[5] <= load_word[63:32];
     end
 
     if (state == ST_MAX) begin

@@ -12,6 +12,7 @@ module wcb_tb;
   always #5 clk = ~clk;
 
   // device under test
+  logic         chain_prepare = 1'b0;
   logic         chain_start = 1'b0;
   logic [2:0]   start_carrier = '0;
   logic [1:0]   start_ts = '0;
@@ -65,6 +66,10 @@ module wcb_tb;
   logic [31:0] backward_g [35];
   logic [31:0] forward_g [35];
 
+  // descriptor of the burst that is prepared next
+  logic [33:0] next_hu_lines [12];
+  logic [31:0] next_estimate [6];
+
   function automatic logic [31:0] exp_z(input int half, input int index);
     return (half == 0) ? backward_z[index] : forward_z[index];
   endfunction
@@ -105,6 +110,9 @@ module wcb_tb;
   int rd_latency = 5;
   int step_slack = 0;
   int bursts = 1;
+  int prepare_step = 40;
+  int prepare_gap = 1;
+  bit no_prepare = 0;
   int current_half = 0;
   int cycle = 0;
 
@@ -207,9 +215,13 @@ module wcb_tb;
     end
   end
 
-  // weight engine results against the model's blocks
+  // Weight engine results against the model's blocks. Seed weights of a
+  // prepared burst are kept and checked once that burst's dump is loaded.
   int engine_cycles = 0;
   int engine_longest = 0;
+  bit          prepared_result = 0;
+  logic [35:0] prepared_w [12];
+  logic [31:0] prepared_g [5];
 
   always @(posedge clk) begin
     if (rst_n && dut.u_engine.busy) begin
@@ -217,23 +229,46 @@ module wcb_tb;
     end
     if (rst_n && dut.u_engine.done) begin
       int block;
-      block = dut.job_is_seed ? 0 : int'(dut.job_block);
+      block = (dut.job_block == 3'd1) ? 0 : int'(dut.job_block);
       if (engine_cycles > engine_longest) begin
         engine_longest = engine_cycles;
       end
-      $display("engine job %0s block %0d: %0d cycles", dut.job_is_seed ? "seed" : "snapshot", block, engine_cycles);
+      $display("engine job %0s block %0d: %0d cycles", dut.job_for_next ? "prepared seed" : (block == 0 ? "seed" : "snapshot"), block, engine_cycles);
       engine_cycles = 0;
-      for (int index = 0; index < 12; index++) begin
-        check($sformatf("half %0d block %0d w[%0d]", current_half, block, index),
-              512'({dut.u_engine.weights[(2 * index + 1) * 18 +: 18], dut.u_engine.weights[(2 * index) * 18 +: 18]}),
-              512'(exp_w(current_half, 12 * block + index)));
-      end
-      for (int index = 0; index < 5; index++) begin
-        check($sformatf("half %0d block %0d g[%0d]", current_half, block, index),
-              512'(dut.u_engine.taps[32 * index +: 32]), 512'(exp_g(current_half, 5 * block + index)));
+      if (dut.job_for_next) begin
+        prepared_result = 1;
+        for (int index = 0; index < 12; index++) begin
+          prepared_w[index] = {dut.u_engine.weights[(2 * index + 1) * 18 +: 18], dut.u_engine.weights[(2 * index) * 18 +: 18]};
+        end
+        for (int index = 0; index < 5; index++) begin
+          prepared_g[index] = dut.u_engine.taps[32 * index +: 32];
+        end
+      end else begin
+        for (int index = 0; index < 12; index++) begin
+          check($sformatf("half %0d block %0d w[%0d]", current_half, block, index),
+                512'({dut.u_engine.weights[(2 * index + 1) * 18 +: 18], dut.u_engine.weights[(2 * index) * 18 +: 18]}),
+                512'(exp_w(current_half, 12 * block + index)));
+        end
+        for (int index = 0; index < 5; index++) begin
+          check($sformatf("half %0d block %0d g[%0d]", current_half, block, index),
+                512'(dut.u_engine.taps[32 * index +: 32]), 512'(exp_g(current_half, 5 * block + index)));
+        end
       end
     end
   end
+
+  task automatic check_prepared();
+    if (!prepared_result) begin
+      return;
+    end
+    prepared_result = 0;
+    for (int index = 0; index < 12; index++) begin
+      check($sformatf("prepared seed w[%0d]", index), 512'(prepared_w[index]), 512'(backward_w[index]));
+    end
+    for (int index = 0; index < 5; index++) begin
+      check($sformatf("prepared seed g[%0d]", index), 512'(prepared_g[index]), 512'(backward_g[index]));
+    end
+  endtask
 
   // engine phase trace of the first job
   logic [3:0] traced_state = '0;
@@ -254,14 +289,14 @@ module wcb_tb;
     end
   end
 
-  // snapshots as the engine takes them
+  // snapshots as the engine takes them from the update pass
+  int snapshot_word = 0;
+
   always @(posedge clk) begin
-    if (rst_n && dut.engine_start && !dut.seed_pending) begin
-      for (int word = 0; word < 8; word++) begin
-        check($sformatf("half %0d snapshot of block %0d word %0d", current_half, int'(dut.snap_block) - 2, word),
-              512'(dut.tracker_cov[64 * word +: 64]),
-              512'(exp_snap(current_half, 8 * (int'(dut.snap_block) - 2) + word)));
-      end
+    if (rst_n && dut.load_valid && !dut.u_cov.pass_active) begin
+      check($sformatf("half %0d snapshot of block %0d word %0d", current_half, int'(dut.job_block) - 2, snapshot_word),
+            512'(dut.load_word), 512'(exp_snap(current_half, 8 * (int'(dut.job_block) - 2) + snapshot_word)));
+      snapshot_word = (snapshot_word + 1) % 8;
     end
   end
 
@@ -274,12 +309,33 @@ module wcb_tb;
     if (rst_n && updating_before && !dut.u_cov.updating) begin
       for (int word = 0; word < 8; word++) begin
         check($sformatf("half %0d R after step %0d word %0d", current_half, updates_checked, word),
-              512'(dut.tracker_cov[64 * word +: 64]), 512'(exp_r(current_half, 8 * updates_checked + word)));
+              512'(dut.u_cov.stage[word]), 512'(exp_r(current_half, 8 * updates_checked + word)));
       end
       updates_checked++;
     end
     updating_before = dut.u_cov.updating;
   end
+
+  // The next burst's descriptor is put on the start inputs with
+  // chain_prepare, as the scheduler does once its estimate is done.
+  string next_folder = "";
+
+  task automatic prepare(input string folder);
+    $readmemh({folder, "/hu.hex"}, next_hu_lines);
+    $readmemh({folder, "/estimate.hex"}, next_estimate);
+    chain_prepare <= 1'b1;
+    start_carrier <= 3'(carrier);
+    start_ts <= 2'(timeslot);
+    start_half <= 1'(buffer_half);
+    start_ff_shift <= 2'(ff_shift);
+    start_seq <= (next_estimate[0] == 2);
+    start_pres <= next_estimate[1];
+    for (int index = 0; index < 12; index++) begin
+      start_hu[34 * index +: 34] <= next_hu_lines[index];
+    end
+    @(posedge clk);
+    chain_prepare <= 1'b0;
+  endtask
 
   // detector side of one half
   int step_cycles_total = 0;
@@ -319,6 +375,9 @@ module wcb_tb;
       best_sym <= 6'(exp_best(half, step));
       @(posedge clk);
       step_go <= 1'b0;
+      if (half == 1 && step == prepare_step && next_folder != "" && !no_prepare) begin
+        prepare(next_folder);
+      end
       since_step = 1;
       step_cycles_total++;
     end
@@ -359,11 +418,17 @@ module wcb_tb;
   endtask
 
   // one burst
-  task automatic run_burst(input string folder, input bit abort_in_writeback);
+  task automatic run_burst(input string folder, input string following, input bit abort_in_writeback, input bit prepared);
     int start_cycle;
     int end_cycle;
     load_burst(folder);
+    check_prepared();
+    next_folder = following;
     @(posedge clk);
+    if (!prepared && !no_prepare) begin
+      prepare(folder);
+      repeat (prepare_gap - 1) @(posedge clk);
+    end
     chain_start <= 1'b1;
     start_carrier <= 3'(carrier);
     start_ts <= 2'(timeslot);
@@ -407,6 +472,9 @@ module wcb_tb;
     void'($value$plusargs("bursts=%d", bursts));
     void'($value$plusargs("rd_latency=%d", rd_latency));
     void'($value$plusargs("step_slack=%d", step_slack));
+    void'($value$plusargs("prepare_step=%d", prepare_step));
+    void'($value$plusargs("prepare_gap=%d", prepare_gap));
+    no_prepare = $test$plusargs("no_prepare");
     trace_engine = $test$plusargs("trace_engine");
     trace_stalls = $test$plusargs("trace_stalls");
 
@@ -416,13 +484,15 @@ module wcb_tb;
 
     // a burst cut short by a reset in its write-back, then the checked ones
     if ($value$plusargs("reset_dump=%s", reset_dir)) begin
-      run_burst(reset_dir, 1'b1);
+      run_burst(reset_dir, "", 1'b1, 1'b0);
     end
     if (bursts == 1) begin
-      run_burst(dump_dir, 1'b0);
+      run_burst(dump_dir, "", 1'b0, 1'b0);
     end else begin
       for (int burst = 0; burst < bursts && burst < MAX_BURSTS; burst++) begin
-        run_burst($sformatf("%s/b%0d", dump_dir, burst), 1'b0);
+        run_burst($sformatf("%s/b%0d", dump_dir, burst),
+                  (burst + 1 < bursts && burst + 1 < MAX_BURSTS) ? $sformatf("%s/b%0d", dump_dir, burst + 1) : "",
+                  1'b0, burst > 0);
       end
     end
 
