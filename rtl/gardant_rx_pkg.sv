@@ -1,7 +1,7 @@
 package gardant_rx_pkg;
 
   // sizing
-  localparam int ACS_UNITS   = 2;
+  localparam int ACS_UNITS   = 1;
   localparam int STEP_CYCLES = (16 + ACS_UNITS - 1) / ACS_UNITS + 2;
   localparam int BURST_BOUND = (ACS_UNITS >= 2) ? 2500 : 4400;
 
