@@ -1,0 +1,116 @@
+# Layout settings by stage
+
+set design   $::env(DESIGN)
+set build    $::env(BUILD)
+set kit      $::env(PLATFORM_DIR)
+set sdc_func $::env(SDC_FUNC)
+
+# kit views
+set tech_lef  $kit/lef/sg13g2_tech.lef
+set cell_lef  $kit/lef/sg13g2_stdcell.lef
+set cell_slow $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set slot_master    RM_IHPSG13_1P_1024x64_c2_bm_bist
+set channel_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set cov_master     RM_IHPSG13_1P_256x64_c2_bm_bist
+set macro_masters  [list $slot_master $channel_master $cov_master]
+set site     CoreSite
+set site_x   0.48
+set row_y    3.78
+
+# Cells that layout must not add: probes, fill and decap, antenna diodes,
+# the gate without a test enable, and three-state drivers.
+set layout_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
+                     sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dfrbp_2}
+
+proc read_views {} {
+  global tech_lef cell_lef cell_slow kit macro_masters
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach master $macro_masters {
+    read_lef $kit/lef/$master.lef
+  }
+  read_liberty $cell_slow
+  foreach master $macro_masters {
+    read_liberty $kit/lib/${master}_slow_1p08V_125C.lib
+  }
+}
+
+# floorplan: outline
+set core_utilization 0.52
+set aspect_ratio     1.4
+set core_margin      10.0
+
+# floorplan: macros
+# Slot buffers stand in two columns and four rows west of the logic. Rows 1
+# and 3 face down (R0) and rows 2 and 4 face up (MX), so that channel A lies
+# between rows 1 and 2, and channel B between rows 3 and 4.
+set west_corridor 60.0
+set column_gap    30.0
+set back_to_back  20.0
+set min_channel   120.0
+set macro_halo    15.0
+set slot_rows {
+  0 {0 R0}  1 {0 R0}
+  2 {1 MX}  3 {1 MX}
+  4 {2 R0}  5 {2 R0}
+  6 {3 MX}  7 {3 MX}
+}
+
+# floorplan: pins, heights as shares of the core's height
+set pin_hor_layer Metal3
+set pin_ver_layer Metal2
+set sample_pins_center 0.5
+set sample_pins_span   200.0
+set soft_pins_center   0.5
+set soft_pins_span     120.0
+# The clock pin sits just east of the slot buffer columns, so that its trunk
+# runs north through the logic and crosses no macro.
+set clock_pin_east     40.0
+
+# routing layers
+set signal_layers Metal1-Metal5
+set clock_layers  Metal3-Metal5
+set top_signal_layer Metal5
+set tracks {
+  Metal1 0.48 0.42
+  Metal2 0.48 0.42
+  Metal3 0.48 0.42
+  Metal4 0.48 0.42
+  Metal5 0.48 0.42
+  TopMetal1 2.28 2.28
+}
+
+# power grid
+set rail_width     0.44
+set strap_layer    TopMetal1
+set strap_width    2.2
+set strap_spacing  2.0
+set strap_pitch    50.4
+set strap_offset   10.0
+set macro_layer    Metal5
+set macro_width    2.0
+set macro_spacing  2.0
+# A Metal5 pair must cross the short VDD! pins, which end 38.8 um from the
+# pin edge. Pairs therefore start this far in from both edges of each macro.
+set macro_edge     8.0
+set macro_pitch    48.0
+
+# placement
+set place_density 0.60
+# Utilization may grow this much over the floorplan's by repair
+set place_growth  0.08
+set place_pad     1
+set setup_margin  0.0
+
+# scan
+set scan_chains    8
+set scan_pclk_chain 7
+set scan_flops {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set scan_masters {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1}
+set clock_gate_master sg13g2_slgcp_1
+set sync_first_stage {*.u_sync*.stage*}
