@@ -472,6 +472,12 @@ first synthesis and then set ``ACS_UNITS`` to the value in 1 to 4 that comes
 nearest 31,000. The burst bound follows the parameter (2,500 cycles at two
 units or more, 4,400 at one) and the locked limit is changed with it.
 
+The first synthesis gave 115,693 cells at one unit, 121,949 at two and
+132,589 at three (runs/first_synthesis.rst), so ``ACS_UNITS`` is 1. The
+step is then 18 cycles and the burst bound 4,400 cycles. The combiner and
+tracker take their number of multipliers from the same parameter, so that
+they keep pace with the step and no more.
+
 Burst cycles
 ~~~~~~~~~~~~
 
