@@ -1,0 +1,73 @@
+# Gardant-RX sign-off configuration
+include = "signoff/gardant_rx.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/gardant_rx/synth/gardant_rx.v"
+def = "build/gardant_rx/final/gardant_rx.def"
+gds = "build/gardant_rx/final/gardant_rx.gds"
+
+# slot buffers, channel store, covariance store
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# power and IR drop at full load, in the workload run's window with the chain busy
+[power]
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "presetn"]
+reason = "each reset pin is asserted asynchronously and released through the synchronizer of its own clock"
+
+# APB bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg.u_apb.state", "u_reg.u_core.ack"]
+reason = "four-phase request and acknowledge of the APB bridge, each level through two flip-flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg.u_apb.held_addr", "u_reg.u_apb.held_write", "u_reg.u_apb.held_wdata", "u_reg.u_core.held_rdata"]
+reason = "held transfer and read data, loaded only while the handshake is idle and taken after the synchronized request or acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg.u_file.irq_level"]
+reason = "interrupt status level into pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg.u_core.core_ready"]
+reason = "core-reset indicator into pclk, which makes the APB side refuse transfers while the core is in reset"
+
+# test mode only changes between functional and test use
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "test_mode is held at 0 in functional use and at 1 throughout test"
+
+# scan is stitched in layout
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched into eight chains after placement; the comparison is in functional mode, with scan_en and test_mode low, and test mode is left to the project's own tests"
