@@ -340,8 +340,10 @@ module det_detector (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (checking) begin
+  // Sampled on the falling edge and only out of reset, because from a
+  // random start the history is undefined until the reset has acted.
+  always @(negedge clk) begin
+    if (rst_n && checking) begin
       if (step_start) begin
         assert (start_history[STEP_CYCLES-2:0] == '0)
           else $error("step started before the previous step's %0d cycles", STEP_CYCLES);
