@@ -180,9 +180,13 @@ Write-back narrows each 17-bit component to 16 bits: the base revision stores
 ``h >>> 1`` (truncation). The functional ECO stores ``sat16((h + 1) >>> 1)``
 (round to nearest, saturating). The narrowing is one stage that takes one
 component a cycle from the estimate register, with a free cycle before and
-after it. The combiner reads the same 17-bit estimate register, so the bit
-that rounding needs is a live register bit in the base netlist. The valid bit
-is cleared when a write-back starts and set when it ends.
+after it. The combiner reads the same 17-bit estimate register, but only its
+bits 16 to 4 (``hh`` below), and truncation drops bit 0, so in the base
+netlist the bit that rounding needs is held in the estimate register and has
+no reader. Synthesis keeps every register, so the rounding ECO adds only the
+select of bit 0 at the narrowing stage (one bit of the component
+multiplexer), the incrementer and the clamp. The valid bit is cleared when a
+write-back starts and set when it ends.
 
 The channel used by the tracker and combiner is ``hu`` (17 bits), and
 ``hh = hu >>> 4`` (13 bits, branch-sample units).
