@@ -1,10 +1,14 @@
 // Interference-plus-noise covariance of the four branches. R is held as
 // eight 64-bit words in covariance-store order and rotates through one
-// update stage, so an eight-cycle pass updates every value or moves every
-// word to or from the store. A read pass fetches a seed entry, or makes a
-// scaled identity, either into R or out to the weight engine, which also
-// receives the updated words of each snapshot pass.
-module cov_tracker (
+// update stage, so a pass of eight words updates every value or moves every
+// word to or from the store. An update takes one cycle a word on four
+// multipliers, or two cycles on the two fitted at one ACS unit. A read pass
+// fetches a seed entry, or makes a scaled identity, either into R or out to
+// the weight engine, which also receives the updated words of each
+// snapshot pass.
+module cov_tracker
+  import gardant_rx_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
 
@@ -31,7 +35,7 @@ module cov_tracker (
   input  logic         update_last,
   input  logic         update_snapshot,
   input  logic [5:0]   best_sym,
-  input  logic [95:0]  sample,
+  input  logic [47:0]  sample,
   output logic         sample_late,
   input  logic [311:0] hh,
   output logic         accept,
@@ -44,6 +48,10 @@ module cov_tracker (
   output logic [63:0]  cvs_wdata,
   input  logic [63:0]  cvs_rdata
 );
+
+  // real multipliers of the update
+  localparam int PRODUCTS = (ACS_UNITS >= 2) ? 4 : 2;
+  localparam int UPDATE_CYCLES = 8 * 4 / PRODUCTS;
 
   // burst descriptor
   logic [2:0]  carrier;
@@ -119,7 +127,9 @@ module cov_tracker (
 
   // update and write-back sequencing
   logic       updating;
-  logic [3:0] update_count;
+  logic [4:0] update_count;
+  logic [2:0] update_word;
+  logic       update_half;
   logic       snapshot_pass;
   logic       write_pending;
   logic       writing;
@@ -131,7 +141,7 @@ module cov_tracker (
 
   // The last cycle of an update only rotates the last word in, from
   // products already registered, so the next update may start there.
-  assign accept = !stage_pending && !stage_pass && !writing && !write_pending && (!updating || update_count == 4'd8);
+  assign accept = !stage_pending && !stage_pass && !writing && !write_pending && (!updating || update_count == 5'(UPDATE_CYCLES));
 
   // The prepared burst's entry is read only after the current burst has
   // written the same entry back.
@@ -143,17 +153,22 @@ module cov_tracker (
   logic signed [11:0] error_re [4];
   logic signed [11:0] error_im [4];
 
-  function automatic logic signed [63:0] clamp(input logic signed [63:0] value, input int bits);
-    logic signed [63:0] top;
-    logic signed [63:0] bottom;
-    top = (64'sd1 <<< (bits - 1)) - 64'sd1;
-    bottom = -(64'sd1 <<< (bits - 1));
-    if (value > top) begin
-      return top;
-    end else if (value < bottom) begin
-      return bottom;
+  function automatic logic signed [11:0] clamp12(input logic signed [16:0] value);
+    if (value > 17'sd2047) begin
+      return 12'sh7ff;
+    end else if (value < -17'sd2048) begin
+      return 12'sh800;
     end
-    return value;
+    return 12'(value);
+  endfunction
+
+  function automatic logic signed [31:0] clamp32(input logic signed [33:0] value);
+    if (value > 34'sh0_7fff_ffff) begin
+      return 32'sh7fff_ffff;
+    end else if (value < -34'sh0_8000_0000) begin
+      return 32'sh8000_0000;
+    end
+    return 32'(value);
   endfunction
 
   // Branches 0 and 1 are formed with the update and branches 2 and 3 a
@@ -164,7 +179,7 @@ module cov_tracker (
   logic signed [11:0] error_next_re [2];
   logic signed [11:0] error_next_im [2];
 
-  assign error_late = updating && (update_count == 4'd0);
+  assign error_late = updating && (update_count == 5'd0);
   assign sample_late = error_late;
   assign symbols = error_late ? symbols_held : best_sym;
 
@@ -180,30 +195,19 @@ module cov_tracker (
         logic signed [12:0] channel_re;
         logic signed [12:0] channel_im;
         logic [1:0]         symbol;
+        logic signed [12:0] selected_re;
+        logic signed [12:0] selected_im;
         channel_re = hh[(2 * (4 * tap + 32'(branch))) * 13 +: 13];
         channel_im = hh[(2 * (4 * tap + 32'(branch)) + 1) * 13 +: 13];
         symbol = backward ? symbols[2 * (2 - tap) +: 2] : symbols[2 * tap +: 2];
-        case (symbol)
-          2'd0: begin
-            model_re = model_re + 16'(channel_re);
-            model_im = model_im + 16'(channel_im);
-          end
-          2'd1: begin
-            model_re = model_re - 16'(channel_im);
-            model_im = model_im + 16'(channel_re);
-          end
-          2'd2: begin
-            model_re = model_re - 16'(channel_re);
-            model_im = model_im - 16'(channel_im);
-          end
-          default: begin
-            model_re = model_re + 16'(channel_im);
-            model_im = model_im - 16'(channel_re);
-          end
-        endcase
+        // j^a: swap for odd a, negate re for a = 1, 2 and im for a = 2, 3
+        selected_re = symbol[0] ? channel_im : channel_re;
+        selected_im = symbol[0] ? channel_re : channel_im;
+        model_re = model_re + ((symbol[1] ^ symbol[0]) ? -16'(selected_re) : 16'(selected_re));
+        model_im = model_im + (symbol[1] ? -16'(selected_im) : 16'(selected_im));
       end
-      error_next_re[lane] = 12'(clamp(64'(signed'(sample[(2 * 32'(branch)) * 12 +: 12])) - 64'(model_re), 12));
-      error_next_im[lane] = 12'(clamp(64'(signed'(sample[(2 * 32'(branch) + 1) * 12 +: 12])) - 64'(model_im), 12));
+      error_next_re[lane] = clamp12(17'(signed'(sample[24 * lane +: 12])) - 17'(model_re));
+      error_next_im[lane] = clamp12(17'(signed'(sample[24 * lane + 12 +: 12])) - 17'(model_im));
     end
   end
 
@@ -218,7 +222,7 @@ module cov_tracker (
 
   always_comb begin
     // words 2..7 hold pairs 01, 02, 03, 12, 13, 23
-    case (update_count[2:0])
+    case (update_word)
       3'd2: begin
         pair_first = 2'd0;
         pair_second = 2'd1;
@@ -245,16 +249,16 @@ module cov_tracker (
       end
     endcase
 
-    if (update_count[2:1] == 2'd0) begin
+    if (update_word[2:1] == 2'd0) begin
       // two diagonal entries
-      factor_a[0] = error_re[2 * update_count[0]];
-      factor_b[0] = error_re[2 * update_count[0]];
-      factor_a[1] = error_im[2 * update_count[0]];
-      factor_b[1] = error_im[2 * update_count[0]];
-      factor_a[2] = error_re[2 * update_count[0] + 1];
-      factor_b[2] = error_re[2 * update_count[0] + 1];
-      factor_a[3] = error_im[2 * update_count[0] + 1];
-      factor_b[3] = error_im[2 * update_count[0] + 1];
+      factor_a[0] = error_re[2 * update_word[0]];
+      factor_b[0] = error_re[2 * update_word[0]];
+      factor_a[1] = error_im[2 * update_word[0]];
+      factor_b[1] = error_im[2 * update_word[0]];
+      factor_a[2] = error_re[2 * update_word[0] + 1];
+      factor_b[2] = error_re[2 * update_word[0] + 1];
+      factor_a[3] = error_im[2 * update_word[0] + 1];
+      factor_b[3] = error_im[2 * update_word[0] + 1];
     end else begin
       // conj(e_j) e_i
       factor_a[0] = error_re[pair_first];
@@ -268,12 +272,40 @@ module cov_tracker (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (updating && !update_count[3]) begin
-      for (int index = 0; index < 4; index++) begin
-        product[index] <= factor_a[index] * factor_b[index];
+  // With two multipliers a word takes two cycles, the low half first.
+  logic multiply;
+  logic word_done;
+
+  assign multiply = updating && (update_count < 5'(UPDATE_CYCLES));
+  assign word_done = multiply && (PRODUCTS == 4 || update_half);
+
+  if (PRODUCTS == 4) begin : g_four
+    assign update_word = update_count[2:0];
+    assign update_half = 1'b0;
+
+    always_ff @(posedge clk) begin
+      if (multiply) begin
+        for (int index = 0; index < 4; index++) begin
+          product[index] <= factor_a[index] * factor_b[index];
+        end
       end
-      product_diagonal <= (update_count[2:1] == 2'd0);
+    end
+  end else begin : g_two
+    assign update_word = update_count[3:1];
+    assign update_half = update_count[0];
+
+    always_ff @(posedge clk) begin
+      if (multiply) begin
+        for (int index = 0; index < 2; index++) begin
+          product[2 * 32'(update_half) + index] <= factor_a[2 * 32'(update_half) + index] * factor_b[2 * 32'(update_half) + index];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_done) begin
+      product_diagonal <= (update_word[2:1] == 2'd0);
     end
   end
 
@@ -283,15 +315,15 @@ module cov_tracker (
   logic signed [31:0] head_high;
   logic signed [31:0] updated_low;
   logic signed [31:0] updated_high;
-  logic signed [63:0] increment_low;
-  logic signed [63:0] increment_high;
+  logic signed [33:0] increment_low;
+  logic signed [33:0] increment_high;
 
   assign head_low = stage[0][31:0];
   assign head_high = stage[0][63:32];
-  assign increment_low = 64'(product[0]) + 64'(product[1]);
-  assign increment_high = product_diagonal ? 64'(product[2]) + 64'(product[3]) : 64'(product[2]) - 64'(product[3]);
-  assign updated_low = 32'(clamp(64'(head_low) - 64'(head_low >>> forget) + increment_low, 32));
-  assign updated_high = 32'(clamp(64'(head_high) - 64'(head_high >>> forget) + increment_high, 32));
+  assign increment_low = 34'(product[0]) + 34'(product[1]);
+  assign increment_high = product_diagonal ? 34'(product[2]) + 34'(product[3]) : 34'(product[2]) - 34'(product[3]);
+  assign updated_low = clamp32(34'(head_low) - 34'(head_low >>> forget) + increment_low);
+  assign updated_high = clamp32(34'(head_high) - 34'(head_high >>> forget) + increment_high);
 
   // incoming word of a read pass
   logic [63:0] seed_word;
@@ -366,7 +398,7 @@ module cov_tracker (
       writeback_done <= 1'b1;
       seed_identity <= 1'b0;
       updating <= 1'b0;
-      update_count <= 4'd0;
+      update_count <= 5'd0;
       snapshot_pass <= 1'b0;
       product_valid <= 1'b0;
       write_pending <= 1'b0;
@@ -405,15 +437,15 @@ module cov_tracker (
       end
 
       // update pass
-      product_valid <= updating && !update_count[3];
+      product_valid <= word_done;
       if (update_go) begin
         updating <= 1'b1;
-        update_count <= 4'd0;
+        update_count <= 5'd0;
         snapshot_pass <= update_snapshot;
         write_pending <= update_last;
       end else if (updating) begin
-        update_count <= update_count + 4'd1;
-        if (update_count == 4'd8) begin
+        update_count <= update_count + 5'd1;
+        if (update_count == 5'(UPDATE_CYCLES)) begin
           updating <= 1'b0;
         end
       end

@@ -1,11 +1,10 @@
 // Whitening combiner with the chain's sample reads, the covariance tracker
-// and the weight engine. Symbol vectors are fetched in step order into an
-// eight-entry ring, and z for the next step is formed ahead on two complex
-// multipliers. Blocks 0 and 1 of a half use the seed weights and block
-// j + 2 those of block j's snapshot, and z_valid waits for them. The seed
-// weights are computed again for the forward half during the backward
-// half's last block, and those of a prepared burst during the forward
-// half's last block.
+// and the weight engine. Symbol vectors are fetched in step order into a
+// ring, and z for the next step is formed ahead, one term a cycle on each
+// lane. Blocks 0 and 1 of a half use the seed weights and block j + 2 those
+// of block j's snapshot, and z_valid waits for them. The seed weights are
+// computed again for the forward half during the backward half's last
+// block, and those of a prepared burst during the forward half's last block.
 module wcb_combiner
   import gardant_rx_pkg::*;
 (
@@ -55,10 +54,23 @@ module wcb_combiner
   // Vector s_i of a half is y_(117 + i) forward and y_(114 - i) backward.
   // Step n updates R from s_n and forms z from s_(n+2) .. s_(n+4).
   localparam int VECTORS = HALF_STEPS + 4;
-  localparam int RING = 8;
   localparam int FORWARD_FIRST = TRAIN_LAST_SYM + 1 - 4;
   localparam int BACKWARD_FIRST = TRAIN_FIRST_SYM - 2 + 6;
   localparam int WORD_OFFSET = 2 * BURST_FIRST_SYM;
+
+  // sizing by ACS_UNITS
+  localparam int Z_LANES = (ACS_UNITS >= 2) ? 2 : 1;
+  localparam int Z_SLOTS = 12 / Z_LANES;
+
+  // At one unit the tracker's vector is read again from the slot buffer
+  // just before its step, so the ring only holds what z needs.
+  localparam bit REFETCH = (ACS_UNITS == 1);
+  localparam int RING = REFETCH ? 4 : 8;
+  localparam int RING_BITS = $clog2(RING);
+
+  // At one unit the engine keeps its result in its scratch, so a snapshot
+  // job starts only once the previous result is in use.
+  localparam bit SINGLE_SET = (ACS_UNITS == 1);
 
   // descriptor
   logic [2:0]   carrier;
@@ -105,31 +117,85 @@ module wcb_combiner
   logic [6:0] produced;
   logic [6:0] fetched;
   logic       fetch_phase;
+  logic       fetch_take;
+  logic       ring_arrival;
   logic [6:0] arrived;
   logic       arrive_phase;
 
   // fetch, two words a vector
-  logic [7:0] fetch_symbol;
   logic       fetch_room;
 
-  assign fetch_symbol = backward ? 8'(BACKWARD_FIRST) - 8'(fetched) : 8'(FORWARD_FIRST) + 8'(fetched);
-  assign fetch_room = (8'(fetched) < 8'(taken) + 8'(RING));
-  assign rd_req_valid = active && (fetched < 7'(VECTORS)) && fetch_room;
+  // tracker vector reads, ahead of the ring's
+  logic [1:0] sample_requested;
+  logic [1:0] sample_arrived;
+  logic       sample_want;
+  logic       ring_want;
+  logic       read_vector;
+  logic [6:0] read_index;
+  logic       read_phase;
+  logic [7:0] read_symbol;
+
+  assign fetch_room = REFETCH ? (8'(fetched) < 8'(produced) + 8'd5) : (8'(fetched) < 8'(taken) + 8'(RING));
+  assign ring_want = active && (fetched < 7'(VECTORS)) && fetch_room;
+  assign sample_want = REFETCH && active && (taken < 7'(HALF_STEPS)) && (sample_requested != 2'd2);
+  assign read_vector = sample_want;
+  assign read_index = sample_want ? taken : fetched;
+  assign read_phase = sample_want ? sample_requested[0] : fetch_phase;
+  assign read_symbol = backward ? 8'(BACKWARD_FIRST) - 8'(read_index) : 8'(FORWARD_FIRST) + 8'(read_index);
+
+  assign rd_req_valid = ring_want || sample_want;
   assign rd_carrier = carrier;
   assign rd_half = buffer_half;
-  assign rd_word = 9'({fetch_symbol, 1'b0} + 9'(WORD_OFFSET) + 9'(fetch_phase));
-  assign rd_rot = fetch_symbol[2:0];
+  assign rd_word = 9'({read_symbol, 1'b0} + 9'(WORD_OFFSET) + 9'(read_phase));
+  assign rd_rot = read_symbol[2:0];
+
+  // Responses come back in request order, and a small queue of tags says
+  // which of them belong to the tracker.
+  logic response_sample;
+
+  if (REFETCH) begin : g_tags
+    logic [15:0] tag;
+    logic [3:0]  tag_write;
+    logic [3:0]  tag_read;
+
+    assign response_sample = tag[tag_read];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tag_write <= 4'd0;
+        tag_read <= 4'd0;
+      end else begin
+        if (rd_req_valid && rd_req_ready) begin
+          tag_write <= tag_write + 4'd1;
+        end
+        if (rd_rsp_valid) begin
+          tag_read <= tag_read + 4'd1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rd_req_valid && rd_req_ready) begin
+        tag[tag_write] <= read_vector;
+      end
+    end
+  end else begin : g_no_tags
+    assign response_sample = 1'b0;
+  end
 
   // sample ring, branches 0 and 2 from phase 0, 1 and 3 from phase 1
   logic signed [11:0] ring_re [RING][4];
   logic signed [11:0] ring_im [RING][4];
 
+  assign fetch_take = rd_req_valid && rd_req_ready && !read_vector;
+  assign ring_arrival = rd_rsp_valid && !response_sample;
+
   always_ff @(posedge clk) begin
-    if (rd_rsp_valid) begin
-      ring_re[arrived[2:0]][{1'b0, arrive_phase}] <= rd_rsp_data[11:0];
-      ring_im[arrived[2:0]][{1'b0, arrive_phase}] <= rd_rsp_data[23:12];
-      ring_re[arrived[2:0]][{1'b1, arrive_phase}] <= rd_rsp_data[35:24];
-      ring_im[arrived[2:0]][{1'b1, arrive_phase}] <= rd_rsp_data[47:36];
+    if (ring_arrival) begin
+      ring_re[arrived[RING_BITS-1:0]][{1'b0, arrive_phase}] <= rd_rsp_data[11:0];
+      ring_im[arrived[RING_BITS-1:0]][{1'b0, arrive_phase}] <= rd_rsp_data[23:12];
+      ring_re[arrived[RING_BITS-1:0]][{1'b1, arrive_phase}] <= rd_rsp_data[35:24];
+      ring_im[arrived[RING_BITS-1:0]][{1'b1, arrive_phase}] <= rd_rsp_data[47:36];
     end
   end
 
@@ -138,9 +204,8 @@ module wcb_combiner
   logic         tracker_accept;
   logic         update_go;
   logic         update_last;
-  logic [95:0]  tracker_sample;
+  logic [47:0]  tracker_sample;
   logic         sample_late;
-  logic [2:0]   sample_entry;
   logic         snap_step;
   logic         snap_take;
   logic         stream_request;
@@ -155,13 +220,37 @@ module wcb_combiner
   assign snap_step = (taken[3:0] == 4'hf) && ((32'(taken[6:4]) + 2) * BLOCK_STEPS < HALF_STEPS);
   assign snap_take = update_go && snap_step;
 
-  // the tracker reads the vector of the step it updates, and again one
-  // cycle later once taken has moved on
-  assign sample_entry = sample_late ? 3'(taken[2:0] - 3'd1) : taken[2:0];
+  // The tracker reads branches 0 and 1 of the vector of the step it
+  // updates, then branches 2 and 3 one cycle later once taken has moved on.
+  if (REFETCH) begin : g_sample_read
+    logic signed [11:0] sample_re [4];
+    logic signed [11:0] sample_im [4];
+    logic               sample_phase;
 
-  for (genvar branch = 0; branch < 4; branch++) begin : g_tracker_sample
-    assign tracker_sample[24 * branch +: 12] = ring_re[sample_entry][branch];
-    assign tracker_sample[24 * branch + 12 +: 12] = ring_im[sample_entry][branch];
+    assign sample_phase = sample_arrived[0];
+
+    always_ff @(posedge clk) begin
+      if (rd_rsp_valid && response_sample) begin
+        sample_re[{1'b0, sample_phase}] <= rd_rsp_data[11:0];
+        sample_im[{1'b0, sample_phase}] <= rd_rsp_data[23:12];
+        sample_re[{1'b1, sample_phase}] <= rd_rsp_data[35:24];
+        sample_im[{1'b1, sample_phase}] <= rd_rsp_data[47:36];
+      end
+    end
+
+    for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+      assign tracker_sample[24 * lane +: 12] = sample_re[{sample_late, 1'(lane)}];
+      assign tracker_sample[24 * lane + 12 +: 12] = sample_im[{sample_late, 1'(lane)}];
+    end
+  end else begin : g_sample_ring
+    logic [RING_BITS-1:0] sample_entry;
+
+    assign sample_entry = sample_late ? RING_BITS'(taken - 7'd1) : RING_BITS'(taken);
+
+    for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+      assign tracker_sample[24 * lane +: 12] = ring_re[sample_entry][{sample_late, 1'(lane)}];
+      assign tracker_sample[24 * lane + 12 +: 12] = ring_im[sample_entry][{sample_late, 1'(lane)}];
+    end
   end
 
   cov_tracker u_cov (
@@ -261,7 +350,7 @@ module wcb_combiner
   // combined stream
   logic        stream_busy;
   logic [3:0]  stream_count;
-  logic [2:0]  stream_index;
+  logic [RING_BITS-1:0] stream_index;
   logic        next_valid;
   logic [31:0] next_z;
   logic        out_present;
@@ -363,68 +452,88 @@ module wcb_combiner
     end
   end
 
-  // Stream operands, two products a cycle over (tap l, branch). The pair
-  // shares tap l = slot / 2 and takes branches {slot[0], lane}, and the
-  // first pair is read in the start cycle.
+  // Stream operands, one term (tap l, branch) a lane and cycle. The terms
+  // of a slot share tap l, and the first slot is read in the start cycle.
   logic       stream_load;
-  logic [2:0] stream_slot;
-  logic [2:0] stream_base;
+  logic [3:0] stream_slot;
+  logic [3:0] stream_term;
+  logic [RING_BITS-1:0] stream_base;
   logic [2:0] stream_tap;
-  logic [2:0] stream_entry;
+  logic [RING_BITS-1:0] stream_entry;
 
-  assign stream_load = stream_start || (stream_busy && stream_count < 4'd6);
-  assign stream_slot = stream_start ? 3'd0 : stream_count[2:0];
-  assign stream_base = stream_start ? produced[2:0] : stream_index;
-  assign stream_tap = {1'b0, stream_slot[2:1]};
-  assign stream_entry = backward ? 3'(stream_base + 3'd4 - stream_tap) : 3'(stream_base + 3'd2 + stream_tap);
+  assign stream_load = stream_start || (stream_busy && stream_count < 4'(Z_SLOTS));
+  assign stream_slot = stream_start ? 4'd0 : stream_count;
+  assign stream_term = 4'(32'(stream_slot) * Z_LANES);
+  assign stream_base = stream_start ? produced[RING_BITS-1:0] : stream_index;
+  assign stream_tap = {1'b0, stream_term[3:2]};
+  assign stream_entry = backward ? RING_BITS'(3'(stream_base) + 3'd4 - stream_tap) : RING_BITS'(3'(stream_base) + 3'd2 + stream_tap);
 
   logic               operand_valid;
   logic               operand_first;
   logic               operand_last;
-  logic signed [17:0] operand_w_re [2];
-  logic signed [17:0] operand_w_im [2];
-  logic signed [11:0] operand_y_re [2];
-  logic signed [11:0] operand_y_im [2];
+  logic signed [17:0] operand_w_re [Z_LANES];
+  logic signed [17:0] operand_w_im [Z_LANES];
+  logic signed [11:0] operand_y_re [Z_LANES];
+  logic signed [11:0] operand_y_im [Z_LANES];
 
   logic               product_valid;
   logic               product_first;
   logic               product_last;
-  logic signed [29:0] product [2][4];
+  logic signed [30:0] product [Z_LANES][3];
+
+  // Three products a term: re = k0 + k2 and im = k0 + k1 give conj(w) y
+  // exactly.
+  logic signed [18:0] weight_difference [Z_LANES];
+  logic signed [12:0] sample_difference [Z_LANES];
+  logic signed [12:0] sample_sum [Z_LANES];
+
+  always_comb begin
+    for (int lane = 0; lane < Z_LANES; lane++) begin
+      weight_difference[lane] = 19'(operand_w_re[lane]) - 19'(operand_w_im[lane]);
+      sample_difference[lane] = 13'(operand_y_im[lane]) - 13'(operand_y_re[lane]);
+      sample_sum[lane] = 13'(operand_y_re[lane]) + 13'(operand_y_im[lane]);
+    end
+  end
 
   logic signed [39:0] sum_re;
   logic signed [39:0] sum_im;
 
   always_ff @(posedge clk) begin
     if (stream_load) begin
-      for (int lane = 0; lane < 2; lane++) begin
-        operand_w_re[lane] <= weight_re[{stream_slot, 1'(lane)}];
-        operand_w_im[lane] <= weight_im[{stream_slot, 1'(lane)}];
-        operand_y_re[lane] <= ring_re[stream_entry][{stream_slot[0], 1'(lane)}];
-        operand_y_im[lane] <= ring_im[stream_entry][{stream_slot[0], 1'(lane)}];
+      for (int lane = 0; lane < Z_LANES; lane++) begin
+        operand_w_re[lane] <= weight_re[stream_term + 4'(lane)];
+        operand_w_im[lane] <= weight_im[stream_term + 4'(lane)];
+        operand_y_re[lane] <= ring_re[stream_entry][2'(stream_term) + 2'(lane)];
+        operand_y_im[lane] <= ring_im[stream_entry][2'(stream_term) + 2'(lane)];
       end
-      operand_first <= (stream_slot == 3'd0);
-      operand_last <= (stream_slot == 3'd5);
+      operand_first <= (stream_slot == 4'd0);
+      operand_last <= (stream_slot == 4'(Z_SLOTS - 1));
     end
     if (operand_valid) begin
-      for (int lane = 0; lane < 2; lane++) begin
-        product[lane][0] <= operand_w_re[lane] * operand_y_re[lane];
-        product[lane][1] <= operand_w_im[lane] * operand_y_im[lane];
-        product[lane][2] <= operand_w_re[lane] * operand_y_im[lane];
-        product[lane][3] <= operand_w_im[lane] * operand_y_re[lane];
+      for (int lane = 0; lane < Z_LANES; lane++) begin
+        product[lane][0] <= 31'(weight_difference[lane]) * 31'(operand_y_re[lane]);
+        product[lane][1] <= 31'(operand_w_re[lane]) * 31'(sample_difference[lane]);
+        product[lane][2] <= 31'(operand_w_im[lane]) * 31'(sample_sum[lane]);
       end
       product_first <= operand_first;
       product_last <= operand_last;
     end
   end
 
-  // conj(w) y summed over both lanes
+  // conj(w) y summed over the lanes
   logic signed [39:0] term_re;
   logic signed [39:0] term_im;
   logic signed [39:0] total_re;
   logic signed [39:0] total_im;
 
-  assign term_re = 40'(product[0][0]) + 40'(product[0][1]) + 40'(product[1][0]) + 40'(product[1][1]);
-  assign term_im = 40'(product[0][2]) - 40'(product[0][3]) + 40'(product[1][2]) - 40'(product[1][3]);
+  always_comb begin
+    term_re = 40'sd0;
+    term_im = 40'sd0;
+    for (int lane = 0; lane < Z_LANES; lane++) begin
+      term_re = term_re + 40'(product[lane][0]) + 40'(product[lane][2]);
+      term_im = term_im + 40'(product[lane][0]) + 40'(product[lane][1]);
+    end
+  end
   assign total_re = product_first ? term_re : sum_re + term_re;
   assign total_im = product_first ? term_im : sum_im + term_im;
 
@@ -458,7 +567,7 @@ module wcb_combiner
     if (!rst_n) begin
       stream_busy <= 1'b0;
       stream_count <= 4'd0;
-      stream_index <= 3'd0;
+      stream_index <= '0;
       operand_valid <= 1'b0;
       product_valid <= 1'b0;
     end else begin
@@ -467,7 +576,7 @@ module wcb_combiner
       if (stream_start) begin
         stream_busy <= 1'b1;
         stream_count <= 4'd1;
-        stream_index <= produced[2:0];
+        stream_index <= produced[RING_BITS-1:0];
       end else if (stream_busy) begin
         stream_count <= stream_count + 4'd1;
         if (sum_done) begin
@@ -502,6 +611,8 @@ module wcb_combiner
       fetch_phase <= 1'b0;
       arrived <= 7'd0;
       arrive_phase <= 1'b0;
+      sample_requested <= 2'd0;
+      sample_arrived <= 2'd0;
       next_valid <= 1'b0;
       out_present <= 1'b0;
     end else begin
@@ -528,6 +639,8 @@ module wcb_combiner
         fetch_phase <= 1'b0;
         arrived <= 7'd0;
         arrive_phase <= 1'b0;
+        sample_requested <= 2'd0;
+        sample_arrived <= 2'd0;
         next_valid <= 1'b0;
         out_present <= 1'b0;
       end else begin
@@ -536,14 +649,27 @@ module wcb_combiner
           prepared <= 1'b0;
         end
 
-        if (rd_req_valid && rd_req_ready) begin
+        if (fetch_take) begin
           fetch_phase <= !fetch_phase;
           if (fetch_phase) begin
             fetched <= fetched + 7'd1;
           end
         end
 
-        if (rd_rsp_valid) begin
+        // the tracker's vector is free again after its late cycle
+        if (sample_late) begin
+          sample_requested <= 2'd0;
+          sample_arrived <= 2'd0;
+        end else begin
+          if (rd_req_valid && rd_req_ready && read_vector) begin
+            sample_requested <= sample_requested + 2'd1;
+          end
+          if (rd_rsp_valid && response_sample) begin
+            sample_arrived <= sample_arrived + 2'd1;
+          end
+        end
+
+        if (ring_arrival) begin
           arrive_phase <= !arrive_phase;
           if (arrive_phase) begin
             arrived <= arrived + 7'd1;
@@ -585,6 +711,6 @@ module wcb_combiner
 
   // A step may start only when the tracker can take its update, and the
   // step that ends a block only when the engine is free to take R.
-  assign z_valid = running && out_present && tracker_accept && !(snap_step && job_open) && !reseed_pending;
+  assign z_valid = running && out_present && tracker_accept && !(snap_step && (job_open || (SINGLE_SET && result_valid))) && !reseed_pending && (!REFETCH || sample_arrived == 2'd2);
 
 endmodule

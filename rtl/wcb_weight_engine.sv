@@ -1,11 +1,14 @@
 // Whitening weights and effective taps from one covariance. The eight
 // covariance words are shifted in as the tracker or the store delivers
-// them, normalized in place, then factored as L D L^H with
-// right-looking column updates, so each pivot's divide starts as soon as its
-// last update lands and the forward solves run beside it. The back
-// substitution interleaves the three taps and never waits, while a smaller
-// second multiplier sums the gain and later shares the taps.
-module wcb_weight_engine (
+// them, normalized by rotating them through the shifter, then factored as
+// L D L^H with right-looking column updates, so each pivot's divide starts
+// as soon as its last update lands and the forward solves run beside it.
+// The back substitution interleaves the three taps. From two ACS units on a
+// second multiplier sums the gain and shares the taps, and at one unit the
+// main multiplier does all of it within the 288-cycle block.
+module wcb_weight_engine
+  import gardant_rx_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         load_valid,
@@ -31,6 +34,8 @@ module wcb_weight_engine (
     ST_SCALE,
     ST_BACKWARD,
     ST_SHIFT,
+    ST_CONVERT,
+    ST_GAIN,
     ST_TAPS,
     ST_FINISH
   } state_t;
@@ -51,22 +56,43 @@ module wcb_weight_engine (
     POST_FORWARD,
     POST_SCALE,
     POST_BACKWARD,
-    POST_TAP
+    POST_TAP,
+    POST_GAIN
   } post_t;
 
   // operand sources
   typedef enum logic [1:0] {
     A_PAIR,
     A_SCRATCH,
-    A_WEIGHT
+    A_WEIGHT,
+    A_CONSTANT
   } a_source_t;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     B_PAIR,
     B_INVERSE,
     B_DIAGONAL,
-    B_CHANNEL
+    B_CHANNEL,
+    B_CONSTANT
   } b_source_t;
+
+  // The second multiplier is fitted from two ACS units on, where a block
+  // lasts 160 cycles. At one unit the main multiplier also sums the gain
+  // and forms every tap.
+  localparam bit SECOND = (ACS_UNITS >= 2);
+  localparam int MAIN_GROUPS = SECOND ? 2 : 5;
+  localparam int NORM_LANES = SECOND ? 4 : 1;
+  localparam int NORM_CYCLES = 16 / NORM_LANES;
+
+  // At one unit the main multiplier forms a complex product from three real
+  // ones, and an operation on the 31-bit inverse takes two beats.
+  localparam bit GAUSS = !SECOND;
+
+  // At one unit the bases b_i of the forward solve and u_i of the back
+  // substitution enter the sum as one more product with -4096, which saves
+  // their two read ports at the cost of nine cycles each. This is exact
+  // because b - (s >>> 12) = -((s - 4096 b) >>> 12).
+  localparam bit INJECT = !SECOND;
 
   state_t state;
 
@@ -171,8 +197,10 @@ module wcb_weight_engine (
     endcase
   endfunction
 
-  // leading one of the largest diagonal entry
+  // Leading one of the largest diagonal entry. The largest is registered
+  // first to keep the compare and the priority encoder in separate cycles.
   logic signed [31:0] largest;
+  logic signed [31:0] largest_held;
   logic [4:0]         leading;
 
   always_comb begin
@@ -184,45 +212,58 @@ module wcb_weight_engine (
     end
     leading = 5'd0;
     for (int bit_index = 0; bit_index < 31; bit_index++) begin
-      if (largest[bit_index] && !largest[31]) begin
+      if (largest_held[bit_index] && !largest_held[31]) begin
         leading = 5'(bit_index);
       end
     end
   end
 
-  // normalization, four values a cycle: the diagonal first, then two pairs
-  logic signed [31:0] norm_in [4];
-  logic [2:0]         norm_pair;
-
-  assign norm_pair = 3'({count_a[1:0], 1'b0}) - 3'd2;
-  logic signed [15:0] normalized [4];
-  logic signed [15:0] diagonal_max;
+  // Normalization rotates the sixteen matrix values through the shifter,
+  // NORM_LANES a cycle, in the order of the load chain: the diagonal, then
+  // re and im of each pair.
+  logic [3:0]         norm_count;
+  logic signed [31:0] chain [16];
+  logic signed [31:0] chain_next [16];
+  logic signed [15:0] saturated [NORM_LANES];
+  logic signed [31:0] normalized [NORM_LANES];
+  logic signed [15:0] peak;
+  logic signed [15:0] peak_next;
 
   always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      if (count_a[1:0] == 2'd0) begin
-        norm_in[lane] = diagonal[lane];
-      end else if (lane[0]) begin
-        norm_in[lane] = pair_im[norm_pair + 3'(lane / 2)];
-      end else begin
-        norm_in[lane] = pair_re[norm_pair + 3'(lane / 2)];
-      end
+    for (int index = 0; index < 4; index++) begin
+      chain[index] = diagonal[index];
+    end
+    for (int index = 0; index < 6; index++) begin
+      chain[4 + 2 * index] = pair_re[index];
+      chain[5 + 2 * index] = pair_im[index];
     end
   end
 
-  for (genvar lane = 0; lane < 4; lane++) begin : g_norm
+  for (genvar lane = 0; lane < NORM_LANES; lane++) begin : g_norm
+    logic [3:0]         position;
     logic signed [44:0] widened;
     logic signed [44:0] shifted;
-    assign widened = {norm_in[lane], 13'd0};
+    assign position = 4'(32'(norm_count) * NORM_LANES + lane);
+    assign widened = {chain[lane], 13'd0};
     assign shifted = widened >>> norm_shift;
-    assign normalized[lane] = 16'(clamp(49'(shifted), 16));
+    assign saturated[lane] = 16'(clamp(49'(shifted), 16));
+    // Pairs are stored below the diagonal, so im is negated after the
+    // saturation and can reach 32,768.
+    assign normalized[lane] = (position >= 4'd4 && position[0]) ? -32'(saturated[lane]) : 32'(saturated[lane]);
   end
 
   always_comb begin
-    diagonal_max = normalized[0];
-    for (int lane = 1; lane < 4; lane++) begin
-      if (normalized[lane] > diagonal_max) begin
-        diagonal_max = normalized[lane];
+    for (int index = 0; index < 16; index++) begin
+      if (index + NORM_LANES < 16) begin
+        chain_next[index] = chain[index + NORM_LANES];
+      end else begin
+        chain_next[index] = normalized[index + NORM_LANES - 16];
+      end
+    end
+    peak_next = peak;
+    for (int lane = 0; lane < NORM_LANES; lane++) begin
+      if (32'(norm_count) * NORM_LANES + lane < 4 && saturated[lane] > peak_next) begin
+        peak_next = saturated[lane];
       end
     end
   end
@@ -276,18 +317,38 @@ module wcb_weight_engine (
   logic [3:0]  b_index;
   logic        phase_end;
 
-  // tap groups: the main multiplier takes n = 0 then -2, the second one
-  // n = -1, 1 then 2
+  // Tap groups n = 0, -2, -1, 1, 2 in that order. The main multiplier
+  // takes the first MAIN_GROUPS and the second one the rest.
+  function automatic logic signed [2:0] group_offset(input logic [2:0] group);
+    case (group)
+      3'd0: return 3'sd0;
+      3'd1: return -3'sd2;
+      3'd2: return -3'sd1;
+      3'd3: return 3'sd1;
+      default: return 3'sd2;
+    endcase
+  endfunction
+
+  function automatic logic [1:0] group_low(input logic [2:0] group);
+    logic signed [2:0] offset;
+    offset = group_offset(group);
+    return (offset < 0) ? 2'(-offset) : 2'd0;
+  endfunction
+
+  function automatic logic [1:0] group_high(input logic [2:0] group);
+    logic signed [2:0] offset;
+    offset = group_offset(group);
+    return (offset > 0) ? 2'(3'sd2 - offset) : 2'd2;
+  endfunction
+
   logic signed [2:0] main_offset;
   logic [1:0]        main_low;
   logic [1:0]        main_high;
   logic              main_taps_done;
 
-  always_comb begin
-    main_offset = count_a[0] ? -3'sd2 : 3'sd0;
-    main_low = count_a[0] ? 2'd2 : 2'd0;
-    main_high = 2'd2;
-  end
+  assign main_offset = group_offset(count_a);
+  assign main_low = group_low(count_a);
+  assign main_high = group_high(count_a);
 
   always_comb begin
     issue = 1'b0;
@@ -322,12 +383,17 @@ module wcb_weight_engine (
             issue_mode = MODE_MUL;
             issue_post = POST_FORWARD;
             issue_first = (count_c == 2'd0);
-            issue_last = (count_c == column - 2'd1);
+            issue_last = (count_c == column - 2'(!INJECT));
             issue_dest = {count_b, column};
             a_source = A_SCRATCH;
             a_index = {count_b, count_c};
             b_source = B_PAIR;
             b_index = {1'b0, pair_of(column, count_c)};
+            if (INJECT && count_c == column) begin
+              a_source = A_CONSTANT;
+              b_source = B_CHANNEL;
+              b_index = {count_b, column};
+            end
             phase_end = (count_b == 2'd2) && issue_last && (column != 2'd3);
           end
         end
@@ -392,12 +458,15 @@ module wcb_weight_engine (
         issue_mode = MODE_CONJ_B;
         issue_post = POST_BACKWARD;
         issue_first = (count_c == 2'd3);
-        issue_last = (count_c == row + 2'd1);
+        issue_last = (count_c == row + 2'(!INJECT));
         issue_dest = {count_b, row};
         a_source = A_SCRATCH;
         a_index = {count_b, count_c};
         b_source = B_PAIR;
         b_index = {1'b0, pair_of(count_c, row)};
+        if (INJECT && count_c == row) begin
+          b_source = B_CONSTANT;
+        end
         phase_end = (row == 2'd0) && (count_b == 2'd2) && issue_last;
       end
 
@@ -409,11 +478,37 @@ module wcb_weight_engine (
         issue_first = (count_b == main_low) && (count_c == 2'd0);
         issue_last = (count_b == main_high) && (count_c == 2'd3);
         issue_dest = 4'(32'(main_offset) + 2);
-        a_source = A_WEIGHT;
+        a_source = INJECT ? A_SCRATCH : A_WEIGHT;
         a_index = {count_b, count_c};
         b_source = B_CHANNEL;
         b_index = 4'(4 * (32'(count_b) + 32'(main_offset)) + 32'(count_c));
-        phase_end = count_a[0] && issue_last;
+        phase_end = (count_a == 3'(MAIN_GROUPS - 1)) && issue_last;
+      end
+
+      // w = wr shifted by ws, written over wr through the forward path
+      ST_CONVERT: begin
+        issue = !issue_done;
+        issue_mode = MODE_MUL;
+        issue_post = POST_FORWARD;
+        issue_dest = {count_b, count_c};
+        a_source = A_WEIGHT;
+        a_index = {count_b, count_c};
+        b_source = B_CONSTANT;
+        phase_end = (count_b == 2'd2) && (count_c == 2'd3);
+      end
+
+      // G = sum re(conj(wr) hh)
+      ST_GAIN: begin
+        issue = !issue_done;
+        issue_mode = MODE_CONJ_A;
+        issue_post = POST_GAIN;
+        issue_first = (count_b == 2'd0) && (count_c == 2'd0);
+        issue_last = (count_b == 2'd2) && (count_c == 2'd3);
+        a_source = A_SCRATCH;
+        a_index = {count_b, count_c};
+        b_source = B_CHANNEL;
+        b_index = {count_b, count_c};
+        phase_end = issue_last;
       end
 
       default: begin
@@ -424,13 +519,28 @@ module wcb_weight_engine (
   // read ports
   logic signed [17:0] weight_re;
   logic signed [17:0] weight_im;
+  logic               wide_beat;
+  logic signed [24:0] scratch_read_re;
+  logic signed [24:0] scratch_read_im;
+
+  assign scratch_read_re = scratch_re[a_index];
+  assign scratch_read_im = scratch_im[a_index];
   logic signed [27:0] read_a_re;
   logic signed [27:0] read_a_im;
   logic signed [17:0] read_b_re;
   logic signed [17:0] read_b_im;
 
-  assign weight_re = weight_of(scratch_re[a_index][23:0], weight_shift);
-  assign weight_im = weight_of(scratch_im[a_index][23:0], weight_shift);
+  // At one unit a single shifter converts re in the first beat and im in
+  // the second.
+  if (GAUSS) begin : g_one_shifter
+    logic signed [17:0] weight_value;
+    assign weight_value = weight_of(wide_beat ? scratch_read_im[23:0] : scratch_read_re[23:0], weight_shift);
+    assign weight_re = wide_beat ? 18'sd0 : weight_value;
+    assign weight_im = wide_beat ? weight_value : 18'sd0;
+  end else begin : g_two_shifters
+    assign weight_re = weight_of(scratch_read_re[23:0], weight_shift);
+    assign weight_im = weight_of(scratch_read_im[23:0], weight_shift);
+  end
 
   always_comb begin
     case (a_source)
@@ -439,12 +549,16 @@ module wcb_weight_engine (
         read_a_im = pair_im[a_index[2:0]][27:0];
       end
       A_SCRATCH: begin
-        read_a_re = 28'(scratch_re[a_index]);
-        read_a_im = 28'(scratch_im[a_index]);
+        read_a_re = 28'(scratch_read_re);
+        read_a_im = 28'(scratch_read_im);
       end
-      default: begin
+      A_WEIGHT: begin
         read_a_re = 28'(weight_re);
         read_a_im = 28'(weight_im);
+      end
+      default: begin
+        read_a_re = -28'sd4096;
+        read_a_im = 28'sd0;
       end
     endcase
 
@@ -461,9 +575,13 @@ module wcb_weight_engine (
         read_b_re = diagonal[b_index[1:0]][17:0];
         read_b_im = 18'sd0;
       end
-      default: begin
+      B_CHANNEL: begin
         read_b_re = 18'(hh_re[b_index]);
         read_b_im = 18'(hh_im[b_index]);
+      end
+      default: begin
+        read_b_re = -18'sd4096;
+        read_b_im = 18'sd0;
       end
     endcase
   end
@@ -475,10 +593,6 @@ module wcb_weight_engine (
   logic               operand_first;
   logic               operand_last;
   logic [3:0]         operand_dest;
-  logic signed [27:0] operand_a_re;
-  logic signed [27:0] operand_a_im;
-  logic signed [17:0] operand_b_re;
-  logic signed [17:0] operand_b_im;
 
   logic               product_valid;
   mode_t              product_mode;
@@ -486,13 +600,24 @@ module wcb_weight_engine (
   logic               product_first;
   logic               product_last;
   logic [3:0]         product_dest;
-  logic signed [45:0] product [4];
 
   logic               sum_valid;
   post_t              sum_post;
   logic [3:0]         sum_dest;
 
   logic               pipeline_empty;
+
+  // At one unit a wide operation or a conversion takes two beats, re then
+  // im, so the sequencer holds for a cycle at its first beat.
+  logic               two_beats;
+  logic               hold;
+  logic               beat_first;
+  logic               beat_last;
+
+  assign two_beats = GAUSS && (issue_mode == MODE_WIDE || state == ST_CONVERT);
+  assign hold = issue && two_beats && !wide_beat;
+  assign beat_first = two_beats ? !wide_beat : issue_first;
+  assign beat_last = two_beats ? wide_beat : issue_last;
 
   assign pipeline_empty = !operand_valid && !product_valid && !sum_valid;
 
@@ -501,10 +626,12 @@ module wcb_weight_engine (
       operand_valid <= 1'b0;
       product_valid <= 1'b0;
       sum_valid <= 1'b0;
+      wide_beat <= 1'b0;
     end else begin
       operand_valid <= issue;
       product_valid <= operand_valid;
       sum_valid <= product_valid && product_last;
+      wide_beat <= hold;
     end
   end
 
@@ -512,13 +639,9 @@ module wcb_weight_engine (
     if (issue) begin
       operand_mode <= issue_mode;
       operand_post <= issue_post;
-      operand_first <= issue_first;
-      operand_last <= issue_last;
+      operand_first <= beat_first;
+      operand_last <= beat_last;
       operand_dest <= issue_dest;
-      operand_a_re <= read_a_re;
-      operand_a_im <= read_a_im;
-      operand_b_re <= read_b_re;
-      operand_b_im <= read_b_im;
     end
     if (operand_valid) begin
       product_mode <= operand_mode;
@@ -526,47 +649,128 @@ module wcb_weight_engine (
       product_first <= operand_first;
       product_last <= operand_last;
       product_dest <= operand_dest;
-      product[0] <= operand_a_re * operand_b_re;
-      product[1] <= operand_a_im * operand_b_im;
-      product[2] <= operand_a_re * operand_b_im;
-      product[3] <= operand_a_im * operand_b_re;
     end
   end
 
-  logic signed [63:0] combined_re;
-  logic signed [63:0] combined_im;
-  logic signed [63:0] running_re;
-  logic signed [63:0] running_im;
-  logic signed [63:0] total_re;
-  logic signed [63:0] total_im;
+  // A wide product is below 2^59 and a sum of twelve others below 2^49.
+  localparam int ACC_BITS = 60;
+
+  logic signed [ACC_BITS-1:0] combined_re;
+  logic signed [ACC_BITS-1:0] combined_im;
+  logic signed [ACC_BITS-1:0] running_re;
+  logic signed [ACC_BITS-1:0] running_im;
+  logic signed [ACC_BITS-1:0] total_re;
+  logic signed [ACC_BITS-1:0] total_im;
+
+  if (GAUSS) begin : g_three
+    // Three products: with a = ar + j ai and b = br + j bi after any
+    // conjugation, k0 = br (ar + ai), k1 = ar (bi - br) and k2 = ai (br + bi)
+    // give re = k0 - k2 and im = k0 + k1. A wide beat takes ai = 0, so that
+    // k0 and k0 + k1 are ar times the low and high halves of the inverse.
+    logic signed [27:0] conj_re;
+    logic signed [28:0] conj_im;
+    logic signed [18:0] conj_b_im;
+    logic signed [27:0] operand_a_re;
+    logic signed [28:0] operand_a_im;
+    logic signed [17:0] operand_b_re;
+    logic signed [28:0] operand_a_sum;
+    logic signed [19:0] operand_b_difference;
+    logic signed [18:0] operand_b_sum;
+    logic signed [46:0] product_k0;
+    logic signed [47:0] product_k1;
+    logic signed [47:0] product_k2;
+    logic signed [ACC_BITS-1:0] wide_value;
+
+    always_comb begin
+      conj_re = read_a_re;
+      conj_im = (issue_mode == MODE_CONJ_A) ? -29'(read_a_im) : 29'(read_a_im);
+      conj_b_im = (issue_mode == MODE_CONJ_B) ? -19'(read_b_im) : 19'(read_b_im);
+      if (issue_mode == MODE_WIDE) begin
+        conj_re = wide_beat ? read_a_im : read_a_re;
+        conj_im = 29'sd0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (issue) begin
+        operand_a_re <= conj_re;
+        operand_a_im <= conj_im;
+        operand_b_re <= read_b_re;
+        operand_a_sum <= 29'(conj_re) + conj_im;
+        operand_b_difference <= 20'(conj_b_im) - 20'(read_b_re);
+        operand_b_sum <= 19'(read_b_re) + conj_b_im;
+      end
+      if (operand_valid) begin
+        product_k0 <= 47'(operand_b_re) * 47'(operand_a_sum);
+        product_k1 <= 48'(operand_a_re) * 48'(operand_b_difference);
+        product_k2 <= 48'(operand_a_im) * 48'(operand_b_sum);
+      end
+    end
+
+    assign wide_value = ACC_BITS'(product_k0) + ((ACC_BITS'(product_k0) + ACC_BITS'(product_k1)) <<< 16);
+
+    always_comb begin
+      if (product_mode == MODE_WIDE) begin
+        combined_re = product_last ? '0 : wide_value;
+        combined_im = product_last ? wide_value : '0;
+      end else begin
+        combined_re = ACC_BITS'(product_k0) - ACC_BITS'(product_k2);
+        combined_im = ACC_BITS'(product_k0) + ACC_BITS'(product_k1);
+      end
+    end
+  end else begin : g_four
+    logic signed [27:0] operand_a_re;
+    logic signed [27:0] operand_a_im;
+    logic signed [17:0] operand_b_re;
+    logic signed [17:0] operand_b_im;
+    logic signed [45:0] product [4];
+
+    always_ff @(posedge clk) begin
+      if (issue) begin
+        operand_a_re <= read_a_re;
+        operand_a_im <= read_a_im;
+        operand_b_re <= read_b_re;
+        operand_b_im <= read_b_im;
+      end
+      if (operand_valid) begin
+        product[0] <= operand_a_re * operand_b_re;
+        product[1] <= operand_a_im * operand_b_im;
+        product[2] <= operand_a_re * operand_b_im;
+        product[3] <= operand_a_im * operand_b_re;
+      end
+    end
+
+    always_comb begin
+      case (product_mode)
+        MODE_MUL: begin
+          combined_re = ACC_BITS'(product[0]) - ACC_BITS'(product[1]);
+          combined_im = ACC_BITS'(product[2]) + ACC_BITS'(product[3]);
+        end
+        MODE_CONJ_A: begin
+          combined_re = ACC_BITS'(product[0]) + ACC_BITS'(product[1]);
+          combined_im = ACC_BITS'(product[2]) - ACC_BITS'(product[3]);
+        end
+        MODE_CONJ_B: begin
+          combined_re = ACC_BITS'(product[0]) + ACC_BITS'(product[1]);
+          combined_im = ACC_BITS'(product[3]) - ACC_BITS'(product[2]);
+        end
+        default: begin
+          combined_re = ACC_BITS'(product[0]) + (ACC_BITS'(product[2]) <<< 16);
+          combined_im = ACC_BITS'(product[3]) + (ACC_BITS'(product[1]) <<< 16);
+        end
+      endcase
+    end
+  end
 
   always_comb begin
-    case (product_mode)
-      MODE_MUL: begin
-        combined_re = 64'(product[0]) - 64'(product[1]);
-        combined_im = 64'(product[2]) + 64'(product[3]);
-      end
-      MODE_CONJ_A: begin
-        combined_re = 64'(product[0]) + 64'(product[1]);
-        combined_im = 64'(product[2]) - 64'(product[3]);
-      end
-      MODE_CONJ_B: begin
-        combined_re = 64'(product[0]) + 64'(product[1]);
-        combined_im = 64'(product[3]) - 64'(product[2]);
-      end
-      default: begin
-        combined_re = 64'(product[0]) + (64'(product[2]) <<< 16);
-        combined_im = 64'(product[3]) + (64'(product[1]) <<< 16);
-      end
-    endcase
     total_re = product_first ? combined_re : running_re + combined_re;
     total_im = product_first ? combined_im : running_im + combined_im;
   end
 
   // A finished sum is written back in the next cycle, before a later
   // product can have replaced it in the running register.
-  logic signed [63:0] sum_re;
-  logic signed [63:0] sum_im;
+  logic signed [ACC_BITS-1:0] sum_re;
+  logic signed [ACC_BITS-1:0] sum_im;
 
   assign sum_re = running_re;
   assign sum_im = running_im;
@@ -631,12 +835,16 @@ module wcb_weight_engine (
         base_im = result_on_diagonal ? 48'sd0 : 48'(pair_im[result_pair]);
       end
       POST_FORWARD: begin
-        base_re = 48'(hh_re[sum_dest]);
-        base_im = 48'(hh_im[sum_dest]);
+        if (!INJECT) begin
+          base_re = 48'(hh_re[sum_dest]);
+          base_im = 48'(hh_im[sum_dest]);
+        end
       end
       POST_BACKWARD: begin
-        base_re = 48'(scratch_re[sum_dest]);
-        base_im = 48'(scratch_im[sum_dest]);
+        if (!INJECT) begin
+          base_re = 48'(scratch_re[sum_dest]);
+          base_im = 48'(scratch_im[sum_dest]);
+        end
       end
       default: begin
       end
@@ -689,126 +897,215 @@ module wcb_weight_engine (
 
   // Second multiplier: the gain terms re(conj(wr) hh), taken in the order
   // wr lands, then the taps n = -1, 1 and 2.
-  logic [11:0]        landed;
-  logic [1:0]         gain_row;
-  logic [1:0]         gain_tap;
-  logic               gain_done;
-  logic               gain_issue;
-  logic signed [2:0]  second_offset;
-  logic [1:0]         second_low;
-  logic [1:0]         second_high;
-  logic [1:0]         second_group;
-  logic [1:0]         second_tap;
-  logic [1:0]         second_branch;
-  logic               tap_issue;
-  logic               second_first;
-  logic               second_last;
-  logic               second_taps_done;
-  logic [3:0]         second_weight_index;
-  logic [3:0]         second_channel_index;
-  logic [3:0]         gain_index;
+  logic               second_gain_valid;
+  logic signed [39:0] second_gain_term;
+  logic               second_tap_valid;
+  logic [2:0]         second_tap_dest;
+  logic signed [39:0] second_tap_re;
+  logic signed [39:0] second_tap_im;
+  logic               second_gain_finished;
+  logic               second_taps_finished;
 
-  assign gain_index = {gain_tap, gain_row};
-  assign gain_issue = (state == ST_SCALE || state == ST_BACKWARD) && !gain_done && landed[gain_index];
+  if (SECOND) begin : g_second
+    logic [11:0]        landed;
+    logic [1:0]         gain_row;
+    logic [1:0]         gain_tap;
+    logic               gain_done;
+    logic               gain_issue;
+    logic [3:0]         gain_index;
+    logic signed [2:0]  second_offset;
+    logic [1:0]         second_low;
+    logic [1:0]         second_high;
+    logic [1:0]         second_group;
+    logic [1:0]         second_tap;
+    logic [1:0]         second_branch;
+    logic               tap_issue;
+    logic               second_first;
+    logic               second_last;
+    logic               second_taps_done;
+    logic [3:0]         second_weight_index;
+    logic [3:0]         second_channel_index;
 
-  always_comb begin
-    case (second_group)
-      2'd0: second_offset = -3'sd1;
-      2'd1: second_offset = 3'sd1;
-      default: second_offset = 3'sd2;
-    endcase
-    second_low = (second_group == 2'd0) ? 2'd1 : 2'd0;
-    second_high = (second_group == 2'd0) ? 2'd2 : ((second_group == 2'd1) ? 2'd1 : 2'd0);
-    tap_issue = (state == ST_TAPS) && !second_taps_done;
-    second_first = (second_tap == second_low) && (second_branch == 2'd0);
-    second_last = (second_tap == second_high) && (second_branch == 2'd3);
-    second_weight_index = {second_tap, second_branch};
-    second_channel_index = 4'(4 * (32'(second_tap) + 32'(second_offset)) + 32'(second_branch));
-  end
+    assign gain_index = {gain_tap, gain_row};
+    assign gain_issue = (state == ST_SCALE || state == ST_BACKWARD) && !gain_done && landed[gain_index];
 
-  logic               second_operand_valid;
-  logic               second_operand_gain;
-  logic               second_operand_first;
-  logic               second_operand_last;
-  logic [2:0]         second_operand_dest;
-  logic signed [23:0] second_a_re;
-  logic signed [23:0] second_a_im;
-  logic signed [12:0] second_b_re;
-  logic signed [12:0] second_b_im;
-  logic               second_product_valid;
-  logic               second_product_gain;
-  logic               second_product_first;
-  logic               second_product_last;
-  logic [2:0]         second_product_dest;
-  logic signed [36:0] second_product [4];
-  logic signed [39:0] second_running_re;
-  logic signed [39:0] second_running_im;
-  logic signed [39:0] second_total_re;
-  logic signed [39:0] second_total_im;
-  logic               second_pipeline_empty;
-
-  assign second_pipeline_empty = !second_operand_valid && !second_product_valid;
-  assign second_total_re = (second_product_first ? 40'sd0 : second_running_re) + 40'(second_product[0]) + 40'(second_product[1]);
-  assign second_total_im = (second_product_first ? 40'sd0 : second_running_im) + 40'(second_product[2]) - 40'(second_product[3]);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      second_operand_valid <= 1'b0;
-      second_product_valid <= 1'b0;
-    end else begin
-      second_operand_valid <= gain_issue || tap_issue;
-      second_product_valid <= second_operand_valid;
+    always_comb begin
+      second_offset = group_offset(3'(second_group) + 3'd2);
+      second_low = group_low(3'(second_group) + 3'd2);
+      second_high = group_high(3'(second_group) + 3'd2);
+      tap_issue = (state == ST_TAPS) && !second_taps_done;
+      second_first = (second_tap == second_low) && (second_branch == 2'd0);
+      second_last = (second_tap == second_high) && (second_branch == 2'd3);
+      second_weight_index = {second_tap, second_branch};
+      second_channel_index = 4'(4 * (32'(second_tap) + 32'(second_offset)) + 32'(second_branch));
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (gain_issue) begin
-      second_a_re <= scratch_re[gain_index][23:0];
-      second_a_im <= scratch_im[gain_index][23:0];
-      second_b_re <= hh_re[gain_index];
-      second_b_im <= hh_im[gain_index];
-      second_operand_gain <= 1'b1;
-      second_operand_first <= 1'b1;
-      second_operand_last <= 1'b1;
-    end else if (tap_issue) begin
-      second_a_re <= 24'(weight_of(scratch_re[second_weight_index][23:0], weight_shift));
-      second_a_im <= 24'(weight_of(scratch_im[second_weight_index][23:0], weight_shift));
-      second_b_re <= hh_re[second_channel_index];
-      second_b_im <= hh_im[second_channel_index];
-      second_operand_gain <= 1'b0;
-      second_operand_first <= second_first;
-      second_operand_last <= second_last;
-      second_operand_dest <= 3'(32'(second_offset) + 2);
+    logic               second_operand_valid;
+    logic               second_operand_gain;
+    logic               second_operand_first;
+    logic               second_operand_last;
+    logic [2:0]         second_operand_dest;
+    logic signed [23:0] second_a_re;
+    logic signed [23:0] second_a_im;
+    logic signed [12:0] second_b_re;
+    logic signed [12:0] second_b_im;
+    logic               second_product_valid;
+    logic               second_product_gain;
+    logic               second_product_first;
+    logic               second_product_last;
+    logic [2:0]         second_product_dest;
+    logic signed [36:0] second_product [4];
+    logic signed [39:0] second_running_re;
+    logic signed [39:0] second_running_im;
+    logic signed [39:0] second_total_re;
+    logic signed [39:0] second_total_im;
+    logic               second_pipeline_empty;
+
+    assign second_pipeline_empty = !second_operand_valid && !second_product_valid;
+    assign second_total_re = (second_product_first ? 40'sd0 : second_running_re) + 40'(second_product[0]) + 40'(second_product[1]);
+    assign second_total_im = (second_product_first ? 40'sd0 : second_running_im) + 40'(second_product[2]) - 40'(second_product[3]);
+
+    assign second_gain_valid = second_product_valid && second_product_gain;
+    assign second_gain_term = second_total_re;
+    assign second_tap_valid = second_product_valid && !second_product_gain && second_product_last;
+    assign second_tap_dest = second_product_dest;
+    assign second_tap_re = second_total_re;
+    assign second_tap_im = second_total_im;
+    assign second_gain_finished = gain_done && second_pipeline_empty;
+    assign second_taps_finished = second_taps_done && second_pipeline_empty;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        second_operand_valid <= 1'b0;
+        second_product_valid <= 1'b0;
+        second_group <= 2'd0;
+        second_tap <= 2'd0;
+        second_branch <= 2'd0;
+        second_taps_done <= 1'b0;
+        gain_row <= 2'd3;
+        gain_tap <= 2'd0;
+        gain_done <= 1'b0;
+      end else begin
+        second_operand_valid <= gain_issue || tap_issue;
+        second_product_valid <= second_operand_valid;
+
+        if (state == ST_IDLE) begin
+          gain_row <= 2'd3;
+          gain_tap <= 2'd0;
+          gain_done <= 1'b0;
+        end else if (gain_issue) begin
+          gain_tap <= gain_tap + 2'd1;
+          if (gain_tap == 2'd2) begin
+            gain_tap <= 2'd0;
+            gain_row <= gain_row - 2'd1;
+            if (gain_row == 2'd0) begin
+              gain_done <= 1'b1;
+            end
+          end
+        end
+
+        if (state == ST_SHIFT) begin
+          second_group <= 2'd0;
+          second_tap <= 2'd1;
+          second_branch <= 2'd0;
+          second_taps_done <= 1'b0;
+        end else if (state == ST_TAPS && !second_taps_done) begin
+          second_branch <= second_branch + 2'd1;
+          if (second_branch == 2'd3) begin
+            second_tap <= second_tap + 2'd1;
+          end
+          if (second_last) begin
+            second_group <= second_group + 2'd1;
+            second_tap <= 2'd0;
+            if (second_group == 2'd2) begin
+              second_taps_done <= 1'b1;
+            end
+          end
+        end
+      end
     end
-    if (second_operand_valid) begin
-      second_product[0] <= second_a_re * second_b_re;
-      second_product[1] <= second_a_im * second_b_im;
-      second_product[2] <= second_a_re * second_b_im;
-      second_product[3] <= second_a_im * second_b_re;
-      second_product_gain <= second_operand_gain;
-      second_product_first <= second_operand_first;
-      second_product_last <= second_operand_last;
-      second_product_dest <= second_operand_dest;
+
+    always_ff @(posedge clk) begin
+      if (state == ST_IDLE) begin
+        landed <= 12'd0;
+      end else if (sum_valid && (sum_post == POST_BACKWARD || (sum_post == POST_SCALE && sum_dest[1:0] == 2'd3))) begin
+        landed[sum_dest] <= 1'b1;
+      end
+
+      if (gain_issue) begin
+        second_a_re <= scratch_re[gain_index][23:0];
+        second_a_im <= scratch_im[gain_index][23:0];
+        second_b_re <= hh_re[gain_index];
+        second_b_im <= hh_im[gain_index];
+        second_operand_gain <= 1'b1;
+        second_operand_first <= 1'b1;
+        second_operand_last <= 1'b1;
+      end else if (tap_issue) begin
+        second_a_re <= 24'(weight_of(scratch_re[second_weight_index][23:0], weight_shift));
+        second_a_im <= 24'(weight_of(scratch_im[second_weight_index][23:0], weight_shift));
+        second_b_re <= hh_re[second_channel_index];
+        second_b_im <= hh_im[second_channel_index];
+        second_operand_gain <= 1'b0;
+        second_operand_first <= second_first;
+        second_operand_last <= second_last;
+        second_operand_dest <= 3'(32'(second_offset) + 2);
+      end
+      if (second_operand_valid) begin
+        second_product[0] <= second_a_re * second_b_re;
+        second_product[1] <= second_a_im * second_b_im;
+        second_product[2] <= second_a_re * second_b_im;
+        second_product[3] <= second_a_im * second_b_re;
+        second_product_gain <= second_operand_gain;
+        second_product_first <= second_operand_first;
+        second_product_last <= second_operand_last;
+        second_product_dest <= second_operand_dest;
+      end
+      if (second_product_valid) begin
+        second_running_re <= second_total_re;
+        second_running_im <= second_total_im;
+      end
     end
-    if (second_product_valid) begin
-      second_running_re <= second_total_re;
-      second_running_im <= second_total_im;
-    end
+  end else begin : g_main_only
+    assign second_gain_valid = 1'b0;
+    assign second_gain_term = 40'sd0;
+    assign second_tap_valid = 1'b0;
+    assign second_tap_dest = 3'd0;
+    assign second_tap_re = 40'sd0;
+    assign second_tap_im = 40'sd0;
+    assign second_gain_finished = 1'b1;
+    assign second_taps_finished = 1'b1;
   end
 
   // taps and weights out
   logic signed [15:0] tap_re [5];
   logic signed [15:0] tap_im [5];
-  logic signed [17:0] out_re [12];
-  logic signed [17:0] out_im [12];
 
   for (genvar index = 0; index < 5; index++) begin : g_taps_out
     assign taps[32 * index +: 32] = {tap_im[index], tap_re[index]};
   end
 
-  for (genvar index = 0; index < 12; index++) begin : g_weights_out
-    assign weights[(2 * index) * 18 +: 18] = out_re[index];
-    assign weights[(2 * index + 1) * 18 +: 18] = out_im[index];
+  // At one unit the weights stay in the scratch until the combiner has
+  // taken them, and the next job starts only after that.
+  if (INJECT) begin : g_weights_scratch
+    for (genvar index = 0; index < 12; index++) begin : g_out
+      assign weights[(2 * index) * 18 +: 18] = scratch_re[index][17:0];
+      assign weights[(2 * index + 1) * 18 +: 18] = scratch_im[index][17:0];
+    end
+  end else begin : g_weights_held
+    logic signed [17:0] out_re [12];
+    logic signed [17:0] out_im [12];
+
+    always_ff @(posedge clk) begin
+      if (issue && state == ST_TAPS && count_a == 3'd0) begin
+        out_re[a_index] <= weight_re;
+        out_im[a_index] <= weight_im;
+      end
+    end
+
+    for (genvar index = 0; index < 12; index++) begin : g_out
+      assign weights[(2 * index) * 18 +: 18] = out_re[index];
+      assign weights[(2 * index + 1) * 18 +: 18] = out_im[index];
+    end
   end
 
   // sequencer
@@ -826,246 +1123,248 @@ module wcb_weight_engine (
       issue_done <= 1'b0;
       divide_launched <= 1'b0;
       main_taps_done <= 1'b0;
-      second_group <= 2'd0;
-      second_tap <= 2'd0;
-      second_branch <= 2'd0;
-      second_taps_done <= 1'b0;
       phase_cycle <= 3'd0;
-      gain_row <= 2'd3;
-      gain_tap <= 2'd0;
-      gain_done <= 1'b0;
+      norm_count <= 4'd0;
     end else begin
       done <= 1'b0;
       if (phase_cycle != 3'd7) begin
         phase_cycle <= phase_cycle + 3'd1;
       end
-      if (gain_issue) begin
-        gain_tap <= gain_tap + 2'd1;
-        if (gain_tap == 2'd2) begin
-          gain_tap <= 2'd0;
-          gain_row <= gain_row - 2'd1;
-          if (gain_row == 2'd0) begin
-            gain_done <= 1'b1;
-          end
-        end
-      end
       if (divider_start) begin
         divide_launched <= 1'b1;
       end
 
-      case (state)
-        ST_IDLE: begin
-          gain_row <= 2'd3;
-          gain_tap <= 2'd0;
-          gain_done <= 1'b0;
-          load_count <= 3'd1;
-          if (load_valid) begin
-            busy <= 1'b1;
-            state <= ST_LOAD;
-          end
-        end
-
-        ST_LOAD: begin
-          if (load_valid) begin
-            load_count <= load_count + 3'd1;
-            if (load_count == 3'd7) begin
-              state <= ST_MAX;
+      if (!hold) begin
+        case (state)
+          ST_IDLE: begin
+            load_count <= 3'd1;
+            if (load_valid) begin
+              busy <= 1'b1;
+              state <= ST_LOAD;
             end
           end
-        end
 
-        ST_MAX: begin
-          count_a <= 3'd0;
-          state <= ST_NORM;
-        end
-
-        ST_NORM: begin
-          count_a <= count_a + 3'd1;
-          if (count_a == 3'd3) begin
-            state <= ST_DELTA;
-          end
-        end
-
-        ST_DELTA: begin
-          column <= 2'd0;
-          issue_done <= 1'b0;
-          state <= ST_DIVIDE;
-        end
-
-        // column's divide, with the forward solve work beside it
-        ST_DIVIDE: begin
-          if (issue) begin
-            if (count_a[2]) begin
-              count_c <= count_c + 2'd1;
-              if (count_c == 2'd2) begin
-                count_c <= 2'd0;
-                count_b <= count_b + 2'd1;
-              end
-            end else if (issue_last) begin
-              count_c <= 2'd0;
-              count_b <= count_b + 2'd1;
-              if (count_b == 2'd2 && column == 2'd3) begin
-                count_a <= 3'd4;
-                count_b <= 2'd0;
-              end
-            end else begin
-              count_c <= count_c + 2'd1;
-            end
-            if (phase_end) begin
-              issue_done <= 1'b1;
-            end
-          end
-          if ((issue_done || column == 2'd0) && divide_launched && !divider_start && !divider_busy && pipeline_empty) begin
-            divide_launched <= 1'b0;
-            count_a <= 3'd0;
-            count_b <= 2'd0;
-            count_c <= 2'd0;
-            issue_done <= 1'b0;
-            phase_cycle <= 3'd0;
-            state <= (column == 2'd3) ? ST_SCALE : ST_LOWER;
-          end
-        end
-
-        ST_LOWER: begin
-          if (!issue_done) begin
-            count_a <= count_a + 3'd1;
-            if (phase_end) begin
-              issue_done <= 1'b1;
-            end
-          end
-          // the first outer product needs only the first L of the column
-          if ((issue_done || phase_end) && phase_cycle >= 3'd3) begin
-            issue_done <= 1'b0;
-            phase_cycle <= 3'd0;
-            count_a <= list_first(column);
-            state <= ST_OUTER;
-          end
-        end
-
-        ST_OUTER: begin
-          if (!issue_done) begin
-            count_a <= count_a + 3'd1;
-            if (phase_end) begin
-              issue_done <= 1'b1;
-              count_a <= list_first(column);
-              // six outer products cover the pipeline delay of the first
-              if (column == 2'd0) begin
-                issue_done <= 1'b0;
-                state <= ST_UPDATE;
+          ST_LOAD: begin
+            if (load_valid) begin
+              load_count <= load_count + 3'd1;
+              if (load_count == 3'd7) begin
+                norm_count <= 4'd0;
+                state <= ST_MAX;
               end
             end
-          end else if (phase_cycle >= 3'd3) begin
-            issue_done <= 1'b0;
-            state <= ST_UPDATE;
           end
-        end
 
-        ST_UPDATE: begin
-          count_a <= count_a + 3'd1;
-          if (phase_end) begin
-            count_a <= 3'd0;
-            count_b <= 2'd0;
-            count_c <= 2'd0;
-            row <= column + 2'd1;
-            column <= column + 2'd1;
+          ST_MAX: begin
+            norm_count <= 4'd1;
+            if (norm_count[0]) begin
+              norm_count <= 4'd0;
+              state <= ST_NORM;
+            end
+          end
+
+          ST_NORM: begin
+            norm_count <= norm_count + 4'd1;
+            if (norm_count == 4'(NORM_CYCLES - 1)) begin
+              state <= ST_DELTA;
+            end
+          end
+
+          ST_DELTA: begin
+            column <= 2'd0;
+            issue_done <= 1'b0;
             state <= ST_DIVIDE;
           end
-        end
 
-        // row 2 of tap l needs u_3 of tap l, one pipeline delay later
-        ST_SCALE: begin
-          if (!issue_done) begin
-            count_b <= count_b + 2'd1;
-            if (phase_end) begin
-              issue_done <= 1'b1;
-            end
-          end else if (phase_cycle >= 3'd3) begin
-            issue_done <= 1'b0;
-            row <= 2'd2;
-            count_a <= 3'd0;
-            count_b <= 2'd0;
-            count_c <= 2'd3;
-            state <= ST_BACKWARD;
-          end
-        end
-
-        ST_BACKWARD: begin
-          if (!issue_done) begin
-            if (issue_last) begin
-              count_c <= 2'd3;
-              count_b <= count_b + 2'd1;
-              if (count_b == 2'd2) begin
-                count_b <= 2'd0;
-                row <= row - 2'd1;
+          // column's divide, with the forward solve work beside it
+          ST_DIVIDE: begin
+            if (issue) begin
+              if (count_a[2]) begin
+                count_c <= count_c + 2'd1;
+                if (count_c == 2'd2) begin
+                  count_c <= 2'd0;
+                  count_b <= count_b + 2'd1;
+                end
+              end else if (issue_last) begin
+                count_c <= 2'd0;
+                count_b <= count_b + 2'd1;
+                if (count_b == 2'd2 && column == 2'd3) begin
+                  count_a <= 3'd4;
+                  count_b <= 2'd0;
+                end
+              end else begin
+                count_c <= count_c + 2'd1;
               end
               if (phase_end) begin
                 issue_done <= 1'b1;
               end
-            end else begin
-              count_c <= count_c - 2'd1;
             end
-          end else if (pipeline_empty && gain_done && second_pipeline_empty) begin
-            issue_done <= 1'b0;
-            state <= ST_SHIFT;
+            if ((issue_done || column == 2'd0) && divide_launched && !divider_start && !divider_busy && pipeline_empty) begin
+              divide_launched <= 1'b0;
+              count_a <= 3'd0;
+              count_b <= 2'd0;
+              count_c <= 2'd0;
+              issue_done <= 1'b0;
+              phase_cycle <= 3'd0;
+              state <= (column == 2'd3) ? ST_SCALE : ST_LOWER;
+            end
           end
-        end
 
-        ST_SHIFT: begin
-          count_a <= 3'd0;
-          count_b <= 2'd0;
-          count_c <= 2'd0;
-          main_taps_done <= 1'b0;
-          second_group <= 2'd0;
-          second_tap <= 2'd1;
-          second_branch <= 2'd0;
-          second_taps_done <= 1'b0;
-          if (out_free) begin
-            state <= ST_TAPS;
+          ST_LOWER: begin
+            if (!issue_done) begin
+              count_a <= count_a + 3'd1;
+              if (phase_end) begin
+                issue_done <= 1'b1;
+              end
+            end
+            // the first outer product needs only the first L of the column
+            if ((issue_done || phase_end) && (GAUSS ? (issue_done && pipeline_empty) : (phase_cycle >= 3'd3))) begin
+              issue_done <= 1'b0;
+              phase_cycle <= 3'd0;
+              count_a <= list_first(column);
+              state <= ST_OUTER;
+            end
           end
-        end
 
-        ST_TAPS: begin
-          if (!main_taps_done) begin
+          ST_OUTER: begin
+            if (!issue_done) begin
+              count_a <= count_a + 3'd1;
+              if (phase_end) begin
+                issue_done <= 1'b1;
+                count_a <= list_first(column);
+                // six outer products cover the pipeline delay of the first
+                if (column == 2'd0) begin
+                  issue_done <= 1'b0;
+                  state <= ST_UPDATE;
+                end
+              end
+            end else if (phase_cycle >= 3'd3) begin
+              issue_done <= 1'b0;
+              state <= ST_UPDATE;
+            end
+          end
+
+          ST_UPDATE: begin
+            count_a <= count_a + 3'd1;
+            if (phase_end) begin
+              count_a <= 3'd0;
+              count_b <= 2'd0;
+              count_c <= 2'd0;
+              row <= column + 2'd1;
+              column <= column + 2'd1;
+              state <= ST_DIVIDE;
+            end
+          end
+
+          // row 2 of tap l needs u_3 of tap l, one pipeline delay later
+          ST_SCALE: begin
+            if (!issue_done) begin
+              count_b <= count_b + 2'd1;
+              if (phase_end) begin
+                issue_done <= 1'b1;
+              end
+            end else if (phase_cycle >= 3'd3) begin
+              issue_done <= 1'b0;
+              row <= 2'd2;
+              count_a <= 3'd0;
+              count_b <= 2'd0;
+              count_c <= 2'd3;
+              state <= ST_BACKWARD;
+            end
+          end
+
+          ST_BACKWARD: begin
+            if (!issue_done) begin
+              if (issue_last) begin
+                count_c <= 2'd3;
+                count_b <= count_b + 2'd1;
+                if (count_b == 2'd2) begin
+                  count_b <= 2'd0;
+                  row <= row - 2'd1;
+                end
+                if (phase_end) begin
+                  issue_done <= 1'b1;
+                end
+              end else begin
+                count_c <= count_c - 2'd1;
+              end
+            end else if ((!SECOND || pipeline_empty) && second_gain_finished) begin
+              // The gain sum reads row 0 of tap 0 first, which has landed
+              // by then, and the other taps' rows later.
+              issue_done <= 1'b0;
+              count_b <= 2'd0;
+              count_c <= 2'd0;
+              state <= SECOND ? ST_SHIFT : ST_GAIN;
+            end
+          end
+
+          ST_GAIN: begin
+            if (!issue_done) begin
+              count_c <= count_c + 2'd1;
+              if (count_c == 2'd3) begin
+                count_b <= count_b + 2'd1;
+              end
+              if (phase_end) begin
+                issue_done <= 1'b1;
+              end
+            end else if (pipeline_empty) begin
+              issue_done <= 1'b0;
+              state <= ST_SHIFT;
+            end
+          end
+
+          ST_SHIFT: begin
+            count_a <= 3'd0;
+            count_b <= 2'd0;
+            count_c <= 2'd0;
+            main_taps_done <= 1'b0;
+            if (out_free) begin
+              state <= INJECT ? ST_CONVERT : ST_TAPS;
+            end
+          end
+
+          // The taps read each weight well after its conversion has landed.
+          ST_CONVERT: begin
             count_c <= count_c + 2'd1;
             if (count_c == 2'd3) begin
               count_b <= count_b + 2'd1;
             end
-            if (issue_last) begin
-              count_a <= count_a + 3'd1;
-              count_b <= 2'd2;
-            end
             if (phase_end) begin
-              main_taps_done <= 1'b1;
+              count_b <= 2'd0;
+              count_c <= 2'd0;
+              state <= ST_TAPS;
             end
           end
-          if (!second_taps_done) begin
-            second_branch <= second_branch + 2'd1;
-            if (second_branch == 2'd3) begin
-              second_tap <= second_tap + 2'd1;
-            end
-            if (second_last) begin
-              second_group <= second_group + 2'd1;
-              second_tap <= 2'd0;
-              if (second_group == 2'd2) begin
-                second_taps_done <= 1'b1;
+
+          ST_TAPS: begin
+            if (!main_taps_done) begin
+              count_c <= count_c + 2'd1;
+              if (count_c == 2'd3) begin
+                count_b <= count_b + 2'd1;
+              end
+              if (issue_last) begin
+                count_a <= count_a + 3'd1;
+                count_b <= group_low(count_a + 3'd1);
+              end
+              if (phase_end) begin
+                main_taps_done <= 1'b1;
               end
             end
+            if (main_taps_done && second_taps_finished && pipeline_empty) begin
+              state <= ST_FINISH;
+            end
           end
-          if (main_taps_done && second_taps_done && pipeline_empty && second_pipeline_empty) begin
-            state <= ST_FINISH;
+
+          ST_FINISH: begin
+            busy <= 1'b0;
+            done <= 1'b1;
+            state <= ST_IDLE;
           end
-        end
 
-        ST_FINISH: begin
-          busy <= 1'b0;
-          done <= 1'b1;
-          state <= ST_IDLE;
-        end
-
-        default: begin
-          state <= ST_IDLE;
-        end
-      endcase
+          default: begin
+            state <= ST_IDLE;
+          end
+        endcase
+      end
     end
   end
 
@@ -1086,24 +1385,25 @@ module wcb_weight_engine (
       pair_im[5] <= load_word[63:32];
     end
 
-    if (state == ST_MAX) begin
-      norm_shift <= leading;
+    if (state == ST_MAX && !norm_count[0]) begin
+      largest_held <= largest;
     end
 
-    // The pairs are stored below the diagonal, so their imaginary parts
-    // are negated after the saturation.
+    if (state == ST_MAX && norm_count[0]) begin
+      norm_shift <= leading;
+      peak <= 16'sh8000;
+    end
+
     if (state == ST_NORM) begin
-      if (count_a[1:0] == 2'd0) begin
-        for (int lane = 0; lane < 4; lane++) begin
-          diagonal[lane] <= 32'(normalized[lane]);
-        end
-        loading <= 9'(diagonal_max >>> 8) + 9'sd1;
-      end else begin
-        for (int lane = 0; lane < 2; lane++) begin
-          pair_re[norm_pair + 3'(lane)] <= 32'(normalized[2 * lane]);
-          pair_im[norm_pair + 3'(lane)] <= -32'(normalized[2 * lane + 1]);
-        end
+      for (int index = 0; index < 4; index++) begin
+        diagonal[index] <= chain_next[index];
       end
+      for (int index = 0; index < 6; index++) begin
+        pair_re[index] <= chain_next[4 + 2 * index];
+        pair_im[index] <= chain_next[5 + 2 * index];
+      end
+      peak <= peak_next;
+      loading <= 9'(peak_next >>> 8) + 9'sd1;
     end
 
     if (state == ST_DELTA) begin
@@ -1123,16 +1423,10 @@ module wcb_weight_engine (
 
     if (state == ST_IDLE) begin
       gain <= 48'sd0;
-      landed <= 12'd0;
     end
 
     if (state == ST_SHIFT) begin
       weight_shift <= gain_shift;
-    end
-
-    if (issue && state == ST_TAPS && count_a == 3'd0) begin
-      out_re[a_index] <= weight_re;
-      out_im[a_index] <= weight_im;
     end
 
     // main results
@@ -1156,22 +1450,22 @@ module wcb_weight_engine (
           tap_re[sum_dest[2:0]] <= 16'(result_re);
           tap_im[sum_dest[2:0]] <= 16'(result_im);
         end
+        POST_GAIN: begin
+          gain <= 48'(sum_re);
+        end
         default: begin
           scratch_re[sum_dest] <= 25'(result_re);
           scratch_im[sum_dest] <= 25'(result_im);
-          if (sum_post == POST_BACKWARD || (sum_post == POST_SCALE && sum_dest[1:0] == 2'd3)) begin
-            landed[sum_dest] <= 1'b1;
-          end
         end
       endcase
     end
 
     // second multiplier results
-    if (second_product_valid && second_product_gain) begin
-      gain <= gain + 48'(second_total_re);
-    end else if (second_product_valid && second_product_last) begin
-      tap_re[second_product_dest] <= 16'(clamp(49'(second_total_re >>> 14), 16));
-      tap_im[second_product_dest] <= 16'(clamp(49'(second_total_im >>> 14), 16));
+    if (second_gain_valid) begin
+      gain <= gain + 48'(second_gain_term);
+    end else if (second_tap_valid) begin
+      tap_re[second_tap_dest] <= 16'(clamp(49'(second_tap_re >>> 14), 16));
+      tap_im[second_tap_dest] <= 16'(clamp(49'(second_tap_im >>> 14), 16));
     end
   end
 
