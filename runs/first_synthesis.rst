@@ -31,3 +31,15 @@ tracker 55,729 cells, the detector 11,942 at one unit (18,848 at two and
 about 16,500. The combiner is the largest excess over the plan (6,000 for
 the combiner and 4,000 for the tracker), which the next RTL change
 addresses by sizing it from ``ACS_UNITS``.
+
+Synthesis after sizing the combiner
+-----------------------------------
+
+With the combiner and tracker sized from ``ACS_UNITS`` (commit 70cc4e6) the
+whole design synthesizes to 88,027 cells, of which 5,719 are buffers, with
+11,951 registers and 1.281 mm2 of standard cells. The worst slack estimate
+before repair is -1.85 ns. The count stays under the size check's 93,000
+(1.5 times the locked 62,000) but is 2.6 times the planned 31,000: the
+combiner and tracker (about 33,800), the detector (about 11,900), the
+estimator (about 7,900) and the units outside the chain (about 16,500) are
+each above their planned share.
