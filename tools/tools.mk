@@ -1,10 +1,11 @@
 # Tool commands for the flow: synthesis (gatesyn), layout (laypnr),
-# equivalence (eqcheck), pictures (openroad)
+# equivalence (eqcheck), pictures (openroad), GDS merge (klayout)
 
 GATESYN  ?= gatesyn
 LAYPNR   ?= laypnr
 EQCHECK  ?= eqcheck
 OPENROAD ?= openroad
+KLAYOUT  ?= klayout
 
 SIGNOFF_SDC_DIR ?= /opt/signoff
 
@@ -38,6 +39,14 @@ endef
 define run_openroad
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) -log $(2) $(1) \
 	  > /dev/null 2>&1 || { tail -40 $(2); exit 1; }
+endef
+
+# GDS merge from a DEF, its view list and the output name
+define run_gds_merge
+	rm -f $(3)
+	$(KLAYOUT) -zz -r flow/gds_merge.py -rd def_file=$(1) -rd manifest=$(2) -rd gds_file=$(3) \
+	  > $(dir $(3))gds_merge.log 2>&1 || { tail -20 $(dir $(3))gds_merge.log; exit 1; }
+	tail -1 $(dir $(3))gds_merge.log
 endef
 
 # Equivalence of the placed netlist with the RTL, in two proofs: the
@@ -103,3 +112,6 @@ define run_equiv
 	  || { grep -v 'search is at work' run.out | tail -20; exit 1; }
 	tail -1 $(1)/layout/run.out
 endef
+
+# four-state reset check in the simulator; arguments: source root, output folder
+FOURSTATE_RESET ?= tools/fourstate_reset.sh
