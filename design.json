@@ -80,7 +80,8 @@
       "+test=apb",
       "+test=align",
       "+test=resets",
-      "+test=resets +seed=2"
+      "+test=resets +seed=2",
+      "+test=testmode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -34,6 +34,7 @@ OP_FIGURES = 0x0A
 OP_WAIT_RX = 0x0B
 OP_HOOK = 0x0C
 OP_PULSE = 0x0D
+OP_MODE = 0x0E
 OP_END = 0xFF
 
 # testbench procedures
@@ -44,12 +45,14 @@ HOOK_APB_RESET = 4
 HOOK_BOTH_RESETS = 5
 HOOK_STAT_BUSY = 6
 HOOK_RANDOM_START = 7
+HOOK_RELEASE_SAMPLES = 8
+HOOK_IRQ_AFTER_APB_RESET = 9
 RESET_APB = 1
 RESET_CORE = 2
 RESET_BOTH = 3
 
 # operations that take no clock cycle in the testbench
-ZERO_TIME = (OP_SLOT, OP_READY, OP_MARK, OP_FIGURES, OP_PULSE)
+ZERO_TIME = (OP_SLOT, OP_READY, OP_MARK, OP_FIGURES, OP_PULSE, OP_MODE)
 
 # registers
 ADDR_ID = 0x000
@@ -82,9 +85,16 @@ def cnt_address(carrier):
 ASSERT_UNSURE = 5
 RELEASE_EDGES = 3
 
+# tag of the single samples sent just after a reset release
+RELEASE_TAG = 0
+
 # A reset held for its minimum (5 pclk and 11 core edges, then 2 ns) rises
 # 11 to 14 core edges after it fell.
 MINIMUM_CORE_EDGES = (11, 14)
+
+# A slot whose first sample comes this many cycles after the last data word
+# of the burst held in its half is always written.
+HALF_FREE_CYCLES = 64
 
 # slot library
 
@@ -188,6 +198,8 @@ class Run:
         self.queued = []
         self.pulse = None
         self.sent = [0] * CARRIERS
+        self.test_mode = False
+        self.record_halves = []
 
     # script words
 
@@ -321,6 +333,7 @@ class Run:
         self.queued.append(carrier)
         self.sent[carrier] += 1
         state.busy[state.half] = True
+        self.record_halves.append((carrier, state.half))
 
     def apply_reset(self):
         self.stores.reset()
@@ -371,6 +384,20 @@ class Run:
     def wait_record(self, record, words):
         self.emit(OP_WAIT_RX, (record << 32) | words)
 
+    def wait_release(self, record):
+        """Wait until a burst has left whole and its half is free again."""
+        self.wait_record(record, DATA_WORDS + 1)
+        self.wait(HALF_FREE_CYCLES)
+        carrier, half = self.record_halves[record]
+        self.carriers[carrier].busy[half] = False
+        if carrier in self.queued:
+            self.queued.remove(carrier)
+
+    def mode(self, test_mode):
+        """test_mode from here on, changed while no reset is released."""
+        self.emit(OP_MODE, int(test_mode))
+        self.test_mode = test_mode
+
     def ready(self, mode):
         self.emit(OP_READY, mode)
 
@@ -408,6 +435,26 @@ class Run:
         """Random traffic for some cycles, then both resets."""
         self.hook(HOOK_RANDOM_START, cycles)
         self.apply_reset()
+
+    def release_samples(self, edges):
+        """Minimum core reset, then one sample of each carrier in 'edges' at
+        that rising edge after the release. Functional mode takes samples
+        from the third edge and test mode from the first."""
+        argument = 0
+        for carrier, edge in edges.items():
+            argument |= edge << (3 * carrier)
+        self.hook(HOOK_RELEASE_SAMPLES, argument)
+        self.apply_reset()
+        for carrier, edge in edges.items():
+            if edge >= (1 if self.test_mode else RELEASE_EDGES):
+                state = self.carriers[carrier]
+                state.tag = RELEASE_TAG
+                state.seen_tag = RELEASE_TAG
+                state.library = NO_LIBRARY
+                state.word = 1
+
+    def irq_after_apb_reset(self):
+        self.hook(HOOK_IRQ_AFTER_APB_RESET)
 
     def stat_busy(self, low, high):
         self.hook(HOOK_STAT_BUSY, (high << 8) | low)
@@ -522,15 +569,27 @@ def run_ready(library, eco):
 
     # Each carrier's next slot is written while the chain detects that
     # carrier's burst and reads the same slot buffer. Uneven gaps between
-    # the samples let the writes meet the reads in every phase.
+    # the samples let the writes meet the reads in every phase. From carrier
+    # 1 on, the previous carrier writes a filler slot into the half that its
+    # burst has just left, in the cycles between, so the write that a read
+    # holds back is followed by a write to another buffer and address.
     gaps = (2, 7, 5, 3, 2, 3, 5, 3)
     first = len(run.records) - CARRIERS
     for c in range(CARRIERS):
         run.wait_record(first + c, 1)
         run.slot(c, 3, c, gap=gaps[c])
-        run.feed(1 << c, SLOT_WORDS)
+        mask = 1 << c
+        if c > 0:
+            run.wait_release(first + c - 1)
+            run.slot(c - 1, 0, None, count=FILLER_WORDS)
+            mask |= 1 << (c - 1)
+        run.feed(mask, SLOT_WORDS)
     run.drain()
     return run
+
+
+# companion slots carry no burst, so they end before the completing word
+FILLER_WORDS = 480
 
 
 # IRQ fields: burst done, overrun and slot length error, by carrier
@@ -913,6 +972,33 @@ def run_resets(library, eco):
     return run
 
 
+# testmode: the reset synchronizers are bypassed in test mode. After a
+# core reset a sample of carriers 0, 1 and 2 is sent at the first, second
+# and third rising edge after the release, and carrier 3 sends none. Where
+# the sample is taken, the next slot is a change of tag and its burst is
+# queued: carrier 2 alone in functional mode, carriers 0 to 2 in test mode.
+# The APB reset is checked the same way through the interrupt line.
+def run_testmode(library, eco):
+    run = Run("testmode", library, eco)
+    for c in range(4):
+        run.configure_library(c, 4 + c)
+    run.write(ADDR_IRQEN, DONE_BITS)
+    for test_mode in (False, True):
+        run.mode(test_mode)
+        run.release_samples({0: 1, 1: 2, 2: 3})
+        for c in range(4):
+            run.slot(c, 1, 4 + c + 8 * test_mode)
+        run.feed(0x0F, SLOT_WORDS)
+        for c in range(4):
+            run.slot(c, 2, None, count=4)
+        run.feed(0x0F, 4)
+        run.drain()
+        run.read(ADDR_IRQ, 0x4 if not test_mode else 0x7, DONE_BITS)
+        run.irq_after_apb_reset()
+        run.read(ADDR_IRQ, 0x4 if not test_mode else 0x7, DONE_BITS)
+    return run
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(HERE, "cases"))
@@ -929,7 +1015,7 @@ def main():
                 handle.write(f"{word:016x}\n")
 
     runs = [run_workload, run_channels, run_ready, run_overrun, run_stores, run_apb, run_align,
-            run_resets]
+            run_resets, run_testmode]
     for build in runs:
         run = build(library, args.eco)
         run.write_files(args.out)
