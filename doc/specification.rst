@@ -168,25 +168,27 @@ Each carrier and timeslot has a 16-word entry in the channel store and a valid
 bit. Word ``6u + 2m + p`` (``u`` 0 desired, 1 interferer, tap ``m``, branch pair
 ``p``) holds ``{im[2p+1], re[2p+1], im[2p], re[2p]}`` of that user's tap, 16 bits
 each. The interferer's words hold zero after a D1 or D2 fit. Word 12 holds
-``{32'd0, Ed}``. Words 13 to 15 are not written.
+``{32'd0, Ed}``. Word 13 holds the bit that the narrowing dropped from each
+component: bit ``2(12u + 4m + β)`` for the real part and the next bit for the
+imaginary part, the upper 16 bits zero. Words 14 and 15 are not written.
 
 * ``Ed >= threshold``: the new ``hd`` is used and the entry is written back.
 * ``Ed < threshold`` and the entry is valid: the stored desired taps are used,
-  as ``stored << 1``, and nothing is written (header flag *kept*).
+  as ``(stored << 1) | dropped`` with the dropped bit from word 13, and
+  nothing is written (header flag *kept*).
 * ``Ed < threshold`` and the entry is not valid: the new ``hd`` is used and
   written back (header flag *weak*).
 
 Write-back narrows each 17-bit component to 16 bits: the base revision stores
-``h >>> 1`` (truncation). The functional ECO stores ``sat16((h + 1) >>> 1)``
-(round to nearest, saturating). The narrowing is one stage that takes one
-component a cycle from the estimate register, with a free cycle before and
-after it. The combiner reads the same 17-bit estimate register, but only its
-bits 16 to 4 (``hh`` below), and truncation drops bit 0, so in the base
-netlist the bit that rounding needs is held in the estimate register and has
-no reader. Synthesis keeps every register, so the rounding ECO adds only the
-select of bit 0 at the narrowing stage (one bit of the component
-multiplexer), the incrementer and the clamp. The valid bit is cleared when a
-write-back starts and set when it ends.
+``h >>> 1`` (truncation) and keeps the dropped bit ``h & 1`` for word 13, so a
+kept estimate comes back at full precision. The functional ECO stores
+``sat16((h + 1) >>> 1)`` (round to nearest, saturating) and a dropped bit of
+0, so a kept estimate is then the rounded one. The narrowing is one stage
+that takes one component a cycle from the 17-bit estimate register, with a
+free cycle before and after it, and gives both the 16-bit value and the
+dropped bit. Because word 13 reads it, the bit that rounding needs reaches
+the narrowing stage in the base netlist, and the ECO changes only that stage.
+The valid bit is cleared when a write-back starts and set when it ends.
 
 The channel used by the tracker and combiner is ``hu`` (17 bits), and
 ``hh = hu >>> 4`` (13 bits, branch-sample units).

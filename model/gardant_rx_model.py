@@ -229,36 +229,48 @@ def choose_hypothesis(fits, interferer):
 # channel store
 
 def narrow(value, eco):
+    """16-bit stored component and the bit that the narrowing drops."""
     if eco:
-        return sat((value + 1) >> 1, 16)
-    return value >> 1
+        return sat((value + 1) >> 1, 16), 0
+    return value >> 1, value & 1
 
 
 def pack_channel_entry(hd, hi, ed, eco):
-    """The 13 written words of a channel-store entry."""
+    """The 14 written words of a channel-store entry."""
     words = []
-    for user in (hd, hi):
+    dropped = 0
+    for user_index, user in enumerate((hd, hi)):
         for m in range(TAPS):
             for pair in range(2):
                 word = 0
                 for lane, beta in enumerate((2 * pair, 2 * pair + 1)):
                     re, im = user[m][beta]
-                    word |= (narrow(re, eco) & 0xFFFF) << (32 * lane)
-                    word |= (narrow(im, eco) & 0xFFFF) << (32 * lane + 16)
+                    stored_re, dropped_re = narrow(re, eco)
+                    stored_im, dropped_im = narrow(im, eco)
+                    word |= (stored_re & 0xFFFF) << (32 * lane)
+                    word |= (stored_im & 0xFFFF) << (32 * lane + 16)
+                    index = 2 * (12 * user_index + 4 * m + beta)
+                    dropped |= dropped_re << index
+                    dropped |= dropped_im << (index + 1)
                 words.append(word)
     words.append(ed & 0xFFFFFFFF)
+    words.append(dropped)
     return words
 
 
 def unpack_desired(entry):
-    """Stored desired taps, 16 bits each."""
+    """Stored desired taps with their dropped bits, 17 bits each."""
+    dropped = entry[13]
     taps = []
     for m in range(TAPS):
         branch = []
         for beta in range(BRANCHES):
             word = entry[2 * m + beta // 2]
             lane = beta % 2
-            branch.append((signed(word >> (32 * lane), 16), signed(word >> (32 * lane + 16), 16)))
+            index = 2 * (4 * m + beta)
+            re = (signed(word >> (32 * lane), 16) << 1) | ((dropped >> index) & 1)
+            im = (signed(word >> (32 * lane + 16), 16) << 1) | ((dropped >> (index + 1)) & 1)
+            branch.append((re, im))
         taps.append(branch)
     return taps
 
@@ -269,8 +281,7 @@ def channel_decision(choice, threshold, entry, valid, eco=False):
         return {"hu": choice["hd"], "kept": False, "weak": False,
                 "write": pack_channel_entry(choice["hd"], choice["hi"], choice["ed"], eco)}
     if valid:
-        stored = unpack_desired(entry)
-        hu = [[(re << 1, im << 1) for re, im in branch] for branch in stored]
+        hu = unpack_desired(entry)
         return {"hu": hu, "kept": True, "weak": False, "write": None}
     return {"hu": choice["hd"], "kept": False, "weak": True,
             "write": pack_channel_entry(choice["hd"], choice["hi"], choice["ed"], eco)}
@@ -655,7 +666,7 @@ def process_burst(words, carrier, timeslot, interferer, ff_shift, threshold, sto
                                        stores.channel_valid.get(key, False), eco)
     if decision["write"] is not None:
         stored = list(stores.channel.get(key, [0] * 16))
-        stored[0:13] = decision["write"]
+        stored[0:14] = decision["write"]
         stores.channel[key] = stored
         stores.channel_valid[key] = True
     hu = decision["hu"]
