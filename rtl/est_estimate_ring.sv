@@ -7,6 +7,7 @@ module est_estimate_ring (
   input  logic [16:0]       result_re,
   input  logic [16:0]       result_im,
   input  logic [31:0]       stored,
+  input  logic [1:0]        stored_dropped,
   output logic [5:0][16:0]  taps_re,
   output logic [5:0][16:0]  taps_im,
   output logic [407:0]      used
@@ -23,14 +24,14 @@ module est_estimate_ring (
 
   assign shift = fill_result || fill_stored || rotate;
 
-  // a stored tap is used as stored << 1
+  // stored tap with the bits that the narrowing dropped
   always_comb begin
     if (fill_result) begin
       fill_re = result_re;
       fill_im = result_im;
     end else if (fill_stored) begin
-      fill_re = {stored[15:0], 1'b0};
-      fill_im = {stored[31:16], 1'b0};
+      fill_re = {stored[15:0], stored_dropped[0]};
+      fill_im = {stored[31:16], stored_dropped[1]};
     end else begin
       fill_re = entry_re[0];
       fill_im = entry_im[0];

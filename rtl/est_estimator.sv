@@ -63,7 +63,7 @@ module est_estimator
     LOAD,
     WRITE,
     WRITE_FLUSH,
-    WRITE_ENERGY,
+    WRITE_TAIL,
     WRITE_END,
     DONE
   } state_t;
@@ -397,7 +397,7 @@ module est_estimator
 
         LOAD: begin
           step <= step + 6'd1;
-          if (step == 6'd26) begin
+          if (step == 6'd28) begin
             state <= DONE;
           end
         end
@@ -413,12 +413,17 @@ module est_estimator
         WRITE_FLUSH: begin
           drain_count <= drain_count + 2'd1;
           if (drain_count == 2'd1) begin
-            state <= WRITE_ENERGY;
+            state       <= WRITE_TAIL;
+            drain_count <= '0;
           end
         end
 
-        WRITE_ENERGY: begin
-          state <= WRITE_END;
+        // Ed, then the dropped bits
+        WRITE_TAIL: begin
+          drain_count <= drain_count + 2'd1;
+          if (drain_count == 2'd1) begin
+            state <= WRITE_END;
+          end
         end
 
         WRITE_END: begin
@@ -492,8 +497,10 @@ module est_estimator
   logic [16:0]      result_im;
   logic             fill_result;
   logic             fill_stored;
+  logic             load_dropped;
   logic             rotate;
   logic [31:0]      stored_lane;
+  logic [47:0]      dropped_bits;
   logic [5:0][16:0] taps_re;
   logic [5:0][16:0] taps_im;
   logic             energy_from_last_tap;
@@ -507,30 +514,33 @@ module est_estimator
   // reads zero for the interferer slots of a desired-only fit.
   assign fill_result = result_valid || state == ZERO_FILL;
 
-  // stored words 0 to 5 arrive three steps after each read
-  assign fill_stored = state == LOAD && step >= 6'd3 && step <= 6'd14;
+  // Word 13 is read first, so that its dropped bits are at hand when words
+  // 0 to 5 fill the ring. Each word arrives three steps after its read.
+  assign load_dropped = state == LOAD && step == 6'd3;
+  assign fill_stored  = state == LOAD && step >= 6'd5 && step <= 6'd16;
 
   always_comb begin
     case (state)
       RESIDUAL: rotate = beat && issue_position == 4'd8 && issue_branch != 2'd3;
       ENERGY:   rotate = beat && step != 6'd2 && step != 6'd4 && step != 6'd23;
-      LOAD:     rotate = step >= 6'd15;
+      LOAD:     rotate = step >= 6'd17;
       WRITE:    rotate = step[0];
       default:  rotate = 1'b0;
     endcase
   end
 
   est_estimate_ring u_ring (
-    .clk         (clk),
-    .fill_result (fill_result),
-    .fill_stored (fill_stored),
-    .rotate      (rotate),
-    .result_re   (result_re),
-    .result_im   (result_im),
-    .stored      (stored_lane),
-    .taps_re     (taps_re),
-    .taps_im     (taps_im),
-    .used        (res_hu)
+    .clk            (clk),
+    .fill_result    (fill_result),
+    .fill_stored    (fill_stored),
+    .rotate         (rotate),
+    .result_re      (result_re),
+    .result_im      (result_im),
+    .stored         (stored_lane),
+    .stored_dropped (dropped_bits[1:0]),
+    .taps_re        (taps_re),
+    .taps_im        (taps_im),
+    .used           (res_hu)
   );
 
   est_datapath u_datapath (
@@ -564,6 +574,7 @@ module est_estimator
   logic        narrow_word_end;
   logic [3:0]  narrow_word;
   logic [15:0] narrowed;
+  logic        narrow_dropped;
 
   assign write_issue     = state == WRITE;
   assign write_component = step[0] ? taps_im[0] : taps_re[0];
@@ -572,7 +583,8 @@ module est_estimator
     .clk      (clk),
     .load     (write_issue),
     .estimate (write_component),
-    .narrowed (narrowed)
+    .narrowed (narrowed),
+    .dropped  (narrow_dropped)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -588,6 +600,11 @@ module est_estimator
     narrow_word     <= step[5:2];
   end
 
+  // kept entry reads, word 13 and then words 0 to 5
+  logic [3:0] load_word;
+
+  assign load_word = step == 6'd0 ? 4'd13 : {1'b0, step[3:1] - 3'd1};
+
   // channel store port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -602,14 +619,14 @@ module est_estimator
         chs_we   <= 1'b1;
         chs_addr <= {entry, narrow_word};
       end
-      if (state == WRITE_ENERGY) begin
+      if (state == WRITE_TAIL) begin
         chs_en   <= 1'b1;
         chs_we   <= 1'b1;
-        chs_addr <= {entry, 4'd12};
+        chs_addr <= {entry, 3'b110, drain_count[0]};
       end
-      if (state == LOAD && !step[0] && step <= 6'd10) begin
+      if (state == LOAD && !step[0] && step <= 6'd12) begin
         chs_en   <= 1'b1;
-        chs_addr <= {entry, step[4:1]};
+        chs_addr <= {entry, load_word};
       end
     end
   end
@@ -617,8 +634,23 @@ module est_estimator
   always_ff @(posedge clk) begin
     if (narrow_valid) begin
       chs_wdata <= {narrowed, chs_wdata[63:16]};
-    end else if (state == WRITE_ENERGY) begin
+    end else if (state == WRITE_TAIL && !drain_count[0]) begin
       chs_wdata <= {32'd0, res_ed};
+    end else if (state == WRITE_TAIL) begin
+      chs_wdata <= {16'd0, dropped_bits};
+    end
+  end
+
+  // Dropped bits, bit 2e for the real part of entry e and the next for the
+  // imaginary part. The write-back shifts them in one a cycle as they leave
+  // the narrowing, and a kept entry shifts them out two a fill.
+  always_ff @(posedge clk) begin
+    if (narrow_valid) begin
+      dropped_bits <= {narrow_dropped, dropped_bits[47:1]};
+    end else if (load_dropped) begin
+      dropped_bits <= chs_rdata[47:0];
+    end else if (fill_stored) begin
+      dropped_bits <= {2'd0, dropped_bits[47:2]};
     end
   end
 

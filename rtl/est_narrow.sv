@@ -1,16 +1,14 @@
-// Channel-store write-back narrowing, 17 to 16 bits
+// Channel-store write-back narrowing, 17 to 16 bits and the dropped bit
 module est_narrow (
   input  logic        clk,
   input  logic        load,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [16:0] estimate,
-  /* verilator lint_on UNUSEDSIGNAL */
-  output logic [15:0] narrowed
+  output logic [15:0] narrowed,
+  output logic        dropped
 );
 
-  // The whole 17-bit component enters here although truncation drops bit 0.
-  // Keep this boundary through synthesis, so that a rounding revision only
-  // changes the logic inside.
+  // A rounding revision replaces only this module, so every bit that it
+  // needs enters here.
   logic [15:0] truncated;
 
   assign truncated = estimate[16:1];
@@ -18,6 +16,7 @@ module est_narrow (
   always_ff @(posedge clk) begin
     if (load) begin
       narrowed <= truncated;
+      dropped  <= estimate[0];
     end
   end
 

@@ -109,13 +109,13 @@ def write_case(root, name, y, interferer, carrier, timeslot, threshold, store, e
                 [hex_complex(decision["hu"][m][beta], 17) for m in range(model.TAPS)
                  for beta in range(model.BRANCHES)], 34)
     written = decision["write"] or []
-    write_lines(os.path.join(folder, "write.hex"), written + [0] * (13 - len(written)), 64)
+    write_lines(os.path.join(folder, "write.hex"), written + [0] * (14 - len(written)), 64)
 
     if abort:
         store.reset()
     elif written:
         stored = list(entry)
-        stored[0:13] = written
+        stored[0:14] = written
         store.entries[key] = stored
         store.valid.add(key)
     return f"{name} {interferer} {carrier} {timeslot} {threshold:08x} {int(bool(written))} {int(abort)}\n", choice

@@ -55,7 +55,7 @@ module est_tb;
   logic [31:0] fit_stats [15];
   logic [31:0] estimate [5];
   logic [33:0] hu_values [12];
-  logic [63:0] write_words [13];
+  logic [63:0] write_words [14];
 
   int errors;
   int fit_checks;
@@ -215,10 +215,10 @@ module est_tb;
       end
     end
     if (written != 0) begin
-      if (write_address.size() != 13) begin
-        fail($sformatf("%0d words written, expected 13", write_address.size()));
+      if (write_address.size() != 14) begin
+        fail($sformatf("%0d words written, expected 14", write_address.size()));
       end
-      for (int word = 0; word < 13 && word < write_address.size(); word++) begin
+      for (int word = 0; word < 14 && word < write_address.size(); word++) begin
         if (write_address[word] != {carrier, timeslot, 4'(word)} || write_data[word] != write_words[word]) begin
           fail($sformatf("write %0d to %h of %h, expected %h", word, write_address[word], write_data[word],
                          write_words[word]));
@@ -231,9 +231,13 @@ module est_tb;
       if (write_address.size() != 0) begin
         fail($sformatf("%0d words written to a kept entry", write_address.size()));
       end
-      for (int word = 0; word < read_address.size(); word++) begin
-        if (read_address[word] != {carrier, timeslot, 4'(word)}) begin
-          fail($sformatf("read %0d of address %h", word, read_address[word]));
+      // the dropped bits first, then the desired taps
+      if (read_address.size() != 7) begin
+        fail($sformatf("%0d words read from a kept entry, expected 7", read_address.size()));
+      end
+      for (int index = 0; index < read_address.size(); index++) begin
+        if (read_address[index] != {carrier, timeslot, index == 0 ? 4'd13 : 4'(index - 1)}) begin
+          fail($sformatf("read %0d of address %h", index, read_address[index]));
         end
       end
     end
