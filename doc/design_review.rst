@@ -167,11 +167,15 @@ their plusargs.
        bit that the ECO must round on, and restoring it after the freeze
        needs more than 150 cells.
      - medium
-     - A 17-bit estimate register feeds both the combiner and the narrowing
-       stage, so the bit is live in the base netlist (Channel store and
-       threshold).
-     - first synthesis netlist, bit 0 of the estimate register present at the
-       narrowing stage, and the ECO equivalence proof
+     - The combiner reads only bits 16 to 4, so the case held: the first
+       synthesis removed bit 0 of the estimate register. The narrowing stage
+       now also gives the dropped bit, the channel store keeps it in word 13,
+       and a kept estimate is restored from it at full precision, so the bit
+       is live in the base netlist and the ECO changes only the narrowing
+       stage (Channel store and threshold).
+     - synthesis of commit f9d3cff, where all 48 bit-0 flip-flops reach the
+       narrowing stage; the estimator's unit test with the ECO narrowing
+       (52 added cells); the ECO equivalence proof after the freeze
    * - 20
      - Samples of a slot that arrive after its burst is queued hit a busy
        half, so nearly every normal slot sets the overrun flag and fails the
