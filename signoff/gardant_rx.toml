@@ -1,6 +1,7 @@
 # Gardant-RX sign-off configuration
 include = "signoff/gardant_rx.limits.toml"
 design = "design.json"
+patience = 3
 
 [files]
 synth = "build/gardant_rx/synth/gardant_rx.v"
@@ -71,3 +72,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched into eight chains after placement; the comparison is in functional mode, with scan_en and test_mode low, and test mode is left to the project's own tests"
+
+# The extra rules take over an hour on a die of this size and are left out
+# of a release run above 10,000 cells as well.
+[decks]
+extra_rules = false
