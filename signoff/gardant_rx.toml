@@ -42,7 +42,7 @@ reason = "each reset pin is asserted asynchronously and released through the syn
 # APB bridge
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg.u_apb.state", "u_reg.u_core.ack"]
+from = ["u_reg.u_apb.req", "u_reg.u_core.ack"]
 reason = "four-phase request and acknowledge of the APB bridge, each level through two flip-flops"
 
 [[crossing]]
