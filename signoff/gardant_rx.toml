@@ -1,5 +1,5 @@
 # Gardant-RX sign-off configuration
-include = "signoff/gardant_rx.limits.toml"
+include = ["signoff/gardant_rx.limits.toml", "signoff/ir_feed.toml"]
 design = "design.json"
 patience = 3
 
