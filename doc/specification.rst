@@ -779,6 +779,22 @@ would give 2,266 by 1,619 um, in which the 784 um wide stores do not fit east
 of the slot buffers (606 um is left) and the channels shrink to 127 um. The
 exact outline is fixed from the synthesized area at RTL freeze.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of commit f9d3cff synthesizes to 89,921 cells (runs/first_layout.rst)
+with 3.652 mm2 of area, of which 2.355 mm2 are the ten macros, so the standard
+cells take 1.297 mm2, nearly twice the 0.68 planned. At 52% the core is
+
+``(1.297 + 2.355) / 0.52 = 7.023 mm2``, and at 1.4:1 that is 3,135.5 by
+2,239.7 um.
+
+The floorplan stage rounds the height up to whole rows (3.78 um) and the
+width to whole sites (0.48 um), which gives a core of 3,138.2 by 2,241.5 um
+in a die of 3,158.4 by 2,264.2 um with its margins. The
+channels between the slot-buffer rows grow with the core from the planned
+337 um to about 440 um, and the pin positions scale with the edges.
+
 Every macro has all its pins on one horizontal edge, on Metal2, spread over
 its whole width (350 signal pins on a slot buffer, 139 to logic and the rest
 to tie cells). Macros are therefore placed R0 or MX only, and facing pairs
