@@ -1,8 +1,8 @@
-# gardant_rx build: synthesis, floorplan, power grid and placement
+# gardant_rx build: synthesis through placement, clock tree, routing and GDS
 
 DESIGN       ?= gardant_rx
 BUILD        ?= build/$(DESIGN)
-THREADS      ?= 4
+THREADS      ?= 8
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 
@@ -26,21 +26,33 @@ comma := ,
 
 include tools/tools.mk
 
-export DESIGN BUILD THREADS PLATFORM_DIR SDC_FUNC SDC_SHIFT
+PDK_ROOT ?= /opt/pdk
+
+export DESIGN BUILD THREADS PLATFORM_DIR PDK_ROOT SDC_FUNC SDC_SHIFT
 
 SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN).v
 FLOORPLAN_DB  := $(BUILD)/floorplan/$(DESIGN).odb
 PDN_DB        := $(BUILD)/pdn/$(DESIGN).odb
 PLACE_DB      := $(BUILD)/place/$(DESIGN).odb
 PLACE_DEF     := $(BUILD)/place/$(DESIGN).def
+CTS_DB        := $(BUILD)/cts/$(DESIGN).odb
+GRT_DB        := $(BUILD)/grt/$(DESIGN).odb
+ROUTE_DB      := $(BUILD)/route/$(DESIGN).odb
+FINAL_DB      := $(BUILD)/final/$(DESIGN).odb
+FINAL_DEF     := $(BUILD)/final/$(DESIGN).def
+FINAL_GDS     := $(BUILD)/final/$(DESIGN).gds
 
-.PHONY: all synth floorplan pdn place check-floorplan equiv early bench ci-flow ci picture clean FORCE
-all: place
+.PHONY: all synth floorplan pdn place cts grt route final own-checks check-floorplan equiv early bench ci-flow ci picture clean FORCE
+all: final
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
 pdn: $(PDN_DB)
 place: $(PLACE_DB)
+cts: $(CTS_DB)
+grt: $(GRT_DB)
+route: $(ROUTE_DB)
+final: $(FINAL_GDS)
 
 # Each stage reruns when the content of its inputs or its settings change,
 # whatever their dates. The hash file is rewritten only on a change.
@@ -81,10 +93,55 @@ $(BUILD)/place/inputs.sha256: $(PDN_DB) $(SDC_FUNC) flow/place.tcl flow/scan.tcl
 $(PLACE_DB): $(BUILD)/place/inputs.sha256
 	$(call run_pnr,flow/place.tcl,$(@D))
 
+# clock tree and repair against it
+$(BUILD)/cts/inputs.sha256: $(PLACE_DB) $(SDC_FUNC) flow/cts.tcl tools/layout_hooks.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$^)
+
+$(CTS_DB): $(BUILD)/cts/inputs.sha256
+	$(call run_pnr,flow/cts.tcl,$(@D))
+
+# global routing, repair on its estimates and antenna diodes
+$(BUILD)/grt/inputs.sha256: $(CTS_DB) $(SDC_FUNC) flow/global_route.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$^)
+
+$(GRT_DB): $(BUILD)/grt/inputs.sha256
+	$(call run_pnr,flow/global_route.tcl,$(@D))
+
+# fill and detailed routing
+$(BUILD)/route/inputs.sha256: $(GRT_DB) $(SDC_FUNC) flow/route.tcl tools/layout_hooks.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$^)
+
+$(ROUTE_DB): $(BUILD)/route/inputs.sha256
+	$(call run_pnr,flow/route.tcl,$(@D))
+
+# final database, DEF, netlist and extracted timing
+$(BUILD)/final/inputs.sha256: $(ROUTE_DB) $(SDC_FUNC) flow/final.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$^)
+
+$(FINAL_DB): $(BUILD)/final/inputs.sha256
+	$(call run_pnr,flow/final.tcl,$(@D))
+
+# GDS with the kit's cell and SRAM layouts
+$(BUILD)/final/gds.sha256: $(FINAL_DB) flow/gds_merge.py FORCE
+	$(call stamp,$(FINAL_DEF) $(BUILD)/final/gds_inputs.txt flow/gds_merge.py)
+
+$(FINAL_GDS): $(BUILD)/final/gds.sha256
+	$(call run_gds_merge,$(FINAL_DEF),$(BUILD)/final/gds_inputs.txt,$@)
+
 # floorplan and scan targets on the placed design
 check-floorplan: $(PLACE_DB)
 	$(call run_openroad,flow/check_floorplan.tcl,$(BUILD)/place/check_floorplan.log)
 	@grep -E "^(FAIL|floorplan check|chain|utilization)" $(BUILD)/place/check_floorplan.log
+
+# Own checks on the final layout: floorplan and scan targets, and the
+# core-clock insertion delay at both corners
+own-checks: $(FINAL_GDS)
+	CHECK_DEF=$(FINAL_DEF) $(call run_openroad,flow/check_floorplan.tcl,$(BUILD)/final/check_floorplan.log)
+	@grep -E "^(FAIL|floorplan check|utilization)" $(BUILD)/final/check_floorplan.log
+	CLOCK_CORNER=slow $(call run_openroad,flow/clock_report.tcl,$(BUILD)/final/clock_slow.log)
+	@grep -E "^(FAIL|clock report|sinks|port registers)" $(BUILD)/final/clock_slow.log
+	CLOCK_CORNER=fast $(call run_openroad,flow/clock_report.tcl,$(BUILD)/final/clock_fast.log)
+	@grep -E "^(FAIL|clock report|sinks|port registers)" $(BUILD)/final/clock_fast.log
 
 # equivalence of the placed netlist with the RTL
 equiv: $(PLACE_DB)
@@ -96,10 +153,12 @@ early: $(PLACE_DB)
 
 # testbench and design checks
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
 
-picture: $(PLACE_DB)
-	$(call run_openroad,flow/picture.tcl,$(BUILD)/place/picture.log)
+PICTURE_STAGE ?= place
+
+picture: $(BUILD)/$(PICTURE_STAGE)/$(DESIGN).odb
+	PICTURE_STAGE=$(PICTURE_STAGE) $(call run_openroad,flow/picture.tcl,$(BUILD)/$(PICTURE_STAGE)/picture.log)
 
 ci-flow: place check-floorplan
 

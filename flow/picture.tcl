@@ -1,20 +1,25 @@
-# Layout and congestion pictures of the placed design
+# Layout and congestion pictures of a stage's DEF
 
 source flow/settings.tcl
 
-read_lef $tech_lef
-read_lef $cell_lef
-foreach master $macro_masters {
-  read_lef $kit/lef/$master.lef
+set stage place
+if {[info exists ::env(PICTURE_STAGE)]} {
+  set stage $::env(PICTURE_STAGE)
 }
-read_def $build/place/$design.def
 
-set pictures $build/place
-set die [ord::get_db_block]
-set width [expr {[[$die getDieArea] dx] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
-set resolution [expr {$width / 1600.0}]
+read_physical_views
+read_def $build/$stage/$design.def
 
-save_image -resolution $resolution $pictures/layout.png
+set pictures $build/$stage
+set block [ord::get_db_block]
+set width [expr {[[$block getDieArea] dx] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+set resolution [expr {$width / 900.0}]
+
+# The supply straps cover the cells at this scale, so they are left out.
+save_image -resolution $resolution \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  $pictures/layout.png
 
 # RUDY estimate over the placed cells
 save_image -resolution $resolution \

@@ -5,30 +5,24 @@ source flow/scan.tcl
 
 read_views
 read_db $build/pdn/$design.odb
-read_sdc $sdc_func
-
-# Shift paths get hold repair in the flow as well, so scan_en is left free
-# here. Sign-off holds it by case analysis in each mode.
-unset_case_analysis [get_ports scan_en]
-# Its budget is on clk_core, and chain 7 is clocked by pclk, which only the
-# shift mode times in step with clk_core.
-set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
+read_flow_constraints
 
 source $kit/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $layout_dont_use
-
-# port buffers
-buffer_ports -inputs -outputs
-set test_mode_buffer [lindex [get_lib_cells */sg13g2_buf_4] 0]
-insert_buffer -net [get_nets test_mode] -buffer_cell $test_mode_buffer \
-  -buffer_name test_mode_port_buffer -net_name test_mode_buffered
 
 # first global placement
 global_placement -density $place_density -pad_left $place_pad -pad_right $place_pad
 
 # scan chains by location
 stitch_scan_chains
+
+# Port buffers go in after stitching, because the chains join the scan
+# ports' own nets and would pass a buffer put in earlier.
+buffer_ports -inputs -outputs
+set test_mode_buffer [lindex [get_lib_cells */sg13g2_buf_4] 0]
+insert_buffer -net [get_nets test_mode] -buffer_cell $test_mode_buffer \
+  -buffer_name test_mode_port_buffer -net_name test_mode_buffered
 global_placement -incremental -density $place_density -pad_left $place_pad -pad_right $place_pad
 
 # repair

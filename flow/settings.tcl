@@ -9,6 +9,7 @@ set sdc_func $::env(SDC_FUNC)
 set tech_lef  $kit/lef/sg13g2_tech.lef
 set cell_lef  $kit/lef/sg13g2_stdcell.lef
 set cell_slow $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_fast $kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set slot_master    RM_IHPSG13_1P_1024x64_c2_bm_bist
 set channel_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set cov_master     RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -22,17 +23,72 @@ set row_y    3.78
 set layout_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
                      sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dfrbp_2}
 
-proc read_views {} {
-  global tech_lef cell_lef cell_slow kit macro_masters
+proc read_physical_views {} {
+  global tech_lef cell_lef kit macro_masters
   read_lef $tech_lef
   read_lef $cell_lef
   foreach master $macro_masters {
     read_lef $kit/lef/$master.lef
   }
+}
+
+proc read_views {} {
+  global cell_slow kit macro_masters
+  read_physical_views
   read_liberty $cell_slow
   foreach master $macro_masters {
     read_liberty $kit/lib/${master}_slow_1p08V_125C.lib
   }
+}
+
+# From the clock tree on, hold is repaired at the fast corner as well. The
+# kit gives the SRAMs' fast view at -55 C and the cells' at -40 C.
+proc read_corner_views {} {
+  global cell_slow cell_fast kit macro_masters
+  define_corners slow fast
+  read_physical_views
+  read_liberty -corner slow $cell_slow
+  read_liberty -corner fast $cell_fast
+  foreach master $macro_masters {
+    read_liberty -corner slow $kit/lib/${master}_slow_1p08V_125C.lib
+    read_liberty -corner fast $kit/lib/${master}_fast_1p32V_m55C.lib
+  }
+}
+
+# Worst setup and hold slack and setup TNS at each corner, in ns
+proc report_stage_slacks {file} {
+  set out [open $file w]
+  foreach scene [sta::scenes] {
+    puts $out [format "%-5s setup %7.3f  tns %9.3f  hold %7.3f" [$scene name] \
+      [expr {[sta::worst_slack_scene $scene max] * 1e9}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
+  }
+  close $out
+}
+
+# SRAM clock pins, found by master
+proc sram_clock_pins {} {
+  global macro_masters
+  set pins {}
+  foreach master $macro_masters {
+    foreach inst [get_cells * -filter "ref_name == $master"] {
+      lappend pins [get_pins -of_objects $inst -filter "name == A_CLK"]
+    }
+  }
+  return $pins
+}
+
+# Functional constraints as the layout stages use them
+proc read_flow_constraints {} {
+  global sdc_func
+  read_sdc $sdc_func
+  # Shift paths get hold repair in the flow as well, so scan_en is left free
+  # here. Sign-off holds it by case analysis in each mode.
+  unset_case_analysis [get_ports scan_en]
+  # Its budget is on clk_core, and chain 7 is clocked by pclk, which only the
+  # shift mode times in step with clk_core.
+  set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
 }
 
 # floorplan: outline
@@ -114,3 +170,50 @@ set scan_flops {
 set scan_masters {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1}
 set clock_gate_master sg13g2_slgcp_1
 set sync_first_stage {*.u_sync*.stage*}
+
+# clock tree
+set cts_root_buffer  sg13g2_buf_16
+set cts_buffers      {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+# The kit's cells allow a fanout of 8, on clock nets too.
+set cts_cluster_size 8
+set cts_max_skew     0.25
+set cts_ndr          root_only
+set clock_limit      3.0
+
+# timing repair after the tree
+# Sign-off's fast corner, on minimum RC, read port paths up to 0.035 ns
+# shorter than the flow's estimate.
+set hold_margin      0.05
+set hold_uncertainty 0.05
+# The SRAM inputs need up to 1 ns of hold at the slow corner, and their hold
+# time grows with the data slew, so they are padded to a wider margin than
+# the registers.
+set sram_hold_margin 0.10
+
+# global routing
+# Capacity is cut most on the layers that pin access crowds. Metal1 carries
+# the rails and the cells' own pins, so only short hops are routed there.
+set route_adjustments {
+  Metal1 0.80
+  Metal2 0.65
+  Metal3 0.50
+  Metal4 0.15
+  Metal5 0.15
+}
+# The deck asks 0.22 um of Metal1 space beside the macros' wide edge
+# shapes, where the router keeps the LEF's 0.21 um, so Metal1 wiring stays
+# this far from every macro outline.
+set macro_metal1_keepout 1.0
+set antenna_diode  sg13g2_antennanp
+set antenna_margin 10
+
+# detailed routing and fill
+# Decap cells break the Metal1 spacing rule next to some cells, so the rows
+# are filled with plain fill cells alone, before detailed routing.
+set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
+
+# final GDS, merged from the kit's own layouts
+set pdk_ref  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set gds_map  $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+set cell_gds $pdk_ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+set macro_gds [lmap master $macro_masters {string cat $pdk_ref/sg13g2_sram/gds/$master.gds}]

@@ -11,4 +11,10 @@ first_synthesis (1)    8329dc0    synthesis       -1.89     -738.9     not run  
 first_synthesis (2)    8329dc0    synthesis       -2.02     -1156.5    not run     not run   not run    4.012 with macros
 first_synthesis (3)    8329dc0    synthesis       -1.83     -936.5     not run     not run   not run    4.130 with macros
 synthesis_sized        70cc4e6    synthesis       -1.85     -568.6     not run     not run   not run    3.636 with macros
+placement              ef42e18    placement       +0.35     0.00       -0.56       not run   not run    3.895 with macros
+first_layout (1)       8cf0b0f    route           +0.261    0.00       -0.003      2,230     0 router   4.262 with macros
+first_layout (2)       8cf0b0f    route           +0.391    0.00       +0.053      3,002     0 router   4.262 with macros
+first_layout (3)       ef42e18    route           +0.408    0.00       +0.039      421       3 (M1.e)   3.948 with macros
+first_layout (4)       ef42e18    route           +0.408    0.00       +0.084      421       0 router   3.949 with macros
+first_layout (5)       ef42e18    route           +0.338    0.00       +0.086      570       0          3.949 with macros
 =====================  =========  ==============  ========  =========  ==========  ========  =========  ==================

@@ -1,0 +1,138 @@
+# Core-clock insertion delay at every sink, and the spread at the port registers
+
+source flow/settings.tcl
+
+set corner    $::env(CLOCK_CORNER)
+set def_file  $build/final/$design.def
+set spef_file $build/final/$design.spef
+if {[info exists ::env(CLOCK_LIMIT)]} {
+  set clock_limit $::env(CLOCK_LIMIT)
+}
+set library(slow) {stdcell_slow_1p08V_125C slow_1p08V_125C}
+set library(fast) {stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+lassign $library($corner) cell_view macro_view
+
+# views of one corner
+read_physical_views
+read_liberty $kit/lib/sg13g2_$cell_view.lib
+foreach master $macro_masters {
+  read_liberty $kit/lib/${master}_$macro_view.lib
+}
+read_def $def_file
+set ::clock_tree_built 1
+read_sdc $sdc_func
+read_spef $spef_file
+
+set report [open $build/final/clock_$corner.rpt w]
+proc say {text} {
+  global report
+  puts $text
+  puts $report $text
+}
+set faults 0
+proc fault {text} {
+  global faults
+  say "FAIL $text"
+  incr faults
+}
+
+# sinks: registers and SRAM clock pins
+set latency {}
+foreach pin [all_registers -clock clk_core -clock_pins] {
+  dict set latency [get_full_name $pin] [get_property $pin arrival_max_rise]
+}
+set sram_pins {}
+foreach pin [sram_clock_pins] {
+  set name [get_full_name $pin]
+  lappend sram_pins $name
+  dict set latency $name [get_property $pin arrival_max_rise]
+}
+if {[llength $sram_pins] != 10} {
+  fault "found [llength $sram_pins] SRAM clock pins, not 10"
+}
+
+set worst ""
+set worst_time -1.0
+set least_time 1e9
+set flop_sum 0.0
+set flop_count 0
+dict for {name time} $latency {
+  if {![string is double -strict $time]} {
+    fault "no clock arrival at $name"
+    continue
+  }
+  if {$time > $worst_time} {
+    set worst $name
+    set worst_time $time
+  }
+  set least_time [expr {min($least_time, $time)}]
+  if {$name ni $sram_pins} {
+    set flop_sum [expr {$flop_sum + $time}]
+    incr flop_count
+  }
+}
+if {$flop_count == 0} {
+  fault "no register on clk_core"
+  set flop_count 1
+}
+set mean [expr {$flop_sum / $flop_count}]
+
+say "clk_core insertion delay at the $corner corner, limit $clock_limit ns"
+say [format "sinks %d, earliest %.3f ns, mean of the registers %.3f ns, latest %.3f ns at %s" \
+  [dict size $latency] $least_time $mean $worst_time $worst]
+foreach name $sram_pins {
+  say [format "  %-52s %.3f ns" $name [dict get $latency $name]]
+}
+set late_sinks 0
+dict for {name time} $latency {
+  if {[string is double -strict $time] && $time > $clock_limit} {
+    if {$late_sinks < 10} {
+      fault [format "%s at %.3f ns" $name $time]
+    }
+    incr late_sinks
+  }
+}
+if {$late_sinks >= 10} {
+  fault "$late_sinks sinks over $clock_limit ns in all"
+}
+
+# port registers on clk_core, for information only
+set port_flops {}
+set inputs [find_timing_paths -from [get_ports {smp_* soft_ready}] -path_delay max \
+  -group_path_count 100000 -endpoint_path_count 1]
+foreach path_end $inputs {
+  set pin [get_property $path_end endpoint_clock_pin]
+  if {$pin ne "" && [dict exists $latency [get_full_name $pin]]} {
+    dict set port_flops [get_full_name $pin] 1
+  }
+}
+set outputs [find_timing_paths -to [get_ports {soft_valid soft_data[*]}] -path_delay max \
+  -group_path_count 100000 -endpoint_path_count 1]
+foreach path_end $outputs {
+  set pin [get_property $path_end startpoint]
+  if {[dict exists $latency [get_full_name $pin]]} {
+    dict set port_flops [get_full_name $pin] 1
+  }
+}
+set early 1e9
+set late -1.0
+set away 0.0
+foreach name [dict keys $port_flops] {
+  set time [dict get $latency $name]
+  set early [expr {min($early, $time)}]
+  set late [expr {max($late, $time)}]
+  set away [expr {max($away, abs($time - $mean))}]
+}
+if {[dict size $port_flops]} {
+  say [format "port registers %d, %.3f to %.3f ns, skew %.3f ns, furthest from the mean %.3f ns" \
+    [dict size $port_flops] $early $late [expr {$late - $early}] $away]
+} else {
+  fault "no port register found on clk_core"
+}
+
+close $report
+if {$faults} {
+  puts "clock report: $faults faults"
+  exit 1
+}
+puts "clock report: pass"
