@@ -42,7 +42,7 @@ FINAL_DB      := $(BUILD)/final/$(DESIGN).odb
 FINAL_DEF     := $(BUILD)/final/$(DESIGN).def
 FINAL_GDS     := $(BUILD)/final/$(DESIGN).gds
 
-.PHONY: all synth floorplan pdn place cts grt route final own-checks check-floorplan equiv early bench ci-flow ci picture clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route final own-checks scan-flush fourstate ir-feed signoff check-floorplan equiv early bench ci-flow ci picture clean FORCE
 all: final
 
 synth: $(SYNTH_NETLIST)
@@ -150,6 +150,24 @@ equiv: $(PLACE_DB)
 # constraints and taps on the placed DEF
 early: $(PLACE_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF)
+
+# scan shift through every chain of the final netlist
+scan-flush: $(FINAL_GDS)
+	$(SCAN_FLUSH) $(BUILD)/final/$(DESIGN).v $(BUILD)/scan_flush
+
+# no control output unknown after the resets, on the RTL
+fourstate:
+	$(FOURSTATE_RESET) . $(BUILD)/fourstate
+
+# IR feed points for sign-off, from the final DEF
+ir-feed: $(FINAL_GDS)
+	python3 flow/ir_sources.py $(FINAL_DEF) signoff/ir_feed.toml
+
+# the whole sign-off and the project's own checks on the final layout
+SIGNOFF_ARGS ?=
+
+signoff: own-checks scan-flush fourstate
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
 # testbench and design checks
 bench:
