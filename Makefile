@@ -171,7 +171,7 @@ signoff: own-checks scan-flush fourstate
 
 # testbench and design checks
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 PICTURE_STAGE ?= place
 
