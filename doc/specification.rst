@@ -540,8 +540,9 @@ sample that completes a burst and from the burst's last data word.
 ============================  =====================================================  ======
 line                          meaning                                                bound
 ============================  =====================================================  ======
-``FIGURE burst_cycles N``     largest interval between the last data words of two    2,500
-                              consecutive bursts of the timeslot
+``FIGURE burst_cycles N``     largest interval between the last data words of two    4,400
+                              consecutive bursts of the timeslot (2,500 at two
+                              units or more)
 ``FIGURE latency_cycles N``   largest time from a burst's completion to its last     40,320
                               data word
 ============================  =====================================================  ======
