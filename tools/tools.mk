@@ -116,3 +116,4 @@ endef
 # four-state reset check in the simulator; arguments: source root, output folder
 FOURSTATE_RESET ?= tools/fourstate_reset.sh
 SCAN_FLUSH      ?= tools/scan_flush.sh
+IDLE_POWER      ?= tools/idle_power.sh
