@@ -42,7 +42,7 @@ FINAL_DB      := $(BUILD)/final/$(DESIGN).odb
 FINAL_DEF     := $(BUILD)/final/$(DESIGN).def
 FINAL_GDS     := $(BUILD)/final/$(DESIGN).gds
 
-.PHONY: all synth floorplan pdn place cts grt route final own-checks scan-flush fourstate ir-feed signoff check-floorplan equiv early bench ci-flow ci picture clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route final own-checks scan-flush fourstate idle-power ir-feed signoff check-floorplan equiv early bench ci-flow ci picture clean FORCE
 all: final
 
 synth: $(SYNTH_NETLIST)
@@ -166,7 +166,11 @@ ir-feed: $(FINAL_GDS)
 # the whole sign-off and the project's own checks on the final layout
 SIGNOFF_ARGS ?=
 
-signoff: own-checks scan-flush fourstate
+# idle against full-load standard-cell power on the final layout
+idle-power: $(FINAL_GDS)
+	$(IDLE_POWER) $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).spef $(BUILD)/idle_power
+
+signoff: own-checks scan-flush fourstate idle-power
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
 # testbench and design checks
