@@ -170,8 +170,14 @@ SIGNOFF_ARGS ?=
 idle-power: $(FINAL_GDS)
 	$(IDLE_POWER) $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).spef $(BUILD)/idle_power
 
-signoff: own-checks scan-flush fourstate idle-power
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
+# Every own check and the sign-off run go ahead after a failure, so that one
+# pass lists every miss; the target still fails if any of them failed.
+signoff: $(FINAL_GDS)
+	@status=0; \
+	$(MAKE) -k own-checks scan-flush fourstate idle-power || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: an own check or the sign-off run failed"; fi; \
+	exit $$status
 
 # testbench and design checks
 bench:

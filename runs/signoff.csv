@@ -1,0 +1,20 @@
+name,figure,value
+gardant_rx,bench_burst_cycles,4228
+gardant_rx,bench_idle_end_ns,30331
+gardant_rx,bench_idle_start_ns,6523
+gardant_rx,bench_latency_cycles,35264
+gardant_rx,bench_load_end_ns,70944
+gardant_rx,bench_load_start_ns,47136
+gardant_rx,cell_area_um2,1.5938e+06
+gardant_rx,core_area_um2,7.03449e+06
+gardant_rx,die_area_um2,7.15131e+06
+gardant_rx,excepted_endpoints,5042
+gardant_rx,exceptions,24
+gardant_rx,hold_slack_ns,0.086359
+gardant_rx,max_delays_ns,9.92
+gardant_rx,period_ns,9.92
+gardant_rx,power_mw,90.2353
+gardant_rx,setup_slack_ns,0.338265
+gardant_rx,synth_cells,89911
+gardant_rx,timed_endpoints,53316
+gardant_rx,wire_length_um,5.99344e+06
