@@ -17,4 +17,5 @@ first_layout (2)       8cf0b0f    route           +0.391    0.00       +0.053   
 first_layout (3)       ef42e18    route           +0.408    0.00       +0.039      421       3 (M1.e)   3.948 with macros
 first_layout (4)       ef42e18    route           +0.408    0.00       +0.084      421       0 router   3.949 with macros
 first_layout (5)       ef42e18    route           +0.338    0.00       +0.086      570       0          3.949 with macros
+signoff_final          29d6c77    sign-off        +0.338    0.00       +0.086      570       0          3.949 with macros
 =====================  =========  ==============  ========  =========  ==========  ========  =========  ==================
