@@ -183,6 +183,10 @@ signoff: $(FINAL_GDS)
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
+# Metal5 straps over the mirrored covariance store
+strap-picture: $(FINAL_GDS)
+	$(call run_openroad,flow/strap_picture.tcl,$(BUILD)/final/strap_picture.log)
+
 PICTURE_STAGE ?= place
 
 picture: $(BUILD)/$(PICTURE_STAGE)/$(DESIGN).odb

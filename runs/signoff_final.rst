@@ -53,3 +53,14 @@ Open and unchecked:
   reads as zero, so repair puts a ``sg13g2_buf_1`` on each of the 640 read
   data pins. The worst setup path is such a read (``u_sb[5]`` ``A_DOUT[47]``).
 * Mutants that no port can show are listed in tb/README.rst.
+
+Straps over a mirrored macro
+----------------------------
+
+.. image:: cvs_straps.png
+
+The covariance store ``u_cvs`` is placed MX with its pins up. Its Metal5
+straps (red, east to west) start 8 um from the pin edge, so a pair lies
+within the 38 um in which the short ``VDD!`` pins end, and the grid check
+found every supply pin of all ten macros connected. The picture comes from
+``make strap-picture`` on this run's layout.
