@@ -63,4 +63,5 @@ The covariance store ``u_cvs`` is placed MX with its pins up. Its Metal5
 straps (red, east to west) start 8 um from the pin edge, so a pair lies
 within the 38 um in which the short ``VDD!`` pins end, and the grid check
 found every supply pin of all ten macros connected. The picture comes from
-``make strap-picture`` on this run's layout.
+``make strap-picture`` on the fifth layout of runs/first_layout.rst, made
+by the same RTL and flow.
