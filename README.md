@@ -54,9 +54,22 @@ What is open:
 - The functional ECO (channel-store rounding) has not been made. The base
   netlist keeps the bit it needs at the narrowing stage, and a trial in the
   estimator's unit test added 52 cells.
+- The channel store's free placement area beside its write-data pins,
+  which the ECO is to use, is not reserved in the floorplan yet.
+
+Known weaknesses, found by the model's checks and the unit tests:
+
 - The soft values are close to hard decisions, because survivors usually
-  merge within the decision delay (see doc/design_review.rst and
-  runs/signoff_final.rst for this and the other known weaknesses).
+  merge within the decision delay of 8.
+- The first burst of a carrier and timeslot after a reset starts from an
+  identity covariance, and at a 0 dB interferer it can lose many bits.
+- A kept channel estimate carries the previous frame's carrier phase.
+- Below about -20 dBFS input the weights saturate.
+- The combiner and tracker keep pace at one and two ACS units, but not at
+  three or four, where the tracker's update pass is longer than the step.
+- Further items of the sign-off run (DRC without the kit's extra rules, the
+  rtl check's random cycles, the SRAM read-pin buffers) are in
+  runs/signoff_final.rst.
 
 ## Documents
 
