@@ -669,11 +669,32 @@ burst is queued or in process and until the output FIFO is empty. Because the
 chain is busy for about 1.4% of a slot, the gated branch is stopped nearly all
 the time.
 
-In idle the clock still runs on the ungated branch. Its wide banks (the
-wrapper registers, the capture state, the configuration registers) load at
-most once in 350 cycles, so synthesis gives each its own clock gate, and only
-the tree stub, the gates' latches and leakage remain. This is how idle
-standard-cell power stays under 15% of full load.
+In idle the clock still runs on the ungated branch. Its wide banks load
+rarely, and each has its own clock gate (a ``sg13g2_slgcp_1`` through
+``clock_gate``, with the test enable of the modes below), written in the RTL:
+
+=========================================  ==========  ===================================
+bank                                       bits        gate enable
+=========================================  ==========  ===================================
+macro wrapper read register (ten)          64 each     read in the cycle before
+slot-buffer write holding register (8)     74 each     read and write in one cycle
+capture state of each carrier (8)          16 each     sample of that carrier
+burst queue entries                        96          push
+scheduler's start descriptor               42          pop
+configuration and interrupt enables        312         register access
+last headers and sent counts               384         burst sent
+drop counts                                128         slot dropped
+bridge read data, core side                32          register access
+=========================================  ==========  ===================================
+
+The gates are in the RTL because synthesis keeps every register under its
+source name, which the sign-off register pairing needs, and then leaves a
+kept register's enable as a multiplexer. Synthesis still infers gates where
+an enable comes from a port (the capture input data, the APB side). What
+takes the clock in idle is then the capture input and write registers, the
+interrupt status, the scheduler's control, the synchronizers, the tree stub
+and the gates' latches. This is how idle standard-cell power is meant to stay
+under 15% of full load; the measured figure is in the README.
 
 The macro clocks are taken ahead of the root gate. Read addresses, which
 launch from the gated branch, therefore arrive at least one gate delay

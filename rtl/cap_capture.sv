@@ -8,6 +8,7 @@ module cap_capture
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // sample port
   input  logic        smp_valid,
@@ -109,29 +110,43 @@ module cap_capture
   assign slot_short_or_long = in_valid & tag_change & cur_armed & (cur_count != LAST_SLOT_WORD);
 
   // state update
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int c = 0; c < CARRIERS; c++) begin
+  // Each carrier's state takes the clock only when a sample of that carrier
+  // arrives.
+  logic [CARRIERS-1:0] carrier_sample;
+  logic [CARRIERS-1:0] clk_carrier;
+
+  for (genvar c = 0; c < CARRIERS; c++) begin : g_state
+    assign carrier_sample[c] = in_valid & (in_carrier == 3'(c));
+
+    clock_gate u_cg_state (
+      .clk         (clk),
+      .enable      (carrier_sample[c]),
+      .test_enable (test_enable),
+      .gated_clk   (clk_carrier[c])
+    );
+
+    always_ff @(posedge clk_carrier[c] or negedge rst_n) begin
+      if (!rst_n) begin
         tag[c] <= '0;
         count[c] <= '0;
-      end
-      half <= '0;
-      seen <= '0;
-      armed <= '0;
-      dropping <= '0;
-    end else if (in_valid) begin
-      if (!cur_seen) begin
-        seen[in_carrier] <= 1'b1;
-        tag[in_carrier] <= in_slot;
-        count[in_carrier] <= '0;
-      end else if (tag_change) begin
-        tag[in_carrier] <= in_slot;
-        count[in_carrier] <= '0;
-        half[in_carrier] <= new_half;
-        armed[in_carrier] <= 1'b1;
-        dropping[in_carrier] <= new_half_busy;
-      end else begin
-        count[in_carrier] <= next_word;
+        half[c] <= 1'b0;
+        seen[c] <= 1'b0;
+        armed[c] <= 1'b0;
+        dropping[c] <= 1'b0;
+      end else if (carrier_sample[c]) begin
+        if (!cur_seen) begin
+          seen[c] <= 1'b1;
+          tag[c] <= in_slot;
+          count[c] <= '0;
+        end else if (tag_change) begin
+          tag[c] <= in_slot;
+          count[c] <= '0;
+          half[c] <= new_half;
+          armed[c] <= 1'b1;
+          dropping[c] <= new_half_busy;
+        end else begin
+          count[c] <= next_word;
+        end
       end
     end
   end

@@ -52,10 +52,16 @@ module gardant_rx
     .rst_out_n (rst_n)
   );
 
+  // Every clock gate is open in test, so that scan shifts and captures
+  // through all registers.
+  logic cg_test_enable;
+
+  assign cg_test_enable = test_mode | scan_en;
+
   clock_gate u_cg_core (
     .clk         (clk_core),
     .enable      (gate_enable),
-    .test_enable (test_mode | scan_en),
+    .test_enable (cg_test_enable),
     .gated_clk   (clk_gated)
   );
 
@@ -76,6 +82,7 @@ module gardant_rx
   cap_capture u_cap (
     .clk             (clk_core),
     .rst_n           (rst_n),
+    .test_enable     (cg_test_enable),
     .smp_valid       (smp_valid),
     .smp_data        (smp_data),
     .smp_carrier     (smp_carrier),
@@ -103,6 +110,7 @@ module gardant_rx
     sb_slot_buffer u_buffer (
       .clk      (clk_core),
       .rst_n    (rst_n),
+      .test_enable (cg_test_enable),
       .wr_valid (cap_wr_valid[c]),
       .wr_addr  (cap_wr_addr),
       .wr_data  (cap_wr_data),
@@ -179,6 +187,7 @@ module gardant_rx
   sch_scheduler u_sch (
     .clk              (clk_core),
     .rst_n            (rst_n),
+    .test_enable      (cg_test_enable),
     .push_valid       (push_valid),
     .push_carrier     (push_carrier),
     .push_ts          (push_ts),
@@ -263,6 +272,7 @@ module gardant_rx
   ) u_chs (
     .clk   (clk_core),
     .rst_n (rst_n),
+    .test_enable (cg_test_enable),
     .en    (chs_en),
     .we    (chs_we),
     .addr  (chs_addr),
@@ -327,6 +337,7 @@ module gardant_rx
   ) u_cvs (
     .clk   (clk_core),
     .rst_n (rst_n),
+    .test_enable (cg_test_enable),
     .en    (cvs_en),
     .we    (cvs_we),
     .addr  (cvs_addr),
@@ -384,6 +395,7 @@ module gardant_rx
     .irq                (irq),
     .clk                (clk_core),
     .rst_n              (rst_n),
+    .cg_test_enable     (cg_test_enable),
     .burst_sent         (burst_sent),
     .burst_sent_carrier (burst_sent_carrier),
     .burst_sent_header  (burst_sent_header),

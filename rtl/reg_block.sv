@@ -17,6 +17,7 @@ module reg_block (
   // core clock domain
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         cg_test_enable,
 
   input  logic         burst_sent,
   input  logic [2:0]   burst_sent_carrier,
@@ -82,6 +83,7 @@ module reg_block (
   reg_core_side u_core (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_enable  (cg_test_enable),
     .req          (req),
     .held_addr    (held_addr),
     .held_write   (held_write),
@@ -99,6 +101,7 @@ module reg_block (
   reg_file u_file (
     .clk                (clk),
     .rst_n              (rst_n),
+    .test_enable        (cg_test_enable),
     .access             (access),
     .access_write       (access_write),
     .access_addr        (access_addr),

@@ -3,6 +3,7 @@
 module reg_core_side (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // from the APB side, asynchronous
   input  logic        req,
@@ -63,7 +64,17 @@ module reg_core_side (
   // Read data has no reset and loads only in the access cycle, while the
   // APB side waits for the acknowledge, so a core reset never changes it
   // under a transfer that is being answered.
-  always_ff @(posedge clk) begin
+  // The read data register takes the clock only in an access cycle.
+  logic clk_access;
+
+  clock_gate u_cg_rdata (
+    .clk         (clk),
+    .enable      (access),
+    .test_enable (test_enable),
+    .gated_clk   (clk_access)
+  );
+
+  always_ff @(posedge clk_access) begin
     if (access) begin
       held_rdata <= access_rdata;
     end

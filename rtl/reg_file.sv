@@ -4,6 +4,7 @@ module reg_file
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
 
   // access from the bridge
   input  logic         access,
@@ -58,12 +59,44 @@ module reg_file
   assign cfg_write = write & carrier_page & (offset == 2'd0);
   assign thr_write = write & carrier_page & (offset == 2'd1);
 
+  // Clock gates: the configuration and interrupt enables take the clock
+  // only in a register access, the last headers and sent counts only when a
+  // burst is sent, the drop counts only when a slot is dropped. The
+  // registers keep their own enables behind the gates.
+  logic clk_access;
+  logic clk_sent;
+  logic clk_drop;
+  logic drop_any;
+
+  assign drop_any = |overrun;
+
+  clock_gate u_cg_access (
+    .clk         (clk),
+    .enable      (access),
+    .test_enable (test_enable),
+    .gated_clk   (clk_access)
+  );
+
+  clock_gate u_cg_sent (
+    .clk         (clk),
+    .enable      (burst_sent),
+    .test_enable (test_enable),
+    .gated_clk   (clk_sent)
+  );
+
+  clock_gate u_cg_drop (
+    .clk         (clk),
+    .enable      (drop_any),
+    .test_enable (test_enable),
+    .gated_clk   (clk_drop)
+  );
+
   // configuration
   logic [1:0]  interferer [CARRIERS];
   logic [1:0]  ff_shift   [CARRIERS];
   logic [31:0] threshold  [CARRIERS];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_access or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < CARRIERS; c++) begin
         interferer[c] <= '0;
@@ -101,14 +134,20 @@ module reg_file
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       irq_status <= '0;
-      irq_enable <= '0;
       irq_level <= 1'b0;
     end else begin
       irq_status <= (irq_status & ~irq_clear) | irq_set;
+      irq_level <= |(irq_status & irq_enable);
+    end
+  end
+
+  always_ff @(posedge clk_access or negedge rst_n) begin
+    if (!rst_n) begin
+      irq_enable <= '0;
+    end else begin
       if (irq_enable_write) begin
         irq_enable <= access_wdata[23:0];
       end
-      irq_level <= |(irq_status & irq_enable);
     end
   end
 
@@ -117,18 +156,26 @@ module reg_file
   logic [15:0] sent_count   [CARRIERS];
   logic [15:0] drop_count   [CARRIERS];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_sent or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < CARRIERS; c++) begin
         last_header[c] <= '0;
         sent_count[c] <= '0;
-        drop_count[c] <= '0;
       end
     end else begin
       if (burst_sent) begin
         last_header[burst_sent_carrier] <= burst_sent_header;
         sent_count[burst_sent_carrier] <= sent_count[burst_sent_carrier] + 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk_drop or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < CARRIERS; c++) begin
+        drop_count[c] <= '0;
+      end
+    end else begin
       for (int c = 0; c < CARRIERS; c++) begin
         if (overrun[c]) begin
           drop_count[c] <= drop_count[c] + 1'b1;

@@ -4,6 +4,7 @@ module sb_slot_buffer
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     test_enable,
 
   // capture writes
   input  logic                     wr_valid,
@@ -39,8 +40,21 @@ module sb_slot_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rd_valid && wr_valid) begin
+  // The holding register takes the clock only when a write has to wait.
+  logic hold_load;
+  logic clk_hold;
+
+  assign hold_load = rd_valid & wr_valid;
+
+  clock_gate u_cg_hold (
+    .clk         (clk),
+    .enable      (hold_load),
+    .test_enable (test_enable),
+    .gated_clk   (clk_hold)
+  );
+
+  always_ff @(posedge clk_hold) begin
+    if (hold_load) begin
       hold_addr <= wr_addr;
       hold_data <= wr_data;
     end
@@ -62,6 +76,7 @@ module sb_slot_buffer
   ) u_sram (
     .clk   (clk),
     .rst_n (rst_n),
+    .test_enable (test_enable),
     .en    (mem_en),
     .we    (mem_we),
     .addr  (mem_addr),

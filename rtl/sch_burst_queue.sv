@@ -2,6 +2,7 @@
 module sch_burst_queue (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       test_enable,
 
   input  logic       push,
   input  logic [5:0] push_entry,
@@ -15,7 +16,17 @@ module sch_burst_queue (
   logic [3:0] write_index;
   logic [3:0] read_index;
 
-  always_ff @(posedge clk) begin
+  // The entries take the clock only at a push.
+  logic clk_push;
+
+  clock_gate u_cg_push (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (test_enable),
+    .gated_clk   (clk_push)
+  );
+
+  always_ff @(posedge clk_push) begin
     if (push) begin
       entries[write_index] <= push_entry;
     end

@@ -9,6 +9,7 @@ module sch_scheduler
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
 
   // completed bursts from capture
   input  logic         push_valid,
@@ -64,6 +65,7 @@ module sch_scheduler
   sch_burst_queue u_queue (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_enable (test_enable),
     .push       (push_valid),
     .push_entry ({push_carrier, push_ts, push_half}),
     .pop        (pop),
@@ -119,8 +121,18 @@ module sch_scheduler
     end
   end
 
-  // configuration is sampled at the pop
-  always_ff @(posedge clk or negedge rst_n) begin
+  // configuration is sampled at the pop, by registers that take the clock
+  // only then
+  logic clk_pop;
+
+  clock_gate u_cg_pop (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (test_enable),
+    .gated_clk   (clk_pop)
+  );
+
+  always_ff @(posedge clk_pop or negedge rst_n) begin
     if (!rst_n) begin
       start_carrier <= '0;
       start_ts <= '0;

@@ -4,6 +4,7 @@ module sram_sp_wrap #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_enable,
   input  logic                 en,
   input  logic                 we,
   input  logic [ADDR_BITS-1:0] addr,
@@ -31,7 +32,18 @@ module sram_sp_wrap #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The read register takes the clock only in the cycle after a read, so
+  // that it stays still while the macro is idle.
+  logic clk_rdata;
+
+  clock_gate u_cg_rdata (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (test_enable),
+    .gated_clk   (clk_rdata)
+  );
+
+  always_ff @(posedge clk_rdata) begin
     if (read_pending) begin
       rdata <= macro_dout;
     end

@@ -22,6 +22,8 @@ module cap_tb;
   logic [7:0]  overrun;
   logic [7:0]  length_error;
 
+  logic        test_enable = 1'b0;
+
   cap_capture dut (.*);
 
   always #5 clk = ~clk;

@@ -51,6 +51,7 @@ module reg_tb;
     .test_mode   (1'b0),
     .clk         (clk),
     .rst_n       (rst_n),
+    .cg_test_enable (1'b0),
     .*
   );
 
