@@ -131,13 +131,13 @@ $(FINAL_GDS): $(BUILD)/final/gds.sha256
 # floorplan and scan targets on the placed design
 check-floorplan: $(PLACE_DB)
 	$(call run_openroad,flow/check_floorplan.tcl,$(BUILD)/place/check_floorplan.log)
-	@grep -E "^(FAIL|floorplan check|chain|utilization)" $(BUILD)/place/check_floorplan.log
+	@grep -E "^(FAIL|floorplan check|chain|utilization|eco room)" $(BUILD)/place/check_floorplan.log
 
 # Own checks on the final layout: floorplan and scan targets, and the
 # core-clock insertion delay at both corners
 own-checks: $(FINAL_GDS)
 	CHECK_DEF=$(FINAL_DEF) $(call run_openroad,flow/check_floorplan.tcl,$(BUILD)/final/check_floorplan.log)
-	@grep -E "^(FAIL|floorplan check|utilization)" $(BUILD)/final/check_floorplan.log
+	@grep -E "^(FAIL|floorplan check|utilization|eco room)" $(BUILD)/final/check_floorplan.log
 	CLOCK_CORNER=slow $(call run_openroad,flow/clock_report.tcl,$(BUILD)/final/clock_slow.log)
 	@grep -E "^(FAIL|clock report|sinks|port registers)" $(BUILD)/final/clock_slow.log
 	CLOCK_CORNER=fast $(call run_openroad,flow/clock_report.tcl,$(BUILD)/final/clock_fast.log)

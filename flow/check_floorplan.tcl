@@ -291,6 +291,34 @@ foreach macro $macros {
   }
 }
 
+# room for the functional ECO under the channel store's write-data pins:
+# row area in the box less the standard cells in it, fill left out
+proc overlap {a0 a1 b0 b1} {
+  expr {max(0, min($a1, $b1) - max($a0, $b0))}
+}
+lassign [lmap v [eco_room_box $block] {expr {round($v * $dbu)}}] ex0 ey0 ex1 ey1
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [um [overlap $ex0 $ex1 [$box xMin] [$box xMax]]] \
+    * [um [overlap $ey0 $ey1 [$box yMin] [$box yMax]]]}]
+}
+set used_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller]} continue
+  set box [$inst getBBox]
+  set used_area [expr {$used_area + [um [overlap $ex0 $ex1 [$box xMin] [$box xMax]]] \
+    * [um [overlap $ey0 $ey1 [$box yMin] [$box yMax]]]}]
+}
+set free_area [expr {$row_area - $used_area}]
+puts [format "eco room: %.0f um2 free of %.0f um2 of rows in %.1f %.1f %.1f %.1f um" $free_area $row_area \
+  [um $ex0] [um $ey0] [um $ex1] [um $ey1]]
+if {$free_area < $eco_room_min} {
+  fault [format "eco room: %.0f um2 free under the channel store's write-data pins, at least %.0f needed" \
+    $free_area $eco_room_min]
+}
+
 # scan chains, traced from the ports
 # Loads of a net through repair buffers and inverter pairs, with those seen
 # through an odd number of inverters left out.

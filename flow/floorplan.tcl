@@ -103,6 +103,11 @@ if {$slot_count != 8} {
 # 2 and 3.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# room for the functional ECO beside the channel store's write-data pins
+set eco_room [eco_room_box $block]
+odb::dbBlockage_create $block {*}[lmap v $eco_room {expr {round($v * $dbu)}}]
+puts [format "floorplan: ECO room %.1f %.1f %.1f %.1f um, placement blockage" {*}$eco_room]
+
 # pins
 proc port_names {patterns} {
   set names {}

@@ -29,6 +29,7 @@ set_clock_uncertainty -hold [expr {$hold_uncertainty + $sram_hold_margin - $hold
 remove_fillers
 repair_routed_hold $hold_margin $kit/rcx_patterns.rules
 unset_clock_uncertainty -hold [sram_clock_pins]
+open_eco_room [ord::get_db_block]
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

@@ -112,6 +112,16 @@ set slot_rows {
   6 {3 MX}  7 {3 MX}
 }
 
+# floorplan: room for the functional ECO
+# A placement blockage keeps every placement, repair and legalization step
+# out of a strip of rows under the channel store's write-data pins, just
+# outside its halo, so that the narrowing stage's patch finds free sites
+# beside the pins it writes. The blockage is taken away before the last fill,
+# so the strip holds only fill cells, which the ECO removes. The floorplan
+# check measures what is left free on the final layout.
+set eco_room_rows   3
+set eco_room_min    5000.0
+
 # floorplan: pins, heights as shares of the core's height
 set pin_hor_layer Metal3
 set pin_ver_layer Metal2
@@ -217,3 +227,68 @@ set pdk_ref  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set gds_map  $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 set cell_gds $pdk_ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 set macro_gds [lmap master $macro_masters {string cat $pdk_ref/sg13g2_sram/gds/$master.gds}]
+
+# Room for the functional ECO: rows under the channel store's write-data
+# pins, outside the halo, across the span of those pins. Gives the box in um
+# as {x0 y0 x1 y1}.
+proc eco_room_box {block} {
+  global channel_master macro_halo eco_room_rows row_y
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set store {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $channel_master} {
+      lappend store $inst
+    }
+  }
+  if {[llength $store] != 1} {
+    error "eco room: found [llength $store] channel stores, not 1"
+  }
+  set macro [$store getBBox]
+  set x0 Inf
+  set x1 -Inf
+  set pin_y {}
+  foreach iterm [$store getITerms] {
+    if {![string match {A_DIN*} [[$iterm getMTerm] getName]]} continue
+    set box [$iterm getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    lappend pin_y [$box yMin]
+  }
+  if {[llength $pin_y] != 64} {
+    error "eco room: found [llength $pin_y] write-data pins on the channel store, not 64"
+  }
+  set core_y0 [[$block getCoreArea] yMin]
+  set row [expr {round($row_y * $dbu)}]
+  set halo [expr {round($macro_halo * $dbu)}]
+  set depth [expr {$eco_room_rows * $row}]
+  if {[tcl::mathfunc::min {*}$pin_y] <= [$macro yMin] + $row} {
+    # pins on the south edge: rows below the halo
+    set top [expr {[$macro yMin] - $halo}]
+    set top [expr {$core_y0 + (($top - $core_y0) / $row) * $row}]
+    set bottom [expr {$top - $depth}]
+  } else {
+    # pins on the north edge: rows above the halo
+    set bottom [expr {[$macro yMax] + $halo}]
+    set bottom [expr {$core_y0 + (($bottom - $core_y0 + $row - 1) / $row) * $row}]
+    set top [expr {$bottom + $depth}]
+  }
+  return [list [expr {$x0 / double($dbu)}] [expr {$bottom / double($dbu)}] \
+    [expr {$x1 / double($dbu)}] [expr {$top / double($dbu)}]]
+}
+
+# Takes away the ECO room's placement blockage, so that fill may go there.
+proc open_eco_room {block} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set want [lmap v [eco_room_box $block] {expr {round($v * $dbu)}}]
+  set found 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $want} {
+      odb::dbBlockage_destroy $blockage
+      incr found
+    }
+  }
+  if {$found != 1} {
+    error "eco room: found $found placement blockages on the ECO room, not 1"
+  }
+}
