@@ -1,9 +1,11 @@
 # Tool commands for the flow: synthesis (gatesyn), layout (laypnr),
-# equivalence (eqcheck), pictures (openroad), GDS merge (klayout)
+# equivalence (eqcheck), simulation (poppy), pictures (openroad), GDS merge
+# (klayout)
 
 GATESYN  ?= gatesyn
 LAYPNR   ?= laypnr
 EQCHECK  ?= eqcheck
+POPPY    ?= poppy
 OPENROAD ?= openroad
 KLAYOUT  ?= klayout
 
@@ -117,3 +119,19 @@ endef
 FOURSTATE_RESET ?= tools/fourstate_reset.sh
 SCAN_FLUSH      ?= tools/scan_flush.sh
 IDLE_POWER      ?= tools/idle_power.sh
+
+# Unit testbench in the simulator; arguments: top, file list, plusargs,
+# output folder. The run fails on a non-zero exit, on the wall-clock limit
+# (exit 124) or when the log has no pass line, because a testbench that
+# stops early can still exit 0.
+UNIT_THREADS ?= 4
+UNIT_SEED    ?= 1
+UNIT_WALL    ?= 300
+
+define run_unit
+	@mkdir -p $(4)
+	timeout $(UNIT_WALL) $(POPPY) sim -f $(2) --top $(1) --threads $(UNIT_THREADS) --seed $(UNIT_SEED) $(3) \
+	  > $(4)/$(1).log 2>&1 || { status=$$?; tail -20 $(4)/$(1).log; echo "$(1) FAILED (exit $$status), log in $(4)/$(1).log"; exit 1; }
+	@grep -E '^(TEST )?PASS\b' $(4)/$(1).log \
+	  || { tail -20 $(4)/$(1).log; echo "$(1) FAILED: no pass line, log in $(4)/$(1).log"; exit 1; }
+endef
