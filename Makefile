@@ -42,7 +42,7 @@ FINAL_DB      := $(BUILD)/final/$(DESIGN).odb
 FINAL_DEF     := $(BUILD)/final/$(DESIGN).def
 FINAL_GDS     := $(BUILD)/final/$(DESIGN).gds
 
-.PHONY: all synth floorplan pdn place cts grt route final own-checks scan-flush fourstate idle-power ir-feed signoff check-floorplan equiv early bench ci-flow ci picture clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route final own-checks scan-flush fourstate unit idle-power ir-feed signoff check-floorplan equiv early bench ci-flow ci picture clean FORCE
 all: final
 
 synth: $(SYNTH_NETLIST)
@@ -159,6 +159,50 @@ scan-flush: $(FINAL_GDS)
 fourstate:
 	$(FOURSTATE_RESET) . $(BUILD)/fourstate
 
+# Unit testbenches, each in its own simulator run. Cases are written
+# afresh into the build folder on every run.
+UNIT_DIR     := $(BUILD)/unit
+UNIT_TARGETS := unit-cap unit-reg unit-est unit-det unit-wcb
+DET_CASES    := ties coarse extreme small edge spread
+DET_DUMPS    := $(DET_CASES) burst
+
+# +dump0=FOLDER, +dump1=FOLDER and so on, in the order of DET_DUMPS
+DET_PLUSARGS = $(join $(addprefix +dump,$(wordlist 1,$(words $(DET_DUMPS)),0 1 2 3 4 5 6 7)), \
+                      $(addprefix =$(UNIT_DIR)/det/cases/,$(DET_DUMPS)))
+
+.PHONY: $(UNIT_TARGETS)
+unit: $(UNIT_TARGETS)
+
+unit-cap:
+	$(call run_unit,cap_tb,tests/unit/cap.f,,$(UNIT_DIR)/cap)
+
+unit-reg:
+	$(call run_unit,reg_tb,tests/unit/reg.f,,$(UNIT_DIR)/reg)
+
+unit-est:
+	rm -rf $(UNIT_DIR)/est/cases
+	python3 tests/unit/est_cases.py --out $(UNIT_DIR)/est/cases
+	$(call run_unit,est_tb,tests/unit/est.f,+cases=$(UNIT_DIR)/est/cases,$(UNIT_DIR)/est)
+
+# chosen trellis inputs, then one burst of the model through the channel
+unit-det:
+	rm -rf $(UNIT_DIR)/det/cases
+	for kind in $(DET_CASES); do \
+	  python3 tests/unit/det_cases.py --kind $$kind --out $(UNIT_DIR)/det/cases/$$kind || exit 1; \
+	done
+	python3 model/gardant_rx_model.py dump --out $(UNIT_DIR)/det/cases/burst --seed 3 --carrier 6 --timeslot 1 \
+	  --interferer 3 --interferer-sequence 3 --cir 3
+	$(call run_unit,det_tb,tests/unit/det.f,$(DET_PLUSARGS),$(UNIT_DIR)/det)
+
+# A burst cut short by a reset in its write-back comes first, so the checked
+# burst must start again from the identity covariance.
+unit-wcb:
+	rm -rf $(UNIT_DIR)/wcb/cases
+	python3 model/gardant_rx_model.py dump --out $(UNIT_DIR)/wcb/cases/reset --seed 2 --carrier 3 --timeslot 2
+	python3 model/gardant_rx_model.py dump --out $(UNIT_DIR)/wcb/cases/burst --seed 1 --carrier 3 --timeslot 2 \
+	  --interferer 3 --interferer-sequence 3 --cir 3
+	$(call run_unit,wcb_tb,tests/unit/wcb_tb.f,+dump=$(UNIT_DIR)/wcb/cases/burst +reset_dump=$(UNIT_DIR)/wcb/cases/reset,$(UNIT_DIR)/wcb)
+
 # IR feed points for sign-off, from the final DEF
 ir-feed: $(FINAL_GDS)
 	python3 flow/ir_sources.py $(FINAL_DEF) signoff/ir_feed.toml
@@ -194,7 +238,7 @@ picture: $(BUILD)/$(PICTURE_STAGE)/$(DESIGN).odb
 
 ci-flow: place check-floorplan
 
-ci: bench ci-flow equiv early
+ci: unit bench ci-flow equiv early
 
 clean:
 	rm -rf $(BUILD)
