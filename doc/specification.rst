@@ -813,7 +813,9 @@ cells take 1.297 mm2, nearly twice the 0.68 planned. At 52% the core is
 
 The floorplan stage rounds the height up to whole rows (3.78 um) and the
 width to whole sites (0.48 um), which gives a core of 3,138.2 by 2,241.5 um
-in a die of 3,158.4 by 2,264.2 um with its margins. The
+in a die of 3,158.4 by 2,264.2 um with its margins. The 33 clock gates added to
+the RTL after freeze (commit b8bee27, for idle power) raise the standard-cell
+area to 1.300 mm2, and the rounded outline stays the same. The
 channels between the slot-buffer rows grow with the core from the planned
 337 um to about 440 um, and the pin positions scale with the edges.
 
@@ -859,9 +861,14 @@ Capture lies in the west corridor (x 0 to 60) at mid-height, between the two
 channels, beside the sample pins. The register file lies under the APB pins
 on the north edge, between the slot buffers and the channel store.
 
-About 5,000 um2 (for example 100 by 50 um) is kept free of cells beside the
-channel store's data pins for the functional ECO, which may add up to 150
-cells of about 16 um2 and plans about 60.
+The functional ECO may add up to 150 cells of about 16 um2 and plans about
+60, all in the narrowing stage that drives the channel store's write data.
+Its room is a strip of three rows (11.3 um) under the store's 64 ``A_DIN``
+pins, just outside the 15 um halo and as wide as the span of those pins
+(x 2,357 to 3,135 in the outline at freeze, 8,821 um2 of rows). A
+placement blockage keeps every placement and repair step out of it, and is
+taken away before the last fill, so the strip holds only fill cells. The
+floorplan check fails if less than 5,000 um2 of it is free.
 
 Power grid
 ----------
