@@ -37,6 +37,14 @@ define run_pnr
 	! grep -E '\[WARNING ($(PNR_ERROR_CODES))\]' $(2)/$(notdir $(basename $(1))).log
 endef
 
+# A script on the finished layout that writes no database; arguments:
+# script, log
+define run_laypnr
+	$(LAYPNR) -no_init -no_splash -exit -threads $(THREADS) -log $(2) $(1) \
+	  > /dev/null 2>&1 || { tail -40 $(2); exit 1; }
+	! grep -E '\[WARNING ($(PNR_ERROR_CODES))\]' $(2)
+endef
+
 # pictures and checks on DEF
 define run_openroad
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) -log $(2) $(1) \
