@@ -42,7 +42,7 @@ FINAL_DB      := $(BUILD)/final/$(DESIGN).odb
 FINAL_DEF     := $(BUILD)/final/$(DESIGN).def
 FINAL_GDS     := $(BUILD)/final/$(DESIGN).gds
 
-.PHONY: all synth floorplan pdn place cts grt route final own-checks scan-flush fourstate unit idle-power ir-feed signoff check-floorplan equiv early bench ci-flow ci picture clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route final own-checks scan-flush fourstate unit idle-power ir-feed views signoff check-floorplan equiv early bench ci-flow ci picture clean FORCE
 all: final
 
 synth: $(SYNTH_NETLIST)
@@ -213,6 +213,21 @@ SIGNOFF_ARGS ?=
 # idle against full-load standard-cell power on the final layout
 idle-power: $(FINAL_GDS)
 	$(IDLE_POWER) $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).spef $(BUILD)/idle_power
+
+# Hand-off views of the final layout. The abstract and the timing models are
+# written in one session a corner, from the final database and SPEF.
+VIEWS_DIR := $(BUILD)/views
+
+views: $(FINAL_GDS)
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
+	VIEW_CORNER=slow $(call run_laypnr,flow/views.tcl,$(VIEWS_DIR)/views_slow.log)
+	VIEW_CORNER=fast $(call run_laypnr,flow/views.tcl,$(VIEWS_DIR)/views_fast.log)
+	cp $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).spef $(FINAL_GDS) $(VIEWS_DIR)/
+	cp $(SDC_FUNC) $(VIEWS_DIR)/$(DESIGN)_func.sdc
+	cp $(SDC_SHIFT) $(VIEWS_DIR)/$(DESIGN)_shift.sdc
+	python3 flow/check_views.py --top $(DESIGN) --lef $(VIEWS_DIR)/$(DESIGN).lef \
+	  --slow $(VIEWS_DIR)/$(DESIGN)_slow.lib --fast $(VIEWS_DIR)/$(DESIGN)_fast.lib \
+	  --netlist $(VIEWS_DIR)/$(DESIGN).v --def $(FINAL_DEF)
 
 # Every own check and the sign-off run go ahead after a failure, so that one
 # pass lists every miss; the target still fails if any of them failed.

@@ -5,7 +5,7 @@ Gardant-RX integration notes
 the multicarrier down-converter and the channel decoder. It takes
 two-antenna samples of eight carriers on its west edge and sends 6-bit soft
 bits on its east edge, and it is configured over APB on its north edge. The
-core is about 2,860 by 2,040 um and holds ten SRAMs. This note gives what the
+core is 3,138 by 2,242 um (die 3,158 by 2,264 um) and holds ten SRAMs. This note gives what the
 chip needs to place, connect, time and test it. The ports and registers are
 specified in the interface document (doc/interface.rst), and the function and
 floorplan in the specification (doc/specification.rst).
@@ -116,26 +116,87 @@ pin             use
 
 In functional operation the chip must hold ``test_mode`` and ``scan_en`` low.
 Shift runs at 25 MHz on both clocks, with ``scan_en`` and ``test_mode`` high.
-Chains 0 to 6 hold about 840 flip-flops each and chain 7 about 100. The BIST
+Chains 0 to 6 hold 1,697 to 1,702 flip-flops each and chain 7 holds 139. The BIST
 ports of the ten SRAMs are tied off inside the block, so the memories can only
 be tested through the functional path.
 
 Hand-off views
 --------------
 
-The Makefile builds these views for both revisions, the base
-(``gardant_rx``) and the functional ECO (``gardant_rx-eco``):
+``make views`` writes the views of the final layout into
+``build/gardant_rx/views/``. It reads the final database, netlist, SPEF and
+GDS and reruns no layout step. So far it has been run on the base revision
+only, because the functional ECO has not been made yet.
 
-===============  ==============================================================
-view             contents
-===============  ==============================================================
-GDS              the routed block, with the kit's cells and SRAMs merged in
-LEF              outline, pins, supply stripes and obstructions on Metal1 to
-                 TopMetal1
-Liberty          timing model of the block at the slow corner (1.08 V, 125 C)
-                 and the fast corner (1.32 V, standard cells at -40 C and SRAMs
-                 at -55 C as the kit characterises them)
-netlist          routed gate-level Verilog with the SRAMs as instances
-SPEF             parasitics of the routed block, for each corner
-SDC              constraints for the functional mode and for scan shift
-===============  ==============================================================
+========================  =================================================  ========================================
+file                      content                                            how it is made
+========================  =================================================  ========================================
+``gardant_rx.gds``        the routed block with the kit's cells and SRAMs    copy of the final GDS
+                          merged in
+``gardant_rx.lef``        abstract: outline 3,158.4 by 2,264.22 um, 208      ``write_abstract_lef
+                          signal pins (104 on Metal2, 104 on Metal3) with    -bloat_occupied_layers`` on the final
+                          antenna data, ``VDD`` and ``VSS`` stripes on       database
+                          TopMetal1, one obstruction over the whole outline
+                          on each of Metal1 to TopMetal1
+``gardant_rx_slow.lib``   timing model at the slow corner (1.08 V, 125 C)    ``write_timing_model`` in a session with
+                                                                             only the slow views loaded
+``gardant_rx_fast.lib``   timing model at the fast corner (1.32 V, standard  ``write_timing_model`` in a session with
+                          cells at -40 C and SRAMs at -55 C as the kit       only the fast views loaded
+                          characterises them)
+``gardant_rx.v``          routed netlist without fill cells, SRAMs as        copy of the final netlist
+                          instances
+``gardant_rx.spef``       parasitics extracted from the final layout, one    copy of the final SPEF
+                          file for both corners
+``gardant_rx_func.sdc``   constraints of the functional mode                 copy of ``constraints/func.sdc``
+``gardant_rx_shift.sdc``  constraints of scan shift                          copy of ``constraints/shift.sdc``
+========================  =================================================  ========================================
+
+Each Liberty model is an abstracted timing model, extracted from the final
+layout with its extracted parasitics. It holds one cell, ``gardant_rx``, with
+setup and hold checks on the inputs, clock-to-output arcs on the outputs, the
+insertion delay of ``clk_core`` and ``pclk`` as clock tree paths, the minimum
+period and pulse width of each clock, and the pin capacitances and limits.
+The models are timed with the functional constraints as the layout stages
+read them, with ``scan_en`` left free, so the scan ports and ``scan_en`` carry
+arcs too. ``test_mode`` is held low and has none.
+
+Each corner is written in a session of its own, because with both corners
+loaded the fast model takes the slow corner's minimum period (9.436 ns for
+``clk_core``, where 3.950 ns is right). Some values of the two models, at a
+clock slew of 0.1 ns and a load of 0.02 pF:
+
+=====================================================  ========  ========
+arc                                                    slow      fast
+=====================================================  ========  ========
+``clk_core`` insertion delay (latest, rising)          1.933 ns  0.895 ns
+``clk_core`` minimum period                            9.436 ns  3.950 ns
+``pclk`` insertion delay (latest, rising)              0.609 ns  0.282 ns
+``soft_valid`` from ``clk_core`` (rising)              2.903 ns  1.283 ns
+``apb_prdata[0]`` from ``pclk`` (rising)               1.169 ns  0.511 ns
+=====================================================  ========  ========
+
+The models leave out:
+
+- power, since they carry no leakage or internal power,
+- every path inside the block, the crossings between ``clk_core`` and
+  ``pclk`` included, which the block's own sign-off covers,
+- path exceptions with ``-to`` or ``-through``, which the model writer drops
+  with a warning. A port arc can then be tighter than in the layout stages
+  (the model checks ``scan_en`` against the ``pclk`` registers, which those
+  stages exempt),
+- a hold check on ``rst_core_n`` and ``presetn``, which the SDC exempts from
+  hold. They carry a setup check only.
+
+The SDC copies time the block itself with its netlist and SPEF. They source
+the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``), which place
+the port budgets at the mean clock arrival inside the block, so a chip flow
+must provide that file or replace those lines.
+
+``make views`` ends with ``flow/check_views.py``, which fails the target
+when the port names and directions of the LEF, both models and the
+netlist's top module differ, when a model has no cell ``gardant_rx`` or no
+arcs related to ``clk_core`` and ``pclk``, when any delay, pulse width or
+period table of the fast model is not below the slow model's at the point
+above, or when the LEF size differs from the die of the final DEF. On a fast
+model written with both corners loaded it reports the two minimum periods
+and fails.
