@@ -18,4 +18,6 @@ first_layout (3)       ef42e18    route           +0.408    0.00       +0.039   
 first_layout (4)       ef42e18    route           +0.408    0.00       +0.084      421       0 router   3.949 with macros
 first_layout (5)       ef42e18    route           +0.338    0.00       +0.086      570       0          3.949 with macros
 signoff_final          29d6c77    sign-off        +0.338    0.00       +0.086      570       0          3.949 with macros
+idle_power             82b21e3    route           +0.484    0.00       +0.088      696       0 router   3.947 with macros
+signoff_gated          c92435f    sign-off        +0.390    0.00       +0.085      696       0          3.947 with macros
 =====================  =========  ==============  ========  =========  ==========  ========  =========  ==================

@@ -5,16 +5,16 @@ gardant_rx,bench_idle_start_ns,6523
 gardant_rx,bench_latency_cycles,35264
 gardant_rx,bench_load_end_ns,70944
 gardant_rx,bench_load_start_ns,47136
-gardant_rx,cell_area_um2,1.5938e+06
+gardant_rx,cell_area_um2,1.59205e+06
 gardant_rx,core_area_um2,7.03449e+06
 gardant_rx,die_area_um2,7.15131e+06
 gardant_rx,excepted_endpoints,5042
 gardant_rx,exceptions,24
-gardant_rx,hold_slack_ns,0.086359
+gardant_rx,hold_slack_ns,0.084619
 gardant_rx,max_delays_ns,9.92
 gardant_rx,period_ns,9.92
-gardant_rx,power_mw,90.2353
-gardant_rx,setup_slack_ns,0.338265
-gardant_rx,synth_cells,89911
-gardant_rx,timed_endpoints,53316
-gardant_rx,wire_length_um,5.99344e+06
+gardant_rx,power_mw,77.0009
+gardant_rx,setup_slack_ns,0.390451
+gardant_rx,synth_cells,89902
+gardant_rx,timed_endpoints,53380
+gardant_rx,wire_length_um,6.03865e+06
