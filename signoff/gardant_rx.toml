@@ -1,12 +1,13 @@
-# Gardant-RX sign-off configuration
-include = ["signoff/gardant_rx.limits.toml", "signoff/ir_feed.toml"]
-design = "design.json"
+# Gardant-RX sign-off configuration, both revisions
+# The base revision is signed off with the defaults. The functional ECO is
+# the variant eco: -D variant=eco -D name_suffix=-eco.
+include = ["signoff/gardant_rx.limits.toml", "signoff/ir_feed.toml", "signoff/gardant_rx.$variant.toml"]
+name = "gardant_rx$name_suffix"
 patience = 3
 
-[files]
-synth = "build/gardant_rx/synth/gardant_rx.v"
-def = "build/gardant_rx/final/gardant_rx.def"
-gds = "build/gardant_rx/final/gardant_rx.gds"
+[vars]
+variant = "base"
+name_suffix = ""
 
 # slot buffers, channel store, covariance store
 [[macro]]

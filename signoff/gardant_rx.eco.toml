@@ -1,0 +1,18 @@
+# Functional ECO: rounding in the channel-store write-back
+design = "build/gardant_rx-eco/design.json"
+
+[files]
+synth = "build/gardant_rx-eco/synth/gardant_rx.v"
+def = "build/gardant_rx-eco/final/gardant_rx.def"
+gds = "build/gardant_rx-eco/final/gardant_rx.gds"
+
+# Macros, pins, power grid and clock tree of the base layout stay as they are.
+[frozen]
+start = "build/gardant_rx/final/gardant_rx.def"
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "the ECO adds the rounding logic in the free strip under the channel store and changes no placed cell"
+
+# at most 150 cells added or moved
+[[goal]]
+figure = "cells_added"
+max = 150
