@@ -3,6 +3,8 @@
 # and memories, both resets at their minimum length, then traffic. Fails
 # when an output check fires, the run ends early or the pass line is missing.
 #   tools/fourstate_reset.sh [SOURCE_ROOT] [OUT_DIR]
+# DESIGN_JSON and TB_DIR, relative to SOURCE_ROOT, select another revision's
+# sources (default design.json and tb).
 set -u
 
 ROOT=$(realpath "${1:-$(dirname "$0")/..}")
@@ -10,6 +12,8 @@ OUT=$(realpath -m "${2:-$ROOT/build/gardant_rx/fourstate}")
 POPPY=${POPPY:-poppy}
 PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 KIT=$PDK_ROOT/ihp-sg13g2/libs.ref
+DESIGN_JSON=${DESIGN_JSON:-design.json}
+TB_DIR=${TB_DIR:-tb}
 mkdir -p "$OUT"
 
 # sources: the kit's SRAM and clock-gate models, the RTL as design.json lists it
@@ -22,8 +26,8 @@ cd "$ROOT" || exit 1
   done
   echo "$KIT/sg13g2_stdcell/verilog/sg13g2_udp.v"
   echo "-v $KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
-  python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))"
-  echo "tb/gardant_rx_fourstate_tb.sv"
+  python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['files']))" "$DESIGN_JSON"
+  echo "$TB_DIR/gardant_rx_fourstate_tb.sv"
 } > "$OUT/files.f" || exit 1
 
 "$POPPY" sim -f "$OUT/files.f" --top gardant_rx_fourstate_tb --threads 2 --seed 1 \
