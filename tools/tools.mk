@@ -66,7 +66,8 @@ endef
 # its own folder, so it runs in the real build folder with its inputs one
 # level down. Scan outputs are taken off every design. The RTL reads some
 # arrays past their end, which the reference gives as x, so an x of the RTL
-# may take any value.
+# may take any value. Arguments: the proof's folder and, where it is not the
+# placed one, the layout's netlist.
 EQUIV_WALL ?= 1800
 
 drop_scan_out = python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
@@ -97,7 +98,7 @@ define run_equiv
 	  || { tail -20 $(1)/rtl/ref.log; exit 1; }
 	$(drop_scan_out) $(BUILD)/synth/$(DESIGN).v > $(1)/rtl/in/net.v
 	$(drop_scan_out) $(BUILD)/synth/$(DESIGN).v > $(1)/layout/in/synth.v
-	$(drop_scan_out) $(BUILD)/place/$(DESIGN).v > $(1)/layout/in/net.v
+	$(drop_scan_out) $(or $(2),$(BUILD)/place/$(DESIGN).v) > $(1)/layout/in/net.v
 	! grep -q 'output \[7:0\] scan_out' $(1)/rtl/in/net.v $(1)/layout/in/synth.v $(1)/layout/in/net.v
 	cp -r $(BUILD)/synth/hints $(1)/rtl/in/hints
 	{ echo "input_paths:"; \
