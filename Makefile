@@ -25,6 +25,7 @@ SYNTH_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 comma := ,
 
 include tools/tools.mk
+include eco/function.mk eco/layout.mk
 
 PDK_ROOT ?= /opt/pdk
 

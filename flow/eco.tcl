@@ -1,0 +1,222 @@
+# Functional ECO: rounding in the narrowing stage, on the frozen final layout
+
+source flow/settings.tcl
+source tools/layout_hooks.tcl
+
+set base  $::env(ECO_BASE)
+set final $::env(ECO_BUILD)/final
+set patch $::env(ECO_BUILD)/patch/narrow_patch.v
+
+read_corner_views
+read_db $base/final/$design.odb
+set ::clock_tree_built 1
+read_flow_constraints
+
+source $kit/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# patch netlist
+# Instance bodies hold no semicolon, which keeps the match from running on.
+set file [open $patch]
+set text [read $file]
+close $file
+set patch_cells {}
+foreach {all master name body} [regexp -all -inline {(sg13g2_\w+)\s+(\S+)\s*\(([^;]*)\);} $text] {
+  set pins {}
+  foreach {all pin net} [regexp -all -inline {\.(\w+)\(\s*([^()\s]+)\s*\)} $body] {
+    lappend pins $pin $net
+  }
+  lappend patch_cells $name $master $pins
+}
+if {[regexp {\massign\M} $text]} {
+  error "eco: the patch netlist joins nets by assign, which this script does not take"
+}
+puts "eco: [expr {[llength $patch_cells] / 3}] cells in the patch netlist"
+
+# Write pin of each narrowing register's load mux. D comes from an o21ai
+# whose B1 is the hold nand and whose A pins take the complemented load and
+# the complemented write bit. The write bit comes from an a22oi that drives
+# nothing else, the load from one of several inverter copies that repair made.
+proc write_pin {flop} {
+  global block
+  set inst [$block findInst $flop]
+  if {$inst eq "NULL"} {
+    error "eco: no register $flop"
+  }
+  set mux [[[[$inst findITerm D] getNet] getFirstOutput] getInst]
+  if {![string match sg13g2_o21ai_* [[$mux getMaster] getName]]} {
+    error "eco: $flop is loaded by [[$mux getMaster] getName], not an o21ai"
+  }
+  set found {}
+  foreach pin {A1 A2} {
+    set iterm [$mux findITerm $pin]
+    set net [$iterm getNet]
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match sg13g2_a22oi_* [[$driver getMaster] getName]] && [llength [$net getITerms]] == 2} {
+      lappend found $iterm
+    }
+  }
+  if {[llength $found] != 1} {
+    error "eco: the load mux of $flop has [llength $found] write pins"
+  }
+  return $found
+}
+
+# The base stores estimate bit k + 1 in narrowed[k] and bit 0 in dropped.
+set write_pins {}
+set ports {}
+for {set k 0} {$k < 16} {incr k} {
+  set pin [write_pin "u_est.u_narrow.narrowed\[$k\]\$_DFFE_PP_"]
+  dict set write_pins "narrowed_n\[$k\]" $pin
+  dict set ports "estimate_n\[[expr {$k + 1}]\]" [$pin getNet]
+}
+set pin [write_pin {u_est.u_narrow.dropped$_DFFE_PP_}]
+dict set write_pins dropped_n $pin
+dict set ports "estimate_n\[0\]" [$pin getNet]
+set touched [dict values $ports]
+
+# fill out of the ECO room
+lassign [lmap value [eco_room_box $block] {expr {round($value * $dbu)}}] room_x0 room_y0 room_x1 room_y1
+set removed 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isFiller]} continue
+  set box [$inst getBBox]
+  if {[$box xMax] > $room_x0 && [$box xMin] < $room_x1 && [$box yMax] > $room_y0 && [$box yMin] < $room_y1} {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "eco: $removed fill cells removed from the ECO room"
+
+global_route -start_incremental
+
+# patch cells and nets
+# New names read as those of a block u_round inside the narrowing stage, so
+# that the patch stands out in the netlist and in sign-off's reports.
+set prefix u_est.u_narrow.u_round.
+set created {}
+foreach {name master pins} $patch_cells {
+  set cell [$db findMaster $master]
+  if {$cell eq "NULL"} {
+    error "eco: no cell $master"
+  }
+  set inst [odb::dbInst_create $block $cell $prefix$name]
+  lappend created $inst
+  foreach {pin net_name} $pins {
+    if {[dict exists $ports $net_name]} {
+      set net [dict get $ports $net_name]
+    } else {
+      set net [$block findNet $prefix$net_name]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $prefix$net_name]
+      }
+    }
+    [$inst findITerm $pin] connect $net
+  }
+}
+dict for {port iterm} $write_pins {
+  set net [$block findNet $prefix$port]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    error "eco: the patch does not drive $port"
+  }
+  $iterm disconnect
+  $iterm connect $net
+}
+global_connect
+
+# placement in the ECO room
+# Every patch cell starts at the middle of the load muxes' span, and the
+# legalizer spreads them over the room's free sites. All other cells are
+# locked for it, fill included.
+set sum 0
+foreach iterm [dict values $write_pins] {
+  set sum [expr {$sum + [lindex [$iterm getAvgXY] 1]}]
+}
+set start_x [expr {max($room_x0, min($room_x1, $sum / [dict size $write_pins]))}]
+set start_y [expr {($room_y0 + $room_y1) / 2}]
+foreach inst $created {
+  $inst setLocation $start_x $start_y
+  $inst setPlacementStatus PLACED
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $created} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $created {
+  set box [$inst getBBox]
+  if {[$box xMin] < $room_x0 || [$box xMax] > $room_x1 || [$box yMin] < $room_y0 || [$box yMax] > $room_y1} {
+    error "eco: [$inst getName] was placed outside the ECO room"
+  }
+}
+
+# routing
+# The nets that lost or gained pins are routed afresh, the new ones for the
+# first time.
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $final/drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer $top_signal_layer -verbose 1
+
+# antennas
+# The router cures most faults itself. Diodes from a repair would stand
+# beside their pins, outside the room, and count as added cells.
+if {[check_antennas] > 0} {
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  detailed_route -output_drc $final/drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer $top_signal_layer -verbose 1
+}
+check_antennas -report_file $final/antenna.rpt
+
+# fill
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+count_route_violations $final/drc.rpt
+
+write_db $final/$design.odb
+write_def $final/$design.def
+write_verilog -remove_cells $fill_cells $final/$design.v
+
+# views for the GDS merge
+set manifest [open $final/gds_inputs.txt w]
+puts $manifest "map $gds_map"
+foreach lef [concat [list $tech_lef $cell_lef] [lmap master $macro_masters {string cat $kit/lef/$master.lef}]] {
+  puts $manifest "lef $lef"
+}
+foreach gds [concat [list $cell_gds] $macro_gds] {
+  puts $manifest "gds $gds"
+}
+close $manifest
+
+# timing on extracted wires, after the writes as in the base flow
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $final/$design.spef
+read_spef $final/$design.spef
+
+report_stage_slacks $final/timing.rpt
+report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} > $final/setup_paths.rpt
+report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -sort_by_slack > $final/hold_paths.rpt
+report_checks -path_delay max -through [get_pins $prefix*/*] -format end -group_path_count 40 > $final/patch_setup.rpt
+report_checks -path_delay min -through [get_pins $prefix*/*] -format end -group_path_count 40 > $final/patch_hold.rpt
+report_clock_latency -clock clk_core > $final/latency.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $final/electrical.rpt
+report_design_area > $final/area.rpt
+report_cell_usage > $final/cells.rpt
