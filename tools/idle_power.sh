@@ -1,6 +1,8 @@
 #!/bin/bash
 # Idle against full-load standard-cell power of the final layout
 #   tools/idle_power.sh [NETLIST] [SPEF] [OUT_DIR]
+# TB, relative to the project root, selects another revision's testbench
+# (default tb/gardant_rx_tb.sv).
 set -u
 
 ROOT=$(realpath "$(dirname "$0")/..")
@@ -13,6 +15,7 @@ STA=${STA:-sta}
 PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 KIT=$PDK_ROOT/ihp-sg13g2/libs.ref
 SCOPE=activity_window.tb.dut
+TB=$(realpath -e "$ROOT/${TB:-tb/gardant_rx_tb.sv}") || exit 1
 mkdir -p "$OUT"
 rm -f "$OUT"/*.log "$OUT"/*.saif "$OUT/cells.v" "$OUT/files.f" "$OUT/activity_window.sv"
 
@@ -66,7 +69,7 @@ EOF
   done
   echo "$OUT/cells.v"
   echo "$NETLIST"
-  echo "$ROOT/tb/gardant_rx_tb.sv"
+  echo "$TB"
   echo "$OUT/activity_window.sv"
 } > "$OUT/files.f"
 
