@@ -215,28 +215,34 @@ SIGNOFF_ARGS ?=
 idle-power: $(FINAL_GDS)
 	$(IDLE_POWER) $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).spef $(BUILD)/idle_power
 
-# Hand-off views of the final layout. The abstract and the timing models are
-# written in one session a corner, from the final database and SPEF.
-VIEWS_DIR := $(BUILD)/views
+# Hand-off views of a final layout, from the build folder given. The
+# abstract and the timing models are written in one session a corner, from
+# the final database and SPEF.
+define make_views
+	rm -rf $(1)/views && mkdir -p $(1)/views
+	BUILD=$(1) VIEW_CORNER=slow $(call run_laypnr,flow/views.tcl,$(1)/views/views_slow.log)
+	BUILD=$(1) VIEW_CORNER=fast $(call run_laypnr,flow/views.tcl,$(1)/views/views_fast.log)
+	cp $(1)/final/$(DESIGN).v $(1)/final/$(DESIGN).spef $(1)/final/$(DESIGN).gds $(1)/views/
+	cp $(SDC_FUNC) $(1)/views/$(DESIGN)_func.sdc
+	cp $(SDC_SHIFT) $(1)/views/$(DESIGN)_shift.sdc
+	python3 flow/check_views.py --top $(DESIGN) --lef $(1)/views/$(DESIGN).lef \
+	  --slow $(1)/views/$(DESIGN)_slow.lib --fast $(1)/views/$(DESIGN)_fast.lib \
+	  --netlist $(1)/views/$(DESIGN).v --def $(1)/final/$(DESIGN).def
+endef
 
 views: $(FINAL_GDS)
-	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
-	VIEW_CORNER=slow $(call run_laypnr,flow/views.tcl,$(VIEWS_DIR)/views_slow.log)
-	VIEW_CORNER=fast $(call run_laypnr,flow/views.tcl,$(VIEWS_DIR)/views_fast.log)
-	cp $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).spef $(FINAL_GDS) $(VIEWS_DIR)/
-	cp $(SDC_FUNC) $(VIEWS_DIR)/$(DESIGN)_func.sdc
-	cp $(SDC_SHIFT) $(VIEWS_DIR)/$(DESIGN)_shift.sdc
-	python3 flow/check_views.py --top $(DESIGN) --lef $(VIEWS_DIR)/$(DESIGN).lef \
-	  --slow $(VIEWS_DIR)/$(DESIGN)_slow.lib --fast $(VIEWS_DIR)/$(DESIGN)_fast.lib \
-	  --netlist $(VIEWS_DIR)/$(DESIGN).v --def $(FINAL_DEF)
+	$(call make_views,$(BUILD))
 
-# Every own check and the sign-off run go ahead after a failure, so that one
-# pass lists every miss; the target still fails if any of them failed.
+# Both revisions, the base and then the functional ECO on its layout. Every
+# own check and sign-off run goes ahead after a failure, so that one pass
+# lists every miss; the target still fails if any of them failed.
 signoff: $(FINAL_GDS)
 	@status=0; \
 	$(MAKE) -k own-checks scan-flush fourstate idle-power || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	if [ $$status -ne 0 ]; then echo "make signoff: an own check or the sign-off run failed"; fi; \
+	$(MAKE) -k eco-unit eco-fourstate eco-equiv eco-own-checks eco-idle-power || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=eco -D name_suffix=-eco $(SIGNOFF_ARGS) || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: an own check or a sign-off run failed"; fi; \
 	exit $$status
 
 # testbench and design checks

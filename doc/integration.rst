@@ -123,10 +123,15 @@ be tested through the functional path.
 Hand-off views
 --------------
 
-``make views`` writes the views of the final layout into
-``build/gardant_rx/views/``. It reads the final database, netlist, SPEF and
-GDS and reruns no layout step. So far it has been run on the base revision
-only, because the functional ECO has not been made yet.
+Both revisions ship, so each has its own set of views. ``make views``
+writes those of the base revision into ``build/gardant_rx/views/``, and
+``make eco-views`` those of the functional ECO (rounding in the channel-store
+write-back) into ``build/gardant_rx-eco/views/``. Each reads its revision's
+final database, netlist, SPEF and GDS and reruns no layout step. The two
+revisions have the same outline, pins, grid and clock tree, and their LEF
+files came out identical. Their timing models differ slightly (the slow
+model's minimum period of ``clk_core`` is 9.436 ns in the base and 9.435 ns
+in the ECO).
 
 ========================  =================================================  ========================================
 file                      content                                            how it is made

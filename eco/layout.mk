@@ -80,3 +80,13 @@ eco-own-checks: eco-final
 	BUILD=$(ECO_BUILD) CLOCK_CORNER=fast $(call run_openroad,flow/clock_report.tcl,$(ECO_FINAL)/clock_fast.log)
 	@grep -E "^(FAIL|clock report|sinks|port registers)" $(ECO_FINAL)/clock_fast.log
 	$(SCAN_FLUSH) $(ECO_FINAL)/$(DESIGN).v $(ECO_BUILD)/scan_flush
+
+# idle against full-load power of the ECO layout, with the ECO's testbench
+.PHONY: eco-idle-power
+eco-idle-power: eco-src eco-final
+	TB=$(ECO_TB)/gardant_rx_tb.sv $(IDLE_POWER) $(ECO_FINAL)/$(DESIGN).v $(ECO_FINAL)/$(DESIGN).spef $(ECO_BUILD)/idle_power
+
+# hand-off views of the ECO layout
+.PHONY: eco-views
+eco-views: eco-final
+	$(call make_views,$(ECO_BUILD))
