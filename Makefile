@@ -260,7 +260,7 @@ picture: $(BUILD)/$(PICTURE_STAGE)/$(DESIGN).odb
 
 ci-flow: place check-floorplan
 
-ci: unit bench ci-flow equiv early
+ci: unit bench ci-flow equiv early eco-unit eco-bench
 
 clean:
 	rm -rf $(BUILD)

@@ -71,3 +71,8 @@ eco-unit: $(ECO_BUILD)/sources.done
 .PHONY: eco-fourstate
 eco-fourstate: eco-src
 	DESIGN_JSON=$(ECO_DESIGN) TB_DIR=$(ECO_TB) $(FOURSTATE_RESET) . $(ECO_BUILD)/fourstate
+
+# testbench, coverage and mutants of the ECO revision, as CI runs them
+.PHONY: eco-bench
+eco-bench: eco-src
+	signoff run $(SIGNOFF_CONFIG) -D variant=eco -D name_suffix=-eco --only lock,design,bench,coverage,mutants
