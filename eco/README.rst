@@ -211,9 +211,9 @@ before any change (``the patch does not drive narrowed_n[3]``), and
 ``flow/eco_patch.py`` refuses an ``est_narrow.sv`` whose registers no longer
 load on ``load`` alone.
 
-The other sign-off checks (DRC, LVS, IR drop, power, crossings, gate-level
-simulation and the rest) were not run on the ECO layout here, and the ECO is
-not yet part of ``make signoff``.
+``make signoff`` runs the ECO's own checks and its whole sign-off after
+those of the base. The figures of that run, DRC, LVS, IR drop, power,
+crossings and gate-level simulation included, are in runs/eco.rst.
 
 Results
 -------
@@ -258,5 +258,5 @@ The first errors were::
     threshold_kept: hu entry 0 is 00f3a1eea, expected 00f3c1eea
     ERROR stores cycle 27608: burst 5 word 5 index 49 soft bits: got 31879ca1 expected 31878ca1
 
-Gate-level simulation and equivalence of the ECO need its netlist and were
-not run here.
+Gate-level simulation and equivalence of the ECO need its netlist and ran
+in the whole sign-off of runs/eco.rst.

@@ -20,4 +20,6 @@ first_layout (5)       ef42e18    route           +0.338    0.00       +0.086   
 signoff_final          29d6c77    sign-off        +0.338    0.00       +0.086      570       0          3.949 with macros
 idle_power             82b21e3    route           +0.484    0.00       +0.088      696       0 router   3.947 with macros
 signoff_gated          c92435f    sign-off        +0.390    0.00       +0.085      696       0          3.947 with macros
+eco (base)             35a91e2    sign-off        +0.390    0.00       +0.085      696       0          3.947 with macros
+eco (ECO)              35a91e2    sign-off, ECO   +0.392    0.00       +0.085      not read  0          3.947 with macros
 =====================  =========  ==============  ========  =========  ==========  ========  =========  ==================
