@@ -90,3 +90,9 @@ eco-idle-power: eco-src eco-final
 .PHONY: eco-views
 eco-views: eco-final
 	$(call make_views,$(ECO_BUILD))
+
+# picture of the ECO's cells and wires in the room
+.PHONY: eco-picture
+eco-picture: eco-final
+	BUILD=$(ECO_BUILD) $(call run_openroad,flow/eco_picture.tcl,$(ECO_FINAL)/eco_picture.log)
+	grep "^eco picture" $(ECO_FINAL)/eco_picture.log

@@ -22,6 +22,13 @@ into the ECO room under the channel store's write-data pins (x 2,739 to
 touched nets were routed again. The router started from 102 markers around
 the new wires and ended with none.
 
+The ECO's cells in the room under the channel store (top), made by ``make
+eco-picture`` on the ECO layout of 35a91e2. The three rows of the room lie
+between the store's halo and the placed logic, with fill on both sides of
+the 47 new cells and their wires:
+
+.. image:: eco_room.png
+
 Results
 -------
 

@@ -118,7 +118,7 @@ Only its verdict SIGNOFF PASS counts as signed off.
 | `make idle-power` | idle against full-load standard-cell power on the final netlist with its parasitics |
 | `make views` | hand-off views of the final layout: GDS, abstract LEF, timing models at the slow and fast corners, netlist, SPEF and the SDC of both modes, see doc/integration.rst |
 | `make eco-final` | the functional ECO: the patched RTL copy, its synthesis, the patch block and the ECO layout under `build/gardant_rx-eco/`, see eco/README.rst |
-| `make eco-equiv`, `make eco-own-checks`, `make eco-idle-power`, `make eco-views` | the ECO's equivalence proofs, own layout checks, idle power and hand-off views |
+| `make eco-equiv`, `make eco-own-checks`, `make eco-idle-power`, `make eco-views`, `make eco-picture` | the ECO's equivalence proofs, own layout checks, idle power, hand-off views and a picture of its cells in the room |
 | `make signoff` | the own checks and the whole sign-off run of the base, then of the ECO |
 
 `build/` is created by the flow; it may be a link to a cache folder, and is
