@@ -36,8 +36,9 @@ for the base and 29 for the ECO, and the throughput goal open in both. Every own
 for both revisions (floorplan and ECO room, insertion delay and port skew,
 scan flush, four-state reset, idle power, and for the ECO its equivalence
 proofs and unit test). The one miss stands in `signoff/pending`. Later
-commits add the ECO's unit test and testbench to CI and change documents
-only.
+commits add the ECO's unit test and testbench to CI, add the picture of the
+ECO's cells and change documents only. CI (`.ci/run`, with an empty home
+folder) passed on a clean clone of f32429f.
 
 | target (hand-off sheet) | limit | base | ECO | source |
 |---|---|---|---|---|
