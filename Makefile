@@ -39,11 +39,12 @@ PLACE_DEF     := $(BUILD)/place/$(DESIGN).def
 CTS_DB        := $(BUILD)/cts/$(DESIGN).odb
 GRT_DB        := $(BUILD)/grt/$(DESIGN).odb
 ROUTE_DB      := $(BUILD)/route/$(DESIGN).odb
+REPAIR_DB     := $(BUILD)/repair/$(DESIGN).odb
 FINAL_DB      := $(BUILD)/final/$(DESIGN).odb
 FINAL_DEF     := $(BUILD)/final/$(DESIGN).def
 FINAL_GDS     := $(BUILD)/final/$(DESIGN).gds
 
-.PHONY: all synth floorplan pdn place cts grt route final own-checks scan-flush fourstate unit idle-power ir-feed views signoff check-floorplan equiv early bench ci-flow ci picture clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route repair final own-checks scan-flush fourstate unit idle-power ir-feed views signoff check-floorplan equiv early bench ci-flow ci picture clean FORCE
 all: final
 
 synth: $(SYNTH_NETLIST)
@@ -53,6 +54,7 @@ place: $(PLACE_DB)
 cts: $(CTS_DB)
 grt: $(GRT_DB)
 route: $(ROUTE_DB)
+repair: $(REPAIR_DB)
 final: $(FINAL_GDS)
 
 # Each stage reruns when the content of its inputs or its settings change,
@@ -63,7 +65,23 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-FLOW_COMMON := flow/settings.tcl
+# Run-time copies of the SRAM Liberty for layout, with the A_DOUT capacitance
+# limit in the file's unit (flow/settings.tcl, SRAM timing views)
+MACRO_LIB_DIR   ?= $(dir $(BUILD))macro_libs
+MACRO_LIB_VIEWS := slow_1p08V_125C fast_1p32V_m55C
+MACRO_LIBS      := $(foreach master,$(MACRO_MASTERS),$(foreach view,$(MACRO_LIB_VIEWS),$(MACRO_LIB_DIR)/$(master)_$(view).lib))
+export MACRO_LIB_DIR
+
+.PHONY: macro-libs
+macro-libs: $(MACRO_LIBS)
+
+$(MACRO_LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/%.lib
+	@mkdir -p $(@D)
+	sed -e 's/max_capacitance *: *"6.4e-14" *;/max_capacitance : 0.064 ;/' $< > $@.new
+	test "$$(grep -c 'max_capacitance : 0.064 ;' $@.new)" -eq 1
+	mv $@.new $@
+
+FLOW_COMMON := flow/settings.tcl $(MACRO_LIBS)
 
 # synthesis
 $(BUILD)/synth/inputs.sha256: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl FORCE
@@ -115,8 +133,15 @@ $(BUILD)/route/inputs.sha256: $(GRT_DB) $(SDC_FUNC) flow/route.tcl tools/layout_
 $(ROUTE_DB): $(BUILD)/route/inputs.sha256
 	$(call run_pnr,flow/route.tcl,$(@D))
 
+# repair on extracted wires and rerouting
+$(BUILD)/repair/inputs.sha256: $(ROUTE_DB) $(SDC_FUNC) flow/route_repair.tcl tools/layout_hooks.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$^)
+
+$(REPAIR_DB): $(BUILD)/repair/inputs.sha256
+	$(call run_pnr,flow/route_repair.tcl,$(@D))
+
 # final database, DEF, netlist and extracted timing
-$(BUILD)/final/inputs.sha256: $(ROUTE_DB) $(SDC_FUNC) flow/final.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/final/inputs.sha256: $(REPAIR_DB) $(SDC_FUNC) flow/final.tcl flow/path_groups.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$^)
 
 $(FINAL_DB): $(BUILD)/final/inputs.sha256

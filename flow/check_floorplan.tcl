@@ -64,7 +64,6 @@ if {$utilization < $core_utilization - 0.01 || $utilization > $core_utilization 
 # macros
 set slot_w [um [[[ord::get_db] findMaster $slot_master] getWidth]]
 set column_left [list $west_corridor [expr {$west_corridor + $slot_w + $column_gap}]]
-set row_of_orient {R0 {0 2} MX {1 3}}
 set seen {}
 set macros {}
 foreach inst [$block getInsts] {
@@ -90,11 +89,11 @@ foreach inst [$block getInsts] {
       continue
     }
     lappend seen slot$index
-    lassign [dict get $slot_rows $index] row want
+    lassign [dict get $slot_rows $index] row column want
     if {$orient ne $want} {
       fault "$name is $orient, planned $want"
     }
-    set left [lindex $column_left [expr {$index % 2}]]
+    set left [lindex $column_left $column]
     if {abs($x - $left) > $site_x} {
       fault [format "%s at x %.2f, planned %.2f" $name $x $left]
     }
@@ -128,22 +127,22 @@ if {[llength $seen] != 10} {
 }
 
 # slot rows: facing pairs share a channel
-foreach index {0 2 4 6} {
-  set upper {}
-  set lower {}
-  foreach inst $macros {
-    if {[regexp {u_sb\\?\[(\d+)\\?\]} [$inst getName] -> found]} {
-      if {$found == $index} { set upper $inst }
-      if {$found == $index + 2} { set lower $inst }
-    }
+set slot_at {}
+foreach inst $macros {
+  if {[regexp {u_sb\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
+    lassign [dict get $slot_rows $index] row column
+    dict set slot_at $row $column $inst
   }
-  if {$index == 0 || $index == 4} {
-    if {$upper ne "" && $lower ne ""} {
-      set gap [um [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]]
-      puts [format "channel below u_sb\[%d\]: %.1f um" $index $gap]
-      if {$gap < $min_channel} {
-        fault [format "channel below u_sb\[%d\] is %.1f um, least %.1f" $index $gap $min_channel]
-      }
+}
+foreach {upper_row lower_row} {0 1 2 3} {
+  foreach column {0 1} {
+    if {![dict exists $slot_at $upper_row $column] || ![dict exists $slot_at $lower_row $column]} continue
+    set upper [dict get $slot_at $upper_row $column]
+    set lower [dict get $slot_at $lower_row $column]
+    set gap [um [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]]
+    puts [format "channel below %s: %.1f um" [$upper getName] $gap]
+    if {$gap < $min_channel} {
+      fault [format "channel below %s is %.1f um, least %.1f" [$upper getName] $gap $min_channel]
     }
   }
 }

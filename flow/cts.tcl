@@ -7,7 +7,7 @@ read_corner_views
 read_db $build/place/$design.odb
 read_flow_constraints
 
-source $kit/setRC.tcl
+set_corner_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $layout_dont_use
 
@@ -22,7 +22,6 @@ build_clock_tree $cts_max_skew -root_buf $cts_root_buffer -buf_list $cts_buffers
 # the clocks are propagated.
 set ::clock_tree_built 1
 read_flow_constraints
-set_clock_uncertainty -hold [expr {$hold_uncertainty + $sram_hold_margin - $hold_margin}] [sram_clock_pins]
 
 # repair
 estimate_parasitics -placement
@@ -36,7 +35,6 @@ global_connect
 
 # reports
 estimate_parasitics -placement
-unset_clock_uncertainty -hold [sram_clock_pins]
 set reports $build/cts
 report_clock_latency -clock clk_core > $reports/latency.rpt
 report_clock_skew -clock clk_core >> $reports/latency.rpt

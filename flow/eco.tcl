@@ -12,7 +12,7 @@ read_db $base/final/$design.odb
 set ::clock_tree_built 1
 read_flow_constraints
 
-source $kit/setRC.tcl
+set_corner_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -171,7 +171,8 @@ foreach net $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
+tee -variable route_log {global_route -end_incremental -verbose}
+check_overflow $route_log
 detailed_route -output_drc $final/drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer $top_signal_layer -verbose 1
 
@@ -206,10 +207,11 @@ foreach gds [concat [list $cell_gds] $macro_gds] {
 }
 close $manifest
 
-# timing on extracted wires, after the writes as in the base flow
+# timing on extracted wires, after the writes as in the base flow, each
+# corner at its own capacitance
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $final/$design.spef
-read_spef $final/$design.spef
+read_corner_spef $final/$design.spef
 
 report_stage_slacks $final/timing.rpt
 report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} > $final/setup_paths.rpt
@@ -220,3 +222,6 @@ report_clock_latency -clock clk_core > $final/latency.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $final/electrical.rpt
 report_design_area > $final/area.rpt
 report_cell_usage > $final/cells.rpt
+
+# margins by path group
+source flow/path_groups.tcl

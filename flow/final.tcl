@@ -3,7 +3,7 @@
 source flow/settings.tcl
 
 read_corner_views
-read_db $build/route/$design.odb
+read_db $build/repair/$design.odb
 set ::clock_tree_built 1
 read_flow_constraints
 
@@ -24,10 +24,11 @@ foreach gds [concat [list $cell_gds] $macro_gds] {
 close $manifest
 
 # Extraction drops the router's patches from the database, so it comes
-# after the writes. The timer takes the extracted wires through the SPEF.
+# after the writes. Each corner reads the extracted wires at its own
+# capacitance, as sign-off does.
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $final/$design.spef
-read_spef $final/$design.spef
+read_corner_spef $final/$design.spef
 
 report_stage_slacks $final/timing.rpt
 report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} > $final/setup_paths.rpt
@@ -36,3 +37,6 @@ report_clock_latency -clock clk_core > $final/latency.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $final/electrical.rpt
 report_design_area > $final/area.rpt
 report_cell_usage > $final/cells.rpt
+
+# margins by path group
+source flow/path_groups.tcl

@@ -81,8 +81,8 @@ foreach inst [$block getInsts] {
     if {![regexp {u_sb\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
       error "floorplan: slot buffer [$inst getName] has no carrier index"
     }
-    lassign [dict get $slot_rows $index] row orient
-    place_at $inst [lindex $column_left [expr {$index % 2}]] [lindex $row_bottom $row] $orient
+    lassign [dict get $slot_rows $index] row column orient
+    place_at $inst [lindex $column_left $column] [lindex $row_bottom $row] $orient
     incr slot_count
   } elseif {$master eq $channel_master} {
     set w [expr {[[$inst getMaster] getWidth] / double($dbu)}]
@@ -99,9 +99,17 @@ if {$slot_count != 8} {
 
 # keep-outs
 # Rows stop short of each macro so that its pin edge stays free for access.
-# The halo is wide enough to close the gaps between columns and between rows
-# 2 and 3.
+# The halo closes the gap between rows 2 and 3. The gap between the columns
+# is wider than two halos, because it carries the wires between the two
+# channels, so a placement blockage keeps cells out of it beside each row.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+set gap_x0 [expr {$core_x0 + [lindex $column_left 0] + $slot_w}]
+set gap_x1 [expr {$core_x0 + [lindex $column_left 1]}]
+foreach bottom [lsort -unique $row_bottom] {
+  set gap [list $gap_x0 [expr {$core_y0 + $bottom - $macro_halo}] $gap_x1 \
+    [expr {$core_y0 + $bottom + $slot_h + $macro_halo}]]
+  odb::dbBlockage_create $block {*}[lmap v $gap {expr {round($v * $dbu)}}]
+}
 
 # room for the functional ECO beside the channel store's write-data pins
 set eco_room [eco_room_box $block]

@@ -6,9 +6,8 @@ read_corner_views
 read_db $build/cts/$design.odb
 set ::clock_tree_built 1
 read_flow_constraints
-set_clock_uncertainty -hold [expr {$hold_uncertainty + $sram_hold_margin - $hold_margin}] [sram_clock_pins]
 
-source $kit/setRC.tcl
+set_corner_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $layout_dont_use
 
@@ -28,7 +27,8 @@ foreach inst [$block getInsts] {
 }
 
 set reports $build/grt
-global_route -congestion_report_file $reports/congestion.rpt -verbose
+tee -variable route_log {global_route -congestion_report_file $reports/congestion.rpt -verbose}
+check_overflow $route_log
 
 # repair on the global routes
 estimate_parasitics -global_routing
@@ -38,7 +38,8 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental
+tee -variable route_log {global_route -end_incremental -verbose}
+check_overflow $route_log
 
 # antennas
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
@@ -47,7 +48,6 @@ global_connect
 
 # reports
 estimate_parasitics -global_routing
-unset_clock_uncertainty -hold [sram_clock_pins]
 report_stage_slacks $reports/timing.rpt
 report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} > $reports/setup_paths.rpt
 report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -sort_by_slack > $reports/hold_paths.rpt

@@ -32,26 +32,79 @@ proc read_physical_views {} {
   }
 }
 
+# SRAM timing views
+# The kit's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a file
+# whose unit is the picofarad. That is the 0.064 pF of the largest load in
+# its delay tables written in farads, but the timer reads it as zero and
+# buffers every A_DOUT pin. The layout reads a copy with 0.064 (make rule
+# macro-libs).
+set macro_lib_dir $::env(MACRO_LIB_DIR)
+
+proc macro_lib {master view} {
+  global macro_lib_dir
+  return $macro_lib_dir/${master}_$view.lib
+}
+
 proc read_views {} {
-  global cell_slow kit macro_masters
+  global cell_slow macro_masters
+  define_corners slow
   read_physical_views
   read_liberty $cell_slow
   foreach master $macro_masters {
-    read_liberty $kit/lib/${master}_slow_1p08V_125C.lib
+    read_liberty [macro_lib $master slow_1p08V_125C]
   }
 }
 
 # From the clock tree on, hold is repaired at the fast corner as well. The
 # kit gives the SRAMs' fast view at -55 C and the cells' at -40 C.
 proc read_corner_views {} {
-  global cell_slow cell_fast kit macro_masters
+  global cell_slow cell_fast macro_masters
   define_corners slow fast
   read_physical_views
   read_liberty -corner slow $cell_slow
   read_liberty -corner fast $cell_fast
   foreach master $macro_masters {
-    read_liberty -corner slow $kit/lib/${master}_slow_1p08V_125C.lib
-    read_liberty -corner fast $kit/lib/${master}_fast_1p32V_m55C.lib
+    read_liberty -corner slow [macro_lib $master slow_1p08V_125C]
+    read_liberty -corner fast [macro_lib $master fast_1p32V_m55C]
+  }
+}
+
+# Wire RC by corner
+# Sign-off extracts once with the kit's rules and scales every capacitance
+# by 1.12 at the slow corner and 0.88 at the fast one. Estimates take the
+# platform's layer values with the same factors, and the extracted SPEF is
+# read at each corner with its capacitance unit scaled.
+set corner_cap_scale {slow 1.12 fast 0.88}
+
+proc set_corner_rc {} {
+  global kit corner_cap_scale
+  set file [open $kit/setRC.tcl]
+  set lines [split [read $file] \n]
+  close $file
+  foreach corner [lmap scene [sta::scenes] {$scene name}] {
+    set scale [dict get $corner_cap_scale $corner]
+    foreach line $lines {
+      if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*\S)\s*$} $line -> command options]} continue
+      set at [lsearch -exact $options -capacitance]
+      if {$at >= 0} {
+        lset options [expr {$at + 1}] [expr {[lindex $options [expr {$at + 1}]] * $scale}]
+      }
+      $command {*}$options -corner $corner
+    }
+  }
+}
+
+proc read_corner_spef {nominal} {
+  global corner_cap_scale
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    set scale [dict get $corner_cap_scale $corner]
+    set scaled [file rootname $nominal]_$corner.spef
+    exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $nominal > $scaled
+    if {[catch {exec grep -c -m1 "^\\*C_UNIT $scale PF\$" $scaled}]} {
+      error "spef: $scaled has no capacitance unit of $scale PF"
+    }
+    read_spef -corner $corner $scaled
   }
 }
 
@@ -99,17 +152,23 @@ set core_margin      10.0
 # floorplan: macros
 # Slot buffers stand in two columns and four rows west of the logic. Rows 1
 # and 3 face down (R0) and rows 2 and 4 face up (MX), so that channel A lies
-# between rows 1 and 2, and channel B between rows 3 and 4.
-set west_corridor 60.0
-set column_gap    30.0
+# between rows 1 and 2, and channel B between rows 3 and 4. Capture sits in
+# the west corridor beside the sample pins, and its wires to both channels
+# run up and down through it, so it is wider than the pins alone need.
+set west_corridor 100.0
+set column_gap    50.0
 set back_to_back  20.0
 set min_channel   120.0
 set macro_halo    15.0
+
+# Carrier, row, column and orientation of each slot buffer. The read mux's
+# first level joins carriers 0 and 1, 2 and 3 and so on, bit by bit, so each
+# such pair faces itself across a channel in one column.
 set slot_rows {
-  0 {0 R0}  1 {0 R0}
-  2 {1 MX}  3 {1 MX}
-  4 {2 R0}  5 {2 R0}
-  6 {3 MX}  7 {3 MX}
+  0 {0 0 R0}  1 {1 0 MX}
+  2 {0 1 R0}  3 {1 1 MX}
+  4 {2 0 R0}  5 {3 0 MX}
+  6 {2 1 R0}  7 {3 1 MX}
 }
 
 # floorplan: room for the functional ECO
@@ -162,11 +221,18 @@ set macro_edge     8.0
 set macro_pitch    48.0
 
 # placement
-set place_density 0.60
+# The target density follows from the cells' area over the rows that are
+# free, plus this much, so that the cells spread over the whole logic region
+# instead of packing to a fixed density and leaving the east side bare.
+set place_density_addon 0.06
 # Utilization may grow this much over the floorplan's by repair
 set place_growth  0.08
 set place_pad     1
 set setup_margin  0.0
+
+# Registers that read an SRAM's outputs or hold its inputs stand in these
+# rows beside its pin edge, outside the halo, before global placement.
+set sram_register_rows 4
 
 # scan
 set scan_chains    8
@@ -191,14 +257,11 @@ set cts_ndr          root_only
 set clock_limit      3.0
 
 # timing repair after the tree
-# Sign-off's fast corner, on minimum RC, read port paths up to 0.035 ns
-# shorter than the flow's estimate.
-set hold_margin      0.05
-set hold_uncertainty 0.05
-# The SRAM inputs need up to 1 ns of hold at the slow corner, and their hold
-# time grows with the data slew, so they are padded to a wider margin than
-# the registers.
-set sram_hold_margin 0.10
+# Hold is repaired to this margin on top of the constraints' 0.05 ns
+# uncertainty, at both corners on their own RC. It covers the difference
+# between the flow's extraction and sign-off's, measured on this design in
+# the closure record.
+set hold_margin 0.03
 
 # global routing
 # Capacity is cut most on the layers that pin access crowds. Metal1 carries
@@ -216,6 +279,21 @@ set route_adjustments {
 set macro_metal1_keepout 1.0
 set antenna_diode  sg13g2_antennanp
 set antenna_margin 10
+
+# Any gcell edge over its adjusted capacity fails global routing, because
+# the adjustments keep the pin-access room that detailed routing needs. The
+# router's output is read for the total of its last congestion table.
+proc check_overflow {route_log} {
+  set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $route_log]
+  if {[llength $totals] == 0} {
+    error "global route: no congestion table in the router's output"
+  }
+  set overflow [lindex $totals end]
+  if {$overflow > 0} {
+    error "global route: $overflow tracks over the adjusted capacity"
+  }
+  puts "global route: no gcell edge over its adjusted capacity"
+}
 
 # detailed routing and fill
 # Decap cells break the Metal1 spacing rule next to some cells, so the rows
