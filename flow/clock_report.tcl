@@ -4,7 +4,7 @@ source flow/settings.tcl
 
 set corner    $::env(CLOCK_CORNER)
 set def_file  $build/final/$design.def
-set spef_file $build/final/$design.spef
+set spef_file $build/final/${design}_$corner.spef
 if {[info exists ::env(CLOCK_LIMIT)]} {
   set clock_limit $::env(CLOCK_LIMIT)
 }
@@ -94,6 +94,26 @@ dict for {name time} $latency {
 }
 if {$late_sinks >= 10} {
   fault "$late_sinks sinks over $clock_limit ns in all"
+}
+
+# clock-pin slew at every sink of both clocks, for information
+foreach clock {clk_core pclk} {
+  set pins [all_registers -clock $clock -clock_pins]
+  if {$clock eq "clk_core"} {
+    set pins [concat $pins [sram_clock_pins]]
+  }
+  set worst_slew -1.0
+  set worst_pin ""
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+      fault "no clock slew at [get_full_name $pin]"
+    } elseif {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  say [format "%s clock-pin slew, %d pins, largest %.3f ns at %s" $clock [llength $pins] $worst_slew $worst_pin]
 }
 
 # port registers on clk_core, for information only
