@@ -81,7 +81,8 @@
       "+test=align",
       "+test=resets",
       "+test=resets +seed=2",
-      "+test=testmode"
+      "+test=testmode",
+      "+test=timing"
     ]
   },
   "spec": "doc/specification.rst",

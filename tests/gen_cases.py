@@ -35,6 +35,7 @@ OP_WAIT_RX = 0x0B
 OP_HOOK = 0x0C
 OP_PULSE = 0x0D
 OP_MODE = 0x0E
+OP_LATENCY = 0x0F
 OP_END = 0xFF
 
 # testbench procedures
@@ -52,7 +53,7 @@ RESET_CORE = 2
 RESET_BOTH = 3
 
 # operations that take no clock cycle in the testbench
-ZERO_TIME = (OP_SLOT, OP_READY, OP_MARK, OP_FIGURES, OP_PULSE, OP_MODE)
+ZERO_TIME = (OP_SLOT, OP_READY, OP_MARK, OP_FIGURES, OP_PULSE, OP_MODE, OP_LATENCY)
 
 # registers
 ADDR_ID = 0x000
@@ -397,6 +398,11 @@ class Run:
         """test_mode from here on, changed while no reset is released."""
         self.emit(OP_MODE, int(test_mode))
         self.test_mode = test_mode
+
+    def latency(self, record, header, last):
+        """Check that a burst received whole left its header and its last
+        data word exactly so many cycles after its completing sample."""
+        self.emit(OP_LATENCY, (record << 32) | (header << 16) | last)
 
     def ready(self, mode):
         self.emit(OP_READY, mode)
@@ -999,6 +1005,52 @@ def run_testmode(library, eco):
     return run
 
 
+# Latency of a burst that meets an empty queue and an idle chain, by library
+# slot: core cycles from the edge that takes the completing sample to the
+# edges that move the header and the last data word, with soft_ready high and
+# the estimate written back. The interface leaves latency free, so these are
+# the RTL's own figures, and a change to the timing of the scheduler, the
+# estimator or the chain must update them.
+LATENCY = {0: (1226, 5675), 1: (1661, 6110)}
+
+# A burst that completes while the root clock gate is still open after the
+# previous one (its tail of 15 cycles) is taken from the queue one cycle
+# sooner than one that has to open the gate.
+GATE_TAIL_SAVING = 1
+TAIL_GAP = 4
+
+
+# timing: latency of single bursts on an idle chain, and of one that
+# completes in the clock gate's tail
+def run_timing(library, eco):
+    run = Run("timing", library, eco)
+    for c in range(2):
+        run.configure_library(c, c)
+    run.prelude(0x03)
+
+    # Carrier 0's burst leaves alone. Meanwhile carrier 1's slot is fed up to
+    # its completing word, which then follows carrier 0's last data word by
+    # a few cycles.
+    run.slot(0, 0, 0)
+    run.feed(0x01, SLOT_WORDS)
+    run.slot(1, 0, 1)
+    run.feed(0x02, DONE_WORD)
+    run.wait_record(0, DATA_WORDS + 1)
+    run.wait(TAIL_GAP)
+    run.feed(0x02, SLOT_WORDS)
+    run.drain()
+    run.latency(0, *LATENCY[0])
+    header, last = LATENCY[1]
+    run.latency(1, header - GATE_TAIL_SAVING, last - GATE_TAIL_SAVING)
+
+    # the same samples on carrier 1 once the gate has stopped
+    run.slot(1, 1, 1)
+    run.feed(0x02, SLOT_WORDS)
+    run.drain()
+    run.latency(2, header, last)
+    return run
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(HERE, "cases"))
@@ -1015,7 +1067,7 @@ def main():
                 handle.write(f"{word:016x}\n")
 
     runs = [run_workload, run_channels, run_ready, run_overrun, run_stores, run_apb, run_align,
-            run_resets, run_testmode]
+            run_resets, run_testmode, run_timing]
     for build in runs:
         run = build(library, args.eco)
         run.write_files(args.out)
