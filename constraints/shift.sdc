@@ -1,4 +1,4 @@
-# gardant_rx, scan shift mode
+# gardant_rx, scan test mode: shift and capture at 25 MHz
 
 source /opt/signoff/sdc.tcl
 
@@ -19,9 +19,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Shift: the chains are enabled, every clock gate is held open by its test
-# enable, and the tester drives the resets past their synchronizers.
-set_case_analysis 1 [get_ports scan_en]
+# Test mode: every clock gate is held open by its test enable, and both reset
+# pins reach the flops past their synchronizers. scan_en stays free, so that
+# shift and capture are both timed.
 set_case_analysis 1 [get_ports test_mode]
 
 # boundary drive and load
@@ -39,9 +39,11 @@ set_input_delay {*}$core -min 0.0 [get_ports soft_ready]
 set_output_delay {*}$core -max 5.0 [get_ports {soft_valid soft_data[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {soft_valid soft_data[*]}]
 
-# scan ports on clk_core, a quarter period
-set_input_delay {*}$core -max 10.0 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay {*}$core -min 0.0 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+# tester ports on clk_core
+# rst_core_n is timed like the other tester inputs here, so that recovery and
+# removal are checked at every flop that it resets in test mode.
+set_input_delay {*}$core -max 10.0 [get_ports {scan_en rst_core_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$core -min 0.0 [get_ports {scan_en rst_core_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_output_delay {*}$core -max 10.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
@@ -52,23 +54,29 @@ set_input_delay {*}$apb -min 0.0 [get_ports {apb_paddr[*] apb_psel apb_penable a
 set_output_delay {*}$apb -max 8.0 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
 set_output_delay {*}$apb -min 0.0 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
 
-# scan chain 7 on pclk, a quarter period
-set_input_delay {*}$apb -max 10.0 [get_ports {scan_in[7]}]
-set_input_delay {*}$apb -min 0.0 [get_ports {scan_in[7]}]
+# tester ports on pclk
+# scan_en also enables chain 7, so it has the same budget on pclk.
+set_input_delay {*}$apb -max 10.0 [get_ports {presetn scan_in[7]}]
+set_input_delay {*}$apb -min 0.0 [get_ports {presetn scan_in[7]}]
+set_input_delay {*}$apb -add_delay -max 10.0 [get_ports scan_en]
+set_input_delay {*}$apb -add_delay -min 0.0 [get_ports scan_en]
 set_output_delay {*}$apb -max 10.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[7]}]
 
-# resets
-# The tester holds each reset steady through shift. Both stay asynchronous
-# inputs with a one-core-period bound and no hold check, as in functional mode.
-set_max_delay 9.92 -ignore_clock_latency -from [get_ports {rst_core_n presetn}]
-set_false_path -hold -from [get_ports {rst_core_n presetn}]
+# scan_en across the clocks
+# Each budget of scan_en counts from its own clock's mean arrival, and pclk's
+# lies about 1.4 ns ahead of clk_core's at slow. The clk_core flops are held
+# against their own budget, so their hold check against the pclk budget is
+# void.
+set_false_path -hold -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk_core]
 
 # register bridge, pclk to clk_core
 # The request enters a two-flop synchronizer on clk_core. It is bounded to one
 # core period, and its hold check is void because the clocks are asynchronous.
-set_max_delay 9.92 -ignore_clock_latency -from [get_clocks pclk] -to [get_cells {u_reg.u_core.u_sync_*.stage*}]
-set_false_path -hold -from [get_clocks pclk] -to [get_cells {u_reg.u_core.u_sync_*.stage*}]
+# The bound names the D pins alone, because scan_en also reaches these flops
+# and is timed against its own budgets.
+set_max_delay 9.92 -ignore_clock_latency -from [get_clocks pclk] -to [get_pins {u_reg.u_core.u_sync_*.stage*/D}]
+set_false_path -hold -from [get_clocks pclk] -to [get_pins {u_reg.u_core.u_sync_*.stage*/D}]
 # Held address and write data are stable from before the request until the
 # acknowledge returns, so the core samples them settled. The bound keeps them
 # within one core period of the request.
@@ -77,9 +85,9 @@ set_false_path -hold -from [get_cells {u_reg.u_apb.held_*}] -to [get_clocks clk_
 
 # register bridge, clk_core to pclk
 # Acknowledge, core-ready and interrupt level enter two-flop synchronizers on
-# pclk. Bounded to one core period, no hold check, as above.
-set_max_delay 9.92 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cells {u_reg.u_apb.u_sync_*.stage*}]
-set_false_path -hold -from [get_clocks clk_core] -to [get_cells {u_reg.u_apb.u_sync_*.stage*}]
+# pclk. Bounded to one core period at their D pins, no hold check, as above.
+set_max_delay 9.92 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins {u_reg.u_apb.u_sync_*.stage*/D}]
+set_false_path -hold -from [get_clocks clk_core] -to [get_pins {u_reg.u_apb.u_sync_*.stage*/D}]
 # Held read data loads only while the APB side waits for the acknowledge, so
 # it is settled when pclk samples it.
 set_max_delay 9.92 -ignore_clock_latency -from [get_cells {u_reg.u_core.held_rdata*}] -to [get_clocks pclk]

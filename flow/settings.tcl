@@ -137,11 +137,15 @@ proc read_flow_constraints {} {
   global sdc_func
   read_sdc $sdc_func
   # Shift paths get hold repair in the flow as well, so scan_en is left free
-  # here. Sign-off holds it by case analysis in each mode.
+  # here, as the shift mode leaves it at sign-off.
   unset_case_analysis [get_ports scan_en]
-  # Its budget is on clk_core, and chain 7 is clocked by pclk, which only the
-  # shift mode times in step with clk_core.
-  set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
+  # Chain 7 is clocked by pclk, so scan_en also gets a budget on pclk, a
+  # quarter period as for scan_in[7]. Each budget holds for its own clock's
+  # flops, so the clk_core flops are not held against the pclk one.
+  set apb [at_mean_arrival pclk]
+  set_input_delay {*}$apb -add_delay -max 5.0 [get_ports scan_en]
+  set_input_delay {*}$apb -add_delay -min 0.0 [get_ports scan_en]
+  set_false_path -hold -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk_core]
 }
 
 # floorplan: outline

@@ -38,7 +38,21 @@ sdc = ["constraints/shift.sdc"]
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "presetn"]
+modes = ["func"]
 reason = "each reset pin is asserted asynchronously and released through the synchronizer of its own clock"
+
+# test mode bypasses the reset synchronizers
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "presetn"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizers pass the pins straight to the flip-flops, and the tester releases them within its input window, which the shift mode times with recovery and removal at every flip-flop"
+
+# reset pins in test mode, driven by the tester like the scan ports
+[[timing.port]]
+name = ["rst_core_n", "presetn"]
+modes = ["shift"]
+input_pct = [0, 25]
 
 # APB bridge
 [[crossing]]
