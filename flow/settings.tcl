@@ -141,11 +141,13 @@ proc read_flow_constraints {} {
   unset_case_analysis [get_ports scan_en]
   # Chain 7 is clocked by pclk, so scan_en also gets a budget on pclk, a
   # quarter period as for scan_in[7]. Each budget holds for its own clock's
-  # flops, so the clk_core flops are not held against the pclk one.
+  # flops alone, because the two clocks differ in this mode and one budget
+  # against the other clock's flops would time a transfer that never happens.
   set apb [at_mean_arrival pclk]
   set_input_delay {*}$apb -add_delay -max 5.0 [get_ports scan_en]
   set_input_delay {*}$apb -add_delay -min 0.0 [get_ports scan_en]
-  set_false_path -hold -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk_core]
+  set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk_core]
+  set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks pclk]
 }
 
 # floorplan: outline
