@@ -45,5 +45,8 @@ if missing:
     print("gds merge: no layout for " + " ".join(missing))
     sys.exit(1)
 
-layout.write(gds_file)
+# no time stamps, so that a rebuild gives the same bytes
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds_file, options)
 print("gds merge: %d cells merged into %s" % (len(merged), gds_file))
