@@ -263,9 +263,9 @@ views: $(FINAL_GDS)
 # lists every miss; the target still fails if any of them failed.
 signoff: $(FINAL_GDS)
 	@status=0; \
-	$(MAKE) -k own-checks scan-flush fourstate idle-power || status=1; \
+	$(MAKE) -k own-checks scan-flush fourstate idle-power handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k eco-unit eco-fourstate eco-equiv eco-own-checks eco-idle-power || status=1; \
+	$(MAKE) -k eco-unit eco-fourstate eco-equiv eco-own-checks eco-idle-power eco-handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=eco -D name_suffix=-eco $(SIGNOFF_ARGS) || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: an own check or a sign-off run failed"; fi; \
 	exit $$status
@@ -291,3 +291,4 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+include release.mk

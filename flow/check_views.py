@@ -2,6 +2,8 @@
 """Checks the hand-off views of the block against each other and the final DEF."""
 
 import argparse
+import collections
+import gzip
 import re
 import sys
 
@@ -18,16 +20,37 @@ DELAY_TYPES = {"rising_edge", "falling_edge", "combinational", "max_clock_tree_p
 # model written with both corners loaded shows the slow corner.
 CLOCK_TYPES = {"min_pulse_width", "minimum_period"}
 
+# nominal voltage and temperature of each model
+CORNERS = {"slow": (1.08, 125.0), "fast": (1.32, -40.0)}
+
+# Clock of each port, as the interface document gives it. scan_en is left
+# free in the models, so it is checked against both clocks, and test_mode is
+# held low and has no arc.
+PORT_CLOCKS = (
+    (r"smp_\w+(\[\d+\])?|soft_\w+(\[\d+\])?|scan_(in|out)\[[0-6]\]|rst_core_n", ("clk_core",)),
+    (r"apb_\w+(\[\d+\])?|irq|scan_(in|out)\[7\]|presetn", ("pclk",)),
+    (r"scan_en", ("clk_core", "pclk")),
+    (r"test_mode", ()),
+)
+# The SDC exempts the resets from hold, so they carry a setup check only.
+RESETS = {"rst_core_n", "presetn"}
+
 
 class ViewError(Exception):
     pass
 
 
+def open_text(path):
+    if path.endswith(".gz"):
+        return gzip.open(path, "rt")
+    return open(path)
+
+
 def read_text(path):
     try:
-        with open(path) as handle:
+        with open_text(path) as handle:
             return handle.read()
-    except (OSError, UnicodeDecodeError) as error:
+    except (OSError, EOFError, UnicodeDecodeError) as error:
         raise ViewError(f"cannot read {path}: {error}")
 
 
@@ -38,15 +61,22 @@ def read_lef(path):
     size = None
     pins = {}
     supplies = {}
+    shapes = collections.defaultdict(set)
     pin = None
-    direction = use = None
+    direction = use = layer = None
     in_port = False
     for number, line in enumerate(read_text(path).splitlines(), 1):
         words = line.replace(";", " ; ").split()
         if not words:
             continue
         key = words[0]
-        if key == "MACRO":
+        if in_port and key == "LAYER":
+            layer = words[1]
+        elif in_port and key == "RECT":
+            if layer is None or len(words) < 5:
+                raise ViewError(f"{path}:{number}: RECT not understood")
+            shapes[pin].add((layer,) + tuple(round(float(v), 3) for v in words[1:5]))
+        elif key == "MACRO":
             macros.append(words[1])
         elif key == "SIZE" and pin is None:
             if len(words) < 4 or words[2] != "BY":
@@ -55,7 +85,7 @@ def read_lef(path):
         elif key == "PIN" and pin is None:
             pin, direction, use = words[1], None, "SIGNAL"
         elif pin is not None and key == "PORT":
-            in_port = True
+            in_port, layer = True, None
         elif pin is not None and key == "END":
             if in_port:
                 in_port = False
@@ -75,35 +105,72 @@ def read_lef(path):
         raise ViewError(f"{path}: {len(macros)} macros, not 1")
     if size is None:
         raise ViewError(f"{path}: no SIZE")
-    return macros[0], size, pins, supplies
+    missing = sorted((set(pins) | set(supplies)) - set(shapes))
+    if missing:
+        raise ViewError(f"{path}: pins without a shape: {' '.join(missing[:5])}")
+    return macros[0], size, pins, supplies, dict(shapes)
 
 
-# DEF header
+# DEF header and pins
 
-def read_die(path):
-    units = None
-    design = None
+def read_def(path):
+    units = design = die = None
+    shapes = collections.defaultdict(set)
+    in_pins = False
+    pin = None
+    local = []
     try:
         with open(path) as handle:
-            for line in handle:
-                words = line.replace(";", " ").split()
-                if words[:1] == ["DESIGN"]:
-                    design = words[1]
-                elif words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
-                    units = float(words[3])
-                elif words[:1] == ["DIEAREA"]:
-                    numbers = [float(n) for n in re.findall(r"-?\d+(?:\.\d+)?", line)]
-                    if units is None or len(numbers) < 4 or len(numbers) % 2:
-                        raise ViewError(f"{path}: DIEAREA not understood")
-                    xs, ys = numbers[0::2], numbers[1::2]
-                    width = (max(xs) - min(xs)) / units
-                    height = (max(ys) - min(ys)) / units
-                    return design, (width, height)
-                elif words[:1] in (["COMPONENTS"], ["PINS"]):
+            for number, line in enumerate(handle, 1):
+                words = line.replace(";", " ; ").split()
+                if not in_pins:
+                    if words[:1] == ["DESIGN"]:
+                        design = words[1]
+                    elif words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                        units = float(words[3])
+                    elif words[:1] == ["DIEAREA"]:
+                        numbers = [float(n) for n in re.findall(r"-?\d+(?:\.\d+)?", line)]
+                        if units is None or len(numbers) < 4 or len(numbers) % 2:
+                            raise ViewError(f"{path}: DIEAREA not understood")
+                        xs, ys = numbers[0::2], numbers[1::2]
+                        die = ((max(xs) - min(xs)) / units, (max(ys) - min(ys)) / units)
+                    elif words[:1] == ["PINS"]:
+                        in_pins = True
+                    continue
+                if words[:2] == ["END", "PINS"]:
                     break
+                if words[:1] == ["-"]:
+                    pin, local = words[1], []
+                elif "LAYER" in words:
+                    at = words.index("LAYER")
+                    numbers = [int(n) for n in re.findall(r"-?\d+", " ".join(words[at + 2:]))]
+                    if len(numbers) != 4:
+                        raise ViewError(f"{path}:{number}: pin shape not understood")
+                    local.append((words[at + 1], numbers))
+                elif "PLACED" in words or "FIXED" in words:
+                    at = words.index("PLACED" if "PLACED" in words else "FIXED")
+                    x, y, orientation = int(words[at + 2]), int(words[at + 3]), words[at + 5]
+                    # Every pin of the flow is placed N, so other orientations are not read.
+                    if orientation != "N":
+                        raise ViewError(f"{path}:{number}: pin {pin} placed {orientation}, not read")
+                    for layer, (x1, y1, x2, y2) in local:
+                        shapes[pin].add((layer,) + tuple(round(v / units, 3) for v in
+                                                         (x + x1, y + y1, x + x2, y + y2)))
+                    local = []
     except (OSError, UnicodeDecodeError) as error:
         raise ViewError(f"cannot read {path}: {error}")
-    raise ViewError(f"{path}: no DIEAREA in the header")
+    if die is None:
+        raise ViewError(f"{path}: no DIEAREA in the header")
+    if not in_pins or not shapes:
+        raise ViewError(f"{path}: no PINS section")
+    return design, die, dict(shapes)
+
+
+def edge_of(rect, size):
+    _, x1, y1, x2, y2 = rect
+    sides = {"west": x1 <= 0, "east": x2 >= size[0], "south": y1 <= 0, "north": y2 >= size[1]}
+    touched = [side for side, hit in sides.items() if hit]
+    return touched[0] if len(touched) == 1 else None
 
 
 # netlist
@@ -287,15 +354,18 @@ def read_model(path, top):
     pins = liberty_pins(cells[0])
     directions = {}
     related = dict.fromkeys(CLOCKS, 0)
+    arcs = {}
     delays = {}
     for name, pin in pins.items():
         if "direction" not in pin.attributes:
             raise ViewError(f"{path}: pin {name} has no direction")
         directions[name] = pin.attributes["direction"]
+        arcs[name] = collections.Counter()
         seen = {}
         for arc in pin.find("timing"):
             source = arc.attributes.get("related_pin", name)
             kind = arc.attributes.get("timing_type", "combinational")
+            arcs[name][(source, kind)] += 1
             if source in related:
                 related[source] += 1
             if kind in DELAY_TYPES:
@@ -311,8 +381,45 @@ def read_model(path, top):
             for table in arc.groups:
                 if table.kind in tables:
                     delays[key + (seen[key], table.kind)] = table_value(table, templates)
-    corner = (library.attributes.get("nom_voltage", "?"), library.attributes.get("nom_temperature", "?"))
-    return directions, related, delays, corner
+    try:
+        corner = (float(library.attributes["nom_voltage"]), float(library.attributes["nom_temperature"]))
+    except (KeyError, ValueError):
+        raise ViewError(f"{path}: no nominal voltage and temperature")
+    return directions, related, delays, corner, arcs
+
+
+def expected_arcs(name, direction):
+    """Kinds of arc that a port must have, as (related pin, timing type)."""
+    if name in CLOCKS:
+        return {(name, "max_clock_tree_path"), (name, "min_clock_tree_path"),
+                (name, "min_pulse_width"), (name, "minimum_period")}
+    for pattern, clocks in PORT_CLOCKS:
+        if re.fullmatch(pattern, name):
+            break
+    else:
+        return None
+    if direction == "output":
+        return {(clock, "rising_edge") for clock in clocks}
+    checks = ("setup_rising",) if name in RESETS else ("setup_rising", "hold_rising")
+    return {(clock, check) for clock in clocks for check in checks}
+
+
+def compare_arcs(corner, arcs, directions):
+    faults = []
+    for name in sorted(arcs):
+        expected = expected_arcs(name, directions[name])
+        if expected is None:
+            faults.append(f"{name} has no clock in the check's table")
+        elif set(arcs[name]) != expected:
+            missing = sorted(f"{kind} from {source}" for source, kind in expected - set(arcs[name]))
+            extra = sorted(f"{kind} from {source}" for source, kind in set(arcs[name]) - expected)
+            faults.append(f"{name}" + (f" lacks {', '.join(missing)}" if missing else "")
+                          + (f" has {', '.join(extra)}" if extra else ""))
+    total = sum(sum(counter.values()) for counter in arcs.values())
+    if faults:
+        return False, (f"{corner} model arcs by port: {len(faults)} ports differ from their clocking, "
+                       + "; ".join(faults[:4]))
+    return True, f"{corner} model arcs by port: {len(arcs)} ports as clocked, {total} arcs"
 
 
 # comparisons
@@ -362,7 +469,7 @@ def main():
         return None
 
     lef = load("lef", read_lef, options.lef)
-    die = load("def", read_die, options.def_file)
+    layout = load("def", read_def, options.def_file)
     netlist = load("netlist", read_netlist, options.netlist, options.top)
     models = {corner: load(f"{corner} model", read_model, getattr(options, corner), options.top)
               for corner in ("slow", "fast")}
@@ -371,30 +478,55 @@ def main():
         report(True, f"netlist: module {options.top}, {len(netlist)} ports")
 
     if lef is not None:
-        macro, size, pins, supplies = lef
+        macro, size, pins, supplies, lef_shapes = lef
         report(macro == options.top, f"lef: macro {macro}, {len(pins)} signal pins, "
                f"supplies {' '.join(sorted(supplies)) or 'none'}")
         if netlist is not None:
             report(*compare_ports("lef pins", pins, netlist))
-        if die is not None:
-            design, die_size = die
+        if layout is not None:
+            design, die_size, def_shapes = layout
             same = all(abs(a - b) < 0.0005 for a, b in zip(size, die_size))
             report(same and design == options.top,
                    f"lef size {size[0]:g} x {size[1]:g} um, die of {design} "
                    f"{die_size[0]:g} x {die_size[1]:g} um")
+            moved = sorted(p for p in set(lef_shapes) | set(def_shapes)
+                           if lef_shapes.get(p) != def_shapes.get(p))
+            report(not moved, f"lef pin shapes against the final DEF: {len(lef_shapes)} pins, "
+                   + (f"{len(moved)} differ in layer or place ({' '.join(moved[:4])})" if moved
+                      else "every layer and rectangle agrees"))
+            # centres along the edge, x on north and south, y on east and west
+            edges = collections.defaultdict(list)
+            for name in pins:
+                for rect in lef_shapes.get(name, ()):
+                    edge = edge_of(rect, size)
+                    along = (rect[1] + rect[3]) / 2 if edge in ("north", "south") else (rect[2] + rect[4]) / 2
+                    edges[(edge, rect[0])].append(along)
+            report(None not in {edge for edge, _ in edges},
+                   "signal pins by edge and layer: " + ", ".join(
+                       f"{edge} {layer} {len(places)} at {'x' if edge in ('north', 'south') else 'y'} "
+                       f"{min(places):.1f} to {max(places):.1f} um"
+                       for (edge, layer), places in sorted(edges.items(), key=lambda item: (str(item[0][0]), item[0][1]))))
 
     for corner, model in models.items():
         if model is None:
             continue
-        directions, related, delays, (voltage, temperature) = model
-        report(all(related.values()),
-               f"{corner} model: cell {options.top} at {voltage} V {temperature} C, "
+        directions, related, delays, (voltage, temperature), arcs = model
+        wanted = CORNERS[corner]
+        report(all(related.values()) and abs(voltage - wanted[0]) < 1e-6 and abs(temperature - wanted[1]) < 1e-6,
+               f"{corner} model: cell {options.top} at {voltage:g} V {temperature:g} C "
+               f"(wanted {wanted[0]:g} V {wanted[1]:g} C), "
                f"{len(directions)} pins, arcs related to "
                + ", ".join(f"{clock} {count}" for clock, count in related.items()))
         if netlist is not None:
             report(*compare_ports(f"{corner} model pins", directions, netlist))
+        report(*compare_arcs(corner, arcs, directions))
 
     if models["slow"] is not None and models["fast"] is not None:
+        counts = {corner: models[corner][4] for corner in models}
+        uneven = sorted(p for p in set(counts["slow"]) | set(counts["fast"])
+                        if counts["slow"].get(p) != counts["fast"].get(p))
+        report(not uneven, f"arc counts by port: slow and fast "
+               + (f"differ at {len(uneven)} ports ({' '.join(uneven[:4])})" if uneven else "agree"))
         slow, fast = models["slow"][2], models["fast"][2]
         common = sorted(set(slow) & set(fast))
         report(bool(common) and len(common) == len(slow) == len(fast),

@@ -27,3 +27,18 @@ save_image -resolution $resolution \
   -display_option {Nets/* false} \
   -display_option {"Heat Maps/Estimated Congestion (RUDY)" true} \
   $pictures/rudy.png
+
+# Global-route congestion, from OpenROAD's own router on the stage's
+# placement with the flow's layer adjustments
+if {$stage eq "grt"} {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -allow_congestion -congestion_report_file $pictures/picture_congestion.rpt
+  save_image -resolution $resolution \
+    -display_option {Layers/* false} \
+    -display_option {Nets/* false} \
+    -display_option {"Heat Maps/Routing Congestion" true} \
+    $pictures/congestion.png
+}
