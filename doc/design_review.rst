@@ -4,7 +4,9 @@ Gardant-RX design review
 Before design work the plan was read against the requirements in independent
 passes, one over ordinary operation, one over limits, errors and mode changes
 and one over the budgets, and each fault was reported only with a case that
-fails. A later pass over the plan found the last five cases below. Every
+fails. A later pass over the plan found cases 16 to 20, and a reading of
+the layout records as a hand-off reader would read them found cases 21 to
+25. Every
 case now has a fix in the specification (doc/specification.rst) or a written
 reason for none, and a test or run that covers it. Bench runs are named by
 their plusargs.
@@ -185,3 +187,53 @@ their plusargs.
        neither written nor flagged (Capture).
      - ``+test=overrun``, normal samples after the burst end, and
        ``+test=workload`` with no flag set
+   * - 21
+     - Placement put the slot buffers' read registers up to 730 um from
+       their SRAM pins, behind a ``buf_1`` on each of the 640 ``A_DOUT``
+       pins (``u_sb[3]`` bit 59: a 0.13 pF wire, 0.64 ns). The buffers were
+       blamed on the SRAM Liberty's ``max_capacitance`` of ``6.4e-14``,
+       which is the 0.064 pF of its largest table load written in farads.
+     - high
+     - Layout reads a run-time copy of the Liberty with 0.064 pF, places
+       each SRAM unit's read-data and write-holding registers in the rows
+       at its pins before a timing-driven global placement, and arranges
+       the slot buffers so that the read mux's first level joins facing
+       pairs. Slew and load are repaired after routing again (Regions).
+     - runs/closure.rst: worst SRAM read at the final stage +0.378 to
+       +1.349 ns, buffers on ``A_DOUT`` nets 640 to 0
+   * - 22
+     - Global routing ended 421, 570 and 696 tracks over the adjusted
+       capacity, in the west corridor and the gap between the slot-buffer
+       columns, and the runs handed that to detailed routing.
+     - medium
+     - The west corridor is 100 um and the column gap 50 um with a
+       placement blockage beside the macros, and the global-route stages of
+       both revisions fail on any overflow (Regions).
+     - runs/closure.rst: overflow 696 to 0 in the base, and 0 in the ECO's
+       incremental route
+   * - 23
+     - Hold was repaired against one nominal extraction, with an extra
+       uncertainty on the SRAM clock pins during repair, while sign-off
+       times slow on maximum and fast on minimum RC.
+     - medium
+     - The kit gives one rules file, so layout scales its capacitance by
+       1.12 at slow and 0.88 at fast as sign-off does, in estimates and in
+       the SPEF of each corner. Repair adds one 0.03 ns margin to the
+       constraints' 0.05 ns, and hold cells are reported by path group.
+     - runs/closure.rst: sign-off's worst fast hold against the flow's
+   * - 24
+     - No mode timed the scan-enable network, chain 7's enable was timed
+       nowhere, and the shift mode removed the removal check of every flop
+       whose reset pin reaches the port in test mode.
+     - medium
+     - ``shift`` leaves ``scan_en`` free with the tester's budget on both
+       clocks and checks recovery and removal of the reset pins against the
+       tester's window (Modes).
+     - sign-off slack, mode shift, at every corner
+   * - 25
+     - The placement packed the logic and left the east side of the logic
+       region bare.
+     - low
+     - The target density is the cells' share of the free rows plus 0.06
+       (Regions).
+     - runs/closure.rst, layout picture

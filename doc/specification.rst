@@ -456,8 +456,9 @@ planned cell counts, the kit's macro views and its Liberty data at the slow
 measured figures are recorded in runs/ with the run that produced them, and
 where the two differ the measured figure holds.
 
-``ACS_UNITS`` in ``gardant_rx_pkg`` is the sizing parameter. It is planned at
-2 and accepted from 1 to 4. The planned cell count at two units:
+``ACS_UNITS`` in ``gardant_rx_pkg`` is the sizing parameter. It was planned
+at 2 and is accepted from 1 to 4. The hand-off sheet estimated the design at
+31,000 cells at two units, by this split:
 
 ===========================================  ======
 unit                                         cells
@@ -475,14 +476,29 @@ total                                        31,000
 About 6,000 of these are flip-flops. Layout adds the hold cells (see Memories
 and Clocks, resets and modes) and the clock tree. We count the cells at the
 first synthesis and then set ``ACS_UNITS`` to the value in 1 to 4 that comes
-nearest 31,000. The burst bound follows the parameter (2,500 cycles at two
-units or more, 4,400 at one) and the locked limit is changed with it.
+nearest the plan. The burst bound follows the parameter (2,500 cycles at two
+units or more, 4,400 at one).
 
-The first synthesis gave 115,693 cells at one unit, 121,949 at two and
-132,589 at three (runs/first_synthesis.rst), so ``ACS_UNITS`` is 1. The
-step is then 18 cycles and the burst bound 4,400 cycles. The combiner and
-tracker take their number of multipliers from the same parameter, so that
-they keep pace with the step and no more.
+The 31,000 was an estimate, and synthesis shows it far too low. The first
+synthesis gave 115,693 cells at one unit, 121,949 at two and 132,589 at
+three, so ``ACS_UNITS`` is 1. The step is then 18 cycles and the burst bound
+4,400 cycles. The combiner and tracker then took their number of multipliers
+from the same parameter, so that they keep pace with the step and no more,
+and the frozen RTL synthesizes as follows (runs/first_synthesis.rst, section
+Counts at one, two and three units at freeze):
+
+============  =======  =========
+ACS_UNITS     cells    registers
+============  =======  =========
+1             89,912   12,048
+2             119,131  13,457
+3             130,430  13,755
+============  =======  =========
+
+The planned size is therefore 90,000 cells at one unit, and the size limit
+is twice that, 180,000 cells. The combiner and tracker (about 33,800 cells)
+and the detector (about 11,900) take most of the difference from the
+estimate.
 
 Burst cycles
 ~~~~~~~~~~~~
@@ -645,6 +661,12 @@ The budget is 1,000 cells (about 0.016 mm2), placed in the channels along the
 pin edges. Unusually for hold, the slow corner needs as much delay as the
 fast one.
 
+The closed layout holds more than this budget: 1,426 hold cells lie on paths
+into the macros (runs/closure.rst). The registers that drive the macro
+inputs now stand in the rows at the pins, so the wire that used to cover
+part of the hold time is gone, and most pins take two delay cells. They cost
+about 0.02 mm2, which the channels hold.
+
 Clocks, resets and modes
 ------------------------
 
@@ -748,14 +770,19 @@ each, are in the interface document's section Resets.
 Modes
 ~~~~~
 
-=========  ==============  ==========  ===========  ===========================  ================
-mode       clocks          scan_en     test_mode    clock gates                  synchronizers
-=========  ==============  ==========  ===========  ===========================  ================
-func       9.92 and 20 ns  0           0            by their enables             in use
-shift      both 40 ns      1           1            open through test enable     bypassed
-=========  ==============  ==========  ===========  ===========================  ================
+=========  ==============  ============  ===========  ===========================  ====================
+mode       clocks          scan_en       test_mode    clock gates                  reset synchronizers
+=========  ==============  ============  ===========  ===========================  ====================
+func       9.92 and 20 ns  0             0            by their enables             in use
+shift      both 40 ns      from tester   1            open through test enable     bypassed
+=========  ==============  ============  ===========  ===========================  ====================
 
-The test enable of every clock gate is ``test_mode | scan_en``. In
+The mode ``shift`` covers capture as well. ``scan_en`` is high while the
+chains shift and low for a capture cycle, and both are timed at 40 ns.
+
+The test enable of every clock gate in the RTL is ``test_mode | scan_en``.
+The gates that synthesis infers take ``scan_en`` alone, so they are open
+while shifting and follow their own enables in a capture cycle. In
 ``test_mode`` the reset synchronizers pass the reset pins straight through,
 so the tester controls both resets directly. The two clocks stay
 asynchronous in ``shift``, and no chain mixes them.
@@ -772,8 +799,24 @@ chain   clock        flip-flops (derived)
 7       pclk         about 100 (the APB side of the bridge)
 ======  ===========  ============================================
 
-At 25 MHz a load of the longest chain takes about 34 us. The scan ports have
-10 ns each way in ``shift``, a quarter of the period.
+At 25 MHz a load of the longest chain takes about 34 us.
+
+The tester works to one 40 ns cycle on both clocks and changes its inputs
+early in the cycle, in the first quarter after the rising edge:
+
+=====================================================  =============================================
+port                                                   tester timing in each 40 ns cycle
+=====================================================  =============================================
+``scan_en``, ``scan_in``, ``rst_core_n``, ``presetn``  changes 0 to 10 ns after the rising edge
+``scan_out``                                           sampled 10 ns before the next rising edge
+``test_mode``                                          high throughout test
+=====================================================  =============================================
+
+As for every port, the times count from the mean arrival of the port's clock
+at its flip-flops. ``scan_en`` enables the chains of both clocks, so the
+window holds against each of them. Because the reset pins reach the
+flip-flops directly in test mode, a reset that the tester releases in this
+window must meet recovery and removal at every flip-flop that it clears.
 
 Floorplan
 ---------
@@ -827,39 +870,51 @@ share a channel.
 Regions
 ~~~~~~~
 
-Coordinates are from the core's lower left, in um. The slot buffers stand in
-two columns, x 60 to 845 (even carriers) and 875 to 1,660 (odd carriers).
+Coordinates are from the core's lower left, in um, in the outline at freeze.
+The slot buffers stand in two columns, x 100 to 885 and 934 to 1,719. The
+read mux's first level joins carriers 0 and 1, 2 and 3, 4 and 5, and 6 and
+7, bit by bit, so each such pair faces itself across a channel in one
+column, and the mux cell of each bit lies between its two pins.
 
-====================================  ==================  ==========================
-region                                y                   orientation
-====================================  ==================  ==========================
-row 1, ``u_sb[0]``, ``u_sb[1]``       1,703 to 2,040      R0, pins down
-channel A                             1,366 to 1,703
-row 2, ``u_sb[2]``, ``u_sb[3]``       1,030 to 1,366      MX, pins up
-row 3, ``u_sb[4]``, ``u_sb[5]``       673 to 1,010        R0, pins down
-channel B                             336 to 673
-row 4, ``u_sb[6]``, ``u_sb[7]``       0 to 336            MX, pins up
-``u_chs``, x 2,076 to 2,860           1,849 to 2,040      R0, pins down
-``u_cvs``, x 2,076 to 2,860           0 to 119            MX, pins up
-====================================  ==================  ==========================
+=========================================  ==================  ==========================
+region                                     y                   orientation
+=========================================  ==================  ==========================
+row 1, ``u_sb[0]`` (west), ``u_sb[2]``     1,901 to 2,238      R0, pins down
+channel A                                  1,467 to 1,901
+row 2, ``u_sb[1]``, ``u_sb[3]``            1,130 to 1,467      MX, pins up
+row 3, ``u_sb[4]``, ``u_sb[6]``            771 to 1,108        R0, pins down
+channel B                                  336 to 771
+row 4, ``u_sb[5]``, ``u_sb[7]``            0 to 336            MX, pins up
+``u_chs``, x 2,354 to 3,138                2,049 to 2,241      R0, pins down
+``u_cvs``, x 2,354 to 3,138                0 to 119            MX, pins up
+=========================================  ==================  ==========================
 
-Rows 2 and 3 stand back to back, 20 um apart, so each channel is
-``(2,040 - 4 x 336.46 - 20) / 2 = 337`` um tall. Each channel carries four pin
-edges (1,400 signal pins), the wrappers and first mux level of four slot
-buffers (about 1,250 cells) and about 400 hold cells, which fill some 15% of
-its 0.54 mm2. Across it run the write data, address and controls from capture
-and the 64 bits of the first mux level, under 200 wires against about 800
-tracks on each of Metal3 and Metal5. The pin edges, not the channel's width,
-are where routing is tight.
+Rows 2 and 3 stand back to back, 23 um apart, so each channel is about
+435 um tall. Each channel carries four pin edges (1,400 signal pins) and
+the wrappers and first mux level of four slot buffers. The registers that
+take each SRAM's outputs, and those that hold its inputs, are placed in the
+four rows beside the pins they serve before global placement, so the read
+data leave each SRAM on a short wire with no buffer. Across the channel run
+the write data, address and controls from capture and the 64 bits of the
+first mux level. The pin edges, not the channel's width, are where routing
+is tight.
 
-The processing logic takes x 1,660 to 2,860 between the two stores, about
-2.2 mm2 for some 27,000 cells. The 2:1 mux level sits at the channels' east
-mouths, where the estimator and combiner begin. The estimator lies under the
-channel store, the covariance tracker over the covariance store, and the
-detector east of the combiner with its output framing at the east edge.
-Capture lies in the west corridor (x 0 to 60) at mid-height, between the two
-channels, beside the sample pins. The register file lies under the APB pins
-on the north edge, between the slot buffers and the channel store.
+Two vertical passages carry the wires between the channels past the macro
+rows: the west corridor (x 0 to 100) and the gap between the columns (50 um).
+The gap holds no cells beside the macros (a placement blockage), so all its
+tracks are free for those wires. Capture lies in the corridor at mid-height,
+beside the sample pins, and its wires to both channels run up and down
+through it. At 60 um wide the corridor overflowed global routing at its
+mouths, and at 30 um the column gap did (runs/closure.rst).
+
+The processing logic takes x 1,719 to 3,138 between the two stores. The 2:1
+mux level sits at the channels' east mouths, where the estimator and
+combiner begin. The estimator lies under the channel store, the covariance
+tracker over the covariance store, and the detector east of the combiner
+with its output framing at the east edge. The register file lies under the
+APB pins on the north edge, between the slot buffers and the channel store.
+Placement aims at a density of the cells' area over the free rows plus
+0.06, so the logic spreads over the whole region.
 
 The functional ECO may add up to 150 cells of about 16 um2 and plans about
 60, all in the narrowing stage that drives the channel store's write data.
@@ -905,9 +960,9 @@ item                      derived          limit           margin    measured by
 ========================  ===============  ==============  ========  ==========================================
 core outline              2,860 x 2,040    1.4:1, 52%                floorplan check in CI
 channel height            337 um                                     floorplan check, global routing overflow
-cells                     31,000                                     first synthesis cell count
-burst cycles              2,350            2,500           6%        workload run, ``burst_cycles``
-latency of a full queue   19,700 cycles    40,320          51%       workload run, ``latency_cycles``
+cells                     90,000           180,000                   first synthesis cell count
+burst cycles              4,110            4,400           7%        workload run, ``burst_cycles``
+latency of a full queue   33,780 cycles    40,320          16%       workload run, ``latency_cycles``
 slot-buffer read          1.60 ns left                               sign-off timing, slow corner
 hold cells at the macros  767 pins         1,000 cells     23%       first full pass, hold at both corners
 hold cells at the ports   about 350                                  first full pass, hold at both corners

@@ -43,3 +43,22 @@ before repair is -1.85 ns. The count stays under the size check's 93,000
 combiner and tracker (about 33,800), the detector (about 11,900), the
 estimator (about 7,900) and the units outside the chain (about 16,500) are
 each above their planned share.
+
+Counts at one, two and three units at freeze
+--------------------------------------------
+
+To size the plan again, the RTL of commit a9bb05a (the frozen RTL, with the
+combiner and tracker sized from ``ACS_UNITS``) was synthesized with ``make
+synth`` once for each setting, in a scratch clone where only the package
+constant was changed. The counts are those of the synthesis report.
+
+============  =======  =========  ====================
+ACS_UNITS     cells    registers  area (mm2, macros in)
+============  =======  =========  ====================
+1             89,912   12,048     3.655
+2             119,131  13,457     3.991
+3             130,430  13,755     4.114
+============  =======  =========  ====================
+
+One unit stays the nearest to any plan, and the planned size is corrected
+to 90,000 cells at one unit, with the size check at twice that.
