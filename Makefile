@@ -258,15 +258,23 @@ endef
 views: $(FINAL_GDS)
 	$(call make_views,$(BUILD))
 
-# Both revisions, the base and then the functional ECO on its layout. Every
-# own check and sign-off run goes ahead after a failure, so that one pass
-# lists every miss; the target still fails if any of them failed.
+# Both revisions, the base and then the functional ECO on its layout, each
+# with its hand-off views, which the sign-off run holds the committed ones to.
+# The base run goes on in the background while the ECO is built and run, and
+# its output follows when it ends. A run that records its figures waits for
+# the other, because both write runs/signoff.csv. Every own check and
+# sign-off run goes ahead after a failure, so that one pass lists every miss;
+# the target still fails if any of them failed.
 signoff: $(FINAL_GDS)
 	@status=0; \
 	$(MAKE) -k own-checks scan-flush fourstate idle-power handoff || status=1; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) > $(BUILD)/signoff_run.log 2>&1 & base=$$!; \
 	$(MAKE) -k eco-unit eco-fourstate eco-equiv eco-own-checks eco-idle-power eco-handoff || status=1; \
+	case "$(SIGNOFF_ARGS)" in *--record*) wait $$base || status=1; base= ;; esac; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=eco -D name_suffix=-eco $(SIGNOFF_ARGS) || status=1; \
+	if [ -n "$$base" ]; then wait $$base || status=1; fi; \
+	echo "make signoff: base revision's run, from $(BUILD)/signoff_run.log"; \
+	cat $(BUILD)/signoff_run.log; \
 	if [ $$status -ne 0 ]; then echo "make signoff: an own check or a sign-off run failed"; fi; \
 	exit $$status
 
