@@ -22,4 +22,6 @@ idle_power             82b21e3    route           +0.484    0.00       +0.088   
 signoff_gated          c92435f    sign-off        +0.390    0.00       +0.085      696       0          3.947 with macros
 eco (base)             35a91e2    sign-off        +0.390    0.00       +0.085      696       0          3.947 with macros
 eco (ECO)              35a91e2    sign-off, ECO   +0.392    0.00       +0.085      not read  0          3.947 with macros
+closure (base)         3ecc0b7    sign-off        +0.969    0.00       +0.025      0         0          4.005 with macros
+closure (ECO)          3ecc0b7    sign-off, ECO   +0.969    0.00       +0.025      0         0          4.005 with macros
 =====================  =========  ==============  ========  =========  ==========  ========  =========  ==================
