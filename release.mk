@@ -37,7 +37,8 @@ define make_handoff
 	  --slow $(1)/views/handoff/$(DESIGN)_slow.lib --fast $(1)/views/handoff/$(DESIGN)_fast.lib \
 	  --netlist $(1)/views/handoff/$(DESIGN).v.gz --def $(1)/final/$(DESIGN).def
 	sha256sum $(addprefix $(1)/views/handoff/,$(HANDOFF_FILES)) \
-	  $(1)/final/$(DESIGN).gds $(1)/final/$(DESIGN).def $(1)/final/$(DESIGN).spef > $(1)/views/checksums.sha256.new
+	  $(1)/final/$(DESIGN).gds $(1)/final/$(DESIGN).def $(1)/final/$(DESIGN).spef \
+	  $(1)/final/$(DESIGN)_slow.spef $(1)/final/$(DESIGN)_fast.spef > $(1)/views/checksums.sha256.new
 	mv $(1)/views/checksums.sha256.new $(1)/views/checksums.sha256
 	cat $(1)/views/checksums.sha256
 endef

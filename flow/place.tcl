@@ -208,9 +208,24 @@ stitch_scan_chains
 # Port buffers go in after stitching, because the chains join the scan
 # ports' own nets and would pass a buffer put in earlier.
 buffer_ports -inputs -outputs
-set test_mode_buffer [lindex [get_lib_cells */sg13g2_buf_4] 0]
-insert_buffer -net [get_nets test_mode] -buffer_cell $test_mode_buffer \
-  -buffer_name test_mode_port_buffer -net_name test_mode_buffered
+# buffer_ports passes over two inputs: test_mode, which the constraints hold
+# by case analysis, and rst_core_n, which it left bare in the run at 3ecc0b7
+# (its net went straight to the reset synchronizer's two flops and the test
+# bypass mux). Each gets its buffer by name.
+set port_buffer_cell [lindex [get_lib_cells */sg13g2_buf_4] 0]
+# Timing repair removes buffers it finds on a path, and it took the one on
+# rst_core_n away again in the first run with it, so both are kept by
+# dont_touch.
+foreach port {test_mode rst_core_n} {
+  insert_buffer -net [get_nets $port] -buffer_cell $port_buffer_cell \
+    -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+  set port_net [[$block findBTerm $port] getNet]
+  set port_loads [$port_net getITerms]
+  if {[llength $port_loads] != 1} {
+    error "place: $port drives [llength $port_loads] pins after its buffer went in"
+  }
+  set_dont_touch [get_cells [[[lindex $port_loads 0] getInst] getName]]
+}
 global_placement -incremental -density $place_density -pad_left $place_pad -pad_right $place_pad
 
 # The anchored registers are legalized with the rest from here on.

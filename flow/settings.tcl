@@ -144,10 +144,26 @@ proc read_flow_constraints {} {
   # flops alone, because the two clocks differ in this mode and one budget
   # against the other clock's flops would time a transfer that never happens.
   set apb [at_mean_arrival pclk]
+  set core [at_mean_arrival clk_core]
   set_input_delay {*}$apb -add_delay -max 5.0 [get_ports scan_en]
   set_input_delay {*}$apb -add_delay -min 0.0 [get_ports scan_en]
   set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk_core]
   set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks pclk]
+  # Reset release in test mode. The mode shift gives rst_core_n and presetn
+  # the tester's window on their own clocks, so sign-off checks recovery and
+  # removal at every flop that they reset, the synchronizers' flops too,
+  # whose clock arrives later than the mean. The functional constraints
+  # exempt both resets from hold, so the layout stages would never see
+  # removal there (a rebuild after 1c820a8 missed it by 47 ps at slow, where
+  # the run at 3ecc0b7 had met it). Here each
+  # reset gets the tester's earliest arrival, zero from its clock's mean, and
+  # the exemption is lifted, so that hold repair meets removal as well. The
+  # latest arrival stays as the functional bound gives it.
+  set_input_delay {*}$core -add_delay -min 0.0 [get_ports rst_core_n]
+  set_input_delay {*}$core -add_delay -max 0.0 [get_ports rst_core_n]
+  set_input_delay {*}$apb -add_delay -min 0.0 [get_ports presetn]
+  set_input_delay {*}$apb -add_delay -max 0.0 [get_ports presetn]
+  unset_path_exceptions -hold -from [get_ports {rst_core_n presetn}]
 }
 
 # floorplan: outline
