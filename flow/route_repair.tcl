@@ -47,6 +47,28 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+# last routing fixes, a scripted ECO on the routed and filled database
+# (flow/settings.tcl, routing_swaps)
+set block [ord::get_db_block]
+remove_fillers
+global_route -start_incremental
+foreach {name master} $routing_swaps {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "route_repair: routing_swaps names $name, which the layout does not have"
+  }
+  puts "route_repair: $name from [[$inst getMaster] getName] to $master"
+  $inst swapMaster [[ord::get_db] findMaster $master]
+}
+detailed_placement
+tee -variable route_log {global_route -end_incremental -verbose}
+check_overflow $route_log
+detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer $top_signal_layer -verbose 1
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
 count_route_violations $reports/drc.rpt
 check_antennas -report_file $reports/antenna.rpt
 report_cell_usage > $reports/cells.rpt

@@ -285,6 +285,22 @@ set clock_limit      3.0
 # the closure record.
 set hold_margin 0.03
 
+# last routing fixes
+# Cells given another master after repair, and their nets routed again.
+# The router's checker passes its own Metal1 patches at the output pin of
+# clkbuf_leaf_4__000685_ (buf_4), but sign-off's routing check of 1472da0
+# found a same-net Metal1 spacing there in both revisions: the pin is a
+# ring, the pin's wire runs inside it, and a 25 nm slot stays between that
+# wire and the router's patch. Rerouting the net in place lays the same
+# patches again, and so does moving the cell one site either way (the
+# OpenROAD checker still finds the slot with one of sign-off's three
+# tilings). buf_2, whose output pin is a plain bar, drives the leaf's six
+# flops with no patch, and the OpenROAD checker finds nothing at the pin
+# with any of the three tilings.
+set routing_swaps {
+  clkbuf_leaf_4__000685_ sg13g2_buf_2
+}
+
 # global routing
 # Capacity is cut most on the layers that pin access crowds. Metal1 carries
 # the rails and the cells' own pins, so only short hops are routed there.
