@@ -261,9 +261,11 @@ views: $(FINAL_GDS)
 
 # Both revisions, the base and then the functional ECO on its layout, each
 # with its hand-off views, which the sign-off run holds the committed ones to.
-# The base run goes on in the background while the ECO is built and run, and
-# its output follows when it ends. A run that records its figures waits for
-# the other, because both write runs/signoff.csv. Every own check and
+# The base run goes on in the background while the ECO is built, and the
+# ECO's run starts when it has ended: two sign-off runs side by side ran out
+# of the machine's 47 GB in their DRC and LVS steps (release run of e3c8c49,
+# runs/release.rst), and both runs with --record write runs/signoff.csv.
+# The base run's output follows the ECO's. Every own check and
 # sign-off run goes ahead after a failure, so that one pass lists every miss;
 # the target still fails if any of them failed.
 signoff: $(FINAL_GDS)
@@ -271,9 +273,8 @@ signoff: $(FINAL_GDS)
 	$(MAKE) -k own-checks scan-flush fourstate idle-power handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) > $(BUILD)/signoff_run.log 2>&1 & base=$$!; \
 	$(MAKE) -k eco-unit eco-fourstate eco-equiv eco-own-checks eco-idle-power eco-handoff || status=1; \
-	case "$(SIGNOFF_ARGS)" in *--record*) wait $$base || status=1; base= ;; esac; \
+	wait $$base || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=eco -D name_suffix=-eco $(SIGNOFF_ARGS) || status=1; \
-	if [ -n "$$base" ]; then wait $$base || status=1; fi; \
 	echo "make signoff: base revision's run, from $(BUILD)/signoff_run.log"; \
 	cat $(BUILD)/signoff_run.log; \
 	if [ $$status -ne 0 ]; then echo "make signoff: an own check or a sign-off run failed"; fi; \
