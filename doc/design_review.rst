@@ -200,7 +200,7 @@ their plusargs.
        the slot buffers so that the read mux's first level joins facing
        pairs. Slew and load are repaired after routing again (Regions).
      - runs/closure.rst: worst SRAM read at the final stage +0.378 to
-       +1.349 ns, buffers on ``A_DOUT`` nets 640 to 0
+       +1.270 ns (release run), buffers on ``A_DOUT`` nets 640 to 0
    * - 22
      - Global routing ended 421, 570 and 696 tracks over the adjusted
        capacity, in the west corridor and the gap between the slot-buffer
@@ -228,8 +228,12 @@ their plusargs.
      - medium
      - ``shift`` leaves ``scan_en`` free with the tester's budget on both
        clocks and checks recovery and removal of the reset pins against the
-       tester's window (Modes).
-     - sign-off slack, mode shift, at every corner
+       tester's window (Modes). The layout stages leave ``scan_en`` free on
+       both clocks, and give both resets the tester's earliest arrival, so
+       that hold repair also meets removal at the synchronizer flops; the
+       ``rst_core_n`` port buffer is kept by ``dont_touch``.
+     - sign-off slack and electrical, mode shift, at every corner
+       (runs/closure.rst, section on the shift mode)
    * - 25
      - The placement packed the logic and left the east side of the logic
        region bare.

@@ -1,184 +1,383 @@
 Gardant-RX integration notes
 ============================
 
-``gardant_rx`` is one flat hard block for the baseband chip, placed between
-the multicarrier down-converter and the channel decoder. It takes
-two-antenna samples of eight carriers on its west edge and sends 6-bit soft
-bits on its east edge, and it is configured over APB on its north edge. The
-core is 3,138 by 2,242 um (die 3,158 by 2,264 um) and holds ten SRAMs. This note gives what the
-chip needs to place, connect, time and test it. The ports and registers are
-specified in the interface document (doc/interface.rst), and the function and
-floorplan in the specification (doc/specification.rst).
+``gardant_rx`` is one flat hard block of the baseband chip, and one serves a
+full eight-carrier site. It sits between the multicarrier down-converter,
+which feeds it two-antenna samples on its west edge, and the channel decoder,
+which takes its soft bits on the east edge. It is configured over APB on the
+north edge. It holds ten SRAMs in a die of 3,158.4 x 2,264.2 um. The
+ports and registers are specified in the Gardant-RX interface document, and
+the function, floorplan and clocking in the Gardant-RX specification.
+
+Two revisions ship with the same outline, pins, power grid and clock tree.
+The section Revisions says which one to take. Every figure on this page
+comes from the release run of commit e3c8c49, which is
+described in the Gardant-RX 1.0 release notes; the ECO's sign-off figures
+come from its sign-off run repeated alone on that run's build folder, as the
+release notes say. The last column of each table
+names the report that gives the figure. "Sign-off" means the ``report.json``
+of that revision's sign-off run (``build/signoff/gardant_rx/`` and
+``build/signoff/gardant_rx-eco/``), and the views check is
+``flow/check_views.py`` at the end of ``make handoff`` and ``make
+eco-handoff``.
 
 Pins
 ----
 
-===========  ==================================================  ===========  ===========================
-edge         pins                                                clock        budget outside the block
-===========  ==================================================  ===========  ===========================
-west         ``smp_valid``, ``smp_data[63:0]``,                  clk_core     input delay 4.5 ns
-             ``smp_carrier[2:0]``, ``smp_slot[1:0]``,
-             near mid-height
-east         ``soft_valid``, ``soft_data[31:0]``                 clk_core     output delay 5.0 ns
-east         ``soft_ready``                                      clk_core     input delay 5.0 ns
-north        ``pclk``, ``presetn``, ``apb_paddr[11:0]``,         pclk         8 ns each way
-             ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
-             ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``,
-             ``apb_pready``, ``apb_pslverr``, ``irq``, between
-             the slot buffers and the channel store
-south        ``clk_core`` at x 1,700, ``rst_core_n``,            clk_core     scan ports 10 ns each way
-             ``scan_en``, ``test_mode``, ``scan_in[7:0]``,                    in shift
-             ``scan_out[7:0]``
-===========  ==================================================  ===========  ===========================
+Signal pins lie on the edges below. Exact positions are in the abstract
+(LEF view), and the die corner at the origin is the reference.
 
-The budgets are the time that the chip uses outside the block, from the clock
-edge at the block's clock pin. Every input but ``soft_ready`` is registered
-inside the block, and every output comes straight from a register. The minimum
-input delay is zero: the block pads its inputs for hold, so an input may
-change right after the clock edge at the pin. Exact pin positions and layers
-are in the LEF view. Signals use Metal1 to Metal5 only.
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 16 12 24
 
-Clocks and resets
------------------
+   * - edge
+     - ports
+     - layer
+     - pins
+     - span of the pin centres
+   * - west
+     - ``smp_valid``, ``smp_data[63:0]``, ``smp_carrier[2:0]``, ``smp_slot[1:0]``
+     - Metal3               
+     - 70                   
+     - y 1,032.2 to 1,232.1 um
+   * - east
+     - ``soft_valid``, ``soft_data[31:0]``, ``soft_ready``
+     - Metal3               
+     - 34                   
+     - y 1,164.0 to 1,191.8 um
+   * - north
+     - ``pclk``, ``presetn``, ``apb_*``, ``irq``
+     - Metal2               
+     - 84                   
+     - x 1,931.3 to 2,195.3 um
+   * - south
+     - ``clk_core``, ``rst_core_n``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - Metal2               
+     - 20                   
+     - x 1,769.0 to 2,343.1 um
 
-=============  ==========================  ==============  =====================================
-clock          frequency                   in shift        requirement
-=============  ==========================  ==============  =====================================
-``clk_core``   100.8 MHz (9.92 ns)         25 MHz          jitter within 0.30 ns setup and
-                                                           50 ps hold uncertainty
-``pclk``       50 MHz, asynchronous to     25 MHz          as ``clk_core``, with no phase
-               ``clk_core``                                relation needed
-=============  ==========================  ==============  =====================================
+The layer, count and span of each edge come from the views check's line
+``signal pins by edge and layer`` for the base revision, and the ECO's line
+must read the same. Signals use Metal1 to Metal5 only (sign-off
+routing check), and TopMetal2 is left to the chip.
 
-The insertion delay of ``clk_core`` inside the block is at most 3.0 ns at the
-slow corner (2.4 ns planned). The Liberty views carry it, so the chip's tree
-can be balanced against it.
+Port budgets
+------------
 
-``rst_core_n`` and ``presetn`` are active low. Each may be asserted
-asynchronously and alone, and each is released inside the block through a
-synchronizer of its own clock. While the core is in reset the sample input is
-ignored, ``soft_valid`` is low and an APB transfer completes with
-``apb_pslverr`` set and no effect. The minimum length of each reset is given
-in the interface document's section Resets.
+The budgets are the time that the chip may use outside the block. They are
+counted from the mean clock arrival at the block's registers, which the
+timing models carry as the clock tree path, so the chip balances its tree
+against that insertion delay. The minimum input delay is zero: the block
+pads its inputs for hold, so an input may change right after the clock edge
+at the pin.
 
-Samples and soft bits
----------------------
+==========================================  ==========  ==================  ==============================================
+ports                                       clock       budget (max)        first or last register inside
+==========================================  ==========  ==================  ==============================================
+``smp_*``                                   clk_core    input 4.5 ns        capture input registers (``u_cap.in_*``)
+``soft_ready``                              clk_core    input 5.0 ns        none: it steers the shift of the output FIFO
+``soft_valid``, ``soft_data``               clk_core    output 5.0 ns       entry 0 of the output FIFO (``u_det.u_output``)
+``apb_paddr``, ``apb_psel``,                pclk        input 8.0 ns        APB side of the bridge (``u_reg.u_apb.*_q``)
+``apb_penable``, ``apb_pwrite``,
+``apb_pwdata``
+``apb_prdata``, ``apb_pready``,             pclk        output 8.0 ns       APB side of the bridge, ``irq`` from its
+``apb_pslverr``, ``irq``                                                    synchronizer
+``scan_en``, ``scan_in[6:0]``,              clk_core    2.48 ns each way    first and last flip-flop of each chain
+``scan_out[6:0]``                                       (10 ns in test)
+``scan_in[7]``, ``scan_out[7]``             pclk        5.0 ns each way     first and last flip-flop of chain 7
+                                                        (10 ns in test)
+``rst_core_n``, ``presetn``                 async       9.92 ns to the      reset synchronizer of their own clock
+                                                        synchronizer        (in test, every flip-flop of the domain,
+                                                        (10 ns in test)     10 ns)
+``test_mode``                               static                          held low in function
+==========================================  ==========  ==================  ==============================================
 
-A sample word is taken in every cycle with ``smp_valid`` high. Samples of
-different carriers may come in consecutive cycles, but two samples of one
-carrier must be at least two cycles apart. At the nominal rate a carrier
-delivers one word every 2,800 cycles (36 kHz). A carrier's slot begins with
-the first sample whose ``smp_slot`` differs from its previous one, and a
-normal slot has 510 words. Slots that are shorter or longer are flagged, and
-a slot that finds its buffer still busy is dropped and counted. Both show in
-the IRQ and CNT registers.
+``soft_ready`` is the one input with logic in front of its register, and it
+still meets its budget at every corner (sign-off slack). The registers at the
+ports are kept close to the mean arrival:
 
-The output is a valid/ready port. A word is transferred in every cycle in
-which ``soft_valid`` and ``soft_ready`` are both high, and ``soft_data`` holds
-until then. ``soft_ready`` may be low for any length of time: the block stalls
-its chain and loses nothing, but a decoder that holds it low for most of a
-slot (about 14 ms) makes later slots overrun. A burst leaves as one header
-word and 108 data words, and words of different bursts never interleave. The
-data words of the first half leave in descending index order, so the decoder
-must write each word at its index. Word formats are in the interface
-document's section Output words.
+=======================================  =====================  =====================  ==========================
+figure                                   base                   ECO                    source
+=======================================  =====================  =====================  ==========================
+port registers on clk_core and pclk      252 and 83             252 and 83             sign-off clocks,
+                                                                                       ``port_skew/func/*`` items
+port skew, clk_core at slow (limit       0.082 ns               0.082 ns               sign-off item ``port_skew/func/slow_1p08V_125C/clk_core``
+0.5 ns)
+port-register spread, clk_core at slow   0.142 ns               0.142 ns               ``make own-checks``,
+                                                                                       ``port registers`` line
+=======================================  =====================  =====================  ==========================
 
-With ``soft_ready`` high, the last burst of a full eight-carrier timeslot
-leaves within 40,320 cycles (400 us) of its completion.
+Clocks
+------
+
+=============  ============================  ==============  ==============================================
+clock          function                      scan test       uncertainty signed off in the block
+=============  ============================  ==============  ==============================================
+``clk_core``   100.8 MHz (9.92 ns)           25 MHz          0.30 ns setup, 50 ps hold, 5% OCV
+``pclk``       50 MHz, asynchronous to       25 MHz          as ``clk_core``
+               ``clk_core``
+=============  ============================  ==============  ==============================================
+
+The chip's clock jitter must fit within the uncertainty above. ``clk_core``
+enters on the south edge and ``pclk`` on the north edge. The insertion delay
+inside the block is held to 3.0 ns at the slow corner:
+
+===============================================  =====================  =====================  ===================================
+insertion delay                                  base                   ECO                    source
+===============================================  =====================  =====================  ===================================
+``clk_core``, latest sink, slow                  2.583 ns               2.583 ns               ``make own-checks``, ``clock_slow.log``
+``clk_core``, latest sink, fast                  1.111 ns               1.111 ns               ``make own-checks``, ``clock_fast.log``
+``clk_core``, mean at the registers, slow        2.313 ns               2.313 ns               sign-off
+                                                                                               ``clock_arrival_clk_core_func_slow_1p08V_125C_ns``
+``clk_core``, mean at the registers, fast        0.978 ns               0.978 ns               sign-off
+                                                                                               ``clock_arrival_clk_core_func_fast_1p32V_m40C_ns``
+``pclk``, mean at the registers, slow            0.607 ns               0.607 ns               sign-off
+                                                                                               ``clock_arrival_pclk_func_slow_1p08V_125C_ns``
+``pclk``, mean at the registers, fast            0.260 ns               0.260 ns               sign-off
+                                                                                               ``clock_arrival_pclk_func_fast_1p32V_m40C_ns``
+``clk_core`` tree path of the models             2.415, 1.064 ns        2.415, 1.064 ns        views check,
+                                                                                               ``clk_core max_clock_tree_path``
+===============================================  =====================  =====================  ===================================
+
+For the ECO the own-check logs are under ``build/gardant_rx-eco/final/``
+(``make eco-own-checks``).
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+two-flop synchronizer of their own clock. Either may be asserted alone, and
+both may be asserted and released together or in either order. Both clocks
+must run during a reset. The interface document, section Resets, is the
+reference for what follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - reset
+     - minimum length
+     - alone
+   * - ``rst_core_n``
+     - 11 ``clk_core`` and 5 ``pclk`` cycles (100 ns at the functional clocks)
+     - Clears capture, the burst queue, the chain, the output stage, every
+       register and the valid bits of both stores. Samples are ignored,
+       ``soft_valid`` is low, an APB transfer ends with PSLVERR and read
+       data 0, and ``irq`` falls within three ``pclk`` cycles. Samples are
+       taken from the third ``clk_core`` edge after release, and APB
+       transfers are served normally from 5 ``pclk`` cycles after it.
+   * - ``presetn``
+     - as ``rst_core_n``
+     - Clears the APB side of the bridge. PREADY, PSLVERR, PRDATA and
+       ``irq`` are low, while the core, its registers and the sample and
+       soft-bit traffic carry on. A transfer may start in the first
+       ``pclk`` cycle after release.
+
+The length is set by the bridge handshake, which each reset must clear on
+both sides. A core reset shorter than 5 ``pclk`` cycles can leave a pending
+APB request that the core then takes again.
+
+What the chip supplies
+----------------------
 
 Power
------
+~~~~~
 
-The supply pins are ``VDD`` and ``VSS``, drawn as TopMetal1 stripes that run
-north to south over the whole block. The block uses no TopMetal2, which
-belongs to the chip. The chip connects the block by TopMetal2 straps that
-cross our stripes.
+The supply pins ``VDD`` and ``VSS`` are TopMetal1 stripes that run north to
+south over the whole block. The chip must connect them with TopMetal2 straps,
+horizontal VDD and VSS pairs across the stripes, at a pitch of 100 um or
+less over the whole block. The block's IR figure assumes exactly that: it is
+fed only at the crossings of such straps every 100 um, starting 50 um from
+the south edge, and the straps themselves are not modelled. A chip that
+straps more sparsely must repeat the block's IR check with its own strap
+positions. The drop from the chip's pads to our TopMetal1 is the chip's own
+share, and it adds to the block's.
 
-The block's static IR drop is held to 3% on each rail, measured from the
-points where the chip's TopMetal2 straps cross our TopMetal1 stripes. The
-figure assumes straps as horizontal VDD and VSS pairs every 100 um over the
-whole block. A chip that straps more sparsely must rerun the block's IR check
-with its own straps. The drop above our TopMetal1 pins is the chip's own
-share, and the chip must budget it on top of the block's 3%.
+=================================================  =====================  =====================  ================================
+figure                                             base                   ECO                    source
+=================================================  =====================  =====================  ================================
+stripe pitch of each net, stripe width             50.4 um, 2.2 um        50.4 um, 2.2 um        LEF view, ``PIN VDD`` and
+                                                                                                 ``PIN VSS``
+static drop at a 100 um strap pitch, VDD           0.074417%              0.074417%              sign-off ir, item ``drop/VDD``
+(limit 3%)
+static drop at a 100 um strap pitch, VSS           0.071917%              0.071917%              sign-off ir, item ``drop/VSS``
+supply current at full load, typical (1.20 V)      65.5 mA                65.6 mA                sign-off ``power_mw`` / 1.20 V
+=================================================  =====================  =====================  ================================
+
+Full-load and idle power are given in the section Idle and full-load power. The supply current is
+that of the typical corner, in the workload's window with the chain busy, so
+the chip must add its own margin for the fast corner and for a denser feed.
+
+SRAM tie-offs
+~~~~~~~~~~~~~
+
+Each of the ten SRAMs sits in ``sram_sp_wrap``, which ties three groups of
+macro pins. Nothing of them reaches the block's ports.
+
+=======================  ==========  =============================================================
+pins                     tied to     reason
+=======================  ==========  =============================================================
+``A_DLY``                1           the recommended setting of the kit's SRAM datasheet (pin
+                                     description of ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` and its
+                                     smaller siblings). The timing models ignore the pin.
+``A_BM[63:0]``           all 1       every write stores a whole 64-bit word, so no bit is masked
+``A_BIST_EN`` and every  0           the functional port is always selected. The block has no BIST
+other ``A_BIST_*`` pin                controller.
+=======================  ==========  =============================================================
+
+Because BIST is tied off, the memories can only be tested through the
+functional path, and a chip-level memory test cannot reach them.
 
 Test
 ----
 
-==============  ===================================================================
-pin             use
-==============  ===================================================================
-``test_mode``   high in test: clock gates open, reset synchronizers bypassed so
-                the tester drives both resets directly
-``scan_en``     high while shifting
-``scan_in``     chains 0 to 6 on ``clk_core``, chain 7 on ``pclk``
-``scan_out``    as ``scan_in``
-==============  ===================================================================
+Every flip-flop is a scan flip-flop, stitched into eight chains by location
+after placement. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``.
 
-In functional operation the chip must hold ``test_mode`` and ``scan_en`` low.
-Shift runs at 25 MHz on both clocks, with ``scan_en`` and ``test_mode`` high.
-Chains 0 to 6 hold 1,697 to 1,702 flip-flops each and chain 7 holds 139. The BIST
-ports of the ten SRAMs are tied off inside the block, so the memories can only
-be tested through the functional path.
+=====  ============  =====================  =====================  ===========================
+chain  clock         flip-flops, base       flip-flops, ECO        source
+=====  ============  =====================  =====================  ===========================
+0      ``clk_core``  1,702                  1,702                  ``make scan-flush``,
+                                                                   ``chains.txt``
+1      ``clk_core``  1,702                  1,702                  as above
+2      ``clk_core``  1,702                  1,702                  as above
+3      ``clk_core``  1,702                  1,702                  as above
+4      ``clk_core``  1,702                  1,702                  as above
+5      ``clk_core``  1,702                  1,702                  as above
+6      ``clk_core``  1,697                  1,697                  as above
+7      ``pclk``      139                    139                    as above
+=====  ============  =====================  =====================  ===========================
+
+The ECO's chains come from ``make eco-own-checks``
+(``build/gardant_rx-eco/scan_flush/chains.txt``). A load of the longest
+chain takes its length times 40 ns.
+
+In test, ``test_mode`` is held high throughout. It opens every clock gate
+in the RTL and bypasses both reset synchronizers, so the reset pins reach the
+flip-flops directly. The tester runs both clocks at 25 MHz (40 ns), which
+stay asynchronous, and no chain mixes them. ``scan_en`` is high while the
+chains shift and low for a capture cycle, and it also opens the clock gates
+that synthesis inferred while it is high. The specification, section Scan,
+gives the tester's timing, which the SDC of the mode ``shift`` holds:
+
+===========================================================  ==========================================
+port                                                         in each 40 ns cycle
+===========================================================  ==========================================
+``scan_en``, ``scan_in``, ``rst_core_n``, ``presetn``        changes 0 to 10 ns after the rising edge
+``scan_out``                                                 sampled 10 ns before the next rising edge
+===========================================================  ==========================================
+
+As for every port, the times count from the mean clock arrival at the port's
+flip-flops, and ``scan_en`` keeps its window against both clocks. Both
+resets are held high while the chains shift, because a low reset pin clears
+its domain's flip-flops directly. A reset released in the window must meet
+recovery and removal at every flip-flop that it clears, which sign-off
+checks in that mode.
+
+In function the chip must hold ``test_mode`` and ``scan_en`` low: the block
+is timed in function with both at 0, and either one high stops normal
+operation. ``test_mode`` is taken as static and must not change while
+either clock runs in function.
+
+The shift through every chain is checked by simulation of the final netlist
+(``make scan-flush`` and ``make eco-own-checks``). No test patterns or fault
+coverage are delivered.
+
+Idle and full-load power
+------------------------
+
+Idle means capture running with no burst in process, and full load means
+the chain busy. The own check measures standard cells alone, the SRAMs taken
+out, and sign-off gives the whole block.
+
+===================================================  =====================  =====================  ====================================
+figure                                               base                   ECO                    source
+===================================================  =====================  =====================  ====================================
+whole block at full load, typical                    78.62 mW               78.67 mW               sign-off ``power_mw``
+SRAMs at full load, typical                          6.33 mW                6.33 mW                sign-off ``macro_power_mw``
+standard cells at full load, typical                 72.547 mW              72.547 mW              ``make idle-power``, ``load_mw``
+standard cells in idle, typical                      8.144 mW               8.144 mW               ``make idle-power``, ``idle_mw``
+idle against full load (limit 15%)                   11.23%                 11.23%                 ``make idle-power``, ``ratio_pct``
+===================================================  =====================  =====================  ====================================
+
+The ECO's idle figures come from ``make eco-idle-power``. Both windows come
+from the testbench's workload run, whose feed is one sample a cycle, so idle
+at a real sample rate (one sample in about 350 cycles) is lower.
+
+Revisions
+---------
+
+==================  =========================================================  ==============================
+revision            channel-store write-back                                   views
+==================  =========================================================  ==============================
+``gardant_rx``      each estimate component truncated, the dropped bit kept    ``views/gardant_rx/``
+``gardant_rx-eco``  each component rounded to nearest with saturation          ``views/gardant_rx-eco/``
+==================  =========================================================  ==============================
+
+The functional ECO is described in eco/README.rst. It adds cells in a strip
+kept free under the channel store and changes no macro, pin, grid or clock
+tree (sign-off frozen check of the ECO's run), so the two revisions drop into
+the same place and differ only in their netlist and timing models. Take the
+base revision until the operator has approved rounding in drive tests, then
+the ECO. Each revision has its own sign-off verdict in the release notes.
 
 Hand-off views
 --------------
 
-Both revisions ship, so each has its own set of views. ``make views``
-writes those of the base revision into ``build/gardant_rx/views/``, and
-``make eco-views`` those of the functional ECO (rounding in the channel-store
-write-back) into ``build/gardant_rx-eco/views/``. Each reads its revision's
-final database, netlist, SPEF and GDS and reruns no layout step. The two
-revisions have the same outline, pins, grid and clock tree, and their LEF
-files came out identical. Their timing models differ slightly (the slow
-model's minimum period of ``clk_core`` is 9.436 ns in the base and 9.435 ns
-in the ECO).
+``make views`` and ``make eco-views`` write the views of each revision from
+its final database, netlist and SPEF, and rerun no layout step. ``make
+handoff`` and ``make eco-handoff`` put them into the form that is committed,
+with a first line in each file that names the make targets that wrote it,
+and compress the routed netlist (``gzip -n``, so that a rebuild gives the
+same bytes). ``make views-commit`` copies the abstract, the models and the
+SDCs of both revisions into ``views/``.
 
-========================  =================================================  ========================================
-file                      content                                            how it is made
-========================  =================================================  ========================================
-``gardant_rx.gds``        the routed block with the kit's cells and SRAMs    copy of the final GDS
-                          merged in
-``gardant_rx.lef``        abstract: outline 3,158.4 by 2,264.22 um, 208      ``write_abstract_lef
-                          signal pins (104 on Metal2, 104 on Metal3) with    -bloat_occupied_layers`` on the final
-                          antenna data, ``VDD`` and ``VSS`` stripes on       database
-                          TopMetal1, one obstruction over the whole outline
-                          on each of Metal1 to TopMetal1
-``gardant_rx_slow.lib``   timing model at the slow corner (1.08 V, 125 C)    ``write_timing_model`` in a session with
-                                                                             only the slow views loaded
-``gardant_rx_fast.lib``   timing model at the fast corner (1.32 V, standard  ``write_timing_model`` in a session with
-                          cells at -40 C and SRAMs at -55 C as the kit       only the fast views loaded
-                          characterises them)
-``gardant_rx.v``          routed netlist without fill cells, SRAMs as        copy of the final netlist
-                          instances
-``gardant_rx.spef``       parasitics extracted from the final layout, one    copy of the final SPEF
-                          file for both corners
-``gardant_rx_func.sdc``   constraints of the functional mode                 copy of ``constraints/func.sdc``
-``gardant_rx_shift.sdc``  constraints of scan shift                          copy of ``constraints/shift.sdc``
-========================  =================================================  ========================================
+=========================  ==========================================================  ========================================
+file in ``views/REV/``     content                                                     made by
+=========================  ==========================================================  ========================================
+``gardant_rx.lef``         abstract: outline, signal pins with antenna data, ``VDD``   ``write_abstract_lef
+                           and ``VSS`` stripes on TopMetal1, an obstruction over the   -bloat_occupied_layers`` on the final
+                           outline on each of Metal1 to TopMetal1                      database
+``gardant_rx_slow.lib``    timing model at the slow corner (1.08 V, 125 C)             ``write_timing_model`` in a session
+                                                                                       with only the slow views loaded
+``gardant_rx_fast.lib``    timing model at the fast corner (1.32 V, standard cells     ``write_timing_model`` in a session
+                           at -40 C and SRAMs at -55 C as the kit characterises        with only the fast views loaded
+                           them)
+``gardant_rx_func.sdc``    constraints of the functional mode                          copy of ``constraints/func.sdc``
+``gardant_rx_shift.sdc``   constraints of scan test (shift and capture)                copy of ``constraints/shift.sdc``
+=========================  ==========================================================  ========================================
 
-Each Liberty model is an abstracted timing model, extracted from the final
-layout with its extracted parasitics. It holds one cell, ``gardant_rx``, with
-setup and hold checks on the inputs, clock-to-output arcs on the outputs, the
-insertion delay of ``clk_core`` and ``pclk`` as clock tree paths, the minimum
-period and pulse width of each clock, and the pin capacitances and limits.
-The models are timed with the functional constraints as the layout stages
-read them, with ``scan_en`` left free, so the scan ports and ``scan_en`` carry
-arcs too. ``test_mode`` is held low and has none.
+The routed netlist (``gardant_rx.v.gz``, without fill cells, SRAMs as
+instances), the merged GDS (the routed block with the kit's cells and
+SRAMs), the final DEF and the SPEF are built by the same targets into each
+revision's build folder (``views/handoff/`` and ``final/``) and are not
+committed, because the GDS holds the kit's layouts and the project commits
+no netlist or layout database. Their SHA-256 sums, with
+those of the committed views, are written to ``views/checksums.sha256`` in
+each revision's build folder and listed in the release notes. The kit has
+one extraction rules file, so ``gardant_rx.spef`` is the nominal extraction,
+and ``gardant_rx_slow.spef`` and ``gardant_rx_fast.spef`` are the same
+extraction with every capacitance scaled by 1.12 and 0.88, as sign-off
+scales it. The timing model of each corner is written from that corner's
+SPEF. The GDS is written without time stamps, so a rebuild gives the same
+bytes.
 
-Each corner is written in a session of its own, because with both corners
-loaded the fast model takes the slow corner's minimum period (9.436 ns for
-``clk_core``, where 3.950 ns is right). Some values of the two models, at a
-clock slew of 0.1 ns and a load of 0.02 pF:
+Each sign-off run of the release holds the committed views to those just
+built (sign-off rebuilt check), the Liberty figures within 1%.
 
-=====================================================  ========  ========
-arc                                                    slow      fast
-=====================================================  ========  ========
-``clk_core`` insertion delay (latest, rising)          1.933 ns  0.895 ns
-``clk_core`` minimum period                            9.436 ns  3.950 ns
-``pclk`` insertion delay (latest, rising)              0.609 ns  0.282 ns
-``soft_valid`` from ``clk_core`` (rising)              2.903 ns  1.283 ns
-``apb_prdata[0]`` from ``pclk`` (rising)               1.169 ns  0.511 ns
-=====================================================  ========  ========
+The Liberty models are abstracted from the final layout with its extracted
+parasitics. Each holds one cell, ``gardant_rx``, with setup and hold checks on
+the inputs, clock-to-output arcs on the outputs, the insertion delay of
+``clk_core`` and ``pclk`` as clock tree paths, the minimum period and pulse
+width of each clock, and the pin capacitances and limits. They are timed with
+the functional constraints as the layout stages read them, with ``scan_en``
+left free, so the scan ports and ``scan_en`` carry arcs too. ``test_mode`` is
+held low and has none. The constraints' driving cells are left out, since
+the chip drives the ports with its own cells and the model would otherwise
+count a driving cell into every arc from a port. Each corner is written in
+a session of its own, because with both corners loaded the fast model takes
+the slow corner's delays and minimum period.
 
 The models leave out:
 
@@ -187,8 +386,8 @@ The models leave out:
   ``pclk`` included, which the block's own sign-off covers,
 - path exceptions with ``-to`` or ``-through``, which the model writer drops
   with a warning. A port arc can then be tighter than in the layout stages
-  (the model checks ``scan_en`` against the ``pclk`` registers, which those
-  stages exempt),
+  (the model checks ``scan_en`` at each clock's registers against the other
+  clock's budget, which those stages cut),
 - a hold check on ``rst_core_n`` and ``presetn``, which the SDC exempts from
   hold. They carry a setup check only.
 
@@ -197,11 +396,28 @@ the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``), which place
 the port budgets at the mean clock arrival inside the block, so a chip flow
 must provide that file or replace those lines.
 
-``make views`` ends with ``flow/check_views.py``, which fails the target
-when the port names and directions of the LEF, both models and the
-netlist's top module differ, when a model has no cell ``gardant_rx`` or no
-arcs related to ``clk_core`` and ``pclk``, when any delay, pulse width or
-period table of the fast model is not below the slow model's at the point
-above, or when the LEF size differs from the die of the final DEF. On a fast
-model written with both corners loaded it reports the two minimum periods
-and fails.
+``flow/check_views.py`` runs at the end of ``make views`` on the views as
+written and at the end of ``make handoff`` on the committed form. It fails
+when the port names and directions of the abstract, both models and the
+netlist differ, when a pin of the abstract differs in layer or rectangle from
+the final DEF or lies on no single edge, when a model is not at its corner's
+voltage and temperature, when a port's arcs differ from its clocking above
+(kind and clock) or differ in number between the models, and when a delay,
+pulse width or period table of the fast model is not below the slow one's.
+
+Known weaknesses
+----------------
+
+- The soft values are close to hard decisions, because survivors usually
+  merge within the decision delay of 8.
+- The first burst of a carrier and timeslot after a core reset starts from
+  an identity covariance, and at a 0 dB interferer it can lose many bits.
+- A kept channel estimate carries the previous frame's carrier phase.
+- Below about -20 dBFS input the whitening weights saturate.
+- The supply current and power are measured at the typical corner only.
+- DRC runs without the kit's extra rules and without density, and the SRAMs
+  are black boxes to DRC and LVS (sign-off drc and lvs notes).
+- The kit has one extraction rules file, so the slow and fast SPEF are
+  the nominal extraction with its capacitance scaled, as sign-off does, and
+  not extractions at the corners' own rules.
+- The memories cannot be reached by a chip-level memory test.

@@ -237,7 +237,9 @@ name_suffix=-eco --only lock,design,bench,coverage,mutants``, which gave
 SIGNOFF PARTIAL, because the gate-level, equivalence and layout checks were
 left out. The mutant draw put one mutant into the new narrowing logic, and the
 ``stores`` run caught it. The five survivors are those of the base revision,
-which ``tb/README.rst`` explains. The one branch that the top-level testbench
+which ``tb/README.rst`` explains. The ``timing`` run of a9bb05a later caught
+two of them, and the release run's draws leave three in each revision
+(runs/release.rst). The one branch that the top-level testbench
 does not reach in ``est_narrow`` is the saturation, which needs a component of
 +65535. The unit test reaches it in four components.
 

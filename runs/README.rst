@@ -24,4 +24,13 @@ eco (base)             35a91e2    sign-off        +0.390    0.00       +0.085   
 eco (ECO)              35a91e2    sign-off, ECO   +0.392    0.00       +0.085      not read  0          3.947 with macros
 closure (base)         3ecc0b7    sign-off        +0.969    0.00       +0.025      0         0          4.005 with macros
 closure (ECO)          3ecc0b7    sign-off, ECO   +0.969    0.00       +0.025      0         0          4.005 with macros
+closure (base)         1472da0    sign-off        +1.232    0.00       +0.063      0         1 routing  3.999 with macros
+closure (ECO)          1472da0    sign-off, ECO   +1.232    0.00       +0.063      0         1 routing  3.999 with macros
+release (base)         e3c8c49    release         +1.232    0.00       +0.063      0         0          3.999 with macros
+release (ECO)          e3c8c49    release, ECO    +1.232    0.00       +0.063      0         0          3.999 with macros
 =====================  =========  ==============  ========  =========  ==========  ========  =========  ==================
+
+The rows of 1472da0 and e3c8c49 are recorded in runs/closure.rst (section
+Sign-off runs) and runs/release.rst; "1 routing" is the one Metal1 spacing
+marker of sign-off's routing check, and the area is the cell area of the
+sign-off placement check plus the macros.

@@ -13,10 +13,26 @@ single-port SRAMs, clocked at 100.8 MHz, with an APB register port at
 
 ![Routed Gardant-RX](runs/closure_layout.png)
 
-The picture is the routed base revision of commit 5ec57ca, made by
-`make picture PICTURE_STAGE=final`.
+The picture is the routed base revision of the release run of commit
+e3c8c49, made by `make picture PICTURE_STAGE=final` on that run's build
+folder.
 
-## Status
+## Status: release 1.0
+
+Release 1.0 is commit e3c8c49. `make release THREADS=8` on a clean clone
+of that commit, with an empty build folder and home folder, rebuilt both
+revisions from the sources, ran every own check, built the hand-off views
+and ran the sign-off command with `--release`, which allows nothing open.
+**Both revisions ended SIGNOFF PASS under the release bars**
+(`gardant_rx`: 31 checks passed; `gardant_rx-eco`: 32
+passed; the rest not applicable). The ECO's sign-off in that run was
+stopped by the kernel when the two revisions' DRC and LVS steps, side by
+side, ran out of memory; its PASS comes from the same `--release` command
+run again alone on the same build folder. `make signoff` now runs the two
+sign-offs one after the other. Every own check passed in both revisions.
+The run is recorded in runs/release.rst, the release notes are
+doc/release_notes.rst and the chip team's instructions doc/integration.rst.
+Every figure below comes from that run unless the row says otherwise.
 
 Two revisions ship: the base, and the functional ECO, which rounds channel
 estimates to nearest before the channel-store write-back where the base
@@ -30,46 +46,58 @@ The ECO's RTL change is a patch in eco/.
 The layout was re-closed at its causes (runs/closure.rst): SRAM registers at
 their pins with no buffer on any SRAM output, zero global-route overflow,
 both corners on sign-off's RC, the scan-enable network and reset release
-timed in the shift mode, and the logic spread over its region. The figures
-below come from one `make signoff SIGNOFF_ARGS=--record` in a clean
-checkout of commit 3ecc0b7 with an empty home folder. **Both revisions ended
-SIGNOFF FAIL: not signed off.** Each passed every check but one item of the
-electrical check (`port_buffers`: `rst_core_n` meets logic with no buffer in
-the shift mode). Every own check passed for both revisions. Release 1.0 is
-not made: no `--release` run has been made, and the release notes and the
-filled integration notes are not committed. CI (`.ci/run`, with an empty
-home folder) passed on a clean clone of af72a32; later commits change the
-sign-off target's order and documents only.
+timed in the shift mode, the logic spread over its region, and a last
+routing marker removed by a scripted ECO in the repair stage.
+
+`runs/signoff.csv` holds the figures recorded by the `--record` run at
+1472da0, whose one failure was the routing marker that e3c8c49 removed. The
+`--record` run at e3c8c49 ended SIGNOFF PASS for the ECO and wrote the same
+ECO values; its base run was stopped by the kernel (out of memory) while a
+release run ran beside it. The release run's record check found every
+recorded figure within 2%, and the base's slacks, power, cell area and wire
+length equal to the digits recorded. CI (`.ci/run`, with an empty home
+folder) passed on a clean clone of 1472da0 in about 9.5 minutes; later
+commits change the end of the repair stage, the order of the two sign-off
+runs in `make signoff`, and documents.
 
 | target (hand-off sheet) | limit | base | ECO | source |
 |---|---|---|---|---|
-| core clock, setup at slow 1.08 V 125 C, 5% OCV, 0.30 ns uncertainty | slack >= 0 | +0.969 ns | +0.969 ns | sign-off slack |
-| hold at slow and fast, 0.05 ns uncertainty | slack >= 0 | +0.025 ns | +0.025 ns | sign-off slack |
+| verdict under the release bars | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** | sign-off, `--release` |
+| core clock, setup at slow 1.08 V 125 C, 5% OCV, 0.30 ns uncertainty | slack >= 0 | +1.232 ns | +1.232 ns | sign-off slack |
+| hold at slow and fast, 0.05 ns uncertainty, modes func and shift | slack >= 0 | +0.063 ns | +0.063 ns | sign-off slack |
 | APB clock 50 MHz, asynchronous; modes func and shift (shift and capture) | timed, bounded crossings | pass | pass | sign-off slack, crossings, constrained |
-| electrical: slew, load, fanout, a buffer at each port | no miss | **fail: `rst_core_n`** | **fail: `rst_core_n`** | sign-off electrical |
-| full scan, eight chains | every chain flushes | 7 x 1,697 to 1,702 and 1 x 139 flops, pass | pass | `make scan-flush`, `make eco-own-checks` |
-| outline, die area | 7,152,000 um2 | die 3,158.4 x 2,264.2 um | same outline | sign-off goals |
-| ECO: frozen macros, pins, grid and clock tree; at most 150 cells added | | | 47 added, 0 changes to ports, tree, placement, pins | sign-off frozen, goals |
-| ECO proved equal to the changed RTL | | | pass | `make eco-equiv`, sign-off equiv |
+| electrical: slew, load, fanout, a buffer at each port | no miss | pass, 19 of 19 | pass | sign-off electrical |
+| full scan, eight chains | every chain flushes | 6 x 1,702, 1 x 1,697 and 1 x 139 flops, pass | same | `make scan-flush`, `make eco-own-checks` |
+| outline, die area | 7,152,000 um2 | die 3,158.4 x 2,264.2 um (7,151,312 um2) | same outline | sign-off goals |
+| ECO: frozen macros, pins, grid and clock tree; at most 150 cells added | 150 | | 47 added, frozen 6 of 6 | sign-off frozen, goals |
+| ECO proved equal to the changed RTL | | | EQUIVALENT in both modes | `make eco-equiv`, sign-off equiv |
 | global-route overflow | 0 | 0 | 0 | the global-route stages fail on any |
-| static IR drop per rail | 3% | 0.063% | 0.063% | sign-off ir |
-| core-clock insertion delay | 3.0 ns | 2.685 ns slow, 1.140 ns fast | same | `make own-checks`, `make eco-own-checks` |
-| idle standard-cell power | 15% of full load | 10.96% (7.95 of 72.5 mW) | 10.96% | `make idle-power`, `make eco-idle-power` |
-| power, workload | | 78.56 mW | 78.60 mW | sign-off power |
+| static IR drop per rail | 3% | 0.074% | 0.074% | sign-off ir |
+| core-clock insertion delay | 3.0 ns | 2.583 ns slow, 1.111 ns fast | same | `make own-checks`, `make eco-own-checks` |
+| port skew, clk_core at slow | 0.5 ns | 0.082 ns | 0.082 ns | sign-off clocks, `port_skew/func` |
+| idle standard-cell power | 15% of full load | 11.23% (8.14 of 72.55 mW) | 11.23% | `make idle-power`, `make eco-idle-power` |
+| power, workload, typical | | 78.62 mW | 78.67 mW | sign-off power |
 | burst throughput at one ACS unit | 4,400 cycles | 4,228 cycles | 4,228 cycles | bench workload |
 | latency of eight bursts | 40,320 cycles (400 us) | 35,264 cycles | 35,264 cycles | bench workload |
-| size | 180,000 cells (planned 90,000) | 89,902 synthesized | base layout + 47 | sign-off size |
+| size | 180,000 cells (planned 90,000) | 89,902 synthesized, 84,183 logic | 89,048 synthesized (new synthesis; layout is the base + 47) | sign-off size |
 | DRC, LVS, antennas | no marker | pass | pass | sign-off drc, lvs, antenna (DRC without the kit's extra rules and density) |
-| testbench, coverage, mutants, gate simulation, equivalence | | pass | pass | sign-off function and logic groups |
+| testbench, coverage, mutants, gate simulation, equivalence | | pass (lines 99.7%, branches 99.0%, mutants 96.7% and 90.0%) | pass | sign-off function and logic groups |
+| committed views equal the rebuilt ones | Liberty within 1%, others exact | pass, 5 of 5 | pass | sign-off rebuilt |
 
-What is open:
+What is open: nothing in the sign-off command's terms (`signoff/pending`
+does not exist). The project's own open points:
 
-- Both revisions fail sign-off on `rst_core_n`, which reaches logic without
-  a port buffer in the shift mode. The fix belongs in the flow's port
-  buffering, followed by a new run.
-- No release run: `make release` (make signoff with the release bars) has
-  not been run, and doc/integration.rst and the release notes still wait
-  for its figures.
+- The hand-off views do not include the routed netlist in the repository:
+  the project commits no netlist or layout database. `make handoff` and
+  `make eco-handoff` build it (`gzip -n`), and the release notes give its
+  checksum.
+- The base revision's `--record` run at the release commit was stopped by
+  the machine running out of memory (above); its rows in runs/signoff.csv
+  are those of 1472da0, whose layout differs from the release's by one
+  clock buffer.
+- `make release` itself exited with an error in the release run, because
+  the ECO's sign-off was stopped; the sequenced `make signoff` that fixes
+  this has not been through a whole release run.
 
 Known weaknesses:
 
@@ -81,18 +109,26 @@ Known weaknesses:
 - Below about -20 dBFS input the weights saturate.
 - The combiner and tracker keep pace at one and two ACS units, but not at
   three or four.
-- DRC ran without the kit's extra rules and density, and the rtl check rests
-  on random cycles for some compare points.
-- 1,300 hold cells sit on paths into the SRAMs, over the specification's
-  budget of 1,000, and 895 on scan-shift paths (runs/closure.rst).
-- The timing models of the views were written from the nominal SPEF at both
-  corners, where sign-off scales the capacitance.
+- DRC ran without the kit's extra rules and density, the SRAMs are black
+  boxes to DRC and LVS, and the rtl check rests on random cycles for
+  898 of 38,991 compare points.
+- 1,424 hold cells sit on paths into the SRAMs, over the specification's
+  budget of 1,000, and 480 on scan-shift paths (runs/closure.rst).
+- The kit has one extraction rules file, so the slow and fast SPEF are the
+  nominal extraction with its capacitance scaled by 1.12 and 0.88, as
+  sign-off does.
 - Three mutant survivors have no test that fails on them; tb/README.rst
   gives the reasons. The testbench fails at time 0 on a detector assertion
   when started from random register values (`+verilator+rand+reset+1`);
   sign-off's runs do not use that start.
 - The idle-power windows come from the workload's feed of one sample a
-  cycle only.
+  cycle only, and power is measured at the typical corner only.
+- The SRAMs' BIST ports are tied off, so no chip-level memory test reaches
+  them, and no scan test patterns are delivered.
+- One clock leaf buffer is swapped to `sg13g2_buf_2` by name after repair
+  (flow/settings.tcl, `routing_swaps`); a layout change that renames it
+  stops the repair stage with an error, and the list must then be renewed
+  from a new sign-off routing check.
 
 ## Documents
 
@@ -101,9 +137,10 @@ Known weaknesses:
 | [doc/specification.rst](doc/specification.rst) | function, bit-exact arithmetic, sizes, floorplan, clocks and power grid |
 | [doc/interface.rst](doc/interface.rst) | ports, word formats, registers, resets and conflicts |
 | [doc/integration.rst](doc/integration.rst) | notes for chip integration |
+| [doc/release_notes.rst](doc/release_notes.rst) | release 1.0: what ships, verdicts, figures, checksums, how to rebuild |
 | [doc/design_review.rst](doc/design_review.rst) | the plan's review and the layout findings, with the test or run that covers each |
 | [eco/README.rst](eco/README.rst) | the functional ECO: its change, patches, layout script and results |
-| [runs/README.rst](runs/README.rst) | the run table and a record of each run that decided something |
+| [runs/README.rst](runs/README.rst) | the run table and a record of each run that decided something; runs/release.rst is the release run |
 | [tools/README.rst](tools/README.rst) | which tool runs each step, and their versions |
 
 ## Building and testing
