@@ -119,5 +119,6 @@ the resets' hold exemption in the models: "2 ports differ from their
 clocking, presetn has hold_rising from pclk; rst_core_n has hold_rising
 from clk_core", at both corners.
 
-Not covered by this run: CI (last run on a clean clone of 1472da0), and a
-second ``make release`` with the sequenced ``make signoff``.
+Not covered by this run: a second ``make release`` with the sequenced
+``make signoff``. CI (``.ci/run``) passed separately on a clean clone of
+a0b45d9, the commit that records this run, in 517 s.

@@ -56,9 +56,7 @@ ECO values; its base run was stopped by the kernel (out of memory) while a
 release run ran beside it. The release run's record check found every
 recorded figure within 2%, and the base's slacks, power, cell area and wire
 length equal to the digits recorded. CI (`.ci/run`, with an empty home
-folder) passed on a clean clone of 1472da0 in about 9.5 minutes; later
-commits change the end of the repair stage, the order of the two sign-off
-runs in `make signoff`, and documents.
+folder and an empty environment) passed on a clean clone of a0b45d9 in 517 s.
 
 | target (hand-off sheet) | limit | base | ECO | source |
 |---|---|---|---|---|
