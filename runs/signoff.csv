@@ -5,7 +5,7 @@ gardant_rx,bench_idle_start_ns,6523
 gardant_rx,bench_latency_cycles,35264
 gardant_rx,bench_load_end_ns,70944
 gardant_rx,bench_load_start_ns,47136
-gardant_rx,cell_area_um2,1.644e+06
+gardant_rx,cell_area_um2,1.64399e+06
 gardant_rx,core_area_um2,7.03449e+06
 gardant_rx,die_area_um2,7.15131e+06
 gardant_rx,excepted_endpoints,13545
