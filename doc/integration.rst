@@ -11,10 +11,8 @@ the function, floorplan and clocking in the Gardant-RX specification.
 
 Two revisions ship with the same outline, pins, power grid and clock tree.
 The section Revisions says which one to take. Every figure on this page
-comes from the release run of commit e3c8c49, which is
-described in the Gardant-RX 1.0 release notes; the ECO's sign-off figures
-come from its sign-off run repeated alone on that run's build folder, as the
-release notes say. The last column of each table
+comes from the release run of commit 3ab5d32, which is
+described in the Gardant-RX 1.0 release notes. The last column of each table
 names the report that gives the figure. "Sign-off" means the ``report.json``
 of that revision's sign-off run (``build/signoff/gardant_rx/`` and
 ``build/signoff/gardant_rx-eco/``), and the views check is

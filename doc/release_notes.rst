@@ -8,7 +8,7 @@ truncates them (eco/README.rst). They share outline, pins, power grid and
 clock tree. How to place, connect, time and test the block is in the
 Gardant-RX integration notes.
 
-The release commit is e3c8c49. Every figure below comes
+The release commit is 3ab5d32. Every figure below comes
 from one release run on a clean clone of that commit with an empty home
 folder::
 
@@ -16,17 +16,10 @@ folder::
 
 It rebuilt both revisions from the sources, ran the own checks, built the
 hand-off views, and ran the sign-off command with the release bars on each
-revision, where an open item fails. The ECO's sign-off in that run was
-stopped by the kernel when the two revisions' DRC and LVS steps, running
-side by side, ran out of the machine's 47 GB. It was run again alone on the
-same build folder, with the same command and the release bars::
-
-    signoff run signoff/gardant_rx.toml -D variant=eco -D name_suffix=-eco --release
-
-The ECO's figures below come from that second run; every check that the
-first one had finished had passed. ``make signoff`` has since been changed
-to start the ECO's sign-off only after the base's has ended
-(runs/release.rst). The time was 2,802 s for ``make release``, and 2631 s for the ECO's second sign-off run.
+revision, where an open item fails, the ECO's after the base's. It exited
+with 0 after 5,594 s (runs/release.rst). The layout was last changed at
+e3c8c49; an earlier release run of that commit, whose ECO sign-off ran out
+of memory beside another run, is also recorded there.
 
 What ships
 ----------
@@ -55,9 +48,9 @@ revision        verdict                checks passed          source
 base            SIGNOFF PASS           31 passed              last line of
                                                               ``signoff run signoff/gardant_rx.toml
                                                               --release``
-ECO             SIGNOFF PASS           32 passed              last line of the second run,
-                                                              ``-D variant=eco -D name_suffix=-eco
-                                                              --release``
+ECO             SIGNOFF PASS           32 passed              last line of ``signoff run
+                                                              signoff/gardant_rx.toml -D variant=eco
+                                                              -D name_suffix=-eco --release``
 ==============  =====================  =====================  ======================================
 
 Only SIGNOFF PASS is signed off. The own checks of both revisions (floorplan

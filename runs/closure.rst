@@ -276,11 +276,17 @@ e3c8c49            ``--record``                stopped: out of memory       **SI
 e3c8c49            ``make release``            **SIGNOFF PASS** under       stopped: out of memory;
                                                ``--release``, 31 passed     run again alone, see
                                                                             runs/release.rst
+d2ddb26            ``--record``                **SIGNOFF PASS**, 30 passed  **SIGNOFF PASS**, 31 passed
+3ab5d32            ``make release``            **SIGNOFF PASS** under       **SIGNOFF PASS** under
+                                               ``--release``, 31 passed     ``--release``, 32 passed
 =================  ==========================  ===========================  ===========================
 
 The ``--record`` run and the release run at e3c8c49 were started side by
 side. Their DRC and LVS steps ran out of the machine's 47 GB, and the kernel
 stopped the base's sign-off of the first and, when the release run went on
 alone, the ECO's sign-off, whose base ran beside it. ``make signoff`` now
-starts the ECO's sign-off only when the base's has ended. The figures of the
-release run and its verdicts are in runs/release.rst.
+starts the ECO's sign-off only when the base's has ended. With that change,
+the ``--record`` run at d2ddb26 and the release run at 3ab5d32, each alone
+on the machine, went through whole and exited with 0; the layout and every
+figure are those of e3c8c49. The figures of the release run and its verdicts
+are in runs/release.rst.

@@ -14,25 +14,26 @@ single-port SRAMs, clocked at 100.8 MHz, with an APB register port at
 ![Routed Gardant-RX](runs/closure_layout.png)
 
 The picture is the routed base revision of the release run of commit
-e3c8c49, made by `make picture PICTURE_STAGE=final` on that run's build
-folder.
+3ab5d32, made by `make picture PICTURE_STAGE=final` on that run's build
+folder (the same bytes as that of the e3c8c49 build, where the layout was
+last changed).
 
 ## Status: release 1.0
 
-Release 1.0 is commit e3c8c49. `make release THREADS=8` on a clean clone
-of that commit, with an empty build folder and home folder, rebuilt both
-revisions from the sources, ran every own check, built the hand-off views
-and ran the sign-off command with `--release`, which allows nothing open.
-**Both revisions ended SIGNOFF PASS under the release bars**
-(`gardant_rx`: 31 checks passed; `gardant_rx-eco`: 32
-passed; the rest not applicable). The ECO's sign-off in that run was
-stopped by the kernel when the two revisions' DRC and LVS steps, side by
-side, ran out of memory; its PASS comes from the same `--release` command
-run again alone on the same build folder. `make signoff` now runs the two
-sign-offs one after the other. Every own check passed in both revisions.
+Release 1.0 is commit 3ab5d32. `make release THREADS=8` on a clean clone
+of that commit, with an empty build folder and home folder and no other
+sign-off run on the machine (CI ran beside its first ten minutes), rebuilt both revisions from the sources, ran every own
+check, built the hand-off views and ran the sign-off command with
+`--release`, which allows nothing open, on the base and then on the ECO.
+It exited with 0 after 5,594 s. **Both revisions ended SIGNOFF PASS under
+the release bars** (`gardant_rx`: 31 checks passed; `gardant_rx-eco`: 32
+passed; the rest not applicable). Every own check passed in both revisions.
 The run is recorded in runs/release.rst, the release notes are
 doc/release_notes.rst and the chip team's instructions doc/integration.rst.
 Every figure below comes from that run unless the row says otherwise.
+The layout was last changed at e3c8c49; 3ab5d32 adds the sequenced
+`make signoff`, the renewed runs/signoff.csv and documents, and its views,
+netlists, GDS, DEF and SPEF have the same SHA-256 as those of e3c8c49.
 
 Two revisions ship: the base, and the functional ECO, which rounds channel
 estimates to nearest before the channel-store write-back where the base
@@ -49,14 +50,13 @@ both corners on sign-off's RC, the scan-enable network and reset release
 timed in the shift mode, the logic spread over its region, and a last
 routing marker removed by a scripted ECO in the repair stage.
 
-`runs/signoff.csv` holds the figures recorded by the `--record` run at
-1472da0, whose one failure was the routing marker that e3c8c49 removed. The
-`--record` run at e3c8c49 ended SIGNOFF PASS for the ECO and wrote the same
-ECO values; its base run was stopped by the kernel (out of memory) while a
-release run ran beside it. The release run's record check found every
-recorded figure within 2%, and the base's slacks, power, cell area and wire
-length equal to the digits recorded. CI (`.ci/run`, with an empty home
-folder and an empty environment) passed on a clean clone of a0b45d9 in 517 s.
+`runs/signoff.csv` holds the figures of both revisions from one `make
+signoff SIGNOFF_ARGS=--record` run on a clean clone of d2ddb26, which ended
+SIGNOFF PASS for both and exited with 0. The release run's record check
+found all 21 recorded figures of each revision within 2%, and the slacks,
+power, cell area and wire length equal to the digits recorded. CI
+(`.ci/run`, with an empty home folder and an empty environment) passed on a
+clean clone of 3ab5d32 in 574 s.
 
 | target (hand-off sheet) | limit | base | ECO | source |
 |---|---|---|---|---|
@@ -89,13 +89,6 @@ does not exist). The project's own open points:
   the project commits no netlist or layout database. `make handoff` and
   `make eco-handoff` build it (`gzip -n`), and the release notes give its
   checksum.
-- The base revision's `--record` run at the release commit was stopped by
-  the machine running out of memory (above); its rows in runs/signoff.csv
-  are those of 1472da0, whose layout differs from the release's by one
-  clock buffer.
-- `make release` itself exited with an error in the release run, because
-  the ECO's sign-off was stopped; the sequenced `make signoff` that fixes
-  this has not been through a whole release run.
 
 Known weaknesses:
 
