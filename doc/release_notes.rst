@@ -227,8 +227,13 @@ Known weaknesses
 - 1,424 hold cells sit on paths into the SRAMs, over the specification's
   budget of 1,000, and 480 on scan-shift paths (final stage of the release
   run).
-- The testbench fails at time 0 on a detector assertion when started from
-  random register values; sign-off's runs start from zeros.
+- Started from non-zero register values (sign-off's runs start from zeros),
+  the testbench stops at time 0 on a detector assertion whose guard is
+  itself a register, and at one random seed of five, register-file
+  flip-flops behind closed clock gates keep their start values through the
+  reset, since their RTL resets on a falling edge that the synchronizer's
+  output, starting at 0, does not make. Both are of the simulation model;
+  the kit's flip-flops reset on the level (tb/README.rst).
 - The kit has one extraction rules file, so the corner SPEFs are the
   nominal extraction with scaled capacitance.
 - The mutants that survive are listed with their reasons in tb/README.rst

@@ -109,9 +109,16 @@ Known weaknesses:
   nominal extraction with its capacitance scaled by 1.12 and 0.88, as
   sign-off does.
 - Three mutant survivors have no test that fails on them; tb/README.rst
-  gives the reasons. The testbench fails at time 0 on a detector assertion
-  when started from random register values (`+verilator+rand+reset+1`);
-  sign-off's runs do not use that start.
+  gives the reasons.
+- Started from non-zero register values, which sign-off's runs do not use,
+  the testbench stops at time 0 on a detector assertion whose guard is a
+  register itself (all ones, and random seed 4), and at random seed 3 four
+  of its twelve runs read register-file values that the reset did not
+  clear: those flip-flops sit behind closed clock gates and are written to
+  reset on a falling edge that the reset synchronizer's output, starting at
+  0, never makes. Both are of the simulation model; the kit's flip-flops
+  reset on the level. The probe runs are in tb/README.rst (section Start
+  from non-zero register values).
 - The idle-power windows come from the workload's feed of one sample a
   cycle only, and power is measured at the typical corner only.
 - The SRAMs' BIST ports are tied off, so no chip-level memory test reaches
