@@ -26,7 +26,7 @@ Liberty gives the pins a ``max_capacitance`` of ``6.4e-14`` in a file whose
 unit is the picofarad. That figure is the 0.064 pF of the largest load in
 the pins' delay tables, written in farads, and the timer reads it as zero.
 
-We fixed all three parts:
+All three parts are fixed:
 
 * Layout reads a run-time copy of the SRAM Liberty with ``0.064``. The kit's
   file is left as it is, and sign-off reads the kit's file.
@@ -75,7 +75,7 @@ run up and down the corridor to both channels. The gap between the two
 slot-buffer columns carries the wires between the channels past the macro
 rows. Both were narrow for what crosses them: 60 um and 30 um.
 
-We judged each change at global route, on the same placement flow:
+Each change was judged at global route, on the same placement flow:
 
 ========================================================  ==================  ==============================
 change                                                    overflow (tracks)   hot spot

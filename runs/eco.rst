@@ -9,8 +9,8 @@ database, which stays as the base flow builds it.
 How it was made
 ---------------
 
-Only the narrowing stage changes, so we added the new logic and left every
-base cell where it was. In the base netlist each narrowing register loads
+Only the narrowing stage changes, so the new logic is added and every
+base cell stays where it was. In the base netlist each narrowing register loads
 through an ``o21ai`` load mux, and one input of that mux is an ``a22oi``
 whose output is the complemented estimate bit. ``flow/eco.tcl`` finds those
 17 inputs by query from the registers, adds a block of 47 cells that turns

@@ -37,7 +37,7 @@ The placement stage put the port buffers in before the scan chains were
 stitched. Stitching then joins each chain to the scan port's own net, ahead
 of its buffer, and the buffer left on the port drives nothing of the chain.
 The ports that repair later buffered for other reasons passed, the rest
-failed. We moved ``buffer_ports`` behind the stitching, so that every scan
+failed. ``buffer_ports`` now runs behind the stitching, so that every scan
 port gets its buffer on the net the chain uses.
 
 The hold miss is on the same unbuffered scan input. The flow had repaired
