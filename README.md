@@ -56,7 +56,8 @@ SIGNOFF PASS for both and exited with 0. The release run's record check
 found all 21 recorded figures of each revision within 2%, and the slacks,
 power, cell area and wire length equal to the digits recorded. CI
 (`.ci/run`, with an empty home folder and an empty environment) passed on
-clean clones of 3ab5d32 in 574 s and of 82733ed in 582 s.
+clean clones of 3ab5d32 in 574 s, of 82733ed in 582 s and of 3cb48e2 in
+511 s.
 
 | target (hand-off sheet) | limit | base | ECO | source |
 |---|---|---|---|---|
