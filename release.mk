@@ -60,3 +60,14 @@ views-commit: handoff eco-handoff
 release: $(FINAL_GDS)
 	$(MAKE) signoff SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)"
 	cat $(BUILD)/views/checksums.sha256 $(ECO_BUILD)/views/checksums.sha256
+
+# DRC with the kit's extra rules on each revision's final GDS, each run in
+# its own output folder. It takes over an hour a revision, so the two run
+# one after the other, outside make signoff.
+.PHONY: drc-extra
+drc-extra:
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D decks=extra --only drc --out $(BUILD)/drc_extra || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D decks=extra -D variant=eco -D name_suffix=-eco --only drc \
+	  --out $(ECO_BUILD)/drc_extra || status=1; \
+	exit $$status

@@ -1,13 +1,16 @@
 # Gardant-RX sign-off configuration, both revisions
 # The base revision is signed off with the defaults. The functional ECO is
-# the variant eco: -D variant=eco -D name_suffix=-eco.
-include = ["signoff/gardant_rx.limits.toml", "signoff/ir_feed.toml", "signoff/gardant_rx.$variant.toml"]
+# the variant eco: -D variant=eco -D name_suffix=-eco. The DRC with the
+# kit's extra rules is the decks variant extra: -D decks=extra.
+include = ["signoff/gardant_rx.limits.toml", "signoff/ir_feed.toml", "signoff/gardant_rx.$variant.toml",
+           "signoff/decks.$decks.toml"]
 name = "gardant_rx$name_suffix"
 patience = 3
 
 [vars]
 variant = "base"
 name_suffix = ""
+decks = "main"
 
 # slot buffers, channel store, covariance store
 [[macro]]
@@ -87,8 +90,3 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched into eight chains after placement; the comparison is in functional mode, with scan_en and test_mode low, and test mode is left to the project's own tests"
-
-# The extra rules take over an hour on a die of this size and are left out
-# of a release run above 10,000 cells as well.
-[decks]
-extra_rules = false
