@@ -340,10 +340,20 @@ module det_detector (
     end
   end
 
-  // Sampled on the falling edge and only out of reset, because from a
-  // random start the history is undefined until the reset has acted.
+  // Sampled on the falling edge and only after a reset has been seen.
+  // From a random start the history, its guard and rst_n itself can read
+  // "out of reset" before the reset has acted. Simulation only, so nothing
+  // here reaches the netlist.
+  bit reset_seen = 1'b0;
+
   always @(negedge clk) begin
-    if (rst_n && checking) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (reset_seen && rst_n && checking) begin
       if (step_start) begin
         assert (start_history[STEP_CYCLES-2:0] == '0)
           else $error("step started before the previous step's %0d cycles", STEP_CYCLES);

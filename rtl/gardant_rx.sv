@@ -53,10 +53,13 @@ module gardant_rx
   );
 
   // Every clock gate is open in test, so that scan shifts and captures
-  // through all registers.
+  // through all registers. It is also open while the core is in reset, so
+  // that a register behind a closed gate still sees a clock edge with its
+  // reset asserted. Without this, a simulation that starts the reset
+  // synchronizer's output at 0 gives those registers no reset event.
   logic cg_test_enable;
 
-  assign cg_test_enable = test_mode | scan_en;
+  assign cg_test_enable = test_mode | scan_en | !rst_n;
 
   clock_gate u_cg_core (
     .clk         (clk_core),
