@@ -113,35 +113,35 @@ $(PLACE_DB): $(BUILD)/place/inputs.sha256
 	$(call run_pnr,flow/place.tcl,$(@D))
 
 # clock tree and repair against it
-$(BUILD)/cts/inputs.sha256: $(PLACE_DB) $(SDC_FUNC) flow/cts.tcl tools/layout_hooks.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/cts/inputs.sha256: $(PLACE_DB) $(SDC_FUNC) $(SDC_SHIFT) flow/cts.tcl tools/layout_hooks.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$^)
 
 $(CTS_DB): $(BUILD)/cts/inputs.sha256
 	$(call run_pnr,flow/cts.tcl,$(@D))
 
 # global routing, repair on its estimates and antenna diodes
-$(BUILD)/grt/inputs.sha256: $(CTS_DB) $(SDC_FUNC) flow/global_route.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/grt/inputs.sha256: $(CTS_DB) $(SDC_FUNC) $(SDC_SHIFT) flow/global_route.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$^)
 
 $(GRT_DB): $(BUILD)/grt/inputs.sha256
 	$(call run_pnr,flow/global_route.tcl,$(@D))
 
 # fill and detailed routing
-$(BUILD)/route/inputs.sha256: $(GRT_DB) $(SDC_FUNC) flow/route.tcl tools/layout_hooks.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/route/inputs.sha256: $(GRT_DB) $(SDC_FUNC) $(SDC_SHIFT) flow/route.tcl tools/layout_hooks.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$^)
 
 $(ROUTE_DB): $(BUILD)/route/inputs.sha256
 	$(call run_pnr,flow/route.tcl,$(@D))
 
 # repair on extracted wires and rerouting
-$(BUILD)/repair/inputs.sha256: $(ROUTE_DB) $(SDC_FUNC) flow/route_repair.tcl tools/layout_hooks.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/repair/inputs.sha256: $(ROUTE_DB) $(SDC_FUNC) $(SDC_SHIFT) flow/route_repair.tcl tools/layout_hooks.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$^)
 
 $(REPAIR_DB): $(BUILD)/repair/inputs.sha256
 	$(call run_pnr,flow/route_repair.tcl,$(@D))
 
 # final database, DEF, netlist and extracted timing
-$(BUILD)/final/inputs.sha256: $(REPAIR_DB) $(SDC_FUNC) flow/final.tcl flow/path_groups.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/final/inputs.sha256: $(REPAIR_DB) $(SDC_FUNC) $(SDC_SHIFT) flow/final.tcl flow/path_groups.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$^)
 
 $(FINAL_DB): $(BUILD)/final/inputs.sha256

@@ -23,14 +23,13 @@ CLOCK_TYPES = {"min_pulse_width", "minimum_period"}
 # nominal voltage and temperature of each model
 CORNERS = {"slow": (1.08, 125.0), "fast": (1.32, -40.0)}
 
-# Clock of each port, as the interface document gives it. scan_en is left
-# free in the models, so it is checked against both clocks, and test_mode is
-# held low and has no arc.
+# Clock of each port, as the interface document gives it. The models carry
+# the functional mode, where scan_en and test_mode are held low and have no
+# arc.
 PORT_CLOCKS = (
     (r"smp_\w+(\[\d+\])?|soft_\w+(\[\d+\])?|scan_(in|out)\[[0-6]\]|rst_core_n", ("clk_core",)),
     (r"apb_\w+(\[\d+\])?|irq|scan_(in|out)\[7\]|presetn", ("pclk",)),
-    (r"scan_en", ("clk_core", "pclk")),
-    (r"test_mode", ()),
+    (r"scan_en|test_mode", ()),
 )
 # The SDC exempts the resets from hold, so they carry a setup check only.
 RESETS = {"rst_core_n", "presetn"}

@@ -5,7 +5,7 @@ source tools/layout_hooks.tcl
 
 read_corner_views
 read_db $build/place/$design.odb
-read_flow_constraints
+read_mode_constraints
 
 set_corner_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -21,7 +21,7 @@ build_clock_tree $cts_max_skew -root_buf $cts_root_buffer -buf_list $cts_buffers
 # Port budgets follow the tree, so the constraints are read again now that
 # the clocks are propagated.
 set ::clock_tree_built 1
-read_flow_constraints
+read_mode_constraints
 
 # repair
 estimate_parasitics -placement
@@ -39,6 +39,7 @@ set reports $build/cts
 report_clock_latency -clock clk_core > $reports/latency.rpt
 report_clock_skew -clock clk_core >> $reports/latency.rpt
 report_stage_slacks $reports/timing.rpt
+check_shift_mode
 report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} > $reports/setup_paths.rpt
 report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -sort_by_slack > $reports/hold_paths.rpt
 report_cell_usage > $reports/cells.rpt

@@ -5,7 +5,7 @@ source flow/settings.tcl
 read_corner_views
 read_db $build/repair/$design.odb
 set ::clock_tree_built 1
-read_flow_constraints
+read_mode_constraints
 
 set final $build/final
 write_db $final/$design.odb
@@ -31,6 +31,7 @@ write_spef $final/$design.spef
 read_corner_spef $final/$design.spef
 
 report_stage_slacks $final/timing.rpt
+check_shift_mode
 report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} > $final/setup_paths.rpt
 report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -sort_by_slack > $final/hold_paths.rpt
 report_clock_latency -clock clk_core > $final/latency.rpt

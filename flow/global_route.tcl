@@ -5,7 +5,7 @@ source flow/settings.tcl
 read_corner_views
 read_db $build/cts/$design.odb
 set ::clock_tree_built 1
-read_flow_constraints
+read_mode_constraints
 
 set_corner_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
 }
 
 set reports $build/grt
-tee -variable route_log {global_route -congestion_report_file $reports/congestion.rpt -verbose}
+tee -variable route_log [list global_route -congestion_report_file $reports/congestion.rpt -verbose]
 check_overflow $route_log
 
 # repair on the global routes
@@ -49,6 +49,7 @@ global_connect
 # reports
 estimate_parasitics -global_routing
 report_stage_slacks $reports/timing.rpt
+check_shift_mode
 report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} > $reports/setup_paths.rpt
 report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -sort_by_slack > $reports/hold_paths.rpt
 check_antennas -report_file $reports/antenna.rpt

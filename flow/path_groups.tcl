@@ -1,5 +1,7 @@
 # Margins by path group, hold cells by path group, and the SRAM read paths
 # of a final layout, written to $final. Both corners read their own SPEF.
+# Margins are those of the functional mode; the shift mode's stand in the
+# stage's timing report.
 
 set groups {
   reg2reg    "register to register"
@@ -76,7 +78,7 @@ proc group_worst {corner delay} {
 
 set report [open $final/path_groups.rpt w]
 puts $report [format "%-22s %12s %12s %12s   %s" group "setup slow" "hold fast" "hold slow" "worst setup path, slow"]
-set columns [list [group_worst slow max] [group_worst fast min] [group_worst slow min]]
+set columns [list [group_worst func_slow max] [group_worst func_fast min] [group_worst func_slow min]]
 foreach {group title} $groups {
   set line [format "%-22s" $title]
   foreach column $columns {
@@ -95,7 +97,8 @@ foreach {group title} $groups {
 }
 close $report
 
-# hold cells, each by the group of the worst fast-corner hold path through it
+# hold cells, each by the group of the worst fast-corner hold path through
+# it in either mode
 set counts {}
 foreach {group title} $groups {
   dict set counts $group 0
@@ -103,7 +106,7 @@ foreach {group title} $groups {
 set hold_cells [get_cells -quiet hold*]
 foreach cell $hold_cells {
   set output [get_pins -of_objects $cell -filter "direction == output"]
-  set path [lindex [find_timing_paths -path_delay min -scenes fast -through $output -group_path_count 1] 0]
+  set path [lindex [find_timing_paths -path_delay min -scenes {func_fast shift_fast} -through $output -group_path_count 1] 0]
   if {$path eq ""} {
     dict incr counts unconstrained
     continue
@@ -118,7 +121,7 @@ dict for {group count} $counts {
 close $report
 
 # SRAM reads: worst path at each corner, and cells hung on the data outputs
-report_checks -path_delay max -scenes slow -through $macro_reads -group_path_count 1 \
+report_checks -path_delay max -scenes func_slow -through $macro_reads -group_path_count 1 \
   -fields {slew cap fanout} > $final/sram_read_path.rpt
 set buffers 0
 set largest 0.0

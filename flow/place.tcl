@@ -5,7 +5,7 @@ source flow/scan.tcl
 
 read_views
 read_db $build/pdn/$design.odb
-read_flow_constraints
+read_sdc $sdc_func
 
 set_corner_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -6,7 +6,7 @@ source tools/layout_hooks.tcl
 read_corner_views
 read_db $build/grt/$design.odb
 set ::clock_tree_built 1
-read_flow_constraints
+read_mode_constraints
 
 set_corner_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -7,7 +7,7 @@ source tools/layout_hooks.tcl
 read_corner_views
 read_db $build/route/$design.odb
 set ::clock_tree_built 1
-read_flow_constraints
+read_mode_constraints
 
 set_corner_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -28,6 +28,8 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+report_stage_slacks $reports/timing_after_repair.rpt
+check_shift_mode
 detailed_placement
 tee -variable route_log {global_route -end_incremental -verbose}
 check_overflow $route_log
@@ -43,28 +45,6 @@ if {[check_antennas] > 0} {
 
 # fill, with the ECO room opened
 open_eco_room [ord::get_db_block]
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-# last routing fixes, a scripted ECO on the routed and filled database
-# (flow/settings.tcl, routing_swaps)
-set block [ord::get_db_block]
-remove_fillers
-global_route -start_incremental
-foreach {name master} $routing_swaps {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "route_repair: routing_swaps names $name, which the layout does not have"
-  }
-  puts "route_repair: $name from [[$inst getMaster] getName] to $master"
-  $inst swapMaster [[ord::get_db] findMaster $master]
-}
-detailed_placement
-tee -variable route_log {global_route -end_incremental -verbose}
-check_overflow $route_log
-detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer $top_signal_layer -verbose 1
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

@@ -55,18 +55,54 @@ proc read_views {} {
   }
 }
 
-# From the clock tree on, hold is repaired at the fast corner as well. The
-# kit gives the SRAMs' fast view at -55 C and the cells' at -40 C.
-proc read_corner_views {} {
+# From the clock tree on, the layout times both modes of the committed
+# constraints, each at both corners: four scenes named MODE_CORNER. Repair
+# then meets hold, recovery and removal in the shift mode as well, where
+# scan_en is free and test_mode bypasses the reset synchronizers. The kit
+# gives the SRAMs' fast view at -55 C and the cells' at -40 C.
+set sdc_files [dict create func $sdc_func shift $::env(SDC_SHIFT)]
+
+proc corner_libraries {corner} {
   global cell_slow cell_fast macro_masters
-  define_corners slow fast
-  read_physical_views
-  read_liberty -corner slow $cell_slow
-  read_liberty -corner fast $cell_fast
+  set view [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+  set files [list [dict get [list slow $cell_slow fast $cell_fast] $corner]]
   foreach master $macro_masters {
-    read_liberty -corner slow [macro_lib $master slow_1p08V_125C]
-    read_liberty -corner fast [macro_lib $master fast_1p32V_m55C]
+    lappend files [macro_lib $master $view]
   }
+  return $files
+}
+
+proc read_corner_views {} {
+  read_physical_views
+  foreach corner {slow fast} {
+    foreach file [corner_libraries $corner] {
+      read_liberty $file
+    }
+  }
+}
+
+# The corner of a scene, from its name
+proc scene_corner {scene} {
+  lindex [split $scene _] end
+}
+
+# Scenes first, so that each mode's constraints are read with its scenes
+# in place. Reading them again after the tree replaces the port budgets
+# with ones that follow it.
+proc read_mode_constraints {} {
+  global sdc_files
+  if {[llength [sta::scenes]] < 4} {
+    foreach mode [dict keys $sdc_files] {
+      set_mode $mode
+      foreach corner {slow fast} {
+        define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
+      }
+    }
+  }
+  dict for {mode file} $sdc_files {
+    read_sdc -mode $mode $file
+  }
+  set_mode func
 }
 
 # Wire RC by corner
@@ -82,7 +118,7 @@ proc set_corner_rc {} {
   set lines [split [read $file] \n]
   close $file
   foreach corner [lmap scene [sta::scenes] {$scene name}] {
-    set scale [dict get $corner_cap_scale $corner]
+    set scale [dict get $corner_cap_scale [scene_corner $corner]]
     foreach line $lines {
       if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*\S)\s*$} $line -> command options]} continue
       set at [lsearch -exact $options -capacitance]
@@ -96,28 +132,59 @@ proc set_corner_rc {} {
 
 proc read_corner_spef {nominal} {
   global corner_cap_scale
-  foreach scene [sta::scenes] {
-    set corner [$scene name]
+  foreach corner {slow fast} {
     set scale [dict get $corner_cap_scale $corner]
     set scaled [file rootname $nominal]_$corner.spef
     exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $nominal > $scaled
     if {[catch {exec grep -c -m1 "^\\*C_UNIT $scale PF\$" $scaled}]} {
       error "spef: $scaled has no capacitance unit of $scale PF"
     }
-    read_spef -corner $corner $scaled
+    foreach scene [sta::scenes] {
+      if {[scene_corner [$scene name]] eq $corner} {
+        read_spef -corner [$scene name] $scaled
+      }
+    }
   }
 }
 
-# Worst setup and hold slack and setup TNS at each corner, in ns
+# Worst setup, hold, recovery and removal slack and setup TNS of each
+# scene, in ns. Recovery and removal are the timer's asynchronous group.
+proc scene_slacks {scene} {
+  set slacks [list setup [expr {[sta::worst_slack_scene $scene max] * 1e9}] \
+    tns [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
+    hold [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
+  foreach {check delay} {recovery max removal min} {
+    set paths [find_timing_paths -path_delay $delay -scenes [$scene name] -path_group asynchronous \
+      -group_path_count 1 -sort_by_slack]
+    if {[llength $paths] == 0} {
+      error "timing: no $check check in scene [$scene name]"
+    }
+    lappend slacks $check [get_property [lindex $paths 0] slack]
+  }
+  return $slacks
+}
+
 proc report_stage_slacks {file} {
   set out [open $file w]
   foreach scene [sta::scenes] {
-    puts $out [format "%-5s setup %7.3f  tns %9.3f  hold %7.3f" [$scene name] \
-      [expr {[sta::worst_slack_scene $scene max] * 1e9}] \
-      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
-      [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
+    puts $out [format "%-10s setup %7.3f  tns %9.3f  hold %7.3f  recovery %7.3f  removal %7.3f" \
+      [$scene name] {*}[dict values [scene_slacks $scene]]]
   }
   close $out
+}
+
+# The shift mode must be met after every repair, in all four checks. The
+# functional mode's setup is judged on the extracted wires at sign-off.
+proc check_shift_mode {} {
+  foreach scene [sta::scenes] {
+    if {![string match shift_* [$scene name]]} continue
+    dict for {check slack} [scene_slacks $scene] {
+      if {$check ne "tns" && $slack < 0} {
+        error "timing: [$scene name] misses $check by [format %.3f [expr {-$slack}]] ns"
+      }
+    }
+  }
+  puts "timing: shift mode met at both corners"
 }
 
 # SRAM clock pins, found by master
@@ -130,40 +197,6 @@ proc sram_clock_pins {} {
     }
   }
   return $pins
-}
-
-# Functional constraints as the layout stages use them
-proc read_flow_constraints {} {
-  global sdc_func
-  read_sdc $sdc_func
-  # Shift paths get hold repair in the flow as well, so scan_en is left free
-  # here, as the shift mode leaves it at sign-off.
-  unset_case_analysis [get_ports scan_en]
-  # Chain 7 is clocked by pclk, so scan_en also gets a budget on pclk, a
-  # quarter period as for scan_in[7]. Each budget holds for its own clock's
-  # flops alone, because the two clocks differ in this mode and one budget
-  # against the other clock's flops would time a transfer that never happens.
-  set apb [at_mean_arrival pclk]
-  set core [at_mean_arrival clk_core]
-  set_input_delay {*}$apb -add_delay -max 5.0 [get_ports scan_en]
-  set_input_delay {*}$apb -add_delay -min 0.0 [get_ports scan_en]
-  set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk_core]
-  set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks pclk]
-  # Reset release in test mode. The mode shift gives rst_core_n and presetn
-  # the tester's window on their own clocks, so sign-off checks recovery and
-  # removal at every flop that they reset, the synchronizers' flops too,
-  # whose clock arrives later than the mean. The functional constraints
-  # exempt both resets from hold, so the layout stages would never see
-  # removal there (a rebuild after 1c820a8 missed it by 47 ps at slow, where
-  # the run at 3ecc0b7 had met it). Here each
-  # reset gets the tester's earliest arrival, zero from its clock's mean, and
-  # the exemption is lifted, so that hold repair meets removal as well. The
-  # latest arrival stays as the functional bound gives it.
-  set_input_delay {*}$core -add_delay -min 0.0 [get_ports rst_core_n]
-  set_input_delay {*}$core -add_delay -max 0.0 [get_ports rst_core_n]
-  set_input_delay {*}$apb -add_delay -min 0.0 [get_ports presetn]
-  set_input_delay {*}$apb -add_delay -max 0.0 [get_ports presetn]
-  unset_path_exceptions -hold -from [get_ports {rst_core_n presetn}]
 }
 
 # floorplan: outline
@@ -271,7 +304,11 @@ set sync_first_stage {*.u_sync*.stage*}
 
 # clock tree
 set cts_root_buffer  sg13g2_buf_16
-set cts_buffers      {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+# buf_4 is left out. Its output pin is a Metal1 ring, and on a clock leaf,
+# whose wires start at Metal3, the router's via patch inside the ring left
+# a 25 nm same-net slot that its own checker passes and sign-off's routing
+# check fails (runs/routing_marker.rst).
+set cts_buffers      {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_2}
 # The kit's cells allow a fanout of 8, on clock nets too.
 set cts_cluster_size 8
 set cts_max_skew     0.25
@@ -285,28 +322,12 @@ set clock_limit      3.0
 # the closure record.
 set hold_margin 0.03
 
-# last routing fixes
-# Cells given another master after repair, and their nets routed again.
-# The router's checker passes its own Metal1 patches at the output pin of
-# clkbuf_leaf_4__000685_ (buf_4), but sign-off's routing check of 1472da0
-# found a same-net Metal1 spacing there in both revisions: the pin is a
-# ring, the pin's wire runs inside it, and a 25 nm slot stays between that
-# wire and the router's patch. Rerouting the net in place lays the same
-# patches again, and so does moving the cell one site either way (the
-# OpenROAD checker still finds the slot with one of sign-off's three
-# tilings). buf_2, whose output pin is a plain bar, drives the leaf's six
-# flops with no patch, and the OpenROAD checker finds nothing at the pin
-# with any of the three tilings.
-set routing_swaps {
-  clkbuf_leaf_4__000685_ sg13g2_buf_2
-}
-
 # global routing
 # Capacity is cut most on the layers that pin access crowds. Metal1 carries
 # the rails and the cells' own pins, so only short hops are routed there.
 set route_adjustments {
   Metal1 0.80
-  Metal2 0.65
+  Metal2 0.60
   Metal3 0.50
   Metal4 0.15
   Metal5 0.15

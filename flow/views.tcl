@@ -20,35 +20,29 @@ foreach master $macro_masters {
 read_db $build/final/$design.odb
 
 # constraints
-# scan_en stays free, as in the layout stages, so that the scan ports get
-# their arcs in the model too. The model is written without the driving
-# cells of the block's constraints: the chip top drives the ports with its
-# own cells, and a driving cell in the model would be counted into every arc
-# from a port, the clock ports' too.
+# The models carry the functional mode as committed, with scan_en and
+# test_mode held low, less the boundary drive and load. The chip top drives
+# and loads the ports with its own cells and wires, and a driving cell in
+# the model would be counted into every arc from a port, the clock ports'
+# too.
 set ::clock_tree_built 1
-set undriven $views/${design}_func_undriven_$corner.sdc
+set boundary_free $views/${design}_func_model_$corner.sdc
 set in [open $sdc_func]
-set out [open $undriven w]
-set dropped 0
+set out [open $boundary_free w]
+set dropped {}
 foreach line [split [read $in] \n] {
-  if {[regexp {^\s*set_driving_cell\s} $line]} {
-    incr dropped
+  if {[regexp {^\s*(set_driving_cell|set_load)\s} $line -> command]} {
+    lappend dropped $command
     continue
   }
   puts $out $line
 }
 close $in
 close $out
-if {$dropped == 0} {
-  error "views: $sdc_func has no set_driving_cell line to leave out"
+if {[lsort -unique $dropped] ne {set_driving_cell set_load}} {
+  error "views: $sdc_func gives [lsort -unique $dropped] as its boundary, not set_driving_cell and set_load"
 }
-set sdc_func $undriven
-read_flow_constraints
-# The layout stages lift the resets' hold exemption to meet removal in test
-# mode. The models are functional, where both resets are asynchronous and
-# released through synchronizers, so they carry the exemption and no hold
-# arc on either reset.
-set_false_path -hold -from [get_ports {rst_core_n presetn}]
+read_sdc $boundary_free
 
 # extracted wires of the final layout at this corner, as the final stage
 # wrote them
