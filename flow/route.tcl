@@ -18,8 +18,7 @@ check_placement -verbose
 
 # routing
 set reports $build/route
-detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer $top_signal_layer -verbose 1
+route_detailed $reports/drc.rpt
 count_route_violations $reports/drc.rpt
 
 write_db $build/route/$design.odb

@@ -33,14 +33,12 @@ check_shift_mode
 detailed_placement
 tee -variable route_log {global_route -end_incremental -verbose}
 check_overflow $route_log
-detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer $top_signal_layer -verbose 1
+route_detailed $reports/drc.rpt
 
 # antennas on the new wires
 if {[check_antennas] > 0} {
   repair_antennas $antenna_diode -ratio_margin $antenna_margin
-  detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer $top_signal_layer -verbose 1
+  route_detailed $reports/drc.rpt
 }
 
 # fill, with the ECO room opened

@@ -304,10 +304,8 @@ set sync_first_stage {*.u_sync*.stage*}
 
 # clock tree
 set cts_root_buffer  sg13g2_buf_16
-# buf_4 is left out. Its output pin is a Metal1 ring, and on a clock leaf,
-# whose wires start at Metal3, the router's via patch inside the ring left
-# a 25 nm same-net slot that its own checker passes and sign-off's routing
-# check fails (runs/routing_marker.rst).
+# buf_4 is left out, because of its output pin (see pin_notches below).
+# It was 1,231 of the 1,433 buf_4 in release 1.0.
 set cts_buffers      {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_2}
 # The kit's cells allow a fanout of 8, on clock nets too.
 set cts_cluster_size 8
@@ -325,6 +323,9 @@ set hold_margin 0.03
 # global routing
 # Capacity is cut most on the layers that pin access crowds. Metal1 carries
 # the rails and the cells' own pins, so only short hops are routed there.
+# Metal2 keeps 40% of its tracks. At 35%, the read-mux wires that climb
+# from channel B into the gap between the slot-buffer columns took one track
+# more than six gcells at the gap's mouth had (runs/release_1_0_1.rst).
 set route_adjustments {
   Metal1 0.80
   Metal2 0.60
@@ -352,6 +353,62 @@ proc check_overflow {route_log} {
     error "global route: $overflow tracks over the adjusted capacity"
   }
   puts "global route: no gcell edge over its adjusted capacity"
+}
+
+# Output pins with a notch
+# The Metal1 output pin of buf_4 is C-shaped, open to the east, with a
+# 0.76 x 0.77 um notch. Where the router drops its via into the notch it
+# fills the gaps to the pin with small Metal1 patches. The merged metal is
+# sound and the router's own checker passes it, but sign-off's routing
+# check reports a 25 nm Metal1 spacing there when the cell sits about 4 um
+# inside a tile edge in all three of its tilings (runs/routing_marker.rst).
+# A Metal1 blockage in the notch during detailed routing sends the via to
+# the pin's west tab, and is removed before the database is written. Boxes
+# are in the cell's own coordinates, 0.18 um off the pin.
+set pin_notches {
+  sg13g2_buf_4 {1.185 1.405 1.585 1.815}
+}
+
+proc block_pin_notches {block} {
+  global pin_notches
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set metal1 [[ord::get_db_tech] findLayer Metal1]
+  set blockages {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![dict exists $pin_notches [$master getName]]} continue
+    lassign [lmap v [dict get $pin_notches [$master getName]] {expr {round($v * $dbu)}}] x0 y0 x1 y1
+    set width [$master getWidth]
+    set height [$master getHeight]
+    switch [$inst getOrient] {
+      R0   { set box [list $x0 $y0 $x1 $y1] }
+      MX   { set box [list $x0 [expr {$height - $y1}] $x1 [expr {$height - $y0}]] }
+      MY   { set box [list [expr {$width - $x1}] $y0 [expr {$width - $x0}] $y1] }
+      R180 { set box [list [expr {$width - $x1}] [expr {$height - $y1}] [expr {$width - $x0}] [expr {$height - $y0}]] }
+      default { error "pin notches: [$inst getName] has orientation [$inst getOrient]" }
+    }
+    set origin [$inst getBBox]
+    lassign $box bx0 by0 bx1 by1
+    lappend blockages [odb::dbObstruction_create $block $metal1 [expr {[$origin xMin] + $bx0}] \
+      [expr {[$origin yMin] + $by0}] [expr {[$origin xMin] + $bx1}] [expr {[$origin yMin] + $by1}]]
+  }
+  puts "pin notches: [llength $blockages] Metal1 blockages"
+  return $blockages
+}
+
+proc unblock_pin_notches {blockages} {
+  foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+  }
+}
+
+# Detailed routing of the whole block with the notches blocked
+proc route_detailed {drc_report} {
+  global signal_layers top_signal_layer
+  set blockages [block_pin_notches [ord::get_db_block]]
+  detailed_route -output_drc $drc_report -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer $top_signal_layer -verbose 1
+  unblock_pin_notches $blockages
 }
 
 # detailed routing and fill
