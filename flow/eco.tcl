@@ -10,7 +10,7 @@ set patch $::env(ECO_BUILD)/patch/narrow_patch.v
 read_corner_views
 read_db $base/final/$design.odb
 set ::clock_tree_built 1
-read_flow_constraints
+read_mode_constraints
 
 set_corner_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
