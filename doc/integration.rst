@@ -368,26 +368,33 @@ The Liberty models are abstracted from the final layout with its extracted
 parasitics. Each holds one cell, ``gardant_rx``, with setup and hold checks on
 the inputs, clock-to-output arcs on the outputs, the insertion delay of
 ``clk_core`` and ``pclk`` as clock tree paths, the minimum period and pulse
-width of each clock, and the pin capacitances and limits. They are timed with
-the functional constraints as the layout stages read them, with ``scan_en``
-left free, so the scan ports and ``scan_en`` carry arcs too. ``test_mode`` is
-held low and has none. The constraints' driving cells are left out, since
-the chip drives the ports with its own cells and the model would otherwise
-count a driving cell into every arc from a port. Each corner is written in
-a session of its own, because with both corners loaded the fast model takes
-the slow corner's delays and minimum period.
+width of each clock, and the pin capacitances and limits.
+
+Both models carry the functional mode. They are timed with
+``constraints/func.sdc`` as committed, less its ``set_driving_cell`` and
+``set_load`` lines, since the chip drives and loads the ports with its own
+cells and wires, and a driving cell in the model would be counted into every
+arc from a port. So each model carries, from that file:
+
+- the clocks ``clk_core`` at 9.92 ns and ``pclk`` at 20 ns,
+- ``scan_en`` and ``test_mode`` held at 0 by case analysis, so neither port
+  has an arc; ``scan_in`` has its setup and hold checks against the chain's
+  clock, and ``scan_out`` its clock-to-output arc,
+- the resets' exemption from hold (``set_false_path -hold`` from
+  ``rst_core_n`` and ``presetn``), so both carry a setup check only,
+- no other exception at the ports; the bridge's bounds and hold cuts lie
+  inside the block.
+
+The shift mode has no model. The chip times test mode with the netlist, the
+SPEF and ``gardant_rx_shift.sdc``. Each corner is written in a session of its
+own, because with both corners loaded the fast model takes the slow corner's
+delays and minimum period.
 
 The models leave out:
 
 - power, since they carry no leakage or internal power,
 - every path inside the block, the crossings between ``clk_core`` and
-  ``pclk`` included, which the block's own sign-off covers,
-- path exceptions with ``-to`` or ``-through``, which the model writer drops
-  with a warning. A port arc can then be tighter than in the layout stages
-  (the model checks ``scan_en`` at each clock's registers against the other
-  clock's budget, which those stages cut),
-- a hold check on ``rst_core_n`` and ``presetn``, which the SDC exempts from
-  hold. They carry a setup check only.
+  ``pclk`` included, which the block's own sign-off covers.
 
 The SDC copies time the block itself with its netlist and SPEF. They source
 the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``), which place

@@ -780,9 +780,11 @@ shift      both 40 ns      from tester   1            open through test enable  
 The mode ``shift`` covers capture as well. ``scan_en`` is high while the
 chains shift and low for a capture cycle, and both are timed at 40 ns.
 
-The test enable of every clock gate in the RTL is ``test_mode | scan_en``.
-The gates that synthesis infers take ``scan_en`` alone, so they are open
-while shifting and follow their own enables in a capture cycle. In
+The test enable of every clock gate in the RTL is ``test_mode | scan_en``,
+and the synchronized core reset opens it as well, so that every register
+behind a gate sees its clock while its reset is asserted. The gates that
+synthesis infers take ``scan_en`` alone, so they are open while shifting
+and follow their own enables in a capture cycle. In
 ``test_mode`` the reset synchronizers pass the reset pins straight through,
 so the tester controls both resets directly. The two clocks stay
 asynchronous in ``shift``, and no chain mixes them.
@@ -817,6 +819,25 @@ at its flip-flops. ``scan_en`` enables the chains of both clocks, so the
 window holds against each of them. Because the reset pins reach the
 flip-flops directly in test mode, a reset that the tester releases in this
 window must meet recovery and removal at every flip-flop that it clears.
+
+Timing in the layout
+~~~~~~~~~~~~~~~~~~~~
+
+From the clock tree on, every layout stage times both modes from the
+committed constraint files, each at the slow and the fast corner, so four
+scenes in one session. Repair after the tree, on the global routes and on
+the extracted wires therefore meets hold at the shift paths and recovery
+and removal of the reset pins in test mode, as sign-off checks them. Each
+of those stages reports setup, hold, recovery and removal for every scene
+and stops on any miss in the shift mode.
+
+The layout reads the constraint files unchanged, with two differences:
+
+- Placement is timed in the functional mode alone, at the slow corner,
+  because no hold is repaired before the tree.
+- The timing models are written from the functional file less
+  ``set_driving_cell`` and ``set_load``, the boundary that the chip top
+  provides (integration notes, section Hand-off views).
 
 Floorplan
 ---------

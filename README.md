@@ -76,7 +76,7 @@ clean clones of 3ab5d32 in 574 s, of 82733ed in 582 s and of 3cb48e2 in
 | port skew, clk_core at slow | 0.5 ns | 0.082 ns | 0.082 ns | sign-off clocks, `port_skew/func` |
 | idle standard-cell power | 15% of full load | 11.23% (8.14 of 72.55 mW) | 11.23% | `make idle-power`, `make eco-idle-power` |
 | power, workload, typical | | 78.62 mW | 78.67 mW | sign-off power |
-| burst throughput at one ACS unit | 4,400 cycles | 4,228 cycles | 4,228 cycles | bench workload |
+| burst throughput at one ACS unit (the sheet gives 2,500 cycles at two units and 4,400 at one; the design has one) | 4,400 cycles | 4,228 cycles | 4,228 cycles | bench workload |
 | latency of eight bursts | 40,320 cycles (400 us) | 35,264 cycles | 35,264 cycles | bench workload |
 | size | 180,000 cells (planned 90,000) | 89,902 synthesized, 84,183 logic | 89,048 synthesized (new synthesis; layout is the base + 47) | sign-off size |
 | DRC, LVS, antennas | no marker | pass | pass | sign-off drc, lvs, antenna (DRC without the kit's extra rules and density) |
