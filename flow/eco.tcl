@@ -153,7 +153,121 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
-foreach inst $locked {
+
+# Other nets' wires over the room stay where they are, so a new cell must not
+# stand under their Metal1, nor have a pin without a via place clear of their
+# Metal2. A via place lies this far inside the pin (half a cut and the Metal1
+# enclosure) and this far from other Metal2 (spacing and half a via pad).
+# A cell that fails gets a placement blockage on its site, and the
+# legalizer moves it on while the cells that pass are locked.
+set inset     [expr {round(0.105 * $dbu)}]
+set clearance [expr {round(0.31 * $dbu)}]
+proc overlaps {a b margin} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  expr {$ax0 < $bx1 + $margin && $bx0 < $ax1 + $margin && $ay0 < $by1 + $margin && $by0 < $ay1 + $margin}
+}
+
+proc shape_via {shape} {
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} {
+    set via [$shape getVia]
+  }
+  return $via
+}
+
+set touched_names [lmap net $touched {$net getName}]
+set metal1 {}
+set metal2 {}
+set shape [odb::new_dbShape]
+set shapes [odb::new_dbWireShapeItr]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net getName] in $touched_names} continue
+  set box [$wire getBBox]
+  if {$box eq "NULL"} continue
+  if {[$box xMax] < $room_x0 || [$box xMin] > $room_x1 || [$box yMax] < $room_y0 || [$box yMin] > $room_y1} continue
+  odb::dbWireShapeItr_begin $shapes $wire
+  while {[odb::dbWireShapeItr_next $shapes $shape]} {
+    if {[$shape isVia]} {
+      set via [shape_via $shape]
+      set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+    } else {
+      set layers [list [[$shape getTechLayer] getName]]
+    }
+    set rect [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    if {![overlaps $rect [list $room_x0 $room_y0 $room_x1 $room_y1] $clearance]} continue
+    if {"Metal1" in $layers} {
+      lappend metal1 $rect
+    }
+    if {"Metal2" in $layers} {
+      lappend metal2 $rect
+    }
+  }
+}
+puts "eco: [llength $metal1] Metal1 and [llength $metal2] Metal2 shapes of other nets in the ECO room"
+
+proc shut_in {inst metal1 metal2 inset clearance} {
+  set box [$inst getBBox]
+  set cell [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  foreach rect $metal1 {
+    if {[overlaps $cell $rect $clearance]} {
+      return 1
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    set pin [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+    set open [list [list [expr {min($middle, [$box xMin] + $inset)}] [expr {max($middle, [$box xMax] - $inset)}]]]
+    foreach rect $metal2 {
+      if {![overlaps $pin $rect $clearance]} continue
+      set left [expr {[lindex $rect 0] - $clearance}]
+      set right [expr {[lindex $rect 2] + $clearance}]
+      set rest {}
+      foreach span $open {
+        lassign $span x0 x1
+        if {$x0 < $left} {
+          lappend rest [list $x0 [expr {min($x1, $left)}]]
+        }
+        if {$x1 > $right} {
+          lappend rest [list [expr {max($x0, $right)}] $x1]
+        }
+      }
+      set open $rest
+    }
+    if {[llength $open] == 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set blockages {}
+for {set round 1} {1} {incr round} {
+  set moved {}
+  foreach inst $created {
+    if {[shut_in $inst $metal1 $metal2 $inset $clearance]} {
+      set box [$inst getBBox]
+      lappend blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend moved [$inst getName]
+      $inst setPlacementStatus PLACED
+    } else {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  puts "eco: placement round $round, [llength $moved] cells under other nets' wires"
+  if {[llength $moved] == 0} break
+  if {$round == 20} {
+    error "eco: cells still under other nets' wires after 20 rounds: $moved"
+  }
+  detailed_placement
+}
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
+foreach inst [concat $locked $created] {
   $inst setPlacementStatus PLACED
 }
 foreach inst $created {
@@ -173,6 +287,48 @@ foreach net $touched {
 }
 tee -variable route_log {global_route -end_incremental -verbose}
 check_overflow $route_log
+
+# The router moves wires of routed nets to make way for new ones, clock nets
+# included, whatever their wire type or dont_touch. Every other net is
+# therefore made special for the detailed route, with its wire shapes copied
+# into special wires, and its own wire is set aside and put back afterwards
+# unchanged.
+set routed {}
+foreach net $touched {
+  dict set routed [$net getName] $net
+}
+foreach inst $created {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set routed [$net getName] $net
+    }
+  }
+}
+puts "eco: [dict size $routed] nets to route"
+
+set held {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $routed [$net getName]]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set swire [odb::dbSWire_create $net ROUTED]
+  odb::dbWireShapeItr_begin $shapes $wire
+  while {[odb::dbWireShapeItr_next $shapes $shape]} {
+    if {[$shape isVia]} {
+      set via [shape_via $shape]
+      set box [$via getBBox]
+      odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
+    } else {
+      odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+    }
+  }
+  $wire detach
+  $net setSpecial
+  lappend held $net $wire $swire
+}
+puts "eco: [expr {[llength $held] / 3}] routed nets held as special wires"
+
 detailed_route -output_drc $final/drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer $top_signal_layer -verbose 1
 
@@ -183,6 +339,13 @@ if {[check_antennas] > 0} {
   repair_antennas $antenna_diode -ratio_margin $antenna_margin
   detailed_route -output_drc $final/drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
     -top_routing_layer $top_signal_layer -verbose 1
+}
+
+# held wires back
+foreach {net wire swire} $held {
+  odb::dbSWire_destroy $swire
+  $net clearSpecial
+  $wire attach $net
 }
 check_antennas -report_file $final/antenna.rpt
 
