@@ -71,8 +71,15 @@ endif
 eco-equiv: eco-synth eco-final
 	$(MAKE) eco-equiv-proof RTL_DIR=$(ECO_RTL) BUILD=$(ECO_BUILD)
 
+# supply and clock wiring of the ECO layout against the base layout
+.PHONY: eco-wiring-check
+eco-wiring-check: eco-final
+	python3 flow/eco_wiring_check.py $(ECO_BASE)/final/$(DESIGN).def $(ECO_FINAL_DEF) \
+	  --liberty $(firstword $(SYNTH_LIBS)) --sdc $(SDC_FUNC) --sdc $(SDC_SHIFT) \
+	  > $(ECO_FINAL)/wiring_check.log; status=$$?; cat $(ECO_FINAL)/wiring_check.log; exit $$status
+
 # own checks on the ECO layout
-eco-own-checks: eco-final
+eco-own-checks: eco-final eco-wiring-check
 	CHECK_DEF=$(ECO_FINAL_DEF) $(call run_openroad,flow/check_floorplan.tcl,$(ECO_FINAL)/check_floorplan.log)
 	@grep -E "^(FAIL|floorplan check|utilization|eco room|chain)" $(ECO_FINAL)/check_floorplan.log
 	BUILD=$(ECO_BUILD) CLOCK_CORNER=slow $(call run_openroad,flow/clock_report.tcl,$(ECO_FINAL)/clock_slow.log)
