@@ -10,12 +10,24 @@ gds = "build/gardant_rx-eco/final/gardant_rx.gds"
 [frozen]
 start = "build/gardant_rx/final/gardant_rx.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+# The base DEF has special wiring on Metal1 to Metal5 and TopMetal1, with vias
+# up to TopVia1, and signal wiring on Metal1 to Metal5 with vias up to Via4.
+# TopMetal1 and TopVia1 therefore carry the grid alone. The grid's Metal1 to
+# Metal5 shapes share their layers with signals and are held by the ECO's own
+# wiring check instead.
+layers = ["TopMetal1", "TopVia1"]
 reason = "the ECO adds the rounding logic in the free strip under the channel store and changes no placed cell"
 
 # at most 150 cells added or moved
 [[goal]]
 figure = "cells_added"
 max = 150
+
+# The patch routes its 47 new nets and the 17 estimate nets whose pins
+# changed, and no other net.
+[[goal]]
+figure = "nets_rerouted"
+max = 64
 
 # Committed hand-off views against those of make eco-handoff. The netlist is
 # compressed the same way on both sides, so it must match byte for byte.
