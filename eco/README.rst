@@ -81,8 +81,9 @@ Layout
 The ECO is made on the base revision's final database. Macros, pins, power
 grid, clock tree and every placed cell stay where they are. The rounding
 logic is added as a block of 47 cells in the ECO room, the strip of three
-rows under the channel store's write-data pins, and only the wires that
-reach it are routed again.
+rows under the channel store's write-data pins. Only the ECO's own nets are
+routed, which are the block's 47 new nets and the 17 estimate nets whose
+pins changed. Every other wire stays exactly as the base flow left it.
 
 In the base netlist each narrowing register (``narrowed[k]`` and
 ``dropped``) takes D from an ``o21ai`` load mux, which holds the register's
@@ -108,25 +109,29 @@ patch block instead of the mux.
 
 The layout targets are:
 
-=======================  ====================================================
-command                  what it does
-=======================  ====================================================
-``make eco-synth``       synthesizes the patched RTL with the base script and
-                         settings into ``build/gardant_rx-eco/synth/``, the
-                         netlist that sign-off's equivalence check takes
-``make eco-patch``       writes the patch block ``narrow_patch.sv`` from the
-                         patched ``est_narrow.sv`` (``flow/eco_patch.py``)
-                         and synthesizes it with the same script, within a
-                         3.0 ns budget, into ``build/gardant_rx-eco/patch/``
-``make eco-final``       runs ``flow/eco.tcl`` on the base final database
-                         and merges the GDS, into
-                         ``build/gardant_rx-eco/final/``
-``make eco-equiv``       the two equivalence proofs of ``make equiv``, with
-                         the patched RTL, its synthesized netlist and the ECO's
-                         final netlist
-``make eco-own-checks``  floorplan check, core-clock insertion delay at both
-                         corners and the scan flush on the ECO layout
-=======================  ====================================================
+==========================  ====================================================
+command                     what it does
+==========================  ====================================================
+``make eco-synth``          synthesizes the patched RTL with the base script and
+                            settings into ``build/gardant_rx-eco/synth/``, the
+                            netlist that sign-off's equivalence check takes
+``make eco-patch``          writes the patch block ``narrow_patch.sv`` from the
+                            patched ``est_narrow.sv`` (``flow/eco_patch.py``)
+                            and synthesizes it with the same script, within a
+                            3.0 ns budget, into ``build/gardant_rx-eco/patch/``
+``make eco-final``          runs ``flow/eco.tcl`` on the base final database
+                            and merges the GDS, into
+                            ``build/gardant_rx-eco/final/``
+``make eco-equiv``          the two equivalence proofs of ``make equiv``, with
+                            the patched RTL, its synthesized netlist and the
+                            ECO's final netlist
+``make eco-wiring-check``   compares the supply and clock wiring of the ECO's
+                            DEF with that of the base
+                            (``flow/eco_wiring_check.py``)
+``make eco-own-checks``     the wiring check, floorplan check, core-clock
+                            insertion delay at both corners and the scan flush
+                            on the ECO layout
+==========================  ====================================================
 
 Sign-off of the ECO reads the netlist of ``make eco-synth`` and the DEF and
 GDS of ``make eco-final``, so both must run before the sign-off command
@@ -140,14 +145,34 @@ room (2,433 of them), adds the patch block's cells and nets under the prefix
 ``u_est.u_narrow.u_round.``, and moves the 17 mux inputs to the block's
 outputs. Every new cell starts in the room at the mean x of the 17 mux
 inputs, and the legalizer spreads them over the room's free sites while all
-other cells, fill included, are locked. The script stops if a cell lands
-outside the room. The wires of the 17 estimate nets are destroyed, and an
-incremental global route and a detailed route connect the new and changed
-nets. Antennas are checked and would be repaired before the room is filled
-again. The script then writes the database, DEF, netlist and SPEF and
-reports timing at both corners on the extracted wires, with
-``patch_setup.rpt`` and ``patch_hold.rpt`` for the paths through the block.
-The stage takes about a minute.
+other cells, fill included, are locked.
+
+The base layout runs signal wires across the room, mostly Metal2 wires that
+go up to the channel store's pins (424 Metal2 and 20 Metal1 shapes in the
+room). These wires are not moved, so a new cell must not stand where they
+shut in one of its pins. A cell counts as shut in when a Metal1 wire of
+another net comes within 0.31 um of it, or when a pin has no place for a via
+that lies 0.105 um inside the pin (half a cut and the Metal1 enclosure) and
+0.31 um from another net's Metal2 (the spacing and half a via pad). Such a
+cell gets a temporary placement blockage on its site, the cells that pass
+are locked, and the legalizer moves it to the next free site. This repeats
+until no cell is shut in (eight rounds, 29 cells in the first). The script
+stops if a cell lands outside the room.
+
+The wires of the 17 estimate nets are destroyed, and an incremental global
+route finds guides for the 64 nets of the ECO. Left to itself, the detailed
+router moves the wires of routed neighbours to make way, and neither wire
+type FIXED nor ``dont_touch`` stops it. Every other routed net (109,126 of
+them) is therefore made a special net for the detailed route, its wire
+shapes are copied into special wires, which the router treats as fixed
+metal, and its own wire is detached. After the route, and after an antenna
+repair if one were needed, the special wires are deleted and each net gets
+its own wire back, so its wiring is the base wiring to the last point.
+Antennas are then checked on the whole design and the room is filled again.
+The script writes the database, DEF, netlist and SPEF and reports timing at
+both corners on the extracted wires, with ``patch_setup.rpt`` and
+``patch_hold.rpt`` for the paths through the block. The stage takes about a
+minute and a half, and two runs gave the same DEF byte for byte.
 
 The patch block holds these cells (433.6 um2):
 
@@ -162,54 +187,94 @@ cell                                                                   count
 ``a21o_1``, ``nand2_1``, ``nor2b_1``, ``or2_1``, ``buf_1``, ``tiehi``  1 each
 =====================================================================  ======
 
-The cells stand in all three rows of the room at x 2,739 to 2,781 um (core
-coordinates), about 140 um north of the muxes. The legalizer moved no cell
-more than 22 um.
+The cells stand in all three rows of the room at x 2,876 to 2,983 um (die
+coordinates). Without the rounds above they would fill the rows at x 2,904
+to 2,945 um, as in release 1.0, and the rounds moved no cell more than
+30 um.
 
 Layout results
 ~~~~~~~~~~~~~~
 
-The figures come from ``make eco-final eco-equiv eco-own-checks`` and from
-``signoff run signoff/gardant_rx.toml -D variant=eco -D name_suffix=-eco
---only frozen,equiv,placement,routing,antenna,slack,electrical``. The base
-column gives the base flow's own reports and, for sign-off, the run of
-runs/signoff_gated.rst.
+Release 1.0 routed the ECO's nets with every other wire open to the router,
+which moved 21 neighbours to make way. None of them was a clock or supply
+net, but nothing held them, and the ``[frozen]`` table did not look at
+wiring. The stage now holds every net outside the ECO, and
+``signoff/gardant_rx.eco.toml`` freezes TopMetal1 and TopVia1, which carry
+the grid alone, and bounds the rerouted nets at 64 with a goal.
+
+The figures come from ``make eco-final eco-own-checks``, the stage's own
+reports and ``signoff run signoff/gardant_rx.toml -D variant=eco -D
+name_suffix=-eco --only frozen,goals,routing,antenna,placement,bench``. The
+1.0 column is the ECO build of release 1.0. The wiring check and sign-off's
+frozen, goals and routing checks were run on it again, and its other
+figures come from its own reports and the release run.
 
 =========================================  ===============  ===============
-figure                                     base             ECO
+figure                                     release 1.0      now
 =========================================  ===============  ===============
-cells added, removed, moved, resized                        47, 0, 0, 0
-nets rerouted                                               91
-free area of the ECO room                  8,821 um2        8,388 um2
+cells added, removed, moved, resized       47, 0, 0, 0      47, 0, 0, 0
+nets rerouted (sign-off)                   85               64
+neighbours rewired without a pin change    21               0
+clock nets with changed wiring (of 2,065)  0                0
+supply wiring (VDD, VSS)                   unchanged        unchanged
 router markers after fill                  0                0
 antenna violations                         0                0
-setup slack, slow (flow, extracted)        0.484 ns         0.485 ns
-hold slack, fast (flow, extracted)         0.088 ns         0.088 ns
-setup slack, sign-off func slow            0.390 ns         0.392 ns
-hold slack, sign-off func fast             0.085 ns         0.085 ns
-worst setup slack through the patch block                   3.05 ns
-worst hold slack through the patch block                    0.57 ns
-core-clock insertion delay, slow and fast  2.054, 0.930 ns  2.054, 0.930 ns
+free area of the ECO room                  8,388 um2        8,388 um2
+wire length (um)                           6,850,140        6,851,528
+setup slack, slow (flow, extracted)        1.092 ns         1.092 ns
+hold slack, fast (flow, extracted)         0.060 ns         0.060 ns
+worst setup slack through the patch block  2.69 ns          1.69 ns
+worst hold slack through the patch block   0.53 ns          0.53 ns
+core-clock insertion delay, slow and fast  2.583, 1.111 ns  2.583, 1.111 ns
 scan flush                                 pass             pass
 =========================================  ===============  ===============
 
-A comparison of the two DEF files finds 47 new nets and 45 changed ones,
-which are the 17 estimate nets and 28 neighbours that the router moved to
-make way. The router started with 102 markers around the new wires and had
-none left after its fifth iteration. Both equivalence proofs of ``make
-eco-equiv`` end EQUIVALENT, and sign-off's frozen, equiv, placement,
-routing, antenna, slack and electrical checks pass. The ``[frozen]`` table
-needs no exception, because sign-off does not count fill cells as removed or
-added.
+The patch block now spreads over 107 um of the room instead of 41 um, so its
+nets are longer. The stages of its carry chain into ``narrowed[7]`` drive
+0.016 to 0.042 pF where they drove 0.012 to 0.038 pF, and the worst setup
+slack through the block falls by 1.0 ns to 1.69 ns at the slow corner. The
+design's worst setup and hold slacks are unchanged. The ECO's netlist is the same file byte for byte as that of
+release 1.0, so the equivalence proofs of that release hold for it. The
+``[frozen]`` table needs no exception, because sign-off does not count fill
+cells as removed or added.
+runs/eco_wiring.rst has the record of this change.
 
-The proofs were also seen to fail. With the block's outputs for bits 3 and 4
-swapped at the two muxes, the layout proof ends NOT-EQUIVALENT and names
-``narrowed[3]`` and ``narrowed[4]``. The base final netlist against the ECO's
-synthesized netlist differs at exactly the 17 narrowing registers. A patch
-netlist without the driver of ``narrowed_n[3]`` stops ``flow/eco.tcl``
-before any change (``the patch does not drive narrowed_n[3]``), and
-``flow/eco_patch.py`` refuses an ``est_narrow.sv`` whose registers no longer
-load on ``load`` alone.
+The proofs of release 1.0 were also seen to fail. With the block's outputs
+for bits 3 and 4 swapped at the two muxes, the layout proof ends
+NOT-EQUIVALENT and names ``narrowed[3]`` and ``narrowed[4]``. The base final
+netlist against the ECO's synthesized netlist differs at exactly the 17
+narrowing registers. A patch netlist without the driver of
+``narrowed_n[3]`` stops ``flow/eco.tcl`` before any change (``the patch
+does not drive narrowed_n[3]``), and ``flow/eco_patch.py`` refuses an
+``est_narrow.sv`` whose registers no longer load on ``load`` alone.
+
+Supply and clock wiring
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-wiring-check`` reads the base and ECO DEF files. It takes the
+supply nets from the special nets of use POWER or GROUND, and the clock
+nets from the nets of use CLOCK together with those traced from the clock
+ports of the constraints through buffers, inverters and clock gates, which
+it finds by their function in the Liberty file. Every supply net's special
+wiring and every clock net's wiring must be the same set of DEF statements
+in both files, and any difference fails the check with the net's name and
+the first statements that differ. It also lists every other net whose
+wiring changed without a change of its pins. On the ECO layout it prints::
+
+    supply nets: VDD, VSS, 155489 special wiring statements
+    clock nets: 2065 (2065 by use, 2065 traced from clk_core, pclk)
+    signal nets: 47 new, 17 with changed pins (17 rewired), 0 others rewired
+    eco wiring check: PASS, supply and clock wiring as in the base layout
+
+On a copy of that DEF with one Metal4 segment of ``clknet_leaf_12_clk_core``
+moved by one track (480 nm) it fails::
+
+    clock net clknet_leaf_12_clk_core: 1 statements gone, 1 new
+      base: Metal4 ( 2729040 153930 ) ( * 216085 )
+      eco:  Metal4 ( 2729520 153930 ) ( * 216085 )
+    eco wiring check: FAIL
+
+and a VDD stripe moved by 420 nm fails it the same way.
 
 ``make signoff`` runs the ECO's own checks and its whole sign-off after
 those of the base. The figures of that run, DRC, LVS, IR drop, power,

@@ -32,10 +32,13 @@ record (base)          d2ddb26    sign-off        +1.232    0.00       +0.063   
 record (ECO)           d2ddb26    sign-off, ECO   +1.232    0.00       +0.063      0         0          3.999 with macros
 release (base)         3ab5d32    release         +1.232    0.00       +0.063      0         0          3.999 with macros
 release (ECO)          3ab5d32    release, ECO    +1.232    0.00       +0.063      0         0          3.999 with macros
+eco_wiring             aae58f7    ECO layout      +1.092    0.00       +0.060      0         0 router   3.999 with macros
 =====================  =========  ==============  ========  =========  ==========  ========  =========  ==================
 
 The rows of 1472da0, e3c8c49, d2ddb26 and 3ab5d32 are recorded in
 runs/closure.rst (section Sign-off runs) and runs/release.rst; the release
 run of 1.0 is that of 3ab5d32; "1 routing" is the one Metal1 spacing
 marker of sign-off's routing check, and the area is the cell area of the
-sign-off placement check plus the macros.
+sign-off placement check plus the macros. The eco_wiring row gives the ECO
+stage's own figures on its extracted wires, with its sign-off checks in
+runs/eco_wiring.rst.
