@@ -329,16 +329,14 @@ foreach net [$block getNets] {
 }
 puts "eco: [expr {[llength $held] / 3}] routed nets held as special wires"
 
-detailed_route -output_drc $final/drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer $top_signal_layer -verbose 1
+route_detailed $final/drc.rpt
 
 # antennas
 # The router cures most faults itself. Diodes from a repair would stand
 # beside their pins, outside the room, and count as added cells.
 if {[check_antennas] > 0} {
   repair_antennas $antenna_diode -ratio_margin $antenna_margin
-  detailed_route -output_drc $final/drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer $top_signal_layer -verbose 1
+  route_detailed $final/drc.rpt
 }
 
 # held wires back
@@ -377,6 +375,7 @@ write_spef $final/$design.spef
 read_corner_spef $final/$design.spef
 
 report_stage_slacks $final/timing.rpt
+check_shift_mode
 report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} > $final/setup_paths.rpt
 report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -sort_by_slack > $final/hold_paths.rpt
 report_checks -path_delay max -through [get_pins $prefix*/*] -format end -group_path_count 40 > $final/patch_setup.rpt
