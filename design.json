@@ -72,15 +72,15 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=channels",
+      "+test=channels +verilator+rand+reset+2 +verilator+seed+9 +start_reset=together",
       "+test=ready",
-      "+test=ready +seed=2",
-      "+test=overrun",
-      "+test=stores",
-      "+test=apb",
+      "+test=ready +seed=2 +verilator+rand+reset+2 +verilator+seed+4 +start_reset=together",
+      "+test=overrun +verilator+rand+reset+2 +verilator+seed+23 +start_reset=together",
+      "+test=stores +verilator+rand+reset+2 +verilator+seed+6 +start_reset=together",
+      "+test=apb +verilator+rand+reset+1 +start_reset=core_first",
       "+test=align",
-      "+test=resets",
-      "+test=resets +seed=2",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+3 +start_reset=together",
+      "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+16 +start_reset=core_first",
       "+test=testmode",
       "+test=timing"
     ]
