@@ -111,15 +111,12 @@ Known weaknesses:
   sign-off does.
 - Three mutant survivors have no test that fails on them; tb/README.rst
   gives the reasons.
-- Started from non-zero register values, which sign-off's runs do not use,
-  the testbench stops at time 0 on a detector assertion whose guard is a
-  register itself (all ones, and random seed 4), and at random seed 3 four
-  of its twelve runs read register-file values that the reset did not
-  clear: those flip-flops sit behind closed clock gates and are written to
-  reset on a falling edge that the reset synchronizer's output, starting at
-  0, never makes. Both are of the simulation model; the kit's flip-flops
-  reset on the level. The probe runs are in tb/README.rst (section Start
-  from non-zero register values).
+- Seven of the twelve testbench runs start from random or all-ones register
+  values, with first resets of minimum length (tb/README.rst, section Start
+  from non-zero register values). A core clocked from such values before its
+  first reset still stops on two simulation-only assertions, in the slot
+  buffer and the burst queue, which lack the detector's guard, so no sign-off
+  run does that.
 - The idle-power windows come from the workload's feed of one sample a
   cycle only, and power is measured at the typical corner only.
 - The SRAMs' BIST ports are tied off, so no chip-level memory test reaches
