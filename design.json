@@ -76,7 +76,7 @@
       "+test=ready",
       "+test=ready +seed=2 +verilator+rand+reset+2 +verilator+seed+4 +start_reset=together",
       "+test=overrun +verilator+rand+reset+2 +verilator+seed+23 +start_reset=together",
-      "+test=stores +verilator+rand+reset+2 +verilator+seed+6 +start_reset=together",
+      "+test=stores +verilator+rand+reset+2 +verilator+seed+6 +start_reset=apb_first",
       "+test=apb +verilator+rand+reset+1 +start_reset=core_first",
       "+test=align",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+3 +start_reset=together",

@@ -25,6 +25,16 @@ module sb_slot_buffer
   // A read takes the macro and a write in the same cycle waits here one
   // cycle. Reads never come in two consecutive cycles and samples of one
   // carrier are two cycles apart, so the holding register is free again in time.
+  // The check waits for a first reset, because from a random start rst_n
+  // can read "out of reset" before the reset has acted. Simulation only.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
@@ -35,8 +45,10 @@ module sb_slot_buffer
         hold_valid <= 1'b0;
       end
 
-      held_write_free : assert (!hold_valid || (!rd_valid && !wr_valid))
-        else $error("slot buffer access while a write is held");
+      if (reset_seen) begin
+        held_write_free : assert (!hold_valid || (!rd_valid && !wr_valid))
+          else $error("slot buffer access while a write is held");
+      end
     end
   end
 

@@ -32,6 +32,16 @@ module sch_burst_queue (
     end
   end
 
+  // The checks wait for a first reset, because from a random start rst_n
+  // can read "out of reset" before the reset has acted. Simulation only.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_index <= '0;
@@ -51,10 +61,12 @@ module sch_burst_queue (
       end
 
       // one entry for each of the sixteen halves
-      no_overflow : assert (!push || pop || count < 5'd16)
-        else $error("burst queue overflow");
-      no_underflow : assert (!pop || count != 5'd0)
-        else $error("burst queue underflow");
+      if (reset_seen) begin
+        no_overflow : assert (!push || pop || count < 5'd16)
+          else $error("burst queue overflow");
+        no_underflow : assert (!pop || count != 5'd0)
+          else $error("burst queue underflow");
+      end
     end
   end
 
