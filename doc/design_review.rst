@@ -6,7 +6,8 @@ passes, one over ordinary operation, one over limits, errors and mode changes
 and one over the budgets, and each fault was reported only with a case that
 fails. A later pass over the plan found cases 16 to 20, and a reading of
 the layout records as a hand-off reader would read them found cases 21 to
-25. Every
+25, and a reading of release 1.0 as a chip team reads a block before it
+accepts the hand-off found cases 26 to 30. Every
 case now has a fix in the specification (doc/specification.rst) or a written
 reason for none, and a test or run that covers it. Bench runs are named by
 their plusargs.
@@ -241,3 +242,62 @@ their plusargs.
      - The target density is the cells' share of the free rows plus 0.06
        (Regions).
      - runs/closure.rst, layout picture
+   * - 26
+     - Nothing showed that the functional ECO left the power grid and the
+       clock wiring alone. Its ``[frozen]`` table held no wiring layer, and
+       its full detailed route moved 21 neighbouring nets beside the 64 it
+       had to route (85 rerouted in all); a clock or grid wire among them
+       would have passed every check.
+     - high
+     - The ECO routes only its own 64 nets, with every other routed net held
+       as special wiring during the route and given its own wire back after
+       it. ``[frozen]`` freezes TopMetal1 and TopVia1, which carry only the
+       grid, a goal bounds ``nets_rerouted`` at 64, and an own check compares
+       every supply and clock net's wiring with the base (eco/README.rst).
+     - runs/eco_wiring.rst and runs/release_1_0_1.rst: sign-off frozen and
+       goals, ``make eco-wiring-check`` (seen to fail on a moved clock
+       segment)
+   * - 27
+     - A routing marker of sign-off at one clock leaf ``buf_4`` was removed by
+       swapping that instance to ``buf_2`` by name after repair. Every
+       ``buf_4`` output has the same pin, so a rebuild could hit another.
+     - medium
+     - The marker comes from a via in the notch of ``buf_4``'s C-shaped
+       output pin and its Metal1 patches, which OpenROAD's checker reports
+       near tile edges. The tree builder no longer uses ``buf_4``, every
+       ``buf_4`` notch is blocked on Metal1 during detailed routing, and the
+       swap by name is gone.
+     - runs/routing_marker.rst; sign-off routing of the rebuilt base and
+       ECO (runs/release_1_0_1.rst)
+   * - 28
+     - The layout read the functional constraints and edited them (a
+       ``scan_en`` budget unlike the shift mode's, setup and hold cut both
+       ways through ``scan_en``, the resets' hold exemption lifted), never
+       saw the reset bypass of test mode, and wrote the timing models from
+       the edited set.
+     - medium
+     - From the clock tree on, the layout times both committed modes at
+       both corners as four scenes, with no edit, and stops on any shift
+       miss after each repair. The models are written from ``func.sdc`` as
+       committed less the boundary drive and load (Timing in the layout).
+     - shift-mode setup, hold, recovery and removal at each stage and at
+       sign-off (runs/release_1_0_1.rst); integration notes, section
+       Hand-off views
+   * - 29
+     - From a random start state the testbench stopped at time 0 on
+       assertions guarded by registers, and at seed 3 four runs read
+       register values that the reset never cleared, because flops behind
+       closed clock gates saw no reset event.
+     - medium
+     - Every clock gate opens while the core is in reset, and the
+       simulation-only checks wait for a first reset. Seven runs start from
+       random values or all ones, with both resets at their minimum length
+       alone and together (Modes).
+     - ``+test=resets`` and six more runs with ``+verilator+rand+reset``
+       (tb/README.rst, section Start from non-zero register values)
+   * - 30
+     - The release GDS was never checked with the kit's extra DRC rules.
+     - low
+     - One sign-off DRC run with the extra rules on each revision's release
+       GDS (``-D decks=extra``, ``make drc-extra``).
+     - runs/release_1_0_1.rst, section Extra DRC rules
