@@ -11,8 +11,8 @@ the function, floorplan and clocking in the Gardant-RX specification.
 
 Two revisions ship with the same outline, pins, power grid and clock tree.
 The section Revisions says which one to take. Every figure on this page
-comes from the release run of commit 3ab5d32, which is
-described in the Gardant-RX 1.0 release notes. The last column of each table
+comes from the release run of commit 1d1867e, which is
+described in the Gardant-RX 1.0.1 release notes. The last column of each table
 names the report that gives the figure. "Sign-off" means the ``report.json``
 of that revision's sign-off run (``build/signoff/gardant_rx/`` and
 ``build/signoff/gardant_rx-eco/``), and the views check is
@@ -98,11 +98,11 @@ ports are kept close to the mean arrival:
 =======================================  =====================  =====================  ==========================
 figure                                   base                   ECO                    source
 =======================================  =====================  =====================  ==========================
-port registers on clk_core and pclk      252 and 83             252 and 83             sign-off clocks,
+port registers on clk_core and pclk      252 and 84             252 and 84             sign-off clocks,
                                                                                        ``port_skew/func/*`` items
-port skew, clk_core at slow (limit       0.082 ns               0.082 ns               sign-off item ``port_skew/func/slow_1p08V_125C/clk_core``
+port skew, clk_core at slow (limit       0.077 ns               0.077 ns               sign-off item ``port_skew/func/slow_1p08V_125C/clk_core``
 0.5 ns)
-port-register spread, clk_core at slow   0.142 ns               0.142 ns               ``make own-checks``,
+port-register spread, clk_core at slow   0.126 ns               0.126 ns               ``make own-checks``,
                                                                                        ``port registers`` line
 =======================================  =====================  =====================  ==========================
 
@@ -124,17 +124,17 @@ inside the block is held to 3.0 ns at the slow corner:
 ===============================================  =====================  =====================  ===================================
 insertion delay                                  base                   ECO                    source
 ===============================================  =====================  =====================  ===================================
-``clk_core``, latest sink, slow                  2.583 ns               2.583 ns               ``make own-checks``, ``clock_slow.log``
-``clk_core``, latest sink, fast                  1.111 ns               1.111 ns               ``make own-checks``, ``clock_fast.log``
-``clk_core``, mean at the registers, slow        2.313 ns               2.313 ns               sign-off
+``clk_core``, latest sink, slow                  2.574 ns               2.574 ns               ``make own-checks``, ``clock_slow.log``
+``clk_core``, latest sink, fast                  1.098 ns               1.098 ns               ``make own-checks``, ``clock_fast.log``
+``clk_core``, mean at the registers, slow        2.297 ns               2.297 ns               sign-off
                                                                                                ``clock_arrival_clk_core_func_slow_1p08V_125C_ns``
-``clk_core``, mean at the registers, fast        0.978 ns               0.978 ns               sign-off
+``clk_core``, mean at the registers, fast        0.994 ns               0.994 ns               sign-off
                                                                                                ``clock_arrival_clk_core_func_fast_1p32V_m40C_ns``
-``pclk``, mean at the registers, slow            0.607 ns               0.607 ns               sign-off
+``pclk``, mean at the registers, slow            0.603 ns               0.603 ns               sign-off
                                                                                                ``clock_arrival_pclk_func_slow_1p08V_125C_ns``
-``pclk``, mean at the registers, fast            0.260 ns               0.260 ns               sign-off
+``pclk``, mean at the registers, fast            0.261 ns               0.261 ns               sign-off
                                                                                                ``clock_arrival_pclk_func_fast_1p32V_m40C_ns``
-``clk_core`` tree path of the models             2.415, 1.064 ns        2.415, 1.064 ns        views check,
+``clk_core`` tree path of the models             2.449, 1.064 ns        2.449, 1.064 ns        views check,
                                                                                                ``clk_core max_clock_tree_path``
 ===============================================  =====================  =====================  ===================================
 
@@ -197,10 +197,10 @@ figure                                             base                   ECO   
 =================================================  =====================  =====================  ================================
 stripe pitch of each net, stripe width             50.4 um, 2.2 um        50.4 um, 2.2 um        LEF view, ``PIN VDD`` and
                                                                                                  ``PIN VSS``
-static drop at a 100 um strap pitch, VDD           0.074417%              0.074417%              sign-off ir, item ``drop/VDD``
+static drop at a 100 um strap pitch, VDD           0.0615%                0.0615%                sign-off ir, item ``drop/VDD``
 (limit 3%)
-static drop at a 100 um strap pitch, VSS           0.071917%              0.071917%              sign-off ir, item ``drop/VSS``
-supply current at full load, typical (1.20 V)      65.5 mA                65.6 mA                sign-off ``power_mw`` / 1.20 V
+static drop at a 100 um strap pitch, VSS           0.059167%              0.059167%              sign-off ir, item ``drop/VSS``
+supply current at full load, typical (1.20 V)      68.2 mA                68.3 mA                sign-off ``power_mw`` / 1.20 V
 =================================================  =====================  =====================  ================================
 
 Full-load and idle power are given in the section Idle and full-load power. The supply current is
@@ -292,11 +292,11 @@ out, and sign-off gives the whole block.
 ===================================================  =====================  =====================  ====================================
 figure                                               base                   ECO                    source
 ===================================================  =====================  =====================  ====================================
-whole block at full load, typical                    78.62 mW               78.67 mW               sign-off ``power_mw``
+whole block at full load, typical                    81.88 mW               81.93 mW               sign-off ``power_mw``
 SRAMs at full load, typical                          6.33 mW                6.33 mW                sign-off ``macro_power_mw``
-standard cells at full load, typical                 72.547 mW              72.547 mW              ``make idle-power``, ``load_mw``
-standard cells in idle, typical                      8.144 mW               8.144 mW               ``make idle-power``, ``idle_mw``
-idle against full load (limit 15%)                   11.23%                 11.23%                 ``make idle-power``, ``ratio_pct``
+standard cells at full load, typical                 75.833 mW              75.835 mW              ``make idle-power``, ``load_mw``
+standard cells in idle, typical                      7.944 mW               7.944 mW               ``make idle-power``, ``idle_mw``
+idle against full load (limit 15%)                   10.48%                 10.48%                 ``make idle-power``, ``ratio_pct``
 ===================================================  =====================  =====================  ====================================
 
 The ECO's idle figures come from ``make eco-idle-power``. Both windows come

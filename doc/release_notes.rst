@@ -1,25 +1,44 @@
-Gardant-RX 1.0 release notes
-============================
+Gardant-RX 1.0.1 release notes
+==============================
 
-Release 1.0 hands two revisions of ``gardant_rx`` to chip integration: the
+Release 1.0.1 hands two revisions of ``gardant_rx`` to chip integration: the
 base revision and its functional ECO, which rounds channel estimates to
 nearest with saturation in the channel-store write-back where the base
 truncates them (eco/README.rst). They share outline, pins, power grid and
 clock tree. How to place, connect, time and test the block is in the
 Gardant-RX integration notes.
 
-The release commit is 3ab5d32. Every figure below comes
-from one release run on a clean clone of that commit with an empty home
-folder::
+The release commit is 1d1867e. Every figure below comes from one release
+run on a clean clone of that commit with an empty home folder::
 
     make release THREADS=8
 
 It rebuilt both revisions from the sources, ran the own checks, built the
 hand-off views, and ran the sign-off command with the release bars on each
 revision, where an open item fails, the ECO's after the base's. It exited
-with 0 after 5,594 s (runs/release.rst). The layout was last changed at
-e3c8c49; an earlier release run of that commit, whose ECO sign-off ran out
-of memory beside another run, is also recorded there.
+with 0 after 5,554 s (runs/release_1_0_1.rst).
+
+Changes from 1.0
+----------------
+
+Release 1.0.1 changes no function, target, limit, floorplan or port. The
+views, netlists and layouts of both revisions differ from 1.0's.
+
+- The functional ECO routes only its own 64 nets with every other wire of
+  the base held, its sign-off freezes the grid-only layers and bounds the
+  rerouted nets at 64, and ``make eco-wiring-check`` compares every supply
+  and clock net's wiring with the base.
+- The clock tree uses no ``buf_4``, and every ``buf_4`` output notch is
+  blocked on Metal1 during detailed routing, in place of a swap of one
+  instance by name.
+- From the clock tree on, the layout times the functional and the shift
+  mode of the committed constraint files at both corners. The timing models
+  are written from ``constraints/func.sdc`` as committed, less the boundary
+  drive and load, so ``scan_en`` has no arc in them (it had in 1.0).
+- Every clock gate is open while the core is in reset (RTL commit 2622beb),
+  and seven testbench runs start from random or all-ones register values
+  with both resets at their minimum length.
+- The kit's extra DRC rules were run on the release GDS (below).
 
 What ships
 ----------
@@ -55,8 +74,8 @@ ECO             SIGNOFF PASS           32 passed              last line of ``sig
 
 Only SIGNOFF PASS is signed off. The own checks of both revisions (floorplan
 and ECO room, insertion delay and port skew, scan flush, four-state reset,
-idle power, and for the ECO its unit test and equivalence proofs) gave
-a pass in every one, in both revisions.
+idle power, and for the ECO its unit test, equivalence proofs and the
+supply and clock wiring check against the base) passed in both revisions.
 
 Targets and figures
 -------------------
@@ -75,14 +94,19 @@ Targets and figures
      - source
    * - core clock setup at slow, 1.08 V, 125 C, 5% OCV, 0.30 ns uncertainty
      - slack >= 0
-     - +1.232 ns
-     - +1.232 ns
+     - +1.296 ns
+     - +1.296 ns
      - sign-off ``setup_slack_ns``
-   * - hold at slow and fast, 50 ps uncertainty
+   * - hold at slow and fast, 50 ps uncertainty, both modes
      - slack >= 0
-     - +0.063 ns
-     - +0.063 ns
+     - +0.062 ns
+     - +0.062 ns
      - sign-off ``hold_slack_ns``
+   * - scan shift at 25 MHz: setup, hold, recovery, removal
+     - slack >= 0
+     - +4.021, +0.062, +21.557, +0.073 ns
+     - the same
+     - sign-off slack, items ``*/shift/*``
    * - APB clock 50 MHz, asynchronous, modes func and shift
      - timed, crossings bounded
      - pass
@@ -100,8 +124,8 @@ Targets and figures
      - ``make scan-flush``, ``make eco-own-checks`` (``FLUSH`` lines)
    * - outline 1.4:1, starting utilization 52%
      - die as frozen
-     - 3,158.4 x 2,264.2 um, 56.8%
-     - 3,158.4 x 2,264.2 um, 56.9%
+     - 3,158.4 x 2,264.2 um, 57.1%
+     - 3,158.4 x 2,264.2 um, 57.1%
      - sign-off ``die_width_um``, ``die_height_um``, ``utilisation_pct``
    * - signals on Metal1 to Metal5, grid on Metal5 and TopMetal1
      - no signal above Metal5
@@ -110,21 +134,21 @@ Targets and figures
      - sign-off routing
    * - static IR drop per rail
      - 3%
-     - VDD 0.074417%, VSS 0.071917%
-     - VDD 0.074417%, VSS 0.071917%
+     - VDD 0.0615%, VSS 0.0592%
+     - VDD 0.0615%, VSS 0.0592%
      - sign-off ``ir_drop_pct``, items ``drop/VDD``, ``drop/VSS``
    * - core-clock insertion delay
      - 3.0 ns at slow
-     - 2.583 ns slow, 1.111 ns fast
-     - 2.583 ns slow, 1.111 ns fast
+     - 2.574 ns slow, 1.098 ns fast
+     - 2.574 ns slow, 1.098 ns fast
      - ``make own-checks``, ``make eco-own-checks`` (``sinks`` lines)
    * - idle standard-cell power
      - 15% of full load
-     - 11.23%
-     - 11.23%
+     - 10.48%
+     - 10.48%
      - ``make idle-power``, ``make eco-idle-power`` (``IDLE_POWER`` line)
-   * - burst throughput
-     - as locked
+   * - burst throughput (2,500 cycles at two ACS units, 4,400 at one; the design has one)
+     - 4,400 cycles
      - 4,228 cycles
      - 4,228 cycles
      - sign-off ``bench_burst_cycles``
@@ -135,14 +159,14 @@ Targets and figures
      - sign-off ``bench_latency_cycles``
    * - size
      - as locked
-     - 89,902 synthesized, 84,183 logic
-     - 89,048 synthesized, 83,227 logic
+     - 89,199 synthesized, 83,347 logic
+     - 89,753 synthesized, 83,801 logic
      - sign-off ``synth_cells``, ``logic_cells``
    * - ECO: macros, pins, grid and clock tree frozen, at most 150 cells added or moved
      - 150 cells
      -
-     - 47 cells added, frozen 6 of 6
-     - sign-off frozen, ``goals:cells_added``
+     - 47 cells added, 0 moved, removed or resized; frozen 8 of 8 with TopMetal1 and TopVia1; 64 nets rerouted (goal at most 64); ``eco wiring check: PASS``
+     - sign-off frozen, ``goals:cells_added``, ``goals:nets_rerouted``, ``make eco-wiring-check``
    * - ECO proved equal to the changed RTL
      -
      -
@@ -153,10 +177,15 @@ Targets and figures
      - pass: drc 3 of 3, lvs 12 of 12, antenna 1 of 1
      - pass: the same
      - sign-off drc, lvs, antenna
+   * - DRC with the kit's extra rules
+     - no marker
+     - main rules and extra parts 1, 2, 3 and 5: 0 markers; parts 0 and 4 did not end
+     - runs/release_1_0_1.rst
+     - ``make drc-extra`` (runs/release_1_0_1.rst)
    * - testbench, coverage, mutants, gate-level simulation
      - as locked
-     - pass: lines 99.7%, branches 99.0%, mutants 96.7% and 90.0%
-     - pass: lines 99.7%, branches 98.9%, mutants 96.7% and 90.0%
+     - pass: lines 99.7%, branches 99.3%, mutants 100% and 90.0%
+     - pass: lines 99.7%, branches 99.2%, mutants 100% and 85.0%
      - sign-off bench, coverage, mutants, gatesim
    * - committed views equal the rebuilt ones
      - Liberty within 1%, others exact
@@ -174,31 +203,31 @@ rebuilt check), so their sums hold for ``views/`` too.
 
 Base revision (``build/gardant_rx/views/checksums.sha256``)::
 
-    2fa49dfd6f645f203e70c58bc6a9b24233011bc3e47807b7615f02fd4361e183  gardant_rx.lef
-    fea37d6c1dddc66b3d2119f8fba296ca15e59cbe19c874915892d14bfb422548  gardant_rx_slow.lib
-    acbe27d727824f0f74a3131dbb1cc2bfeadc2495e9198c4776b6a7906b350f4e  gardant_rx_fast.lib
-    19fdfd3989b80f6738deb905f1964c06225631f886e061df7bed8a78361ab1c3  gardant_rx.v.gz
+    962df348bcecc901f3f95b6562710c54c0b7f61dd9cf7d2c9fe7e81e7dead5c4  gardant_rx.lef
+    f78e44592a1967b9862edc3d72a309b39b5080603fd80e08df5fd415e403e75f  gardant_rx_slow.lib
+    f52979033670026f8f25ae9a10fd84724df8a68c85abb8d039dacf17ed804849  gardant_rx_fast.lib
+    a78735305cd1b1a4dd8f791de4da9a6630ed17358b59fd372a3a1789fb16dade  gardant_rx.v.gz
     f4a961d4a233208ec998b0f7ba2b04a0c81858b75189a71477be30f8a519d115  gardant_rx_func.sdc
     40ef2a1510b897a2f3f7b0b17b8048d2e0b3a93fa5aa6894f734aa8ef6417cd7  gardant_rx_shift.sdc
-    2b06e5705773cf9eb3184c98f6dac337f19779950c74f2e2cfdf720cfd1d6651  gardant_rx.gds
-    9ec40d303576c1780a046e42ee66f5c4f57f178746730b996e182e6f64819af7  gardant_rx.def
-    6bb5b99739472cd4198e32acf4bba09d0e966ffcccf2bf1ac6f4f7c075522286  gardant_rx.spef
-    1ccb76de50359d23b350e79a8bc071c054f5b811d235547a6801f76dae009654  gardant_rx_slow.spef
-    3451626d21776b496bba5358f6990fba06ed59813955ec98ac736a337e5a5b4f  gardant_rx_fast.spef
+    d6a4fe8f56c2f37c5b92ac6419abd007179d19ab48295f7a12c1915a23f03e51  gardant_rx.gds
+    47096a8a2ceba7bb137e0f9380543b67423bf99caee867016cbfd2d26a4d8699  gardant_rx.def
+    abe498f698a5771dac1cd8e007e0b38cfaf918db323340ef8470cd8f1127e70b  gardant_rx.spef
+    96163f42fde5592313611de4625afaeeb1d3faa02de6154531544113a61411da  gardant_rx_slow.spef
+    6b8b80e56263b687be51c64a44c70ad7bc8cce8027b3904b6c273c0bc3d59785  gardant_rx_fast.spef
 
 ECO revision (``build/gardant_rx-eco/views/checksums.sha256``)::
 
-    ba0d6855e98a6d045739e2969fe962932f1eb178dcf6bf38f16fe05bcdb9fa82  gardant_rx.lef
-    c210e3eba22e51187dacf9fa614af67245c09f7fa9498a3325719b7f6d09e43d  gardant_rx_slow.lib
-    ffc2c4d1f9b7557b4b661fa52536041c84339c3d3d0fcbd34fd9f2b315df4ccc  gardant_rx_fast.lib
-    5bb1d4c4b539cf9c63780d95645966a325e2b4ae549637ff58132bba3b8fe925  gardant_rx.v.gz
+    11d69df2f014a88f1cb02114ec267a097635a7a7b80d93fcf12fa572e154981f  gardant_rx.lef
+    7cd73e08dd87ca3905c7eea951de935b7d07a77890614aaf6f6a1d00e1e864cf  gardant_rx_slow.lib
+    4f4de7229208b65dc06826569207116198d4546557ee9888d47dfc332378d04d  gardant_rx_fast.lib
+    13d0dd8625a6b42e69267180c6b62d69eb444b1e6f16b717a8c8177e211b8175  gardant_rx.v.gz
     3fcab5c6d6049a7d3d177d1bc72ec98d0eb70a52f951db5d331b7d9143cdd7c1  gardant_rx_func.sdc
     eba909a03863d7eab8b4bc3c6dcf44568c03dd14f39a44ad308b7e2c4f041c07  gardant_rx_shift.sdc
-    033f503409a8a21460ae823f8f3405a91af10cd1f42d57e52dab4cefe6c8e07a  gardant_rx.gds
-    bdc0975974d187ea031462dcbc7cee09de969fd2593696da210a31dd4b9e8cc5  gardant_rx.def
-    32ed79043480a7d4b0dff313ad70c83467823cf60119929eb121017859fb0b1d  gardant_rx.spef
-    ae27113a6dbf86b88f91c57de1bdebfbb61d34fc3167c45a0e387590ee0e0c62  gardant_rx_slow.spef
-    c23d73e3598025385253d944300b8633c0386b82a404d38cdb2e7d1715068e93  gardant_rx_fast.spef
+    3df83d541c18b980f73ec07020a138cf04b44071d52de46ead84881d15b57133  gardant_rx.gds
+    8eef1c7ddd25f7bfdeb117cde0bc98592b366724cf0099d5b084d80c01915786  gardant_rx.def
+    c4f5d2eb2601b3b6bc0020bb61d06e58250d2433e749339e212e0b05e69e54ca  gardant_rx.spef
+    43dec4f1ee12028c89e20eff4cf84731d041cee685deabd3a991d6142953b338  gardant_rx_slow.spef
+    2c41e8558d76d9dad2d015f9377c1ab36b7cfc5ed5cf2db2917485f3d69f96d6  gardant_rx_fast.spef
 
 The GDS is written without time stamps, and the flow runs with a fixed
 thread count, so a rebuild of the release commit is meant to give the same
@@ -207,7 +236,11 @@ bytes in every file.
 Open items
 ----------
 
-None in the sign-off command's terms: the release commit has no ``signoff/pending``, and the release bars allow nothing open.
+None in the sign-off command's terms: the release commit has no
+``signoff/pending``, and the release bars allow nothing open. The project's
+own open point is the DRC with the kit's extra rules, whose parts 0
+(front-end rules) and 4 (latch-up) did not end on the release GDS within the
+release work (runs/release_1_0_1.rst, section Extra DRC rules).
 
 Known weaknesses
 ----------------
@@ -220,24 +253,19 @@ Known weaknesses
 - Below about -20 dBFS input the weights saturate.
 - The combiner and tracker keep pace at one and two ACS units, but not at
   three or four.
-- DRC runs without the kit's extra rules and density, and the SRAMs are
-  black boxes to DRC and LVS.
+- The release's DRC runs without density, the SRAMs are black boxes to DRC
+  and LVS, and the kit's extra rules were run only in part (table above).
 - The rtl check rests on random cycles where its proof is incomplete
-  (898 of 38,991 in the base, 884 of 38,988 in the ECO compare points, sign-off rtl notes).
-- 1,424 hold cells sit on paths into the SRAMs, over the specification's
-  budget of 1,000, and 480 on scan-shift paths (final stage of the release
+  (911 of 38,988 compare points in the base, sign-off rtl notes).
+- 1,400 hold cells sit on paths into the SRAMs, over the specification's
+  budget of 1,000, and 650 on scan-shift paths (final stage of the release
   run).
-- Started from non-zero register values (sign-off's runs start from zeros),
-  the testbench stops at time 0 on a detector assertion whose guard is
-  itself a register, and at one random seed of five, register-file
-  flip-flops behind closed clock gates keep their start values through the
-  reset, since their RTL resets on a falling edge that the synchronizer's
-  output, starting at 0, does not make. Both are of the simulation model;
-  the kit's flip-flops reset on the level (tb/README.rst).
 - The kit has one extraction rules file, so the corner SPEFs are the
   nominal extraction with scaled capacitance.
 - The mutants that survive are listed with their reasons in tb/README.rst
-  (3 survivors in the base draw and 3 in the ECO's).
+  (2 survivors in the base draw and 3 in the ECO's).
+- The testbench's random start values repeat one 32-bit word over wide
+  vectors, so the eight carriers' registers start alike.
 - The idle-power windows come from the workload's feed of one sample a cycle
   only, and power is measured at the typical corner only.
 - The SRAMs' BIST ports are tied off, so no chip-level memory test reaches

@@ -148,7 +148,7 @@ inputs, and the legalizer spreads them over the room's free sites while all
 other cells, fill included, are locked.
 
 The base layout runs signal wires across the room, mostly Metal2 wires that
-go up to the channel store's pins (424 Metal2 and 20 Metal1 shapes in the
+go up to the channel store's pins (384 Metal2 and 12 Metal1 shapes in the
 room). These wires are not moved, so a new cell must not stand where they
 shut in one of its pins. A cell counts as shut in when a Metal1 wire of
 another net comes within 0.31 um of it, or when a pin has no place for a via
@@ -156,13 +156,13 @@ that lies 0.105 um inside the pin (half a cut and the Metal1 enclosure) and
 0.31 um from another net's Metal2 (the spacing and half a via pad). Such a
 cell gets a temporary placement blockage on its site, the cells that pass
 are locked, and the legalizer moves it to the next free site. This repeats
-until no cell is shut in (eight rounds, 29 cells in the first). The script
+until no cell is shut in (seven rounds, 24 cells in the first). The script
 stops if a cell lands outside the room.
 
 The wires of the 17 estimate nets are destroyed, and an incremental global
 route finds guides for the 64 nets of the ECO. Left to itself, the detailed
 router moves the wires of routed neighbours to make way, and neither wire
-type FIXED nor ``dont_touch`` stops it. Every other routed net (109,126 of
+type FIXED nor ``dont_touch`` stops it. Every other routed net (109,699 of
 them) is therefore made a special net for the detailed route, its wire
 shapes are copied into special wires, which the router treats as fixed
 metal, and its own wire is detached. After the route, and after an antenna
@@ -187,10 +187,9 @@ cell                                                                   count
 ``a21o_1``, ``nand2_1``, ``nor2b_1``, ``or2_1``, ``buf_1``, ``tiehi``  1 each
 =====================================================================  ======
 
-The cells stand in all three rows of the room at x 2,876 to 2,983 um (die
-coordinates). Without the rounds above they would fill the rows at x 2,904
-to 2,945 um, as in release 1.0, and the rounds moved no cell more than
-30 um.
+The cells stand in all three rows of the room at x 2,835 to 2,931 um (die
+coordinates) on the base layout of release 1.0.1. Figures of the stage on
+release 1.0's base are in runs/eco_wiring.rst.
 
 Layout results
 ~~~~~~~~~~~~~~
@@ -207,10 +206,12 @@ reports and ``signoff run signoff/gardant_rx.toml -D variant=eco -D
 name_suffix=-eco --only frozen,goals,routing,antenna,placement,bench``. The
 1.0 column is the ECO build of release 1.0. The wiring check and sign-off's
 frozen, goals and routing checks were run on it again, and its other
-figures come from its own reports and the release run.
+figures come from its own reports and the release run. The second column is
+the new stage on the same base layout of release 1.0; the figures on the
+re-closed base of release 1.0.1 are in runs/release_1_0_1.rst.
 
 =========================================  ===============  ===============
-figure                                     release 1.0      now
+figure                                     release 1.0      new stage
 =========================================  ===============  ===============
 cells added, removed, moved, resized       47, 0, 0, 0      47, 0, 0, 0
 nets rerouted (sign-off)                   85               64

@@ -33,6 +33,10 @@ record (ECO)           d2ddb26    sign-off, ECO   +1.232    0.00       +0.063   
 release (base)         3ab5d32    release         +1.232    0.00       +0.063      0         0          3.999 with macros
 release (ECO)          3ab5d32    release, ECO    +1.232    0.00       +0.063      0         0          3.999 with macros
 eco_wiring             aae58f7    ECO layout      +1.092    0.00       +0.060      0         0 router   3.999 with macros
+first_layout_1_0_1     f522f23    global route    +0.862    0.00       +0.048      6         not run    not read
+check_1_0_1 (base)     dbd9200    sign-off, part  +1.296    0.00       +0.062      0         0          4.014 with macros
+release (base)         1d1867e    release         +1.296    0.00       +0.062      0         0          4.014 with macros
+release (ECO)          1d1867e    release, ECO    +1.296    0.00       +0.062      0         0          4.014 with macros
 =====================  =========  ==============  ========  =========  ==========  ========  =========  ==================
 
 The rows of 1472da0, e3c8c49, d2ddb26 and 3ab5d32 are recorded in
@@ -42,3 +46,9 @@ marker of sign-off's routing check, and the area is the cell area of the
 sign-off placement check plus the macros. The eco_wiring row gives the ECO
 stage's own figures on its extracted wires, with its sign-off checks in
 runs/eco_wiring.rst.
+
+The rows of f522f23 to 1d1867e are recorded in runs/release_1_0_1.rst,
+with the routing cause in runs/routing_marker.rst. The first_layout_1_0_1
+row stopped at global route on 6 tracks of overflow at the first route,
+and gives the clock-tree stage's slack; the check_1_0_1 row is the ``--only timing,layout`` run
+of that section, whose routing check found no marker.

@@ -120,12 +120,9 @@ Open and unchecked:
   which only the bench and placement checks measure. The second run
   measures them.
 * The whole sign-off, ``make eco-equiv`` and ``make eco-idle-power`` were
-  not run on this layout. The base build that the stage read was made from
-  the RTL of release 1.0, which differs from the present RTL in one clock
-  gate's enable term, so the ECO's synthesis from the present RTL would not
-  match it. The ECO's netlist is unchanged, so the proofs of release 1.0
-  hold for it, but the slack, DRC, LVS and IR checks of the moved cells and
-  new wires wait for the next whole run.
+  not run on this layout, which stands on release 1.0's base. They ran on
+  the ECO of the re-closed base in the release run of 1.0.1
+  (runs/release_1_0_1.rst).
 * While the other nets are special, the stage's first antenna check warns
   that five nets (the first is ``net3074``) have left their guides. These
   are held nets. The check after their wires are back gives no warning and

@@ -11,81 +11,93 @@ channel decoder. It is one flat block, `gardant_rx`, in IHP SG13G2 with ten
 single-port SRAMs, clocked at 100.8 MHz, with an APB register port at
 50 MHz.
 
-![Routed Gardant-RX](runs/closure_layout.png)
+![Routed Gardant-RX](runs/release_1_0_1_layout.png)
 
-The picture is the routed base revision of the release run of commit
-3ab5d32, made by `make picture PICTURE_STAGE=final` on that run's build
-folder (the same bytes as that of the e3c8c49 build, where the layout was
-last changed).
+The picture is the routed base revision of commit 1d1867e, made by `make
+picture PICTURE_STAGE=final` on a build whose final DEF has the same SHA-256
+as that of the release run below.
 
-## Status: release 1.0
+## Status: release 1.0.1
 
-Release 1.0 is commit 3ab5d32. `make release THREADS=8` on a clean clone
-of that commit, with an empty build folder and home folder and no other
-sign-off run on the machine (CI ran beside its first ten minutes), rebuilt both revisions from the sources, ran every own
-check, built the hand-off views and ran the sign-off command with
-`--release`, which allows nothing open, on the base and then on the ECO.
-It exited with 0 after 5,594 s. **Both revisions ended SIGNOFF PASS under
-the release bars** (`gardant_rx`: 31 checks passed; `gardant_rx-eco`: 32
-passed; the rest not applicable). Every own check passed in both revisions.
-The run is recorded in runs/release.rst, the release notes are
-doc/release_notes.rst and the chip team's instructions doc/integration.rst.
-Every figure below comes from that run unless the row says otherwise.
-The layout was last changed at e3c8c49; 3ab5d32 adds the sequenced
-`make signoff`, the renewed runs/signoff.csv and documents, and its views,
-netlists, GDS, DEF and SPEF have the same SHA-256 as those of e3c8c49.
+Release 1.0.1 is commit 1d1867e. `make release THREADS=8` on a clean clone
+of that commit, with an empty build folder and home folder, rebuilt both
+revisions from the sources, ran every own check, built the hand-off views
+and ran the sign-off command with `--release`, which allows nothing open,
+on the base and then on the ECO. It exited with 0 after 5,554 s, and **both revisions ended SIGNOFF PASS under the release bars** (`gardant_rx`: 31 checks passed; `gardant_rx-eco`: 32 passed; the rest not applicable). Every own check passed in both revisions. The run is recorded in
+runs/release_1_0_1.rst, the release notes are doc/release_notes.rst and the
+chip team's instructions doc/integration.rst. Every figure below comes from
+that run unless the row says otherwise.
 
-Two revisions ship: the base, and the functional ECO, which rounds channel
-estimates to nearest before the channel-store write-back where the base
-truncates (eco/README.rst). The ECO is a script on the base revision's
-frozen layout and adds 47 cells in a strip kept free for it.
+Release 1.0.1 changes no function, target or limit of release 1.0
+(commit 3ab5d32). It fixes five faults found in a reading of 1.0 before
+hand-off, each with a row in doc/design_review.rst (cases 26 to 30):
 
-RTL was frozen at commit f9d3cff. One RTL change followed it: commit
-b8bee27 added 33 clock gates for the idle-power check (runs/idle_power.rst).
-The ECO's RTL change is a patch in eco/.
+- The functional ECO routes only its own 64 nets and holds every other
+  wire of the base. Its sign-off freezes the grid-only layers (TopMetal1,
+  TopVia1) and bounds the rerouted nets at 64, and `make eco-wiring-check`
+  compares every supply and clock net's wiring with the base
+  (runs/eco_wiring.rst).
+- The routing marker at one clock-leaf `buf_4` is fixed by master: the
+  tree builder no longer uses `buf_4`, and every `buf_4` output notch is
+  blocked during detailed routing. No instance is named in the flow
+  (runs/routing_marker.rst).
+- From the clock tree on, the layout times both modes of the committed
+  constraint files at both corners and stops on any shift-mode miss, and
+  the timing models are written from `constraints/func.sdc` as committed
+  less the boundary drive and load.
+- Seven testbench runs start from random or all-ones register values with
+  both resets at their minimum length, alone and together. Every clock gate
+  now opens while the core is in reset, and the simulation-only assertions
+  wait for a first reset (tb/README.rst).
+- The kit's extra DRC rules were run on the release GDS
+  (runs/release_1_0_1.rst, section Extra DRC rules).
 
-The layout was re-closed at its causes (runs/closure.rst): SRAM registers at
-their pins with no buffer on any SRAM output, zero global-route overflow,
-both corners on sign-off's RC, the scan-enable network and reset release
-timed in the shift mode, the logic spread over its region, and a last
-routing marker removed by a scripted ECO in the repair stage.
+The RTL changed in two commits after the 1.0 freeze, each with a failing
+testbench run as its reason: 2622beb (clock gates open during core reset,
+detector check guard) and 4c9869c (guards of two more simulation-only
+checks, the same netlist to the byte).
 
-`runs/signoff.csv` holds the figures of both revisions from one `make
-signoff SIGNOFF_ARGS=--record` run on a clean clone of d2ddb26, which ended
-SIGNOFF PASS for both and exited with 0. The release run's record check
-found all 21 recorded figures of each revision within 2%, and the slacks,
-power, cell area and wire length equal to the digits recorded. CI
-(`.ci/run`, with an empty home folder and an empty environment) passed on
-clean clones of 3ab5d32 in 574 s, of 82733ed in 582 s and of 3cb48e2 in
-511 s.
+`runs/signoff.csv` holds the figures of both revisions from `--record` runs
+of the checks that measure them, on the build of 4c9869c, which has the
+same layout as the release. The release run's record check found all 21
+recorded figures of each revision within 2%. CI (`.ci/run`, with an empty
+home folder and an empty environment) passed on a clean clone of 4c9869c in
+714 s.
 
 | target (hand-off sheet) | limit | base | ECO | source |
 |---|---|---|---|---|
 | verdict under the release bars | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** | sign-off, `--release` |
-| core clock, setup at slow 1.08 V 125 C, 5% OCV, 0.30 ns uncertainty | slack >= 0 | +1.232 ns | +1.232 ns | sign-off slack |
-| hold at slow and fast, 0.05 ns uncertainty, modes func and shift | slack >= 0 | +0.063 ns | +0.063 ns | sign-off slack |
-| APB clock 50 MHz, asynchronous; modes func and shift (shift and capture) | timed, bounded crossings | pass | pass | sign-off slack, crossings, constrained |
+| core clock, setup at slow 1.08 V 125 C, 5% OCV, 0.30 ns uncertainty | slack >= 0 | +1.296 ns | +1.296 ns | sign-off slack |
+| hold at slow and fast, 0.05 ns uncertainty, modes func and shift | slack >= 0 | +0.062 ns | +0.062 ns | sign-off slack |
+| shift mode at 25 MHz: setup, hold, recovery, removal | slack >= 0 | +4.021, +0.062, +21.557, +0.073 ns | same | sign-off slack, mode shift |
+| APB clock 50 MHz, asynchronous; modes func and shift | timed, bounded crossings | pass | pass | sign-off slack, crossings, constrained |
 | electrical: slew, load, fanout, a buffer at each port | no miss | pass, 19 of 19 | pass | sign-off electrical |
 | full scan, eight chains | every chain flushes | 6 x 1,702, 1 x 1,697 and 1 x 139 flops, pass | same | `make scan-flush`, `make eco-own-checks` |
 | outline, die area | 7,152,000 um2 | die 3,158.4 x 2,264.2 um (7,151,312 um2) | same outline | sign-off goals |
-| ECO: frozen macros, pins, grid and clock tree; at most 150 cells added | 150 | | 47 added, frozen 6 of 6 | sign-off frozen, goals |
+| ECO: frozen macros, pins, grid, clock tree and grid layers; at most 150 cells added | 150 | | 47 added, 0 moved; frozen 8 of 8 (TopMetal1, TopVia1 included); 64 nets rerouted (goal 64); supply and clock wiring as in the base | sign-off frozen, goals |
 | ECO proved equal to the changed RTL | | | EQUIVALENT in both modes | `make eco-equiv`, sign-off equiv |
 | global-route overflow | 0 | 0 | 0 | the global-route stages fail on any |
-| static IR drop per rail | 3% | 0.074% | 0.074% | sign-off ir |
-| core-clock insertion delay | 3.0 ns | 2.583 ns slow, 1.111 ns fast | same | `make own-checks`, `make eco-own-checks` |
-| port skew, clk_core at slow | 0.5 ns | 0.082 ns | 0.082 ns | sign-off clocks, `port_skew/func` |
-| idle standard-cell power | 15% of full load | 11.23% (8.14 of 72.55 mW) | 11.23% | `make idle-power`, `make eco-idle-power` |
-| power, workload, typical | | 78.62 mW | 78.67 mW | sign-off power |
+| static IR drop per rail | 3% | 0.062% | 0.062% | sign-off ir |
+| core-clock insertion delay | 3.0 ns | 2.574 ns slow, 1.098 ns fast | same | `make own-checks`, `make eco-own-checks` |
+| port skew, clk_core at slow | 0.5 ns | 0.077 ns | 0.077 ns | sign-off clocks, `port_skew/func` |
+| idle standard-cell power | 15% of full load | 10.48% (7.94 of 75.83 mW) | 10.48% | `make idle-power`, `make eco-idle-power` |
+| power, workload, typical | | 81.88 mW | 81.93 mW | sign-off power |
 | burst throughput at one ACS unit (the sheet gives 2,500 cycles at two units and 4,400 at one; the design has one) | 4,400 cycles | 4,228 cycles | 4,228 cycles | bench workload |
 | latency of eight bursts | 40,320 cycles (400 us) | 35,264 cycles | 35,264 cycles | bench workload |
-| size | 180,000 cells (planned 90,000) | 89,902 synthesized, 84,183 logic | 89,048 synthesized (new synthesis; layout is the base + 47) | sign-off size |
-| DRC, LVS, antennas | no marker | pass | pass | sign-off drc, lvs, antenna (DRC without the kit's extra rules and density) |
-| testbench, coverage, mutants, gate simulation, equivalence | | pass (lines 99.7%, branches 99.0%, mutants 96.7% and 90.0%) | pass | sign-off function and logic groups |
-| committed views equal the rebuilt ones | Liberty within 1%, others exact | pass, 5 of 5 | pass | sign-off rebuilt |
+| size | 180,000 cells (planned 90,000) | 89,199 synthesized, 83,347 logic | 89,753 synthesized (new synthesis; layout is the base + 47) | sign-off size |
+| DRC, LVS, antennas | no marker | pass | pass | sign-off drc, lvs, antenna (DRC without the kit's extra rules and density; extra rules in the row below) |
+| DRC with the kit's extra rules | no marker | main rules and extra parts 1, 2, 3, 5: 0 markers; parts 0 and 4 not ended | see runs/release_1_0_1.rst | `make drc-extra` (runs/release_1_0_1.rst) |
+| testbench, coverage, mutants, gate simulation, equivalence | | pass (lines 99.7%, branches 99.3%, mutants 100% and 90.0%) | pass (lines 99.7%, branches 99.2%, mutants 100% and 85.0%) | sign-off function and logic groups |
+| committed views equal the rebuilt ones | Liberty within 1%, others exact | pass, 5 of 5 | pass, 5 of 5 | sign-off rebuilt |
 
 What is open: nothing in the sign-off command's terms (`signoff/pending`
 does not exist). The project's own open points:
 
+- The kit's extra DRC rules did not finish on the release GDS: of the check's
+  nine parts, seven ended on the base with no marker, and parts 0 (front-end
+  rules) and 4 (latch-up) had not ended after more than 1.5 hours each; the
+  ECO's run started after the release run (runs/release_1_0_1.rst, section
+  Extra DRC rules). A check that did not finish is not a pass.
 - The hand-off views do not include the routed netlist in the repository:
   the project commits no netlist or layout database. `make handoff` and
   `make eco-handoff` build it (`gzip -n`), and the release notes give its
@@ -101,30 +113,27 @@ Known weaknesses:
 - Below about -20 dBFS input the weights saturate.
 - The combiner and tracker keep pace at one and two ACS units, but not at
   three or four.
-- DRC ran without the kit's extra rules and density, the SRAMs are black
-  boxes to DRC and LVS, and the rtl check rests on random cycles for
-  898 of 38,991 compare points.
-- 1,424 hold cells sit on paths into the SRAMs, over the specification's
-  budget of 1,000, and 480 on scan-shift paths (runs/closure.rst).
+- DRC of the release runs without density, the SRAMs are black boxes to
+  DRC and LVS, and the rtl check rests on random cycles for 911 of 38,988
+  compare points in the base.
+- 1,400 hold cells sit on paths into the SRAMs, over the specification's
+  budget of 1,000, and 650 on scan-shift paths (runs/release_1_0_1.rst).
 - The kit has one extraction rules file, so the slow and fast SPEF are the
   nominal extraction with its capacitance scaled by 1.12 and 0.88, as
   sign-off does.
-- Three mutant survivors have no test that fails on them; tb/README.rst
-  gives the reasons.
-- Seven of the twelve testbench runs start from random or all-ones register
-  values, with first resets of minimum length (tb/README.rst, section Start
-  from non-zero register values). A core clocked from such values before its
-  first reset still stops on two simulation-only assertions, in the slot
-  buffer and the burst queue, which lack the detector's guard, so no sign-off
-  run does that.
+- Two mutant survivors in the base draw and three in the
+  ECO's have no test that fails on them; tb/README.rst gives the reasons.
+- The random start values of the testbench repeat one 32-bit word over wide
+  vectors, so the eight carriers' registers start alike, and the first
+  reset of the five runs that start from zero is not judged at the ports
+  (tb/README.rst).
+- The ECO's patch block spreads over 96 um of its room, because new cells
+  must not stand under the base wires that cross it, so its nets are longer
+  (worst setup slack through it +1.85 ns at slow, in the flow's extraction).
 - The idle-power windows come from the workload's feed of one sample a
   cycle only, and power is measured at the typical corner only.
 - The SRAMs' BIST ports are tied off, so no chip-level memory test reaches
   them, and no scan test patterns are delivered.
-- One clock leaf buffer is swapped to `sg13g2_buf_2` by name after repair
-  (flow/settings.tcl, `routing_swaps`); a layout change that renames it
-  stops the repair stage with an error, and the list must then be renewed
-  from a new sign-off routing check.
 
 ## Documents
 
@@ -133,10 +142,10 @@ Known weaknesses:
 | [doc/specification.rst](doc/specification.rst) | function, bit-exact arithmetic, sizes, floorplan, clocks and power grid |
 | [doc/interface.rst](doc/interface.rst) | ports, word formats, registers, resets and conflicts |
 | [doc/integration.rst](doc/integration.rst) | notes for chip integration |
-| [doc/release_notes.rst](doc/release_notes.rst) | release 1.0: what ships, verdicts, figures, checksums, how to rebuild |
+| [doc/release_notes.rst](doc/release_notes.rst) | release 1.0.1: what ships, verdicts, figures, checksums, how to rebuild |
 | [doc/design_review.rst](doc/design_review.rst) | the plan's review and the layout findings, with the test or run that covers each |
 | [eco/README.rst](eco/README.rst) | the functional ECO: its change, patches, layout script and results |
-| [runs/README.rst](runs/README.rst) | the run table and a record of each run that decided something; runs/release.rst is the release run |
+| [runs/README.rst](runs/README.rst) | the run table and a record of each run that decided something; runs/release_1_0_1.rst is the release run of 1.0.1 and runs/release.rst that of 1.0 |
 | [tools/README.rst](tools/README.rst) | which tool runs each step, and their versions |
 
 ## Building and testing
@@ -155,9 +164,10 @@ Only its verdict SIGNOFF PASS counts as signed off.
 | `make idle-power` | idle against full-load standard-cell power on the final netlist with its parasitics |
 | `make views` | hand-off views of the final layout: GDS, abstract LEF, timing models at the slow and fast corners, netlist, SPEF and the SDC of both modes, see doc/integration.rst |
 | `make eco-final` | the functional ECO: the patched RTL copy, its synthesis, the patch block and the ECO layout under `build/gardant_rx-eco/`, see eco/README.rst |
-| `make eco-equiv`, `make eco-own-checks`, `make eco-idle-power`, `make eco-views`, `make eco-picture` | the ECO's equivalence proofs, own layout checks, idle power, hand-off views and a picture of its cells in the room |
+| `make eco-equiv`, `make eco-own-checks`, `make eco-wiring-check`, `make eco-idle-power`, `make eco-views`, `make eco-picture` | the ECO's equivalence proofs, own layout checks (the supply and clock wiring against the base among them), idle power, hand-off views and a picture of its cells in the room |
 | `make signoff` | the own checks, hand-off views and whole sign-off run of the base and of the ECO |
 | `make release` | `make signoff` with the release bars, then the checksums of the views |
+| `make drc-extra` | sign-off's DRC with the kit's extra rules on the final GDS of each revision, one after the other (several hours each) |
 | `make views-commit` | writes the committed hand-off views into `views/` |
 
 `build/` is created by the flow; it may be a link to a cache folder, and is
