@@ -180,7 +180,7 @@ Targets and figures
    * - DRC with the kit's extra rules
      - no marker
      - main rules and extra parts 1, 2, 3 and 5: 0 markers; parts 0 and 4 did not end
-     - runs/release_1_0_1.rst
+     - extra parts 1, 2 and 5: 0 markers; main rules and parts 0, 3 and 4 did not end
      - ``make drc-extra`` (runs/release_1_0_1.rst)
    * - testbench, coverage, mutants, gate-level simulation
      - as locked

@@ -309,16 +309,18 @@ part                              base time (s)  markers   ECO time (s)   marker
 main rules, front end, in tiles   660            0         not ended
 main rules, back end, in tiles    584            0         not ended
 wells                             1,039          0         not ended
-extra part 1 (LU)                 1,675          0         not ended
-extra part 2 (LU)                 1,615          0         not ended
+extra part 1 (LU)                 1,675          0         1,155          0
+extra part 2 (LU)                 1,615          0         1,035          0
 extra part 3 (LU)                 1,362          0         not ended
-extra part 5 (Slt, fill)          783            0         not ended
+extra part 5 (Slt, fill)          783            0         564            0
 extra part 0 (front end)          not ended                not ended
 extra part 4 (LU)                 not ended                not ended
 ================================  =============  ========  =============  ========
 
 No part that ended found a marker, on either GDS. Parts 0 and 4 take over
-two hours each on one core at this die size, and neither had ended when this record was written (base after 1 h 49 min). ECO parts that had not ended are marked so. The check
-therefore stands open for those two parts in both revisions, as a check
-that did not finish, and the README lists it. The main rules also ran in the
-release run's own DRC check of both revisions, which passed.
+two hours each on one core at this die size. On the base they had run for
+2 h when this record was written, and on the ECO for 40 minutes, where the
+main rules and part 3 had not ended either. The extra-rule check therefore
+stands open in both revisions, as a check that did not finish, and the
+README lists it. The main rules also ran in the release run's own DRC check
+of both revisions, which passed.

@@ -23,7 +23,11 @@ Release 1.0.1 is commit 1d1867e. `make release THREADS=8` on a clean clone
 of that commit, with an empty build folder and home folder, rebuilt both
 revisions from the sources, ran every own check, built the hand-off views
 and ran the sign-off command with `--release`, which allows nothing open,
-on the base and then on the ECO. It exited with 0 after 5,554 s, and **both revisions ended SIGNOFF PASS under the release bars** (`gardant_rx`: 31 checks passed; `gardant_rx-eco`: 32 passed; the rest not applicable). Every own check passed in both revisions. The run is recorded in
+on the base and then on the ECO. It exited with 0 after 5,554 s, and
+**both revisions ended SIGNOFF PASS under the release bars**
+(`gardant_rx`: 31 checks passed; `gardant_rx-eco`: 32 passed; the rest not
+applicable). Every own check passed in both revisions. Commits after
+1d1867e add only records and documents. The run is recorded in
 runs/release_1_0_1.rst, the release notes are doc/release_notes.rst and the
 chip team's instructions doc/integration.rst. Every figure below comes from
 that run unless the row says otherwise.
@@ -49,8 +53,10 @@ hand-off, each with a row in doc/design_review.rst (cases 26 to 30):
   both resets at their minimum length, alone and together. Every clock gate
   now opens while the core is in reset, and the simulation-only assertions
   wait for a first reset (tb/README.rst).
-- The kit's extra DRC rules were run on the release GDS
-  (runs/release_1_0_1.rst, section Extra DRC rules).
+- The kit's extra DRC rules were run on the release GDS, in part: two of
+  the check's nine parts on the base, and six on the ECO, did not end
+  within the release work (open below,
+  runs/release_1_0_1.rst, section Extra DRC rules).
 
 The RTL changed in two commits after the 1.0 freeze, each with a failing
 testbench run as its reason: 2622beb (clock gates open during core reset,
@@ -86,7 +92,7 @@ home folder and an empty environment) passed on a clean clone of 4c9869c in
 | latency of eight bursts | 40,320 cycles (400 us) | 35,264 cycles | 35,264 cycles | bench workload |
 | size | 180,000 cells (planned 90,000) | 89,199 synthesized, 83,347 logic | 89,753 synthesized (new synthesis; layout is the base + 47) | sign-off size |
 | DRC, LVS, antennas | no marker | pass | pass | sign-off drc, lvs, antenna (DRC without the kit's extra rules and density; extra rules in the row below) |
-| DRC with the kit's extra rules | no marker | main rules and extra parts 1, 2, 3, 5: 0 markers; parts 0 and 4 not ended | see runs/release_1_0_1.rst | `make drc-extra` (runs/release_1_0_1.rst) |
+| DRC with the kit's extra rules | no marker | main rules and extra parts 1, 2, 3, 5: 0 markers; parts 0 and 4 not ended | extra parts 1, 2, 5: 0 markers; main rules and parts 0, 3, 4 not ended | `make drc-extra` (runs/release_1_0_1.rst) |
 | testbench, coverage, mutants, gate simulation, equivalence | | pass (lines 99.7%, branches 99.3%, mutants 100% and 90.0%) | pass (lines 99.7%, branches 99.2%, mutants 100% and 85.0%) | sign-off function and logic groups |
 | committed views equal the rebuilt ones | Liberty within 1%, others exact | pass, 5 of 5 | pass, 5 of 5 | sign-off rebuilt |
 
@@ -95,9 +101,10 @@ does not exist). The project's own open points:
 
 - The kit's extra DRC rules did not finish on the release GDS: of the check's
   nine parts, seven ended on the base with no marker, and parts 0 (front-end
-  rules) and 4 (latch-up) had not ended after more than 1.5 hours each; the
-  ECO's run started after the release run (runs/release_1_0_1.rst, section
-  Extra DRC rules). A check that did not finish is not a pass.
+  rules) and 4 (latch-up) had not ended after 2 hours each. On the ECO,
+  which started after the release run, three parts ended with no marker
+  (runs/release_1_0_1.rst, section Extra DRC rules). A check that did not
+  finish is not a pass.
 - The hand-off views do not include the routed netlist in the repository:
   the project commits no netlist or layout database. `make handoff` and
   `make eco-handoff` build it (`gzip -n`), and the release notes give its
