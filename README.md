@@ -67,8 +67,8 @@ checks, the same netlist to the byte).
 of the checks that measure them, on the build of 4c9869c, which has the
 same layout as the release. The release run's record check found all 21
 recorded figures of each revision within 2%. CI (`.ci/run`, with an empty
-home folder and an empty environment) passed on a clean clone of 4c9869c in
-714 s.
+home folder and an empty environment) passed on clean clones of 4c9869c in
+714 s and of 7c6fedb in 486 s.
 
 | target (hand-off sheet) | limit | base | ECO | source |
 |---|---|---|---|---|
