@@ -158,7 +158,8 @@ reference for what follows.
      - minimum length
      - alone
    * - ``rst_core_n``
-     - 11 ``clk_core`` and 5 ``pclk`` cycles (100 ns at the functional clocks)
+     - 11 ``clk_core`` cycles (109.1 ns) and 5 ``pclk`` cycles (100 ns), so
+       109.1 ns at the functional clocks
      - Clears capture, the burst queue, the chain, the output stage, every
        register and the valid bits of both stores. Samples are ignored,
        ``soft_valid`` is low, an APB transfer ends with PSLVERR and read
@@ -174,7 +175,9 @@ reference for what follows.
 
 The length is set by the bridge handshake, which each reset must clear on
 both sides. A core reset shorter than 5 ``pclk`` cycles can leave a pending
-APB request that the core then takes again.
+APB request that the core then takes again. A reset generator that counts
+in time must therefore allow 109.1 ns, because 100 ns can give the core
+only 10 of its 11 edges.
 
 What the chip supplies
 ----------------------

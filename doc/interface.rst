@@ -146,15 +146,21 @@ one register access in full, otherwise the access does not take place. A
 write is therefore done entirely or not at all, and the core side of the
 bridge returns to idle by itself.
 
-Both clocks must run during a reset, and each reset must be held low for at
-least 5 ``pclk`` cycles and 11 ``clk_core`` cycles (100 ns at the functional
-clocks). The longest sequence that a reset must clear is the bridge
-handshake. After a core reset starts, the APB side needs up to three ``pclk``
-cycles to see it and withdraw a pending request, and the core must not leave
-reset before then, or it would take that request again. After an APB reset
-starts, the core side needs up to three ``clk_core`` cycles to see the request
-fall and drop its acknowledge. Both resets may be asserted and released
-together or in either order.
+Both clocks must run during a reset, and each reset, ``rst_core_n`` and
+``presetn`` alike, must be held low for at least 5 ``pclk`` cycles (100 ns)
+and 11 ``clk_core`` cycles (109.1 ns). At the functional clocks the core
+count is the longer, so each reset must last at least 109.1 ns. The 11 core
+cycles are the 5 ``pclk`` cycles rounded up to whole core cycles, and a
+reset of 100 ns can see only 10 rising edges of ``clk_core``. The minimum is
+counted at the pin. The two-flop synchronizer of each reset keeps the logic
+behind it in reset for two more edges of its clock after the pin rises, and
+the figure takes no credit for them. The longest sequence that a reset must
+clear is the bridge handshake. After a core reset starts, the APB side needs
+up to three ``pclk`` cycles to see it and withdraw a pending request, and
+the core must not leave reset before then, or it would take that request
+again. After an APB reset starts, the core side needs up to three
+``clk_core`` cycles to see the request fall and drop its acknowledge. Both
+resets may be asserted and released together or in either order.
 
 After a reset ends:
 
