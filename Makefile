@@ -25,7 +25,6 @@ SYNTH_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 comma := ,
 
 include tools/tools.mk
-include eco/function.mk eco/layout.mk
 
 PDK_ROOT ?= /opt/pdk
 
@@ -82,6 +81,10 @@ $(MACRO_LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/%.lib
 	mv $@.new $@
 
 FLOW_COMMON := flow/settings.tcl $(MACRO_LIBS)
+
+# The ECO's rules name FLOW_COMMON in their prerequisites, which make expands
+# as it reads them, so they are read after it is set.
+include eco/function.mk eco/layout.mk
 
 # synthesis
 $(BUILD)/synth/inputs.sha256: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl FORCE

@@ -46,8 +46,8 @@ $(ECO_PATCH_NETLIST): $(ECO_PATCH)/inputs.sha256
 	$(call run_synth,$(@D))
 
 # patch, placement and routing in the ECO room
-$(ECO_FINAL)/inputs.sha256: $(ECO_BASE)/final/$(DESIGN).odb $(ECO_PATCH_NETLIST) $(SDC_FUNC) flow/eco.tcl flow/path_groups.tcl \
-                            tools/layout_hooks.tcl $(FLOW_COMMON) FORCE
+$(ECO_FINAL)/inputs.sha256: $(ECO_BASE)/final/$(DESIGN).odb $(ECO_PATCH_NETLIST) $(SDC_FUNC) $(SDC_SHIFT) \
+                            flow/eco.tcl flow/path_groups.tcl tools/layout_hooks.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$^,$(ECO_THREADS))
 
 $(ECO_FINAL_DB): private override THREADS := $(ECO_THREADS)
