@@ -236,6 +236,24 @@ unit-wcb:
 ir-feed: $(FINAL_GDS)
 	python3 flow/ir_sources.py $(FINAL_DEF) signoff/ir_feed.toml
 
+# The committed feed points against a list written afresh from a final DEF.
+# Sign-off takes the list as given, and release 1.0 was signed off with a
+# VDD stripe missing from it. Arguments: final DEF, folder for the new list.
+define check_ir_feed
+	python3 flow/ir_sources.py $(1) $(2)/ir_feed.toml
+	@cmp -s $(2)/ir_feed.toml signoff/ir_feed.toml || { \
+	  diff signoff/ir_feed.toml $(2)/ir_feed.toml | grep '^[<>]' | head -5; \
+	  echo "ir feed check: FAIL, signoff/ir_feed.toml differs from $(2)/ir_feed.toml" \
+	    "($$(diff signoff/ir_feed.toml $(2)/ir_feed.toml | grep -c '^[<>]') lines), written from $(1);" \
+	    "make ir-feed writes the list from the base layout's final DEF"; \
+	  exit 1; }
+	@echo "ir feed check: PASS, signoff/ir_feed.toml as written from $(1)"
+endef
+
+.PHONY: ir-feed-check
+ir-feed-check: $(FINAL_GDS)
+	$(call check_ir_feed,$(FINAL_DEF),$(BUILD)/final)
+
 # the whole sign-off and the project's own checks on the final layout
 SIGNOFF_ARGS ?=
 
@@ -270,14 +288,21 @@ views: $(FINAL_GDS)
 # runs/release.rst), and both runs with --record write runs/signoff.csv.
 # The base run's output follows the ECO's. Every own check and
 # sign-off run goes ahead after a failure, so that one pass lists every miss;
-# the target still fails if any of them failed.
-signoff: $(FINAL_GDS)
+# the target still fails if any of them failed. The IR feed points are
+# checked first, against the base's final DEF before any run and against the
+# ECO's before its own run, which is left out if they differ.
+signoff: $(FINAL_GDS) ir-feed-check
 	@status=0; \
 	$(MAKE) -k own-checks scan-flush fourstate idle-power handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) > $(BUILD)/signoff_run.log 2>&1 & base=$$!; \
 	$(MAKE) -k eco-unit eco-fourstate eco-equiv eco-own-checks eco-idle-power eco-handoff || status=1; \
+	eco_feed=0; $(MAKE) eco-ir-feed-check || eco_feed=1; \
 	wait $$base || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -D variant=eco -D name_suffix=-eco $(SIGNOFF_ARGS) || status=1; \
+	if [ $$eco_feed -eq 0 ]; then \
+	  signoff run $(SIGNOFF_CONFIG) -D variant=eco -D name_suffix=-eco $(SIGNOFF_ARGS) || status=1; \
+	else \
+	  echo "make signoff: the ECO's sign-off run is left out, its IR feed points differ"; status=1; \
+	fi; \
 	echo "make signoff: base revision's run, from $(BUILD)/signoff_run.log"; \
 	cat $(BUILD)/signoff_run.log; \
 	if [ $$status -ne 0 ]; then echo "make signoff: an own check or a sign-off run failed"; fi; \

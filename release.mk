@@ -57,7 +57,7 @@ views-commit: handoff eco-handoff
 
 # Both revisions from the sources, with the release bars of the sign-off run
 # and the checksums of the views
-release: $(FINAL_GDS)
+release: $(FINAL_GDS) ir-feed-check
 	$(MAKE) signoff SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)"
 	cat $(BUILD)/views/checksums.sha256 $(ECO_BUILD)/views/checksums.sha256
 

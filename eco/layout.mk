@@ -78,6 +78,12 @@ eco-wiring-check: eco-final
 	  --liberty $(firstword $(SYNTH_LIBS)) --sdc $(SDC_FUNC) --sdc $(SDC_SHIFT) \
 	  > $(ECO_FINAL)/wiring_check.log; status=$$?; cat $(ECO_FINAL)/wiring_check.log; exit $$status
 
+# The ECO freezes the grid, so its final DEF must give the committed IR
+# feed points too.
+.PHONY: eco-ir-feed-check
+eco-ir-feed-check: eco-final
+	$(call check_ir_feed,$(ECO_FINAL_DEF),$(ECO_FINAL))
+
 # own checks on the ECO layout
 eco-own-checks: eco-final eco-wiring-check
 	CHECK_DEF=$(ECO_FINAL_DEF) $(call run_openroad,flow/check_floorplan.tcl,$(ECO_FINAL)/check_floorplan.log)
