@@ -20,6 +20,7 @@ check_placement -verbose
 set reports $build/route
 route_detailed $reports/drc.rpt
 count_route_violations $reports/drc.rpt
+report_notch_vias $reports/notch_vias.rpt
 
 write_db $build/route/$design.odb
 write_def $build/route/$design.def

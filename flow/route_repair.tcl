@@ -48,6 +48,7 @@ global_connect
 check_placement -verbose
 
 count_route_violations $reports/drc.rpt
+report_notch_vias $reports/notch_vias.rpt
 check_antennas -report_file $reports/antenna.rpt
 report_cell_usage > $reports/cells.rpt
 

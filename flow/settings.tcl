@@ -304,7 +304,7 @@ set sync_first_stage {*.u_sync*.stage*}
 
 # clock tree
 set cts_root_buffer  sg13g2_buf_16
-# buf_4 is left out, because of its output pin (see pin_notches below).
+# buf_4 is left out, because of its output pin (see the notch settings below).
 # It was 1,231 of the 1,433 buf_4 in release 1.0.
 set cts_buffers      {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_2}
 # The kit's cells allow a fanout of 8, on clock nets too.
@@ -363,43 +363,298 @@ proc check_overflow {route_log} {
 # check reports a 25 nm Metal1 spacing there when the cell sits about 4 um
 # inside a tile edge in all three of its tilings (runs/routing_marker.rst).
 # A Metal1 blockage in the notch during detailed routing sends the via to
-# the pin's west tab, and is removed before the database is written. Boxes
-# are in the cell's own coordinates, 0.18 um off the pin.
-set pin_notches {
-  sg13g2_buf_4 {1.185 1.405 1.585 1.815}
+# the pin's west tab, and is removed before the database is written. The
+# notch is read from the master, and the blockage stands this far inside it.
+set notch_blocked_masters {sg13g2_buf_4}
+set notch_clearance 0.18
+
+# The nor3 outputs have no via site outside their notch, so they are left
+# open, and the vias in their notches are counted after each route.
+set notch_counted_masters {sg13g2_nor3_1 sg13g2_nor3_2}
+
+proc metal1_boxes {mterm} {
+  set boxes {}
+  foreach mpin [$mterm getMPins] {
+    foreach shape [$mpin getGeometry] {
+      set layer [$shape getTechLayer]
+      if {$layer ne "NULL" && [$layer getName] eq "Metal1"} {
+        lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+proc output_mterm {master} {
+  set outputs [lmap mterm [$master getMTerms] {
+    if {[$mterm getIoType] ne "OUTPUT" || [$mterm getSigType] ne "SIGNAL"} continue
+    set mterm
+  }]
+  if {[llength $outputs] != 1} {
+    error "pin notches: [$master getName] has [llength $outputs] signal outputs, not 1"
+  }
+  return [lindex $outputs 0]
+}
+
+proc box_covered {boxes x0 y0 x1 y1} {
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$bx0 <= $x0 && $by0 <= $y0 && $bx1 >= $x1 && $by1 >= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A box that several shapes cover together, cut at every shape edge in it
+proc box_covered_by_all {boxes xs ys x0 y0 x1 y1} {
+  set cuts_x [lsort -integer -unique [concat $x0 $x1 [lmap x $xs {
+    if {$x <= $x0 || $x >= $x1} continue
+    set x
+  }]]]
+  set cuts_y [lsort -integer -unique [concat $y0 $y1 [lmap y $ys {
+    if {$y <= $y0 || $y >= $y1} continue
+    set y
+  }]]]
+  for {set i 0} {$i < [llength $cuts_x] - 1} {incr i} {
+    for {set j 0} {$j < [llength $cuts_y] - 1} {incr j} {
+      if {![box_covered $boxes [lindex $cuts_x $i] [lindex $cuts_y $j] \
+              [lindex $cuts_x [expr {$i + 1}]] [lindex $cuts_y [expr {$j + 1}]]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc boxes_overlap {box others} {
+  lassign $box x0 y0 x1 y1
+  foreach other $others {
+    lassign $other ox0 oy0 ox1 oy1
+    if {$x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Notches of a master's output pin on Metal1, in the cell's own coordinates
+# (database units). The pin's bounding box is cut into strips between
+# neighbouring edges of its shapes, once in columns and once in rows. A strip
+# that no shape covers, that the shapes close in along three whole sides and
+# that holds no shape of another pin is a notch, where a via can land off
+# the pin's metal.
+proc pin_notches {master} {
+  set pin_boxes [metal1_boxes [output_mterm $master]]
+  set other_boxes {}
+  foreach mterm [$master getMTerms] {
+    if {$mterm ne [output_mterm $master]} {
+      lappend other_boxes {*}[metal1_boxes $mterm]
+    }
+  }
+  set xs [lsort -integer -unique [concat {*}[lmap box $pin_boxes {list [lindex $box 0] [lindex $box 2]}]]]
+  set ys [lsort -integer -unique [concat {*}[lmap box $pin_boxes {list [lindex $box 1] [lindex $box 3]}]]]
+
+  set notches {}
+  foreach direction {column row} {
+    if {$direction eq "column"} {
+      set across $xs
+      set along $ys
+    } else {
+      set across $ys
+      set along $xs
+    }
+    for {set i 0} {$i < [llength $across] - 1} {incr i} {
+      set low [lindex $across $i]
+      set high [lindex $across [expr {$i + 1}]]
+
+      # runs of uncovered cells along the strip
+      set runs {}
+      set run_start {}
+      for {set j 0} {$j < [llength $along] - 1} {incr j} {
+        set a0 [lindex $along $j]
+        set a1 [lindex $along [expr {$j + 1}]]
+        if {$direction eq "column"} {
+          set covered [box_covered $pin_boxes $low $a0 $high $a1]
+        } else {
+          set covered [box_covered $pin_boxes $a0 $low $a1 $high]
+        }
+        if {!$covered && $run_start eq ""} {
+          set run_start $a0
+        } elseif {$covered && $run_start ne ""} {
+          lappend runs [list $run_start $a0]
+          set run_start {}
+        }
+      }
+      if {$run_start ne ""} {
+        lappend runs [list $run_start [lindex $along end]]
+      }
+
+      foreach run $runs {
+        lassign $run a0 a1
+        if {$direction eq "column"} {
+          set box [list $low $a0 $high $a1]
+        } else {
+          set box [list $a0 $low $a1 $high]
+        }
+        lassign $box x0 y0 x1 y1
+        set sides [expr {[box_covered_by_all $pin_boxes $xs $ys [expr {$x0 - 1}] $y0 $x0 $y1]
+                       + [box_covered_by_all $pin_boxes $xs $ys $x1 $y0 [expr {$x1 + 1}] $y1]
+                       + [box_covered_by_all $pin_boxes $xs $ys $x0 [expr {$y0 - 1}] $x1 $y0]
+                       + [box_covered_by_all $pin_boxes $xs $ys $x0 $y1 $x1 [expr {$y1 + 1}]]}]
+        if {$sides >= 3 && ![boxes_overlap $box $other_boxes] && $box ni $notches} {
+          lappend notches $box
+        }
+      }
+    }
+  }
+  return $notches
+}
+
+# Blockage for a notch, the clearance inside it. It must stay clear of every
+# pin shape of the master, or the router would lose pin access.
+proc notch_blockage {master notch} {
+  global notch_clearance
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set clearance [expr {round($notch_clearance * $dbu)}]
+  lassign $notch x0 y0 x1 y1
+  set box [list [expr {$x0 + $clearance}] [expr {$y0 + $clearance}] \
+                [expr {$x1 - $clearance}] [expr {$y1 - $clearance}]]
+  check_notch_blockage $master $box
+  return $box
+}
+
+proc check_notch_blockage {master box} {
+  lassign $box x0 y0 x1 y1
+  if {$x0 >= $x1 || $y0 >= $y1} {
+    error "pin notches: [$master getName] notch is too small for a blockage [format_um $box] um"
+  }
+  foreach mterm [$master getMTerms] {
+    foreach pin_box [metal1_boxes $mterm] {
+      lassign $pin_box px0 py0 px1 py1
+      if {$x0 <= $px1 && $px0 <= $x1 && $y0 <= $py1 && $py0 <= $y1} {
+        error "pin notches: [$master getName] blockage [format_um $box] um touches pin [$mterm getName]\
+          shape [format_um $pin_box] um"
+      }
+    }
+  }
+}
+
+# A box in a cell's own coordinates, placed with the instance
+proc instance_box {inst box} {
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  lassign $box x0 y0 x1 y1
+  switch [$inst getOrient] {
+    R0   { set placed [list $x0 $y0 $x1 $y1] }
+    MX   { set placed [list $x0 [expr {$height - $y1}] $x1 [expr {$height - $y0}]] }
+    MY   { set placed [list [expr {$width - $x1}] $y0 [expr {$width - $x0}] $y1] }
+    R180 { set placed [list [expr {$width - $x1}] [expr {$height - $y1}] [expr {$width - $x0}] [expr {$height - $y0}]] }
+    default { error "pin notches: [$inst getName] has orientation [$inst getOrient]" }
+  }
+  set origin [$inst getBBox]
+  lassign $placed px0 py0 px1 py1
+  return [list [expr {[$origin xMin] + $px0}] [expr {[$origin yMin] + $py0}] \
+               [expr {[$origin xMin] + $px1}] [expr {[$origin yMin] + $py1}]]
 }
 
 proc block_pin_notches {block} {
-  global pin_notches
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  global notch_blocked_masters
   set metal1 [[ord::get_db_tech] findLayer Metal1]
+
+  # blockages by master, in the cell's own coordinates
+  set boxes [dict create]
+  foreach name $notch_blocked_masters {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} continue
+    set notches [pin_notches $master]
+    if {[llength $notches] == 0} {
+      error "pin notches: no notch found in the output pin of $name"
+    }
+    dict set boxes $name [lmap notch $notches {notch_blockage $master $notch}]
+    puts "pin notches: $name blockage [lmap box [dict get $boxes $name] {format_um $box}] um"
+  }
+
   set blockages {}
   foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![dict exists $pin_notches [$master getName]]} continue
-    lassign [lmap v [dict get $pin_notches [$master getName]] {expr {round($v * $dbu)}}] x0 y0 x1 y1
-    set width [$master getWidth]
-    set height [$master getHeight]
-    switch [$inst getOrient] {
-      R0   { set box [list $x0 $y0 $x1 $y1] }
-      MX   { set box [list $x0 [expr {$height - $y1}] $x1 [expr {$height - $y0}]] }
-      MY   { set box [list [expr {$width - $x1}] $y0 [expr {$width - $x0}] $y1] }
-      R180 { set box [list [expr {$width - $x1}] [expr {$height - $y1}] [expr {$width - $x0}] [expr {$height - $y0}]] }
-      default { error "pin notches: [$inst getName] has orientation [$inst getOrient]" }
+    set name [[$inst getMaster] getName]
+    if {![dict exists $boxes $name]} continue
+    foreach box [dict get $boxes $name] {
+      lassign [instance_box $inst $box] x0 y0 x1 y1
+      lappend blockages [odb::dbObstruction_create $block $metal1 $x0 $y0 $x1 $y1]
     }
-    set origin [$inst getBBox]
-    lassign $box bx0 by0 bx1 by1
-    lappend blockages [odb::dbObstruction_create $block $metal1 [expr {[$origin xMin] + $bx0}] \
-      [expr {[$origin yMin] + $by0}] [expr {[$origin xMin] + $bx1}] [expr {[$origin yMin] + $by1}]]
   }
   puts "pin notches: [llength $blockages] Metal1 blockages"
   return $blockages
+}
+
+proc format_um {box} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return "{[join [lmap value $box {format %.3f [expr {double($value) / $dbu}]}]]}"
 }
 
 proc unblock_pin_notches {blockages} {
   foreach blockage $blockages {
     odb::dbObstruction_destroy $blockage
   }
+}
+
+# Via1 cuts of each instance's output net that stand in a notch of its
+# output pin, by master, for the blocked and the counted masters
+proc report_notch_vias {report} {
+  global notch_blocked_masters notch_counted_masters
+  set block [ord::get_db_block]
+  set notches [dict create]
+  set counts [dict create]
+  set instances [dict create]
+  foreach name [concat $notch_blocked_masters $notch_counted_masters] {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} continue
+    dict set notches $name [pin_notches $master]
+    dict set counts $name 0
+    dict set instances $name 0
+  }
+
+  set decoder [odb::dbWireDecoder]
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![dict exists $notches $name]} continue
+    dict incr instances $name
+    set net [[$inst findITerm [[output_mterm [$inst getMaster]] getName]] getNet]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    set placed [lmap notch [dict get $notches $name] {instance_box $inst $notch}]
+    $decoder begin [$net getWire]
+    for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
+      if {$op == $odb::dbWireDecoder_TECH_VIA} {
+        set via [$decoder getTechVia]
+      } elseif {$op == $odb::dbWireDecoder_VIA} {
+        set via [$decoder getVia]
+      } else {
+        continue
+      }
+      if {[[$via getBottomLayer] getName] ne "Metal1"} continue
+      lassign [$decoder getPoint] x y
+      foreach box $placed {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+          dict incr counts $name
+          break
+        }
+      }
+    }
+  }
+  odb::delete_dbWireDecoder $decoder
+
+  set file [open $report w]
+  puts $file [format "%-16s %9s %13s  %s" master instances "notch vias" "notches (um, cell)"]
+  dict for {name count} $counts {
+    set line [format "%-16s %9d %13d  %s" $name [dict get $instances $name] $count \
+      [join [lmap notch [dict get $notches $name] {format_um $notch}]]]
+    puts $file $line
+    puts "notch vias: $line"
+  }
+  close $file
 }
 
 # Detailed routing of the whole block with the notches blocked
