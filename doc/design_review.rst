@@ -6,8 +6,9 @@ passes, one over ordinary operation, one over limits, errors and mode changes
 and one over the budgets, and each fault was reported only with a case that
 fails. A later pass over the plan found cases 16 to 20, and a reading of
 the layout records as a hand-off reader would read them found cases 21 to
-25, and a reading of release 1.0 as a chip team reads a block before it
-accepts the hand-off found cases 26 to 30. Every
+25, a reading of release 1.0 as a chip team reads a block before it
+accepts the hand-off found cases 26 to 30, and a reading of release 1.0.1
+after its sign-off found cases 31 to 34. Every
 case now has a fix in the specification (doc/specification.rst) or a written
 reason for none, and a test or run that covers it. Bench runs are named by
 their plusargs.
@@ -301,3 +302,51 @@ their plusargs.
      - One sign-off DRC run with the extra rules on each revision's release
        GDS (``-D decks=extra``, ``make drc-extra``).
      - runs/release_1_0_1.rst, section Extra DRC rules
+   * - 31
+     - The interface and integration documents gave each reset's minimum as
+       11 ``clk_core`` and 5 ``pclk`` cycles, "100 ns at the functional
+       clocks". 11 core cycles are 109.1 ns, so a chip that holds a reset
+       for 100 ns can give the core 10 edges.
+     - medium
+     - Both documents give 11 ``clk_core`` cycles (109.1 ns) and 5 ``pclk``
+       cycles (100 ns) for each reset, 109.1 ns at the functional clocks,
+       counted at the pin (interface, section Resets).
+     - ``+test=resets`` and every run with ``+start_reset``, which hold a
+       minimum reset for 11 core and 5 ``pclk`` edges (tb/README.rst)
+   * - 32
+     - tb/README.rst showed ``apb_first`` failing on the committed RTL from
+       seeds 4 and 6 and all ones, which 4c9869c had fixed. The ECO stage's
+       stamp left out ``$(SDC_SHIFT)``, and, read before ``FLOW_COMMON`` was
+       set, the flow settings too, so a change to them left the ECO as it
+       was.
+     - low
+     - The probe was run again on the committed RTL and the table gives its
+       results. The stamp names the shift-mode file, and the ECO's rules are
+       read after ``FLOW_COMMON``.
+     - runs/release_1_1_faults.rst: 432 of 432 probe runs pass, the parent
+       of 4c9869c fails the three starts; ``make -pn eco-final`` lists the
+       stamp's inputs
+   * - 33
+     - ``make signoff`` and ``make release`` neither rewrote nor compared
+       signoff/ir_feed.toml with the final DEF, and release 1.0 signed off
+       IR with a VDD stripe missing from the list.
+     - medium
+     - ``make ir-feed-check`` writes the list afresh from the final DEF and
+       fails on any difference from the committed one, naming ``make
+       ir-feed``. Both targets depend on it, and the ECO's final DEF is
+       checked before the ECO's sign-off run.
+     - runs/release_1_1_faults.rst: pass on the final DEFs of 1.0.1, fail on
+       a list without the VDD stripe at x 917.7 um
+   * - 34
+     - The ``buf_4`` notch blockage was four typed coordinates, which a
+       change of the kit's pin would leave in the wrong place without a
+       word, and the vias in the open ``nor3`` notches were counted only
+       once, in release 1.0.
+     - low
+     - The notch is read from the master's Metal1 output-pin shapes, and a
+       blockage that touches a pin shape stops the stage. The route and
+       repair stages report the notch vias of ``buf_4``, ``nor3_1`` and
+       ``nor3_2`` by master.
+     - runs/release_1_1_faults.rst: on 1.0.1's route database the query
+       gives the typed box and the same 298 blockages, a wrong box stops
+       the script, and the count is 0, 25 and 15
