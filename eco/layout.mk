@@ -46,8 +46,8 @@ $(ECO_PATCH_NETLIST): $(ECO_PATCH)/inputs.sha256
 	$(call run_synth,$(@D))
 
 # patch, placement and routing in the ECO room
-$(ECO_FINAL)/inputs.sha256: $(ECO_BASE)/final/$(DESIGN).odb $(ECO_PATCH_NETLIST) $(SDC_FUNC) flow/eco.tcl flow/path_groups.tcl \
-                            tools/layout_hooks.tcl $(FLOW_COMMON) FORCE
+$(ECO_FINAL)/inputs.sha256: $(ECO_BASE)/final/$(DESIGN).odb $(ECO_PATCH_NETLIST) $(SDC_FUNC) $(SDC_SHIFT) \
+                            flow/eco.tcl flow/path_groups.tcl tools/layout_hooks.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$^,$(ECO_THREADS))
 
 $(ECO_FINAL_DB): private override THREADS := $(ECO_THREADS)
@@ -77,6 +77,12 @@ eco-wiring-check: eco-final
 	python3 flow/eco_wiring_check.py $(ECO_BASE)/final/$(DESIGN).def $(ECO_FINAL_DEF) \
 	  --liberty $(firstword $(SYNTH_LIBS)) --sdc $(SDC_FUNC) --sdc $(SDC_SHIFT) \
 	  > $(ECO_FINAL)/wiring_check.log; status=$$?; cat $(ECO_FINAL)/wiring_check.log; exit $$status
+
+# The ECO freezes the grid, so its final DEF must give the committed IR
+# feed points too.
+.PHONY: eco-ir-feed-check
+eco-ir-feed-check: eco-final
+	$(call check_ir_feed,$(ECO_FINAL_DEF),$(ECO_FINAL))
 
 # own checks on the ECO layout
 eco-own-checks: eco-final eco-wiring-check
