@@ -39,7 +39,7 @@ endef
 
 # A script on the finished layout that writes no database; arguments:
 # script, log
-define run_laypnr
+define run_layout_script
 	$(LAYPNR) -no_init -no_splash -exit -threads $(THREADS) -log $(2) $(1) \
 	  > /dev/null 2>&1 || { tail -40 $(2); exit 1; }
 	! grep -E '\[WARNING ($(PNR_ERROR_CODES))\]' $(2)
