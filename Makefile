@@ -266,8 +266,8 @@ idle-power: $(FINAL_GDS)
 # the final database and SPEF.
 define make_views
 	rm -rf $(1)/views && mkdir -p $(1)/views
-	BUILD=$(1) VIEW_CORNER=slow $(call run_laypnr,flow/views.tcl,$(1)/views/views_slow.log)
-	BUILD=$(1) VIEW_CORNER=fast $(call run_laypnr,flow/views.tcl,$(1)/views/views_fast.log)
+	BUILD=$(1) VIEW_CORNER=slow $(call run_layout_script,flow/views.tcl,$(1)/views/views_slow.log)
+	BUILD=$(1) VIEW_CORNER=fast $(call run_layout_script,flow/views.tcl,$(1)/views/views_fast.log)
 	cp $(1)/final/$(DESIGN).v $(1)/final/$(DESIGN).spef $(1)/final/$(DESIGN)_slow.spef \
 	  $(1)/final/$(DESIGN)_fast.spef $(1)/final/$(DESIGN).gds $(1)/views/
 	cp $(SDC_FUNC) $(1)/views/$(DESIGN)_func.sdc
