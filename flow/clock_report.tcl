@@ -80,9 +80,78 @@ set mean [expr {$flop_sum / $flop_count}]
 say "clk_core insertion delay at the $corner corner, limit $clock_limit ns"
 say [format "sinks %d, earliest %.3f ns, mean of the registers %.3f ns, latest %.3f ns at %s" \
   [dict size $latency] $least_time $mean $worst_time $worst]
-foreach name $sram_pins {
-  say [format "  %-52s %.3f ns" $name [dict get $latency $name]]
+# SRAM clock lead over the registers that drive and take each SRAM's pins
+lassign [dict get $sram_clock_lead $corner] lead_low lead_high
+say [format "SRAM clock lead at the %s corner, band %.2f to %.2f ns" $corner $lead_low $lead_high]
+set registers [dict create]
+foreach cell [all_registers -clock clk_core -cells] {
+  dict set registers [get_full_name $cell] 1
 }
+# Registers reached from PINS through logic, against the direction of the
+# data (drivers) or with it (loads)
+proc register_cone {pins far near} {
+  global registers
+  set found [dict create]
+  set seen [dict create]
+  set todo $pins
+  while {[llength $todo]} {
+    set pin [lindex $todo end]
+    set todo [lrange $todo 0 end-1]
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    foreach other [get_pins -quiet -of_objects $net -filter "direction == $far"] {
+      set cell [get_cells -of_objects $other]
+      set cell_name [get_full_name $cell]
+      if {[dict exists $seen $cell_name]} continue
+      dict set seen $cell_name 1
+      if {[dict exists $registers $cell_name]} {
+        dict set found $cell_name $cell
+        continue
+      }
+      lappend todo {*}[get_pins -quiet -of_objects $cell -filter "direction == $near"]
+    }
+  }
+  dict values $found
+}
+
+foreach pin [sram_clock_pins] {
+  set name [get_full_name $pin]
+  set macro [get_cells -of_objects $pin]
+  set inputs {}
+  foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+    if {![regexp {/(A_CLK|A_BIST_.*|A_DLY)$} [get_full_name $pin]]} {
+      lappend inputs $pin
+    }
+  }
+  set outputs [get_pins -of_objects $macro -filter "direction == output"]
+  set related [concat [register_cone $inputs output input] [register_cone $outputs input output]]
+  set times {}
+  foreach cell $related {
+    set clock_pin [get_pins -of_objects $cell -filter "direction == input && is_register_clock"]
+    set time [get_property [lindex $clock_pin 0] arrival_max_rise]
+    if {![string is double -strict $time]} {
+      fault "no clock arrival at [get_full_name $cell]"
+      continue
+    }
+    lappend times $time
+  }
+  if {[llength $times] == 0} {
+    fault "no register found at the pins of [get_full_name $macro]"
+    continue
+  }
+  set times [lsort -real $times]
+  set macro_time [dict get $latency $name]
+  set lead_min [expr {[lindex $times 0] - $macro_time}]
+  set lead_max [expr {[lindex $times end] - $macro_time}]
+  set line [format "  %-52s %.3f ns, %4d registers %.3f to %.3f ns, lead %.3f to %.3f ns" \
+    $name $macro_time [llength $times] [lindex $times 0] [lindex $times end] $lead_min $lead_max]
+  if {$lead_min < $lead_low || $lead_max > $lead_high} {
+    fault "outside the band: $line"
+  } else {
+    say $line
+  }
+}
+
 set late_sinks 0
 dict for {name time} $latency {
   if {[string is double -strict $time] && $time > $clock_limit} {

@@ -11,12 +11,51 @@ set_corner_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $layout_dont_use
 
-# tree
-# The root clock gate u_cg_core and the SRAM clock pins both hang on the
-# ungated net, so the SRAMs are clocked ahead of the gate as the netlist
-# has it. The builder balances the gated branch against the rest.
-build_clock_tree $cts_max_skew -root_buf $cts_root_buffer -buf_list $cts_buffers \
+# SRAM clock pins off the register tree
+# The builder balances every sink of a net against the rest, so the ten
+# SRAM clock pins are taken off the port net before the tree is built and
+# get a branch of their own afterwards.
+set block [ord::get_db_block]
+set port_net [[$block findBTerm clk_core] getNet]
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macro_masters} continue
+  set term [$inst findITerm A_CLK]
+  if {[$term getNet] ne $port_net} {
+    error "cts: [$inst getName]/A_CLK is not on the clk_core port net"
+  }
+  $term disconnect
+  lappend sram_clocks $term
+}
+if {[llength $sram_clocks] != 10} {
+  error "cts: found [llength $sram_clocks] SRAM clock pins, not 10"
+}
+
+# register tree
+build_clock_tree $cts_max_skew $cts_max_slew -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_size $cts_cluster_size -apply_ndr $cts_ndr
+
+# SRAM branch
+# Its root buffer stands beside the clock pin and is fed by the port net,
+# so the branch has none of the register tree's depth. The builder then
+# buffers its long wires to the SRAM pin edges.
+set root [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] $sram_branch_root]
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+$root setLocation [expr {[$pin_box xMin] + round(20 * $dbu)}] [expr {round(($core_margin + 2 * $row_y) * $dbu)}]
+$root setPlacementStatus PLACED
+[$root findITerm A] connect $port_net
+set branch_net [odb::dbNet_create $block $sram_branch_net]
+$branch_net setSigType CLOCK
+[$root findITerm X] connect $branch_net
+foreach term $sram_clocks {
+  $term connect $branch_net
+}
+global_connect
+detailed_placement
+build_clock_tree $sram_branch_skew $sram_branch_slew -clk_nets $sram_branch_net -root_buf $cts_root_buffer \
+  -buf_list $cts_buffers -apply_ndr $cts_ndr
+set_dont_touch [get_cells $sram_branch_root]
 
 # Port budgets follow the tree, so the constraints are read again now that
 # the clocks are propagated.

@@ -304,14 +304,28 @@ set sync_first_stage {*.u_sync*.stage*}
 
 # clock tree
 set cts_root_buffer  sg13g2_buf_16
-# buf_4 is left out, because of its output pin (see the notch settings below).
-# It was 1,231 of the 1,433 buf_4 in release 1.0.
-set cts_buffers      {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_2}
+# buf_4 is back in the list now that every detailed route blocks its output
+# notch. Leaves of eight sinks and a leaf slew aim of 0.14 ns at slow gave
+# the least clock power of the trees tried at the clock-tree stage, with
+# 104 ps of skew (runs/release_1_1.rst). The aim lets buf_2 drive most
+# leaves. With the builder's own aim of 84 ps the leaves took buf_4 and
+# buf_8, for 18% more clock power, and leaves of six cost 31% more.
+set cts_buffers      {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 # The kit's cells allow a fanout of 8, on clock nets too.
 set cts_cluster_size 8
+set cts_max_slew     0.14
 set cts_max_skew     0.25
 set cts_ndr          root_only
 set clock_limit      3.0
+
+# The SRAM clock pins hang on a branch of their own, taken from the clock
+# port, so that they lead the registers at their pins. The lead must stay
+# in this band at each corner (specification, Memories), in ns.
+set sram_branch_root  sram_clock_root
+set sram_branch_net   clk_sram
+set sram_branch_skew  0.10
+set sram_branch_slew  0.12
+set sram_clock_lead   {slow {0.74 3.40} fast {0.29 1.70}}
 
 # timing repair after the tree
 # Hold is repaired to this margin on top of the constraints' 0.05 ns
@@ -326,11 +340,14 @@ set hold_margin 0.03
 # Metal2 keeps 40% of its tracks. At 35%, the read-mux wires that climb
 # from channel B into the gap between the slot-buffer columns took one track
 # more than six gcells at the gap's mouth had (runs/release_1_0_1.rst).
+# Metal4 keeps 90%. With the hold cells of release 1.1 gone, repair moved
+# that crowding up a layer, to two Metal4 edges at the same mouth, one track
+# over a 15% cut, while the layer as a whole is under a quarter used.
 set route_adjustments {
   Metal1 0.80
   Metal2 0.60
   Metal3 0.50
-  Metal4 0.15
+  Metal4 0.10
   Metal5 0.15
 }
 # The deck asks 0.22 um of Metal1 space beside the macros' wide edge
