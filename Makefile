@@ -168,9 +168,9 @@ own-checks: $(FINAL_GDS)
 	CHECK_DEF=$(FINAL_DEF) $(call run_openroad,flow/check_floorplan.tcl,$(BUILD)/final/check_floorplan.log)
 	@grep -E "^(FAIL|floorplan check|utilization|eco room)" $(BUILD)/final/check_floorplan.log
 	CLOCK_CORNER=slow $(call run_openroad,flow/clock_report.tcl,$(BUILD)/final/clock_slow.log)
-	@grep -E "^(FAIL|clock report|sinks|port registers|clk_core clock-pin|pclk clock-pin)" $(BUILD)/final/clock_slow.log
+	@grep -E "^(FAIL|clock report|sinks|port registers|clk_core clock-pin|pclk clock-pin|SRAM clock lead|  .*/A_CLK )" $(BUILD)/final/clock_slow.log
 	CLOCK_CORNER=fast $(call run_openroad,flow/clock_report.tcl,$(BUILD)/final/clock_fast.log)
-	@grep -E "^(FAIL|clock report|sinks|port registers|clk_core clock-pin|pclk clock-pin)" $(BUILD)/final/clock_fast.log
+	@grep -E "^(FAIL|clock report|sinks|port registers|clk_core clock-pin|pclk clock-pin|SRAM clock lead|  .*/A_CLK )" $(BUILD)/final/clock_fast.log
 
 # equivalence of the placed netlist with the RTL
 equiv: $(PLACE_DB)

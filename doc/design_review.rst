@@ -307,7 +307,7 @@ their plusargs.
        11 ``clk_core`` and 5 ``pclk`` cycles, "100 ns at the functional
        clocks". 11 core cycles are 109.1 ns, so a chip that holds a reset
        for 100 ns can give the core 10 edges.
-     - medium
+     - low
      - Both documents give 11 ``clk_core`` cycles (109.1 ns) and 5 ``pclk``
        cycles (100 ns) for each reset, 109.1 ns at the functional clocks,
        counted at the pin (interface, section Resets).
@@ -330,7 +330,7 @@ their plusargs.
      - ``make signoff`` and ``make release`` neither rewrote nor compared
        signoff/ir_feed.toml with the final DEF, and release 1.0 signed off
        IR with a VDD stripe missing from the list.
-     - medium
+     - low
      - ``make ir-feed-check`` writes the list afresh from the final DEF and
        fails on any difference from the committed one, naming ``make
        ir-feed``. Both targets depend on it, and the ECO's final DEF is

@@ -661,11 +661,52 @@ The budget is 1,000 cells (about 0.016 mm2), placed in the channels along the
 pin edges. Unusually for hold, the slow corner needs as much delay as the
 fast one.
 
-The closed layout holds more than this budget: 1,426 hold cells lie on paths
-into the macros (runs/closure.rst). The registers that drive the macro
-inputs now stand in the rows at the pins, so the wire that used to cover
-part of the hold time is gone, and most pins take two delay cells. They cost
-about 0.02 mm2, which the channels hold.
+Release 1.0 closed with 1,426 hold cells on paths into the macros
+(runs/closure.rst), and 1.0.1 with 1,400, over the budget. The registers
+that drive the macro inputs stand in the rows at the pins, so almost no
+wire covers the hold time, and the tree builder balanced the macro clock
+pins against every other sink, which left them only 0.03 to 0.32 ns ahead
+of those registers.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+From release 1.1 the macros are clocked early by design. We call the lead
+of a macro the clock arrival at the registers that drive or take its pins
+minus the arrival at its ``A_CLK``. The lead adds to every hold check at
+the macro inputs and to the setup of the read, and it takes from the setup
+of the write and from the hold at the read-data registers. It must stay in
+this band at both corners:
+
+=============================================  ========  ========
+bound                                          slow      fast
+=============================================  ========  ========
+lowest lead (hold at the pins, no delay cell)  0.74 ns   0.29 ns
+highest lead (write setup, read hold)          3.40 ns   1.70 ns
+=============================================  ========  ========
+
+The low edge is the largest input hold time plus the 50 ps hold
+uncertainty less a flip-flop's clock to Q: ``A_DIN`` at slow (1.03 + 0.05
+- 0.34) and ``A_ADDR`` at fast (0.40 + 0.05 - 0.16). A pin whose register
+is that far behind needs no delay cell even with no wire between them.
+
+The high edge comes from the margins that the lead spends. In 1.0.1 the
+worst SRAM write path had 3.46 ns of setup slack at slow and the worst
+read-data register 1.74 ns of hold slack at fast, each at a lead below
+0.1 ns, and we keep 0.1 ns of each in reserve. The write's setup at fast
+(about 7 ns) and the read's hold at slow (4.9 ns) bind later. The read's
+setup gains what the lead adds, so it sets no bound. The 3.0 ns insertion
+limit caps the registers at the pins, and with the macro branch at about
+1.0 ns the lead could not pass 2.0 ns at slow anyway.
+
+The clock-tree stage takes the ten macro clock pins off the port net
+before it builds the register tree, and then hangs them on a branch of
+their own whose root buffer is fed by the port net beside the clock pin.
+The register tree reaches its sinks at 2.2 to 2.5 ns at slow and the branch
+reaches the macros at about 1.0 ns, so the lead sits well inside the band.
+``make own-checks`` reports every macro clock pin against the band at each
+corner and fails outside it. The measured leads are in the release record
+(runs/release_1_1.rst).
 
 Clocks, resets and modes
 ------------------------
@@ -683,8 +724,10 @@ Clock structure
 ~~~~~~~~~~~~~~~
 
 ``clk_core`` has an ungated branch and a gated one. The ungated branch
-reaches the ten macros and their wrappers, capture, the scheduler and the
-core side of the register file. The root clock gate ``u_cg_core`` (a
+reaches the wrappers of the ten macros, capture, the scheduler and the
+core side of the register file. The macro clock pins have a short branch
+of their own from the clock port, so that they lead the registers at their
+pins (section Memories, SRAM clock lead). The root clock gate ``u_cg_core`` (a
 ``sg13g2_slgcp_1``) feeds the processing units: read mux, estimator,
 covariance tracker, combiner and detector. The scheduler opens it while a
 burst is queued or in process and until the output FIFO is empty. Because the

@@ -89,9 +89,9 @@ eco-own-checks: eco-final eco-wiring-check
 	CHECK_DEF=$(ECO_FINAL_DEF) $(call run_openroad,flow/check_floorplan.tcl,$(ECO_FINAL)/check_floorplan.log)
 	@grep -E "^(FAIL|floorplan check|utilization|eco room|chain)" $(ECO_FINAL)/check_floorplan.log
 	BUILD=$(ECO_BUILD) CLOCK_CORNER=slow $(call run_openroad,flow/clock_report.tcl,$(ECO_FINAL)/clock_slow.log)
-	@grep -E "^(FAIL|clock report|sinks|port registers|clk_core clock-pin|pclk clock-pin)" $(ECO_FINAL)/clock_slow.log
+	@grep -E "^(FAIL|clock report|sinks|port registers|clk_core clock-pin|pclk clock-pin|SRAM clock lead|  .*/A_CLK )" $(ECO_FINAL)/clock_slow.log
 	BUILD=$(ECO_BUILD) CLOCK_CORNER=fast $(call run_openroad,flow/clock_report.tcl,$(ECO_FINAL)/clock_fast.log)
-	@grep -E "^(FAIL|clock report|sinks|port registers|clk_core clock-pin|pclk clock-pin)" $(ECO_FINAL)/clock_fast.log
+	@grep -E "^(FAIL|clock report|sinks|port registers|clk_core clock-pin|pclk clock-pin|SRAM clock lead|  .*/A_CLK )" $(ECO_FINAL)/clock_fast.log
 	$(SCAN_FLUSH) $(ECO_FINAL)/$(DESIGN).v $(ECO_BUILD)/scan_flush
 
 # idle against full-load power of the ECO layout, with the ECO's testbench
