@@ -113,7 +113,7 @@ $(PLACE_DB): $(BUILD)/place/inputs.sha256
 	$(call run_pnr,flow/place.tcl,$(@D))
 
 # clock tree and repair against it
-$(BUILD)/cts/inputs.sha256: $(PLACE_DB) $(SDC_FUNC) $(SDC_SHIFT) flow/cts.tcl tools/layout_hooks.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/cts/inputs.sha256: $(PLACE_DB) $(SDC_FUNC) $(SDC_SHIFT) flow/cts.tcl flow/scan.tcl tools/layout_hooks.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$^)
 
 $(CTS_DB): $(BUILD)/cts/inputs.sha256

@@ -23,6 +23,9 @@ build_clock_tree $cts_max_skew -root_buf $cts_root_buffer -buf_list $cts_buffers
 set ::clock_tree_built 1
 read_mode_constraints
 
+source flow/scan.tcl
+restitch_scan_chains
+
 # repair
 estimate_parasitics -placement
 repair_design

@@ -301,6 +301,9 @@ set scan_flops {
 set scan_masters {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1}
 set clock_gate_master sg13g2_slgcp_1
 set sync_first_stage {*.u_sync*.stage*}
+# Chains are ordered tile by tile, in um. A larger tile joins more of a
+# clock gate's flops into one stretch, at little cost in scan wire.
+set scan_tile 320.0
 
 # clock tree
 set cts_root_buffer  sg13g2_buf_16
