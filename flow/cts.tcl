@@ -62,6 +62,9 @@ set_dont_touch [get_cells $sram_branch_root]
 set ::clock_tree_built 1
 read_mode_constraints
 
+source flow/scan.tcl
+restitch_scan_chains
+
 # repair
 estimate_parasitics -placement
 repair_design
