@@ -820,6 +820,72 @@ window holds against each of them. Because the reset pins reach the
 flip-flops directly in test mode, a reset that the tester releases in this
 window must meet recovery and removal at every flip-flop that it clears.
 
+Chain order
+~~~~~~~~~~~
+
+The chains are stitched twice in layout. After the first global placement
+the flip-flops of each clock are ordered in tiles of 320 um, which are
+visited in serpentine order, and inside a tile by clock gate, so that
+placement already sees scan wires close to the final ones. After the clock
+tree is built, the order is made again by clock branch. Inside a tile every
+gate group forms one stretch, and its leaves (the tree buffers that drive
+the clock pins) follow one another, nearest first. The group that ended the
+previous tile starts the tile and a group that the next tile shares ends it,
+so most hops between tiles stay on one gate. The other groups follow by their
+clock arrival at the fast corner, latest first. Chains 0 to 6 take equal
+shares of the ``clk_core`` flip-flops in this order, and chain 7 takes the
+``pclk`` ones.
+
+A shift path is a Q pin wired to the next flip-flop's SCD pin. With the
+kit's fast Liberty view of ``sg13g2_sdfrbpq_1`` at the clock slew of the
+tree, a hop has this much room for clock skew before hold repair adds a
+cell:
+
+=======================================================  ========
+item, fast corner                                        ns
+=======================================================  ========
+clock to Q, with the 5% early derate                     +0.15
+SCD hold time (the view gives -0.10)                     +0.10
+hold uncertainty                                         -0.05
+hold slack of a hop between two flip-flops on one leaf   +0.20
+margin that hold repair keeps                            -0.03
+skew that a hop takes without a hold cell                0.17
+=======================================================  ========
+
+Skew here is the late clock of the capturing flip-flop less the early clock
+of the launching one, once the common part of their clock paths is credited
+back. The routed tree gives at the fast corner:
+
+======================================  ==================================================
+flip-flops                              skew
+======================================  ==================================================
+on one leaf                             below 0.01 ns
+on two leaves of one clock gate         leaf arrivals spread over up to 0.06 ns, and the
+                                        paths part a few levels above the leaves
+behind two clock gates                  0.10 ns of derate, because the paths part near
+                                        the root and the 5% acts on about 1.0 ns on each
+                                        side, plus up to 0.06 ns between the groups' mean
+                                        arrivals and the spread of the leaves
+======================================  ==================================================
+
+A hop between two flip-flops of one gate group therefore keeps its margin,
+and so does a hop into a group that is clocked earlier (0.10 + 0.06 =
+0.16 ns at most). A hop into a later group can fall short by up to
+0.10 + 0.06 + 0.06 - 0.17 = 0.05 ns, which one hold cell covers. The budget
+is one hold cell for each hop from a gate group into a later one. The order
+above leaves 135 hops between gate groups on the tree of the flow's
+settings, 58 of them into a later group, so the budget is 60 hold cells on
+the shift paths.
+
+The order is taken from the arrivals of the tree before routing, and routing
+moves the groups' mean arrivals against each other by up to 0.06 ns. Some
+hops counted as into an earlier group then take a cell, as do a few long hops
+between distant leaves of one gate, while most hops into a later group take
+none. The budget holds for the total, not for each hop. Because no hop falls
+short by more than a hold cell covers, no lock-up latch is used. A
+``sg13g2_dllrq_1`` would take 7.68 um of row where a hold cell takes at most
+4.32 um.
+
 Timing in the layout
 ~~~~~~~~~~~~~~~~~~~~
 

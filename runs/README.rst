@@ -37,6 +37,8 @@ first_layout_1_0_1     f522f23    global route    +0.862    0.00       +0.048   
 check_1_0_1 (base)     dbd9200    sign-off, part  +1.296    0.00       +0.062      0         0          4.014 with macros
 release (base)         1d1867e    release         +1.296    0.00       +0.062      0         0          4.014 with macros
 release (ECO)          1d1867e    release, ECO    +1.296    0.00       +0.062      0         0          4.014 with macros
+scan_order (strips)    f5a5886    final, flow     +1.161    0.00       +0.062      0         0 router   4.014 with macros
+scan_order (branch)    d0df81a    final, flow     +0.742    0.00       +0.049      0         0 router   4.012 with macros
 =====================  =========  ==============  ========  =========  ==========  ========  =========  ==================
 
 The rows of 1472da0, e3c8c49, d2ddb26 and 3ab5d32 are recorded in
@@ -52,3 +54,8 @@ with the routing cause in runs/routing_marker.rst. The first_layout_1_0_1
 row stopped at global route on 6 tracks of overflow at the first route,
 and gives the clock-tree stage's slack; the check_1_0_1 row is the ``--only timing,layout`` run
 of that section, whose routing check found no marker.
+
+The scan_order rows are recorded in runs/scan_order.rst. They give the
+flow's own figures of its final stage (``make final``, no sign-off run): the
+chains of release 1.0.1 stitched by location, and the same flow with the
+chains stitched by clock branch.
