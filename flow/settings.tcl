@@ -343,14 +343,14 @@ set hold_margin 0.03
 # Metal2 keeps 40% of its tracks. At 35%, the read-mux wires that climb
 # from channel B into the gap between the slot-buffer columns took one track
 # more than six gcells at the gap's mouth had (runs/release_1_0_1.rst).
-# Metal4 keeps 90%. With the hold cells of release 1.1 gone, repair moved
-# that crowding up a layer, to two Metal4 edges at the same mouth, one track
-# over a 15% cut, while the layer as a whole is under a quarter used.
+# Metal3 keeps 55%. With the chains restitched by clock branch, one Metal3
+# edge at the east mouth of the upper channel of column A was one track over
+# at half capacity, with the layer 37% used.
 set route_adjustments {
   Metal1 0.80
   Metal2 0.60
-  Metal3 0.50
-  Metal4 0.10
+  Metal3 0.45
+  Metal4 0.15
   Metal5 0.15
 }
 # The deck asks 0.22 um of Metal1 space beside the macros' wide edge
