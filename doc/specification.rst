@@ -840,11 +840,11 @@ Every flip-flop is a scan flip-flop, stitched in layout into eight chains.
 ======  ===========  ============================================
 chain   clock        flip-flops (derived)
 ======  ===========  ============================================
-0 to 6  clk_core     about 840 each
-7       pclk         about 100 (the APB side of the bridge)
+0 to 6  clk_core     1,702 each, 1,697 in chain 6
+7       pclk         139 (the APB side of the bridge)
 ======  ===========  ============================================
 
-At 25 MHz a load of the longest chain takes about 34 us.
+At 25 MHz a load of the longest chain takes about 68 us.
 
 The tester works to one 40 ns cycle on both clocks and changes its inputs
 early in the cycle, in the first quarter after the rising edge:
@@ -915,10 +915,11 @@ A hop between two flip-flops of one gate group therefore keeps its margin,
 and so does a hop into a group that is clocked earlier (0.10 + 0.06 =
 0.16 ns at most). A hop into a later group can fall short by up to
 0.10 + 0.06 + 0.06 - 0.17 = 0.05 ns, which one hold cell covers. The budget
-is one hold cell for each hop from a gate group into a later one. The order
-above leaves 135 hops between gate groups on the tree of the flow's
-settings, 58 of them into a later group, so the budget is 60 hold cells on
-the shift paths.
+is one hold cell for each hop from a gate group into a later one. On the
+tree of release 1.1 the order leaves 135 hops between gate groups, 47 of
+them into a later group, so the budget is 50 hold cells on the shift paths.
+The count is printed by the clock-tree stage, and it changes with the tree's
+settings, so the budget is counted again whenever they change.
 
 The order is taken from the arrivals of the tree before routing, and routing
 moves the groups' mean arrivals against each other by up to 0.06 ns. Some

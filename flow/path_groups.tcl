@@ -77,8 +77,10 @@ proc group_worst {corner delay} {
 }
 
 set report [open $final/path_groups.rpt w]
-puts $report [format "%-22s %12s %12s %12s   %s" group "setup slow" "hold fast" "hold slow" "worst setup path, slow"]
-set columns [list [group_worst func_slow max] [group_worst func_fast min] [group_worst func_slow min]]
+puts $report [format "%-22s %12s %12s %12s %12s   %s" group "setup slow" "setup fast" "hold fast" "hold slow" \
+  "worst setup path, slow"]
+set columns [list [group_worst func_slow max] [group_worst func_fast max] [group_worst func_fast min] \
+  [group_worst func_slow min]]
 foreach {group title} $groups {
   set line [format "%-22s" $title]
   foreach column $columns {
