@@ -308,6 +308,12 @@ signoff: $(FINAL_GDS) ir-feed-check
 	if [ $$status -ne 0 ]; then echo "make signoff: an own check or a sign-off run failed"; fi; \
 	exit $$status
 
+# power of the last sign-off run of each revision, by group of instances
+.PHONY: power-groups
+power-groups:
+	python3 flow/power_groups.py build/signoff/$(DESIGN)/power/instances.tsv
+	python3 flow/power_groups.py build/signoff/$(DESIGN)-eco/power/instances.tsv
+
 # testbench and design checks
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants

@@ -308,11 +308,13 @@ set scan_tile 320.0
 # clock tree
 set cts_root_buffer  sg13g2_buf_16
 # buf_4 is back in the list now that every detailed route blocks its output
-# notch. Leaves of eight sinks and a leaf slew aim of 0.14 ns at slow gave
-# the least clock power of the trees tried at the clock-tree stage, with
-# 104 ps of skew (runs/release_1_1.rst). The aim lets buf_2 drive most
-# leaves. With the builder's own aim of 84 ps the leaves took buf_4 and
-# buf_8, for 18% more clock power, and leaves of six cost 31% more.
+# notch. The tree settings were chosen by flow/tree_study.tcl and
+# flow/clock_power.tcl on the placed database of release 1.1, against
+# these settings at 16.6 mW and 93 ps of skew (runs/release_1_1.rst).
+# Without buf_4 the tree took 5% more clock power, with buf_4 forced at
+# the leaves 8% more and 125 ps. The builder's own leaf slew aim of 84 ps
+# took 23% more and made the tree 0.45 ns later, an aim of 0.12 ns 9% more.
+# Leaves of six took as much power as leaves of eight, with 144 ps.
 set cts_buffers      {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 # The kit's cells allow a fanout of 8, on clock nets too.
 set cts_cluster_size 8
