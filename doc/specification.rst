@@ -692,8 +692,9 @@ is that far behind needs no delay cell even with no wire between them.
 
 The high edge comes from the margins that the lead spends. In 1.0.1 the
 worst SRAM write path had 3.46 ns of setup slack at slow and the worst
-read-data register 1.74 ns of hold slack at fast, each at a lead below
-0.1 ns, and we keep 0.1 ns of each in reserve. The write's setup at fast
+read-data register 1.74 ns of hold slack at fast, each at a lead of at
+least 0.03 ns. So the lead may grow to 3.49 ns at slow and 1.77 ns at
+fast, and the band keeps 0.09 and 0.07 ns of that in reserve. The write's setup at fast
 (about 7 ns) and the read's hold at slow (4.9 ns) bind later. The read's
 setup gains what the lead adds, so it sets no bound. The 3.0 ns insertion
 limit caps the registers at the pins, and with the macro branch at about
