@@ -39,6 +39,12 @@ release (base)         1d1867e    release         +1.296    0.00       +0.062   
 release (ECO)          1d1867e    release, ECO    +1.296    0.00       +0.062      0         0          4.014 with macros
 scan_order (strips)    f5a5886    final, flow     +1.161    0.00       +0.062      0         0 router   4.014 with macros
 scan_order (branch)    d0df81a    final, flow     +0.742    0.00       +0.049      0         0 router   4.012 with macros
+sram_branch            60e6953    final, flow     +1.132    0.00       +0.060      0         0 router   3.986 with macros
+branch_and_scan        f7f3013    global route    +0.828    0.00       +0.047      1         not run    not read
+record_1_1 (base)      fbc6330    sign-off, part  +1.117    0.00       +0.060      0         0          3.966 with macros
+record_1_1 (ECO)       fbc6330    sign-off, part  +1.117    0.00       +0.060      0         0          3.966 with macros
+release (base)         56b47b7    release         +1.117    0.00       +0.060      0         0          3.966 with macros
+release (ECO)          56b47b7    release, ECO    +1.117    0.00       +0.060      0         0          3.966 with macros
 =====================  =========  ==============  ========  =========  ==========  ========  =========  ==================
 
 The rows of 1472da0, e3c8c49, d2ddb26 and 3ab5d32 are recorded in
@@ -59,3 +65,10 @@ The scan_order rows are recorded in runs/scan_order.rst. They give the
 flow's own figures of its final stage (``make final``, no sign-off run): the
 chains of release 1.0.1 stitched by location, and the same flow with the
 chains stitched by clock branch.
+
+The rows of 60e6953 to 56b47b7 are recorded in runs/release_1_1.rst. The
+sram_branch row is the flow's final stage with the SRAM clock branch and the
+chains of 1.0.1; the branch_and_scan row stopped at global route on one
+Metal3 track at the first route, and gives the clock-tree stage's slack. The
+record_1_1 rows are the ``--record`` runs of the placement, routing, power,
+size and timing checks on a build whose GDS equals the release run's.
