@@ -8,7 +8,7 @@ fails. A later pass over the plan found cases 16 to 20, and a reading of
 the layout records as a hand-off reader would read them found cases 21 to
 25, a reading of release 1.0 as a chip team reads a block before it
 accepts the hand-off found cases 26 to 30, and a reading of release 1.0.1
-after its sign-off found cases 31 to 34. Every
+after its sign-off found cases 31 to 35. Every
 case now has a fix in the specification (doc/specification.rst) or a written
 reason for none, and a test or run that covers it. Bench runs are named by
 their plusargs.
@@ -301,7 +301,10 @@ their plusargs.
      - low
      - One sign-off DRC run with the extra rules on each revision's release
        GDS (``-D decks=extra``, ``make drc-extra``).
-     - runs/release_1_0_1.rst, section Extra DRC rules
+     - In part only. runs/release_1_0_1.rst, section Extra DRC rules: on the
+       base the main rules and extra parts 1, 2, 3 and 5 ended with no
+       marker, parts 0 and 4 did not end; on the ECO only parts 1, 2 and 5
+       ended, with no marker. Case 35 carries the rest.
    * - 31
      - The interface and integration documents gave each reset's minimum as
        11 ``clk_core`` and 5 ``pclk`` cycles, "100 ns at the functional
@@ -350,3 +353,15 @@ their plusargs.
      - runs/release_1_1_faults.rst: on 1.0.1's route database the query
        gives the typed box and the same 298 blockages, a wrong box stops
        the script, and the count is 0, 25 and 15
+   * - 35
+     - The kit's extra DRC rules were run on the release GDS of 1.0.1 in part
+       only: parts 0 (front-end rules) and 4 (latch-up) ran over 2 h on one
+       core and were not waited for, and on the ECO the main rules and part
+       3 did not end either. The release record, the review table and the
+       integration notes each said something else about it.
+     - medium
+     - Every part runs on the release 1.1 GDS of both revisions, the base's
+       started early in the session beside the other work, and each part's
+       run time and markers are recorded. The three documents now say what
+       ended.
+     - runs/release_1_1.rst, section Extra DRC rules: at 12:38, on the base GDS the main rules and extra parts 1, 2, 3 and 5 ended with no marker; extra parts 0 and 4 had not ended after up to 2 h 26 min, and on the ECO GDS the main rules and extra parts 0, 1, 2, 3, 4 and 5 had not started. A part that did not end is not a pass

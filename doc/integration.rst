@@ -11,8 +11,8 @@ the function, floorplan and clocking in the Gardant-RX specification.
 
 Two revisions ship with the same outline, pins, power grid and clock tree.
 The section Revisions says which one to take. Every figure on this page
-comes from the release run of commit 1d1867e, which is
-described in the Gardant-RX 1.0.1 release notes. The last column of each table
+comes from the release run of commit 56b47b7, which is
+described in the Gardant-RX 1.1 release notes. The last column of each table
 names the report that gives the figure. "Sign-off" means the ``report.json``
 of that revision's sign-off run (``build/signoff/gardant_rx/`` and
 ``build/signoff/gardant_rx-eco/``), and the views check is
@@ -124,17 +124,17 @@ inside the block is held to 3.0 ns at the slow corner:
 ===============================================  =====================  =====================  ===================================
 insertion delay                                  base                   ECO                    source
 ===============================================  =====================  =====================  ===================================
-``clk_core``, latest sink, slow                  2.574 ns               2.574 ns               ``make own-checks``, ``clock_slow.log``
-``clk_core``, latest sink, fast                  1.098 ns               1.098 ns               ``make own-checks``, ``clock_fast.log``
-``clk_core``, mean at the registers, slow        2.297 ns               2.297 ns               sign-off
+``clk_core``, latest sink, slow                  2.344 ns               2.344 ns               ``make own-checks``, ``clock_slow.log``
+``clk_core``, latest sink, fast                  0.997 ns               0.997 ns               ``make own-checks``, ``clock_fast.log``
+``clk_core``, mean at the registers, slow        2.125 ns               2.125 ns               sign-off
                                                                                                ``clock_arrival_clk_core_func_slow_1p08V_125C_ns``
-``clk_core``, mean at the registers, fast        0.994 ns               0.994 ns               sign-off
+``clk_core``, mean at the registers, fast        0.902 ns               0.902 ns               sign-off
                                                                                                ``clock_arrival_clk_core_func_fast_1p32V_m40C_ns``
-``pclk``, mean at the registers, slow            0.603 ns               0.603 ns               sign-off
+``pclk``, mean at the registers, slow            0.595 ns               0.595 ns               sign-off
                                                                                                ``clock_arrival_pclk_func_slow_1p08V_125C_ns``
-``pclk``, mean at the registers, fast            0.261 ns               0.261 ns               sign-off
+``pclk``, mean at the registers, fast            0.254 ns               0.254 ns               sign-off
                                                                                                ``clock_arrival_pclk_func_fast_1p32V_m40C_ns``
-``clk_core`` tree path of the models             2.449, 1.064 ns        2.449, 1.064 ns        views check,
+``clk_core`` tree path of the models             2.190, 0.952 ns        2.190, 0.952 ns        views check,
                                                                                                ``clk_core max_clock_tree_path``
 ===============================================  =====================  =====================  ===================================
 
@@ -233,8 +233,8 @@ functional path, and a chip-level memory test cannot reach them.
 Test
 ----
 
-Every flip-flop is a scan flip-flop, stitched into eight chains by location
-after placement. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``.
+Every flip-flop is a scan flip-flop, stitched into eight chains by clock
+branch after the clock tree (specification, Scan, Chain order). Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``.
 
 =====  ============  =====================  =====================  ===========================
 chain  clock         flip-flops, base       flip-flops, ECO        source
@@ -295,11 +295,11 @@ out, and sign-off gives the whole block.
 ===================================================  =====================  =====================  ====================================
 figure                                               base                   ECO                    source
 ===================================================  =====================  =====================  ====================================
-whole block at full load, typical                    81.88 mW               81.93 mW               sign-off ``power_mw``
+whole block at full load, typical                    74.66 mW               74.70 mW               sign-off ``power_mw``
 SRAMs at full load, typical                          6.33 mW                6.33 mW                sign-off ``macro_power_mw``
-standard cells at full load, typical                 75.833 mW              75.835 mW              ``make idle-power``, ``load_mw``
-standard cells in idle, typical                      7.944 mW               7.944 mW               ``make idle-power``, ``idle_mw``
-idle against full load (limit 15%)                   10.48%                 10.48%                 ``make idle-power``, ``ratio_pct``
+standard cells at full load, typical                 68.565 mW              68.568 mW              ``make idle-power``, ``load_mw``
+standard cells in idle, typical                      6.820 mW               6.820 mW               ``make idle-power``, ``idle_mw``
+idle against full load (limit 15%)                   9.95%                  9.95%                  ``make idle-power``, ``ratio_pct``
 ===================================================  =====================  =====================  ====================================
 
 The ECO's idle figures come from ``make eco-idle-power``. Both windows come
@@ -423,8 +423,9 @@ Known weaknesses
 - A kept channel estimate carries the previous frame's carrier phase.
 - Below about -20 dBFS input the whitening weights saturate.
 - The supply current and power are measured at the typical corner only.
-- DRC runs without the kit's extra rules and without density, and the SRAMs
-  are black boxes to DRC and LVS (sign-off drc and lvs notes).
+- The release's DRC runs without density and without the kit's extra
+  rules, and the SRAMs are black boxes to DRC and LVS (sign-off drc and lvs
+  notes). The extra rules ran apart from the release run: at 12:38, on the base GDS the main rules and extra parts 1, 2, 3 and 5 ended with no marker; extra parts 0 and 4 had not ended after up to 2 h 26 min, and on the ECO GDS the main rules and extra parts 0, 1, 2, 3, 4 and 5 had not started. A part that did not end is not a pass (runs/release_1_1.rst, section Extra DRC rules).
 - The kit has one extraction rules file, so the slow and fast SPEF are
   the nominal extraction with its capacitance scaled, as sign-off does, and
   not extractions at the corners' own rules.

@@ -1,14 +1,14 @@
-Gardant-RX 1.0.1 release notes
-==============================
+Gardant-RX 1.1 release notes
+============================
 
-Release 1.0.1 hands two revisions of ``gardant_rx`` to chip integration: the
+Release 1.1 hands two revisions of ``gardant_rx`` to chip integration: the
 base revision and its functional ECO, which rounds channel estimates to
 nearest with saturation in the channel-store write-back where the base
 truncates them (eco/README.rst). They share outline, pins, power grid and
 clock tree. How to place, connect, time and test the block is in the
 Gardant-RX integration notes.
 
-The release commit is 1d1867e. Every figure below comes from one release
+The release commit is 56b47b7. Every figure below comes from one release
 run on a clean clone of that commit with an empty home folder::
 
     make release THREADS=8
@@ -16,29 +16,34 @@ run on a clean clone of that commit with an empty home folder::
 It rebuilt both revisions from the sources, ran the own checks, built the
 hand-off views, and ran the sign-off command with the release bars on each
 revision, where an open item fails, the ECO's after the base's. It exited
-with 0 after 5,554 s (runs/release_1_0_1.rst).
+with 0 after 5,970 s (runs/release_1_1.rst).
 
-Changes from 1.0
-----------------
+Changes from 1.0.1
+------------------
 
-Release 1.0.1 changes no function, target, limit, floorplan or port. The
-views, netlists and layouts of both revisions differ from 1.0's.
+Release 1.1 changes no function, target, limit, floorplan, port or RTL. The
+views, netlists and layouts of both revisions differ from 1.0.1's.
 
-- The functional ECO routes only its own 64 nets with every other wire of
-  the base held, its sign-off freezes the grid-only layers and bounds the
-  rerouted nets at 64, and ``make eco-wiring-check`` compares every supply
-  and clock net's wiring with the base.
-- The clock tree uses no ``buf_4``, and every ``buf_4`` output notch is
-  blocked on Metal1 during detailed routing, in place of a swap of one
-  instance by name.
-- From the clock tree on, the layout times the functional and the shift
-  mode of the committed constraint files at both corners. The timing models
-  are written from ``constraints/func.sdc`` as committed, less the boundary
-  drive and load, so ``scan_en`` has no arc in them (it had in 1.0).
-- Every clock gate is open while the core is in reset (RTL commit 2622beb),
-  and seven testbench runs start from random or all-ones register values
-  with both resets at their minimum length.
-- The kit's extra DRC rules were run on the release GDS (below).
+- The ten SRAM clock pins hang on a branch of their own from the clock
+  port, so they lead the registers at their pins by 1.14 to 1.33 ns at slow
+  and 0.45 to 0.56 ns at fast, inside the band that the specification
+  derives (Memories, SRAM clock lead). ``make own-checks`` fails a pin
+  outside the band. Hold cells on paths into the SRAMs fell from 1,400 to 0.
+- The scan chains are stitched by clock branch after the tree. Hold cells
+  on shift paths fell from 650 to 32, within the specification's budget of
+  50 (Scan, Chain order), with no lock-up latch. Chain lengths are as in
+  1.0.1.
+- ``buf_4`` is back in the clock tree, with a leaf slew aim of 0.14 ns at
+  slow chosen from measured clock power. The clock network takes 15.71 mW
+  at the workload (21.58 mW in 1.0.1, 18.36 mW in 1.0), and the block
+  74.66 mW (81.88 mW).
+- The mean clock arrival at the registers, which the timing models carry,
+  is 2.125 ns at slow and 0.902 ns at fast (2.297 and 0.994 ns in 1.0.1).
+- Each reset's minimum is given as 11 ``clk_core`` cycles (109.1 ns) and 5
+  ``pclk`` cycles (100 ns), where 1.0.1's documents called both 100 ns.
+- ``make signoff`` and ``make release`` check the committed IR feed points
+  against each revision's final DEF, and the ``buf_4`` notch blockage is
+  read from the cell's pin shapes.
 
 What ships
 ----------
@@ -76,6 +81,8 @@ Only SIGNOFF PASS is signed off. The own checks of both revisions (floorplan
 and ECO room, insertion delay and port skew, scan flush, four-state reset,
 idle power, and for the ECO its unit test, equivalence proofs and the
 supply and clock wiring check against the base) passed in both revisions.
+The own checks include the SRAM clock lead against its band at both
+corners.
 
 Targets and figures
 -------------------
@@ -94,17 +101,17 @@ Targets and figures
      - source
    * - core clock setup at slow, 1.08 V, 125 C, 5% OCV, 0.30 ns uncertainty
      - slack >= 0
-     - +1.296 ns
-     - +1.296 ns
+     - +1.117 ns
+     - +1.117 ns
      - sign-off ``setup_slack_ns``
    * - hold at slow and fast, 50 ps uncertainty, both modes
      - slack >= 0
-     - +0.062 ns
-     - +0.062 ns
+     - +0.060 ns
+     - +0.060 ns
      - sign-off ``hold_slack_ns``
    * - scan shift at 25 MHz: setup, hold, recovery, removal
      - slack >= 0
-     - +4.021, +0.062, +21.557, +0.073 ns
+     - +4.631, +0.060, +22.207, +0.066 ns
      - the same
      - sign-off slack, items ``*/shift/*``
    * - APB clock 50 MHz, asynchronous, modes func and shift
@@ -124,8 +131,8 @@ Targets and figures
      - ``make scan-flush``, ``make eco-own-checks`` (``FLUSH`` lines)
    * - outline 1.4:1, starting utilization 52%
      - die as frozen
-     - 3,158.4 x 2,264.2 um, 57.1%
-     - 3,158.4 x 2,264.2 um, 57.1%
+     - 3,158.4 x 2,264.2 um, 56.4%
+     - 3,158.4 x 2,264.2 um, 56.4%
      - sign-off ``die_width_um``, ``die_height_um``, ``utilisation_pct``
    * - signals on Metal1 to Metal5, grid on Metal5 and TopMetal1
      - no signal above Metal5
@@ -134,19 +141,34 @@ Targets and figures
      - sign-off routing
    * - static IR drop per rail
      - 3%
-     - VDD 0.0615%, VSS 0.0592%
-     - VDD 0.0615%, VSS 0.0592%
+     - VDD 0.094%, VSS 0.068%
+     - VDD 0.094%, VSS 0.068%
      - sign-off ``ir_drop_pct``, items ``drop/VDD``, ``drop/VSS``
    * - core-clock insertion delay
      - 3.0 ns at slow
-     - 2.574 ns slow, 1.098 ns fast
-     - 2.574 ns slow, 1.098 ns fast
+     - 2.344 ns slow, 0.997 ns fast
+     - 2.344 ns slow, 0.997 ns fast
      - ``make own-checks``, ``make eco-own-checks`` (``sinks`` lines)
+   * - SRAM clock lead over the registers at its pins
+     - 0.74 to 3.40 ns slow, 0.29 to 1.70 ns fast (specification, Memories)
+     - 1.141 to 1.330 ns slow, 0.454 to 0.560 ns fast
+     - the same
+     - ``make own-checks``, ``make eco-own-checks`` (``A_CLK`` lines)
+   * - hold cells into the SRAMs and on scan shift paths
+     - 1,000 and 50 (specification)
+     - 0 and 32, 114 in all
+     - the same base cells
+     - final stage, ``hold_cells.rpt``
    * - idle standard-cell power
      - 15% of full load
-     - 10.48%
-     - 10.48%
+     - 9.95%
+     - 9.95%
      - ``make idle-power``, ``make eco-idle-power`` (``IDLE_POWER`` line)
+   * - power at the workload, typical; clock network
+     -
+     - 74.66 mW; 15.71 mW
+     - 74.70 mW; 15.71 mW
+     - sign-off ``power_mw``, ``clock_power_mw``
    * - burst throughput (2,500 cycles at two ACS units, 4,400 at one; the design has one)
      - 4,400 cycles
      - 4,228 cycles
@@ -179,12 +201,12 @@ Targets and figures
      - sign-off drc, lvs, antenna
    * - DRC with the kit's extra rules
      - no marker
-     - main rules and extra parts 1, 2, 3 and 5: 0 markers; parts 0 and 4 did not end
-     - extra parts 1, 2 and 5: 0 markers; main rules and parts 0, 3 and 4 did not end
-     - ``make drc-extra`` (runs/release_1_0_1.rst)
+     - the main rules and extra parts 1, 2, 3 and 5 ended with no marker; extra parts 0 and 4 had not ended after up to 2 h 26 min
+     - the main rules and extra parts 0, 1, 2, 3, 4 and 5 had not started
+     - ``make drc-extra`` (runs/release_1_1.rst)
    * - testbench, coverage, mutants, gate-level simulation
      - as locked
-     - pass: lines 99.7%, branches 99.3%, mutants 100% and 90.0%
+     - pass: lines 99.7%, branches 99.3%, mutants 96.7% and 90.0%
      - pass: lines 99.7%, branches 99.2%, mutants 100% and 85.0%
      - sign-off bench, coverage, mutants, gatesim
    * - committed views equal the rebuilt ones
@@ -203,31 +225,31 @@ rebuilt check), so their sums hold for ``views/`` too.
 
 Base revision (``build/gardant_rx/views/checksums.sha256``)::
 
-    962df348bcecc901f3f95b6562710c54c0b7f61dd9cf7d2c9fe7e81e7dead5c4  gardant_rx.lef
-    f78e44592a1967b9862edc3d72a309b39b5080603fd80e08df5fd415e403e75f  gardant_rx_slow.lib
-    f52979033670026f8f25ae9a10fd84724df8a68c85abb8d039dacf17ed804849  gardant_rx_fast.lib
-    a78735305cd1b1a4dd8f791de4da9a6630ed17358b59fd372a3a1789fb16dade  gardant_rx.v.gz
+    ffc9b5e756bbfd3521907a87a422b55794c5157b4d53f7b597abde04f9d9b29d  gardant_rx.lef
+    23b89ffe9a81e0610241ea97fdccb53ff426411b8a4e4cfcd8a5017da1a6e1d2  gardant_rx_slow.lib
+    3ac6cfb30c26ca322e7b8c945b300d33c593be46ebb5729aee2fc9511ffd972f  gardant_rx_fast.lib
+    cdb1d28a57b671dd75042329425129e207031e64d0065e76fed32ad2d989cec1  gardant_rx.v.gz
     f4a961d4a233208ec998b0f7ba2b04a0c81858b75189a71477be30f8a519d115  gardant_rx_func.sdc
     40ef2a1510b897a2f3f7b0b17b8048d2e0b3a93fa5aa6894f734aa8ef6417cd7  gardant_rx_shift.sdc
-    d6a4fe8f56c2f37c5b92ac6419abd007179d19ab48295f7a12c1915a23f03e51  gardant_rx.gds
-    47096a8a2ceba7bb137e0f9380543b67423bf99caee867016cbfd2d26a4d8699  gardant_rx.def
-    abe498f698a5771dac1cd8e007e0b38cfaf918db323340ef8470cd8f1127e70b  gardant_rx.spef
-    96163f42fde5592313611de4625afaeeb1d3faa02de6154531544113a61411da  gardant_rx_slow.spef
-    6b8b80e56263b687be51c64a44c70ad7bc8cce8027b3904b6c273c0bc3d59785  gardant_rx_fast.spef
+    588e42a0059c8604531908a19526009a1ed02f1a430ac57d3cf9f7a332d4c8ea  gardant_rx.gds
+    38ab36fbf28f5edaf4c577e48deccd58d37aaf1e2a842c798bc8122355a17c2f  gardant_rx.def
+    3bbce01881e588cd372285006be2ed47b79a4970c83e7494f73bba9da158a340  gardant_rx.spef
+    402b48dbfd18a65d0fb3042beea095e543d8bba59ad65cc5ddb2a839119f6723  gardant_rx_slow.spef
+    50399d9cae1b8e7562a2bcde7bb93c1fe2cedc2760606322758a31196fcec223  gardant_rx_fast.spef
 
 ECO revision (``build/gardant_rx-eco/views/checksums.sha256``)::
 
-    11d69df2f014a88f1cb02114ec267a097635a7a7b80d93fcf12fa572e154981f  gardant_rx.lef
-    7cd73e08dd87ca3905c7eea951de935b7d07a77890614aaf6f6a1d00e1e864cf  gardant_rx_slow.lib
-    4f4de7229208b65dc06826569207116198d4546557ee9888d47dfc332378d04d  gardant_rx_fast.lib
-    13d0dd8625a6b42e69267180c6b62d69eb444b1e6f16b717a8c8177e211b8175  gardant_rx.v.gz
+    7b6cd1bd0bbe001516d4e89b6fcebbce20303b23a2ca6dacd4daa3dee0b4e1cb  gardant_rx.lef
+    88d253b16c4ffeac092a3e6864831f9af220433070cf662a123cfd811e0d7a8c  gardant_rx_slow.lib
+    0eb16792ec9c909df78a4a104d372b06b87d66d215f22cf73c42ad56f077c4cc  gardant_rx_fast.lib
+    c7e592bf1e064fbf02f1057263af2a52e21134fad854f769ad8f0ab089755efa  gardant_rx.v.gz
     3fcab5c6d6049a7d3d177d1bc72ec98d0eb70a52f951db5d331b7d9143cdd7c1  gardant_rx_func.sdc
     eba909a03863d7eab8b4bc3c6dcf44568c03dd14f39a44ad308b7e2c4f041c07  gardant_rx_shift.sdc
-    3df83d541c18b980f73ec07020a138cf04b44071d52de46ead84881d15b57133  gardant_rx.gds
-    8eef1c7ddd25f7bfdeb117cde0bc98592b366724cf0099d5b084d80c01915786  gardant_rx.def
-    c4f5d2eb2601b3b6bc0020bb61d06e58250d2433e749339e212e0b05e69e54ca  gardant_rx.spef
-    43dec4f1ee12028c89e20eff4cf84731d041cee685deabd3a991d6142953b338  gardant_rx_slow.spef
-    2c41e8558d76d9dad2d015f9377c1ab36b7cfc5ed5cf2db2917485f3d69f96d6  gardant_rx_fast.spef
+    9d66e8a8bd29f7b89af1af1b9aaf6bdb910d3a3f7f230e0807877c058ac7aaed  gardant_rx.gds
+    812d45ccb0f0dacad6971af3a3a508789f8d52d281c79582da7111863dc82024  gardant_rx.def
+    33cd118f21f2f620411758c02067b86da8ed04cc8938d5256e17575208b4d30b  gardant_rx.spef
+    cf43466994b5c9a340a7451b5d28ece7a80ea4754bf698f85dfbaba13960b560  gardant_rx_slow.spef
+    31691174cdea295148a1fae93276b3fb460d8344a63a81151f2a6d25170f112f  gardant_rx_fast.spef
 
 The GDS is written without time stamps, and the flow runs with a fixed
 thread count, so a rebuild of the release commit is meant to give the same
@@ -238,9 +260,8 @@ Open items
 
 None in the sign-off command's terms: the release commit has no
 ``signoff/pending``, and the release bars allow nothing open. The project's
-own open point is the DRC with the kit's extra rules, whose parts 0
-(front-end rules) and 4 (latch-up) did not end on the release GDS within the
-release work (runs/release_1_0_1.rst, section Extra DRC rules).
+own open point is the DRC with the kit's extra rules (runs/release_1_1.rst,
+section Extra DRC rules): at 12:38, on the base GDS the main rules and extra parts 1, 2, 3 and 5 ended with no marker; extra parts 0 and 4 had not ended after up to 2 h 26 min, and on the ECO GDS the main rules and extra parts 0, 1, 2, 3, 4 and 5 had not started. A part that did not end is not a pass.
 
 Known weaknesses
 ----------------
@@ -254,16 +275,18 @@ Known weaknesses
 - The combiner and tracker keep pace at one and two ACS units, but not at
   three or four.
 - The release's DRC runs without density, the SRAMs are black boxes to DRC
-  and LVS, and the kit's extra rules were run only in part (table above).
+  and LVS, and the kit's extra rules had not all ended (table above).
 - The rtl check rests on random cycles where its proof is incomplete
   (911 of 38,988 compare points in the base, sign-off rtl notes).
-- 1,400 hold cells sit on paths into the SRAMs, over the specification's
-  budget of 1,000, and 650 on scan-shift paths (final stage of the release
-  run).
+- The scan order is taken from clock arrivals before routing, so the
+  shift hold budget holds for the total, not for each hop.
+- The tree's 0.14 ns leaf slew aim gives the registers slower clock edges,
+  and the worst register-to-register setup fell by 0.18 ns at sign-off.
 - The kit has one extraction rules file, so the corner SPEFs are the
   nominal extraction with scaled capacitance.
 - The mutants that survive are listed with their reasons in tb/README.rst
-  (2 survivors in the base draw and 3 in the ECO's).
+  (3 survivors in each revision's draw). The testbench is locked for this
+  release, so the base draw's new survivor got no test.
 - The testbench's random start values repeat one 32-bit word over wide
   vectors, so the eight carriers' registers start alike.
 - The idle-power windows come from the workload's feed of one sample a cycle

@@ -208,7 +208,9 @@ name_suffix=-eco --only frozen,goals,routing,antenna,placement,bench``. The
 frozen, goals and routing checks were run on it again, and its other
 figures come from its own reports and the release run. The second column is
 the new stage on the same base layout of release 1.0; the figures on the
-re-closed base of release 1.0.1 are in runs/release_1_0_1.rst.
+re-closed base of release 1.0.1 are in runs/release_1_0_1.rst, and those
+on the base of release 1.1, where the ECO was rebuilt unchanged, in
+runs/release_1_1.rst.
 
 =========================================  ===============  ===============
 figure                                     release 1.0      new stage

@@ -7,7 +7,9 @@ review, cases 26 to 30): the ECO's routing now leaves every other wire of
 the base alone, the routing marker at ``buf_4`` output pins is fixed by
 master instead of by one instance's name, the layout times the shift mode
 from its committed file, the resets are tested from random start states,
-and each revision's release GDS was checked with the kit's extra DRC rules.
+and each revision's release GDS was run with the kit's extra DRC rules, of
+which only some parts ended, all of those with no marker (section Extra
+DRC rules).
 The floorplan and the testbench's existing runs are as they were.
 
 ``make release THREADS=8`` ran in a fresh clone of commit 1d1867e with an

@@ -11,100 +11,86 @@ channel decoder. It is one flat block, `gardant_rx`, in IHP SG13G2 with ten
 single-port SRAMs, clocked at 100.8 MHz, with an APB register port at
 50 MHz.
 
-![Routed Gardant-RX](runs/release_1_0_1_layout.png)
+![Routed Gardant-RX](runs/release_1_1_layout.png)
 
-The picture is the routed base revision of commit 1d1867e, made by `make
+The picture is the routed base revision of commit 56b47b7, made by `make
 picture PICTURE_STAGE=final` on a build whose final DEF has the same SHA-256
 as that of the release run below.
 
-## Status: release 1.0.1
+## Status: release 1.1
 
-Release 1.0.1 is commit 1d1867e. `make release THREADS=8` on a clean clone
+Release 1.1 is commit 56b47b7. `make release THREADS=8` on a clean clone
 of that commit, with an empty build folder and home folder, rebuilt both
 revisions from the sources, ran every own check, built the hand-off views
 and ran the sign-off command with `--release`, which allows nothing open,
-on the base and then on the ECO. It exited with 0 after 5,554 s, and
-**both revisions ended SIGNOFF PASS under the release bars**
-(`gardant_rx`: 31 checks passed; `gardant_rx-eco`: 32 passed; the rest not
-applicable). Every own check passed in both revisions. Commits after
-1d1867e add only records and documents. The run is recorded in
-runs/release_1_0_1.rst, the release notes are doc/release_notes.rst and the
-chip team's instructions doc/integration.rst. Every figure below comes from
-that run unless the row says otherwise.
+on the base and then on the ECO. It exited with 0 after 5,970 s,
+and **both revisions ended SIGNOFF PASS under the release bars** (`gardant_rx`: 31 checks passed; `gardant_rx-eco`: 32 passed; the rest not applicable). Every own check passed in both revisions. Commits after 56b47b7 add only records and
+documents. The run is recorded in runs/release_1_1.rst, the release notes
+are doc/release_notes.rst and the chip team's instructions
+doc/integration.rst. Every figure below comes from that run unless the row
+says otherwise.
 
-Release 1.0.1 changes no function, target or limit of release 1.0
-(commit 3ab5d32). It fixes five faults found in a reading of 1.0 before
-hand-off, each with a row in doc/design_review.rst (cases 26 to 30):
+Release 1.1 changes no function, target, limit, floorplan or port of
+release 1.0.1 (commit 1d1867e). It recovers the hold cells and clock power
+that the clock tree and the scan chains cost in 1.0.1:
 
-- The functional ECO routes only its own 64 nets and holds every other
-  wire of the base. Its sign-off freezes the grid-only layers (TopMetal1,
-  TopVia1) and bounds the rerouted nets at 64, and `make eco-wiring-check`
-  compares every supply and clock net's wiring with the base
-  (runs/eco_wiring.rst).
-- The routing marker at one clock-leaf `buf_4` is fixed by master: the
-  tree builder no longer uses `buf_4`, and every `buf_4` output notch is
-  blocked during detailed routing. No instance is named in the flow
-  (runs/routing_marker.rst).
-- From the clock tree on, the layout times both modes of the committed
-  constraint files at both corners and stops on any shift-mode miss, and
-  the timing models are written from `constraints/func.sdc` as committed
-  less the boundary drive and load.
-- Seven testbench runs start from random or all-ones register values with
-  both resets at their minimum length, alone and together. Every clock gate
-  now opens while the core is in reset, and the simulation-only assertions
-  wait for a first reset (tb/README.rst).
-- The kit's extra DRC rules were run on the release GDS, in part: two of
-  the check's nine parts on the base, and six on the ECO, did not end
-  within the release work (open below,
-  runs/release_1_0_1.rst, section Extra DRC rules).
+- The ten SRAM clock pins hang on a branch of their own from the clock
+  port, so they lead the registers at their pins by 1.14 to 1.33 ns at
+  slow and 0.45 to 0.56 ns at fast, inside the band that the specification
+  derives (Memories, SRAM clock lead). `make own-checks` fails any SRAM pin
+  outside the band. Hold cells on paths into the SRAMs fell from 1,400 to 0.
+- The scan chains are stitched by clock gate and leaf after the tree, with
+  the later-clocked gate first, so a hop crosses into a later gate only 47
+  times. Hold cells on shift paths fell from 650 to 32, against a budget of
+  50 (specification, Scan, Chain order), with no lock-up latch.
+- `buf_4` is back in the tree builder's list, and the leaf slew aim and
+  cluster size come from a study of the clock power and skew
+  (runs/release_1_1.rst). The clock network takes 15.71 mW, 21.58 mW in
+  1.0.1 and 18.36 mW in 1.0.
+- Five faults carried from 1.0.1 are closed or listed, each with a row in
+  doc/design_review.rst (cases 31 to 35; runs/release_1_1_faults.rst).
 
-The RTL changed in two commits after the 1.0 freeze, each with a failing
-testbench run as its reason: 2622beb (clock gates open during core reset,
-detector check guard) and 4c9869c (guards of two more simulation-only
-checks, the same netlist to the byte).
-
-`runs/signoff.csv` holds the figures of both revisions from `--record` runs
-of the checks that measure them, on the build of 4c9869c, which has the
-same layout as the release. The release run's record check found all 21
-recorded figures of each revision within 2%. CI (`.ci/run`, with an empty
-home folder and an empty environment) passed on clean clones of 4c9869c in
-714 s and of 7c6fedb in 486 s.
+No RTL changed. `runs/signoff.csv` holds the figures of both revisions from
+`--record` runs of the checks that measure them, on a build with the same
+GDS as the release. The release run's record check found all 21 recorded figures of each revision within 2%. CI (`.ci/run`, with an empty home folder
+and an empty environment) had not ended on a clean clone of 602c943 at the time of writing.
 
 | target (hand-off sheet) | limit | base | ECO | source |
 |---|---|---|---|---|
 | verdict under the release bars | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** | sign-off, `--release` |
-| core clock, setup at slow 1.08 V 125 C, 5% OCV, 0.30 ns uncertainty | slack >= 0 | +1.296 ns | +1.296 ns | sign-off slack |
-| hold at slow and fast, 0.05 ns uncertainty, modes func and shift | slack >= 0 | +0.062 ns | +0.062 ns | sign-off slack |
-| shift mode at 25 MHz: setup, hold, recovery, removal | slack >= 0 | +4.021, +0.062, +21.557, +0.073 ns | same | sign-off slack, mode shift |
+| core clock, setup at slow 1.08 V 125 C, 5% OCV, 0.30 ns uncertainty | slack >= 0 | +1.117 ns | +1.117 ns | sign-off slack |
+| hold at slow and fast, 0.05 ns uncertainty, modes func and shift | slack >= 0 | +0.060 ns | +0.060 ns | sign-off slack |
+| shift mode at 25 MHz: setup, hold, recovery, removal | slack >= 0 | +4.631, +0.060, +22.207, +0.066 ns | same | sign-off slack, mode shift |
 | APB clock 50 MHz, asynchronous; modes func and shift | timed, bounded crossings | pass | pass | sign-off slack, crossings, constrained |
 | electrical: slew, load, fanout, a buffer at each port | no miss | pass, 19 of 19 | pass | sign-off electrical |
 | full scan, eight chains | every chain flushes | 6 x 1,702, 1 x 1,697 and 1 x 139 flops, pass | same | `make scan-flush`, `make eco-own-checks` |
+| hold cells on paths into the SRAMs | 1,000 (specification, Memories) | 0 (1,400 in 1.0.1) | 0 | final stage, `hold_cells.rpt` |
+| hold cells on scan-shift paths | 50 (specification, Scan) | 32 (650 in 1.0.1) | 32 | final stage, `hold_cells.rpt` |
+| SRAM clock lead over the registers at its pins | 0.74 to 3.40 ns slow, 0.29 to 1.70 ns fast | 1.141 to 1.330 ns, 0.454 to 0.560 ns | same | `make own-checks`, `make eco-own-checks` |
 | outline, die area | 7,152,000 um2 | die 3,158.4 x 2,264.2 um (7,151,312 um2) | same outline | sign-off goals |
 | ECO: frozen macros, pins, grid, clock tree and grid layers; at most 150 cells added | 150 | | 47 added, 0 moved; frozen 8 of 8 (TopMetal1, TopVia1 included); 64 nets rerouted (goal 64); supply and clock wiring as in the base | sign-off frozen, goals |
 | ECO proved equal to the changed RTL | | | EQUIVALENT in both modes | `make eco-equiv`, sign-off equiv |
 | global-route overflow | 0 | 0 | 0 | the global-route stages fail on any |
-| static IR drop per rail | 3% | 0.062% | 0.062% | sign-off ir |
-| core-clock insertion delay | 3.0 ns | 2.574 ns slow, 1.098 ns fast | same | `make own-checks`, `make eco-own-checks` |
-| port skew, clk_core at slow | 0.5 ns | 0.077 ns | 0.077 ns | sign-off clocks, `port_skew/func` |
-| idle standard-cell power | 15% of full load | 10.48% (7.94 of 75.83 mW) | 10.48% | `make idle-power`, `make eco-idle-power` |
-| power, workload, typical | | 81.88 mW | 81.93 mW | sign-off power |
+| static IR drop per rail | 3% | 0.094% | 0.094% | sign-off ir |
+| core-clock insertion delay | 3.0 ns | 2.344 ns slow, 0.997 ns fast | same | `make own-checks`, `make eco-own-checks` |
+| port skew, clk_core at slow | 0.5 ns | 0.128 ns | 0.128 ns | sign-off clocks, `port_skew/func` |
+| clock-pin slew at typical | 150 ps | 80.6 ps (58.2 in 1.0.1) | 80.6 ps | sign-off `clock_slew_ps` |
+| idle standard-cell power | 15%, and 10.48% (1.0.1) for this release | 9.95% (6.82 of 68.57 mW) | 9.95% | `make idle-power`, `make eco-idle-power` |
+| power, workload, typical | below 81.88 mW (1.0.1) for this release | 74.66 mW | 74.70 mW | sign-off `power_mw` |
+| clock-network power, workload, typical | 18.36 mW (1.0) for this release | 15.71 mW | 15.71 mW | sign-off `clock_power_mw` |
 | burst throughput at one ACS unit (the sheet gives 2,500 cycles at two units and 4,400 at one; the design has one) | 4,400 cycles | 4,228 cycles | 4,228 cycles | bench workload |
 | latency of eight bursts | 40,320 cycles (400 us) | 35,264 cycles | 35,264 cycles | bench workload |
 | size | 180,000 cells (planned 90,000) | 89,199 synthesized, 83,347 logic | 89,753 synthesized (new synthesis; layout is the base + 47) | sign-off size |
 | DRC, LVS, antennas | no marker | pass | pass | sign-off drc, lvs, antenna (DRC without the kit's extra rules and density; extra rules in the row below) |
-| DRC with the kit's extra rules | no marker | main rules and extra parts 1, 2, 3, 5: 0 markers; parts 0 and 4 not ended | extra parts 1, 2, 5: 0 markers; main rules and parts 0, 3, 4 not ended | `make drc-extra` (runs/release_1_0_1.rst) |
-| testbench, coverage, mutants, gate simulation, equivalence | | pass (lines 99.7%, branches 99.3%, mutants 100% and 90.0%) | pass (lines 99.7%, branches 99.2%, mutants 100% and 85.0%) | sign-off function and logic groups |
+| DRC with the kit's extra rules | no marker | the main rules and extra parts 1, 2, 3 and 5 ended with no marker; extra parts 0 and 4 had not ended after up to 2 h 26 min | the main rules and extra parts 0, 1, 2, 3, 4 and 5 had not started | `make drc-extra` (runs/release_1_1.rst) |
+| testbench, coverage, mutants, gate simulation, equivalence | | pass (lines 99.7%, branches 99.3%, mutants 96.7% and 90.0%) | pass (lines 99.7%, branches 99.2%, mutants 100% and 85.0%) | sign-off function and logic groups |
 | committed views equal the rebuilt ones | Liberty within 1%, others exact | pass, 5 of 5 | pass, 5 of 5 | sign-off rebuilt |
 
 What is open: nothing in the sign-off command's terms (`signoff/pending`
 does not exist). The project's own open points:
 
-- The kit's extra DRC rules did not finish on the release GDS: of the check's
-  nine parts, seven ended on the base with no marker, and parts 0 (front-end
-  rules) and 4 (latch-up) had not ended after 2 hours each. On the ECO,
-  which started after the release run, three parts ended with no marker
-  (runs/release_1_0_1.rst, section Extra DRC rules). A check that did not
-  finish is not a pass.
+- The kit's extra DRC rules: at 12:38, on the base GDS the main rules and extra parts 1, 2, 3 and 5 ended with no marker; extra parts 0 and 4 had not ended after up to 2 h 26 min, and on the ECO GDS the main rules and extra parts 0, 1, 2, 3, 4 and 5 had not started. A part that did not end is not a pass (runs/release_1_1.rst, section
+  Extra DRC rules).
 - The hand-off views do not include the routed netlist in the repository:
   the project commits no netlist or layout database. `make handoff` and
   `make eco-handoff` build it (`gzip -n`), and the release notes give its
@@ -123,13 +109,18 @@ Known weaknesses:
 - DRC of the release runs without density, the SRAMs are black boxes to
   DRC and LVS, and the rtl check rests on random cycles for 911 of 38,988
   compare points in the base.
-- 1,400 hold cells sit on paths into the SRAMs, over the specification's
-  budget of 1,000, and 650 on scan-shift paths (runs/release_1_0_1.rst).
+- The scan order is taken from clock arrivals before routing, so the
+  shift hold budget holds for the total and not for each hop, and it is
+  counted again whenever the tree's settings change (specification, Scan).
+- The tree's 0.14 ns leaf slew aim gives the registers slower clock edges,
+  and the worst register-to-register setup fell by 0.18 ns at sign-off
+  (+1.296 to +1.117 ns).
 - The kit has one extraction rules file, so the slow and fast SPEF are the
   nominal extraction with its capacitance scaled by 1.12 and 0.88, as
   sign-off does.
-- Two mutant survivors in the base draw and three in the
-  ECO's have no test that fails on them; tb/README.rst gives the reasons.
+- Three mutant survivors in each revision's draw have no test that fails on
+  them; tb/README.rst gives the reasons. The testbench is locked for
+  release 1.1, so the one new survivor of the base's draw got no test.
 - The random start values of the testbench repeat one 32-bit word over wide
   vectors, so the eight carriers' registers start alike, and the first
   reset of the five runs that start from zero is not judged at the ports
@@ -149,10 +140,10 @@ Known weaknesses:
 | [doc/specification.rst](doc/specification.rst) | function, bit-exact arithmetic, sizes, floorplan, clocks and power grid |
 | [doc/interface.rst](doc/interface.rst) | ports, word formats, registers, resets and conflicts |
 | [doc/integration.rst](doc/integration.rst) | notes for chip integration |
-| [doc/release_notes.rst](doc/release_notes.rst) | release 1.0.1: what ships, verdicts, figures, checksums, how to rebuild |
+| [doc/release_notes.rst](doc/release_notes.rst) | release 1.1: what ships, verdicts, figures, checksums, how to rebuild |
 | [doc/design_review.rst](doc/design_review.rst) | the plan's review and the layout findings, with the test or run that covers each |
 | [eco/README.rst](eco/README.rst) | the functional ECO: its change, patches, layout script and results |
-| [runs/README.rst](runs/README.rst) | the run table and a record of each run that decided something; runs/release_1_0_1.rst is the release run of 1.0.1 and runs/release.rst that of 1.0 |
+| [runs/README.rst](runs/README.rst) | the run table and a record of each run that decided something; runs/release_1_1.rst is the release run of 1.1, runs/release_1_0_1.rst that of 1.0.1 and runs/release.rst that of 1.0 |
 | [tools/README.rst](tools/README.rst) | which tool runs each step, and their versions |
 
 ## Building and testing
@@ -166,7 +157,7 @@ Only its verdict SIGNOFF PASS counts as signed off.
 |---|---|
 | `make ci` | the test command: unit tests, testbench, coverage and mutants, the flow through placement, equivalence, the early sign-off and the floorplan check, then the ECO's unit test, testbench, coverage and mutants |
 | `make final` | synthesis, floorplan, power grid, placement, clock tree, routing, final DEF and GDS under `build/gardant_rx/` |
-| `make own-checks` | the project's own checks on the final layout (insertion delay and port-register spread, floorplan) |
+| `make own-checks` | the project's own checks on the final layout (insertion delay, SRAM clock lead against its band, port-register spread, floorplan) |
 | `make unit` | the five unit testbenches (capture, register block, estimator, detector, combiner), see tests/README.rst |
 | `make idle-power` | idle against full-load standard-cell power on the final netlist with its parasitics |
 | `make views` | hand-off views of the final layout: GDS, abstract LEF, timing models at the slow and fast corners, netlist, SPEF and the SDC of both modes, see doc/integration.rst |
@@ -176,6 +167,7 @@ Only its verdict SIGNOFF PASS counts as signed off.
 | `make release` | `make signoff` with the release bars, then the checksums of the views |
 | `make drc-extra` | sign-off's DRC with the kit's extra rules on the final GDS of each revision, one after the other (several hours each) |
 | `make views-commit` | writes the committed hand-off views into `views/` |
+| `make power-groups` | the last sign-off run's power of each revision by group of instances (clock network, hold cells, flip-flops, SRAMs, other logic) |
 
 `build/` is created by the flow; it may be a link to a cache folder, and is
 never committed. `model/` holds the bit-exact reference model, from which
