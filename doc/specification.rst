@@ -703,7 +703,7 @@ limit caps the registers at the pins, and with the macro branch at about
 The clock-tree stage takes the ten macro clock pins off the port net
 before it builds the register tree, and then hangs them on a branch of
 their own whose root buffer is fed by the port net beside the clock pin.
-The register tree reaches its sinks at 2.2 to 2.5 ns at slow and the branch
+The register tree reaches its sinks at 2.1 to 2.4 ns at slow and the branch
 reaches the macros at about 1.0 ns, so the lead sits well inside the band.
 ``make own-checks`` reports every macro clock pin against the band at each
 corner and fails outside it. The measured leads are in the release record
