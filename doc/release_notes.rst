@@ -201,7 +201,7 @@ Targets and figures
      - sign-off drc, lvs, antenna
    * - DRC with the kit's extra rules
      - no marker
-     - the main rules and extra parts 1, 2, 3 and 5 ended with no marker; extra parts 0 and 4 had not ended after up to 2 h 26 min
+     - the main rules and extra parts 1, 2, 3 and 5 ended with no marker; extra parts 0 and 4 had not ended after up to 2 h 34 min
      - the main rules and extra parts 0, 1, 2, 3, 4 and 5 had not started
      - ``make drc-extra`` (runs/release_1_1.rst)
    * - testbench, coverage, mutants, gate-level simulation
@@ -261,7 +261,7 @@ Open items
 None in the sign-off command's terms: the release commit has no
 ``signoff/pending``, and the release bars allow nothing open. The project's
 own open point is the DRC with the kit's extra rules (runs/release_1_1.rst,
-section Extra DRC rules): at 12:38, on the base GDS the main rules and extra parts 1, 2, 3 and 5 ended with no marker; extra parts 0 and 4 had not ended after up to 2 h 26 min, and on the ECO GDS the main rules and extra parts 0, 1, 2, 3, 4 and 5 had not started. A part that did not end is not a pass.
+section Extra DRC rules): at 12:45, on the base GDS the main rules and extra parts 1, 2, 3 and 5 ended with no marker; extra parts 0 and 4 had not ended after up to 2 h 34 min, and on the ECO GDS the main rules and extra parts 0, 1, 2, 3, 4 and 5 had not started. A part that did not end is not a pass.
 
 Known weaknesses
 ----------------

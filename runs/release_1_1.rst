@@ -269,7 +269,7 @@ as the release run's (``588e42a0...``), with its out-of-memory priority set
 so that the kernel would stop it first. It ran through the release run. The
 ECO's started at 12:35, once the release run had ended, on a build whose
 ECO GDS equals the release run's (``9d66e8a8...``). Times are the decks'
-own, in seconds, and the state is that at 12:38:
+own, in seconds, and the state is that at 12:45:
 
 ===============================  ============================  ========  ============  ========
 part                             base time (s)                 markers   ECO time (s)  markers
@@ -281,8 +281,8 @@ extra part 1 (LU)                1,414                         0         not sta
 extra part 2 (LU)                1,246                         0         not started   not read
 extra part 3 (LU)                1,287                         0         not started   not read
 extra part 5 (Slt, fill)         711                           0         not started   not read
-extra part 0 (front end)         running, 2 h 26 min at 12:38  not read  not started   not read
-extra part 4 (LU)                running, 2 h 26 min at 12:38  not read  not started   not read
+extra part 0 (front end)         running, 2 h 34 min at 12:45  not read  not started   not read
+extra part 4 (LU)                running, 2 h 34 min at 12:45  not read  not started   not read
 ===============================  ============================  ========  ============  ========
 
 Every part that ended found no marker. A first base run on an earlier
@@ -292,7 +292,7 @@ when the layout changed.
 What was not run or stays open
 ------------------------------
 
-- The kit's extra DRC rules: at 12:38, on the base GDS the main rules and extra parts 1, 2, 3 and 5 ended with no marker; extra parts 0 and 4 had not ended after up to 2 h 26 min, and on the ECO GDS the main rules and extra parts 0, 1, 2, 3, 4 and 5 had not started. A part that did not end is not a pass (section Extra DRC rules).
+- The kit's extra DRC rules: at 12:45, on the base GDS the main rules and extra parts 1, 2, 3 and 5 ended with no marker; extra parts 0 and 4 had not ended after up to 2 h 34 min, and on the ECO GDS the main rules and extra parts 0, 1, 2, 3, 4 and 5 had not started. A part that did not end is not a pass (section Extra DRC rules).
 - The routed netlist is built by ``make handoff`` and ``make eco-handoff``
   and is not committed, like the GDS, DEF and SPEF.
 - The base's mutant draw has one new survivor, and the testbench is locked
