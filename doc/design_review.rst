@@ -364,4 +364,4 @@ their plusargs.
        started early in the session beside the other work, and each part's
        run time and markers are recorded. The three documents now say what
        ended.
-     - runs/release_1_1.rst, section Extra DRC rules: at 14:03, on the base GDS the main rules and extra parts 1, 2, 3 and 5 ended with no marker; extra parts 0 and 4 had not ended after up to 3 h 51 min, and on the ECO GDS the main rules and extra parts 1, 2, 3 and 5 ended with no marker; extra parts 0 and 4 had not ended after up to 1 h 17 min. A part that did not end is not a pass
+     - runs/release_1_1.rst, section Extra DRC rules: at 14:23, on the base GDS the main rules and extra parts 0, 1, 2, 3 and 5 ended with no marker; extra part 4 had not ended after up to 4 h 11 min, and on the ECO GDS the main rules and extra parts 1, 2, 3 and 5 ended with no marker; extra parts 0 and 4 had not ended after up to 1 h 37 min. A part that did not end is not a pass

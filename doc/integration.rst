@@ -425,7 +425,7 @@ Known weaknesses
 - The supply current and power are measured at the typical corner only.
 - The release's DRC runs without density and without the kit's extra
   rules, and the SRAMs are black boxes to DRC and LVS (sign-off drc and lvs
-  notes). The extra rules ran apart from the release run: at 14:03, on the base GDS the main rules and extra parts 1, 2, 3 and 5 ended with no marker; extra parts 0 and 4 had not ended after up to 3 h 51 min, and on the ECO GDS the main rules and extra parts 1, 2, 3 and 5 ended with no marker; extra parts 0 and 4 had not ended after up to 1 h 17 min. A part that did not end is not a pass (runs/release_1_1.rst, section Extra DRC rules).
+  notes). The extra rules ran apart from the release run: at 14:23, on the base GDS the main rules and extra parts 0, 1, 2, 3 and 5 ended with no marker; extra part 4 had not ended after up to 4 h 11 min, and on the ECO GDS the main rules and extra parts 1, 2, 3 and 5 ended with no marker; extra parts 0 and 4 had not ended after up to 1 h 37 min. A part that did not end is not a pass (runs/release_1_1.rst, section Extra DRC rules).
 - The kit has one extraction rules file, so the slow and fast SPEF are
   the nominal extraction with its capacitance scaled, as sign-off does, and
   not extractions at the corners' own rules.

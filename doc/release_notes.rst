@@ -201,8 +201,8 @@ Targets and figures
      - sign-off drc, lvs, antenna
    * - DRC with the kit's extra rules
      - no marker
-     - the main rules and extra parts 1, 2, 3 and 5 ended with no marker; extra parts 0 and 4 had not ended after up to 3 h 51 min
-     - the main rules and extra parts 1, 2, 3 and 5 ended with no marker; extra parts 0 and 4 had not ended after up to 1 h 17 min
+     - the main rules and extra parts 0, 1, 2, 3 and 5 ended with no marker; extra part 4 had not ended after up to 4 h 11 min
+     - the main rules and extra parts 1, 2, 3 and 5 ended with no marker; extra parts 0 and 4 had not ended after up to 1 h 37 min
      - ``make drc-extra`` (runs/release_1_1.rst)
    * - testbench, coverage, mutants, gate-level simulation
      - as locked
@@ -261,7 +261,7 @@ Open items
 None in the sign-off command's terms: the release commit has no
 ``signoff/pending``, and the release bars allow nothing open. The project's
 own open point is the DRC with the kit's extra rules (runs/release_1_1.rst,
-section Extra DRC rules): at 14:03, on the base GDS the main rules and extra parts 1, 2, 3 and 5 ended with no marker; extra parts 0 and 4 had not ended after up to 3 h 51 min, and on the ECO GDS the main rules and extra parts 1, 2, 3 and 5 ended with no marker; extra parts 0 and 4 had not ended after up to 1 h 17 min. A part that did not end is not a pass.
+section Extra DRC rules): at 14:23, on the base GDS the main rules and extra parts 0, 1, 2, 3 and 5 ended with no marker; extra part 4 had not ended after up to 4 h 11 min, and on the ECO GDS the main rules and extra parts 1, 2, 3 and 5 ended with no marker; extra parts 0 and 4 had not ended after up to 1 h 37 min. A part that did not end is not a pass.
 
 Known weaknesses
 ----------------

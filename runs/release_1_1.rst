@@ -269,7 +269,7 @@ as the release run's (``588e42a0...``), with its out-of-memory priority set
 so that the kernel would stop it first. It ran through the release run. The
 ECO's started at 12:35, once the release run had ended, on a build whose
 ECO GDS equals the release run's (``9d66e8a8...``). Times are the decks'
-own, in seconds, and the state is that at 14:03:
+own, in seconds, and the state is that at 14:23:
 
 ===============================  ============================  ========  ============================  ========
 part                             base time (s)                 markers   ECO time (s)                  markers
@@ -281,22 +281,23 @@ extra part 1 (LU)                1,414                         0         1,294  
 extra part 2 (LU)                1,246                         0         1,186                         0
 extra part 3 (LU)                1,287                         0         1,129                         0
 extra part 5 (Slt, fill)         711                           0         631                           0
-extra part 0 (front end)         running, 3 h 51 min at 14:03  not read  running, 1 h 17 min at 14:03  not read
-extra part 4 (LU)                running, 3 h 51 min at 14:03  not read  running, 1 h 17 min at 14:03  not read
+extra part 0 (front end)         13,975                        0         running, 1 h 37 min at 14:23  not read
+extra part 4 (LU)                running, 4 h 11 min at 14:23  not read  running, 1 h 37 min at 14:23  not read
 ===============================  ============================  ========  ============================  ========
 
 Every part that ended found no marker. Parts 0 and 4 each run on one core
-with 3 to 5 GB, and the deck logs nothing until a part ends, so how long
-they need is not known; on 1.0.1's GDS they had not ended after 2 h either.
-They were left running when this record was written, and a part that did
-not end is not a pass. A first base run on an earlier candidate (before
+with 3 to 7 GB, and the deck logs nothing until a part ends. Part 0 of the
+base ended after 13,975 s (3 h 53 min), so the ECO's needs about as long;
+on 1.0.1's GDS parts 0 and 4 had been stopped after 2 h. The parts still
+running were left running when this record was written, and a part that
+did not end is not a pass. A first base run on an earlier candidate (before
 the scan order was merged) was stopped after 34 minutes, when the layout
 changed.
 
 What was not run or stays open
 ------------------------------
 
-- The kit's extra DRC rules: at 14:03, on the base GDS the main rules and extra parts 1, 2, 3 and 5 ended with no marker; extra parts 0 and 4 had not ended after up to 3 h 51 min, and on the ECO GDS the main rules and extra parts 1, 2, 3 and 5 ended with no marker; extra parts 0 and 4 had not ended after up to 1 h 17 min. A part that did not end is not a pass (section Extra DRC rules).
+- The kit's extra DRC rules: at 14:23, on the base GDS the main rules and extra parts 0, 1, 2, 3 and 5 ended with no marker; extra part 4 had not ended after up to 4 h 11 min, and on the ECO GDS the main rules and extra parts 1, 2, 3 and 5 ended with no marker; extra parts 0 and 4 had not ended after up to 1 h 37 min. A part that did not end is not a pass (section Extra DRC rules).
 - The routed netlist is built by ``make handoff`` and ``make eco-handoff``
   and is not committed, like the GDS, DEF and SPEF.
 - The base's mutant draw has one new survivor, and the testbench is locked

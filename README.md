@@ -82,14 +82,14 @@ and an empty environment) passed on a clean clone of 602c943 in 550 s.
 | latency of eight bursts | 40,320 cycles (400 us) | 35,264 cycles | 35,264 cycles | bench workload |
 | size | 180,000 cells (planned 90,000) | 89,199 synthesized, 83,347 logic | 89,753 synthesized (new synthesis; layout is the base + 47) | sign-off size |
 | DRC, LVS, antennas | no marker | pass | pass | sign-off drc, lvs, antenna (DRC without the kit's extra rules and density; extra rules in the row below) |
-| DRC with the kit's extra rules | no marker | the main rules and extra parts 1, 2, 3 and 5 ended with no marker; extra parts 0 and 4 had not ended after up to 3 h 51 min | the main rules and extra parts 1, 2, 3 and 5 ended with no marker; extra parts 0 and 4 had not ended after up to 1 h 17 min | `make drc-extra` (runs/release_1_1.rst) |
+| DRC with the kit's extra rules | no marker | the main rules and extra parts 0, 1, 2, 3 and 5 ended with no marker; extra part 4 had not ended after up to 4 h 11 min | the main rules and extra parts 1, 2, 3 and 5 ended with no marker; extra parts 0 and 4 had not ended after up to 1 h 37 min | `make drc-extra` (runs/release_1_1.rst) |
 | testbench, coverage, mutants, gate simulation, equivalence | | pass (lines 99.7%, branches 99.3%, mutants 96.7% and 90.0%) | pass (lines 99.7%, branches 99.2%, mutants 100% and 85.0%) | sign-off function and logic groups |
 | committed views equal the rebuilt ones | Liberty within 1%, others exact | pass, 5 of 5 | pass, 5 of 5 | sign-off rebuilt |
 
 What is open: nothing in the sign-off command's terms (`signoff/pending`
 does not exist). The project's own open points:
 
-- The kit's extra DRC rules: at 14:03, on the base GDS the main rules and extra parts 1, 2, 3 and 5 ended with no marker; extra parts 0 and 4 had not ended after up to 3 h 51 min, and on the ECO GDS the main rules and extra parts 1, 2, 3 and 5 ended with no marker; extra parts 0 and 4 had not ended after up to 1 h 17 min. A part that did not end is not a pass (runs/release_1_1.rst, section
+- The kit's extra DRC rules: at 14:23, on the base GDS the main rules and extra parts 0, 1, 2, 3 and 5 ended with no marker; extra part 4 had not ended after up to 4 h 11 min, and on the ECO GDS the main rules and extra parts 1, 2, 3 and 5 ended with no marker; extra parts 0 and 4 had not ended after up to 1 h 37 min. A part that did not end is not a pass (runs/release_1_1.rst, section
   Extra DRC rules).
 - The hand-off views do not include the routed netlist in the repository:
   the project commits no netlist or layout database. `make handoff` and
