@@ -109,7 +109,7 @@ $(PDN_DB): $(BUILD)/pdn/inputs.sha256
 	$(call run_pnr,flow/pdn.tcl,$(@D))
 
 # placement and scan stitching
-$(BUILD)/place/inputs.sha256: $(PDN_DB) $(SDC_FUNC) flow/place.tcl flow/scan.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/place/inputs.sha256: $(PDN_DB) $(SDC_FUNC) flow/place.tcl flow/scan.tcl flow/spares.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$^)
 
 $(PLACE_DB): $(BUILD)/place/inputs.sha256

@@ -1057,6 +1057,90 @@ placement blockage keeps every placement and repair step out of it, and is
 taken away before the last fill, so the strip holds only fill cells. The
 floorplan check fails if less than 5,000 um2 of it is free.
 
+Spare cells
+~~~~~~~~~~~
+
+The base carries spare cells so that a late change of the rounding patch's
+size can be made on wafers held before the first metal, with only the metal
+and via masks made again. Every spare has its inputs tied low through a tie
+cell of its own and its outputs open. Spares are dont_touch and join no scan
+chain. A change unties the inputs it needs and wires the spare in, in metal
+and vias alone.
+
+The kinds follow from the first sizing case, the rounding patch (Functional
+ECO) synthesized with only the spare kinds allowed. It maps onto 60 cells. A
+set adds a little to each kind the patch uses and a few of each kind that a
+change needs besides: XOR and XNOR for arithmetic, multiplexers for
+selection, buffers for long nets, delay cells for hold repair of the
+change's nets, tie cells for constants, and flip-flops.
+
+==========================  ============  ======
+kind                        patch cells   set
+==========================  ============  ======
+``sg13g2_inv_1``            11            12
+``sg13g2_buf_1``            1             2
+``sg13g2_buf_4``                          2
+``sg13g2_nand2_1``          13            14
+``sg13g2_nor2_1``           15            16
+``sg13g2_xor2_1``                         2
+``sg13g2_xnor2_1``          1             2
+``sg13g2_a21oi_1``          13            14
+``sg13g2_o21ai_1``          5             6
+``sg13g2_mux2_1``                         6
+``sg13g2_dlygate4sd3_1``                  4
+``sg13g2_tiehi``            1             2
+``sg13g2_tielo``                          2
+``sg13g2_dfrbpq_1``                       4
+sum                         60            88
+==========================  ============  ======
+
+There are ten sets. The first serves the rounding patch and stands at the
+narrowing registers (region ``wb``, the channel-store write-back). The other
+nine are the reserve for one more change of that size, one in each unit:
+capture, scheduler, read mux, estimator, covariance tracker, combiner,
+detector, output framing and register file. That gives 880 spares and 840
+tie cells, 15,749 um2 in all, or 0.22% of the core.
+
+Spare flip-flops have their clock tied low as well as their data and reset,
+so they are not on the tree. On the tree each would be a sink that the tree
+builder buffers and balances and that draws clock power every cycle while
+serving nothing, and the leaf that a later register needs is not known until
+the change is. With the clock and reset tied low, the flip-flop is no timing
+endpoint and its output stays 0. A change that uses one joins its clock pin
+to the nearest ungated leaf net of its clock, which that revision's sign-off
+lists as a change to the tree, and puts a spare multiplexer ahead of its data
+pin to join a scan chain, since a plain flip-flop and a multiplexer make a
+scan flip-flop.
+
+The spacing comes from the wire delay that a change's net may spend. We
+allow 0.25 ns of wire at slow for each net, so that a change as deep as the
+rounding patch (five levels of spares) spends about as much in wire as in
+its gates and stays inside the 3.0 ns that the functional ECO gives its
+patch block. A x1 spare at slow adds about 4.3 ps per fF of load, and a
+routed signal wire carries 0.194 fF/um (the kit's 0.173 fF/um at our 1.12
+slow scale), which is 0.83 ps/um. The wire's own RC (2.07 ohm/um) adds
+0.2 fs/um2 times the length squared, or 12 ps at 250 um. The reach is
+therefore 250 um (Manhattan) from a change's pins to the spare that serves
+it, and the metal revision's mapping fails when no spare of a kind lies
+within it.
+
+Each set stands as one cluster of 14 rows, 60 by 53 um, that its cells fill
+to half, so that wires of the neighbouring cells can still pass through it.
+The placement stage puts it, after the first global placement, at the free
+spot nearest the median of its region's registers, which are found by name.
+Clusters keep out of each macro with its halo and the four register rows
+along its pins, where pin access is tight, out of the west corridor and the
+column gap, which carry the wires between the channels, and out of the ECO
+room. The stage reports the spares by kind and region and fails when a
+count differs from the table above, a spare is not dont_touch, an input is
+not on its tie net, an output drives a net, or a cell stands in a keep-out.
+
+Most units spread over far more than the reach, so one cluster serves the
+middle of each. The stage's report gives the share of each region's
+registers within reach of its own cluster and of any cluster. A change
+beyond the reach of every cluster spends more wire, or a spare buffer, and
+the metal revision's timing shows what that costs.
+
 Power grid
 ----------
 
@@ -1101,4 +1185,6 @@ hold cells at the ports   about 350                                  first full 
 clock insertion           2.4 ns           3.0 ns          0.6 ns    first clock-tree run, insertion script
 IR drop                                    3% a rail                 sign-off grid and IR checks
 ECO space                 about 5,000 um2  150 cells                 ECO run on the frozen database
+spare cells               880, 840 ties                              placement stage's count, metal revision
+spare reach               250 um           0.25 ns a net             metal revision's mapping and timing
 ========================  ===============  ==============  ========  ==========================================

@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 
 read_views
 read_db $build/pdn/$design.odb
@@ -226,6 +227,9 @@ foreach port {test_mode rst_core_n} {
   }
   set_dont_touch [get_cells [[[lindex $port_loads 0] getInst] getName]]
 }
+
+# spare cells, after the chains so that they join none
+place_spare_cells $reports/spares.rpt
 global_placement -incremental -density $place_density -pad_left $place_pad -pad_right $place_pad
 
 # The anchored registers are legalized with the rest from here on.
@@ -241,6 +245,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
+check_spare_cells $reports/spare_counts.rpt
 
 # supplies of the placed cells
 global_connect

@@ -289,6 +289,48 @@ set setup_margin  0.0
 # rows beside its pin edge, outside the halo, before global placement.
 set sram_register_rows 4
 
+# placement: spare cells
+# One set a region, sized in the specification (Floorplan, Spare cells) from
+# the rounding patch mapped onto these kinds. Every input of a spare is tied
+# low by its own tie cell, and flip-flops keep their clock tied too.
+set spare_set {
+  sg13g2_inv_1         12
+  sg13g2_buf_1          2
+  sg13g2_buf_4          2
+  sg13g2_nand2_1       14
+  sg13g2_nor2_1        16
+  sg13g2_xor2_1         2
+  sg13g2_xnor2_1        2
+  sg13g2_a21oi_1       14
+  sg13g2_o21ai_1        6
+  sg13g2_mux2_1         6
+  sg13g2_dlygate4sd3_1  4
+  sg13g2_tiehi          2
+  sg13g2_tielo          2
+  sg13g2_dfrbpq_1       4
+}
+set spare_tie sg13g2_tielo
+# Region of each set and the register names that find it; the longest
+# prefix wins, so the write-back stage is a region of its own.
+set spare_regions {
+  wb  u_est.u_narrow.
+  cap u_cap.
+  sch u_sch.
+  rdm u_rdm.
+  est u_est.
+  trk u_wcb.u_cov.
+  cmb u_wcb.
+  det u_det.
+  out u_det.u_output.
+  reg u_reg.
+}
+# Farthest distance (Manhattan, um) from a change's pins to the spare that
+# serves it, from 0.25 ns of wire delay at slow behind a x1 spare
+set spare_reach         250.0
+set spare_cluster_width 60.0
+# share of the cluster's rows that its cells fill
+set spare_fill          0.5
+
 # scan
 set scan_chains    8
 set scan_pclk_chain 7
