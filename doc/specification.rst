@@ -675,39 +675,56 @@ From release 1.1 the macros are clocked early by design. We call the lead
 of a macro the clock arrival at the registers that drive or take its pins
 minus the arrival at its ``A_CLK``. The lead adds to every hold check at
 the macro inputs and to the setup of the read, and it takes from the setup
-of the write and from the hold at the read-data registers. It must stay in
-this band at both corners:
+of the write and from the hold at the read-data registers.
+
+The register tree and the macro branch share nothing past the clock port,
+so a check between them gets no common path credited back and sees the 5%
+derate of both paths in full. A hold check at a macro input takes the early
+arrival at the register and the late arrival at ``A_CLK``, and we call
+their difference the hold lead. The write setup and the read hold take the
+late arrival at the register and the early one at ``A_CLK``, the setup
+lead. On the 1.1 layout the hold lead is about 0.21 ns (slow) and 0.09 ns
+(fast) smaller than the difference of the two late arrivals, and the setup
+lead about 0.10 and 0.04 ns larger. Each must stay in this band at both
+corners:
 
 =============================================  ========  ========
 bound                                          slow      fast
 =============================================  ========  ========
-lowest lead (hold at the pins, no delay cell)  0.74 ns   0.29 ns
-highest lead (write setup, read hold)          3.40 ns   1.70 ns
+lowest hold lead (hold at the pins, no cell)   0.79 ns   0.33 ns
+highest setup lead (write setup, read hold)    3.40 ns   1.70 ns
 =============================================  ========  ========
 
-The low edge is the largest input hold time plus the 50 ps hold
-uncertainty less a flip-flop's clock to Q: ``A_DIN`` at slow (1.03 + 0.05
-- 0.34) and ``A_ADDR`` at fast (0.40 + 0.05 - 0.16). A pin whose register
-is that far behind needs no delay cell even with no wire between them.
+The low edge is the largest input hold time, plus the 50 ps hold
+uncertainty and the 0.03 ns margin that hold repair keeps, less a
+flip-flop's clock to Q with the 5% early derate. At slow ``A_DIN`` binds
+(1.03 + 0.05 + 0.03 - 0.95 x 0.34 = 0.79 ns), and at fast ``A_ADDR``
+(0.40 + 0.05 + 0.03 - 0.95 x 0.16 = 0.33 ns). A pin whose register is that
+far behind needs no delay cell even with no wire between them. The repair
+margin counts because repair adds a cell wherever the slack is below it.
 
 The high edge comes from the margins that the lead spends. In 1.0.1 the
 worst SRAM write path had 3.46 ns of setup slack at slow and the worst
 read-data register 1.74 ns of hold slack at fast, each at a lead of at
-least 0.03 ns. So the lead may grow to 3.49 ns at slow and 1.77 ns at
-fast, and the band keeps 0.09 and 0.07 ns of that in reserve. The write's setup at fast
-(about 7 ns) and the read's hold at slow (4.9 ns) bind later. The read's
-setup gains what the lead adds, so it sets no bound. The 3.0 ns insertion
-limit caps the registers at the pins, and with the macro branch at about
-1.0 ns the lead could not pass 2.0 ns at slow anyway.
+least 0.03 ns between the late arrivals. The setup lead was at least as
+large, because the early arrival at ``A_CLK`` comes before its late one.
+So the setup lead may grow to 3.49 ns at slow, where setup repair keeps no
+margin, and to 1.77 - 0.03 = 1.74 ns at fast. The band keeps 0.09 and
+0.04 ns of that in reserve. The write's setup at fast (about 7 ns) and the
+read's hold at slow (4.9 ns) bind later. The read's setup gains what the
+lead adds, so it sets no bound. The 3.0 ns insertion limit caps the
+registers at the pins, and with the macro branch at about 1.0 ns the lead
+could not pass 2.0 ns at slow anyway.
 
 The clock-tree stage takes the ten macro clock pins off the port net
 before it builds the register tree, and then hangs them on a branch of
 their own whose root buffer is fed by the port net beside the clock pin.
 The register tree reaches its sinks at 2.1 to 2.4 ns at slow and the branch
-reaches the macros at about 1.0 ns, so the lead sits well inside the band.
-``make own-checks`` reports every macro clock pin against the band at each
-corner and fails outside it. The measured leads are in the release record
-(runs/release_1_1.rst).
+reaches the macros at about 1.0 ns. On the 1.1 layout the hold lead is 0.94
+to 1.05 ns at slow and 0.37 to 0.42 ns at fast, and the setup lead at most
+1.43 and 0.60 ns. At fast that leaves only 0.04 ns above the low edge.
+``make own-checks`` reports both leads of every macro clock pin at each
+corner and fails outside the band (runs/clock_budgets.rst).
 
 Clocks, resets and modes
 ------------------------

@@ -114,9 +114,22 @@ proc register_cone {pins far near} {
   dict values $found
 }
 
-foreach pin [sram_clock_pins] {
-  set name [get_full_name $pin]
-  set macro [get_cells -of_objects $pin]
+# A hold check at a macro input sees the early clock of the launching
+# register and the late clock of the macro, and the two paths share nothing
+# past the port, so the low edge is held against that pair. The high edge
+# takes the reverse pair.
+proc clock_arrival {pin delay} {
+  set time [get_property $pin arrival_${delay}_rise]
+  if {![string is double -strict $time]} {
+    fault "no $delay clock arrival at [get_full_name $pin]"
+    return ""
+  }
+  return $time
+}
+
+foreach clock_pin [sram_clock_pins] {
+  set name [get_full_name $clock_pin]
+  set macro [get_cells -of_objects $clock_pin]
   set inputs {}
   foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
     if {![regexp {/(A_CLK|A_BIST_.*|A_DLY)$} [get_full_name $pin]]} {
@@ -125,26 +138,32 @@ foreach pin [sram_clock_pins] {
   }
   set outputs [get_pins -of_objects $macro -filter "direction == output"]
   set related [concat [register_cone $inputs output input] [register_cone $outputs input output]]
-  set times {}
-  foreach cell $related {
-    set clock_pin [get_pins -of_objects $cell -filter "direction == input && is_register_clock"]
-    set time [get_property [lindex $clock_pin 0] arrival_max_rise]
-    if {![string is double -strict $time]} {
-      fault "no clock arrival at [get_full_name $cell]"
-      continue
-    }
-    lappend times $time
-  }
-  if {[llength $times] == 0} {
+  if {[llength $related] == 0} {
     fault "no register found at the pins of [get_full_name $macro]"
     continue
   }
-  set times [lsort -real $times]
-  set macro_time [dict get $latency $name]
-  set lead_min [expr {[lindex $times 0] - $macro_time}]
-  set lead_max [expr {[lindex $times end] - $macro_time}]
-  set line [format "  %-52s %.3f ns, %4d registers %.3f to %.3f ns, lead %.3f to %.3f ns" \
-    $name $macro_time [llength $times] [lindex $times 0] [lindex $times end] $lead_min $lead_max]
+  set macro_early [clock_arrival $clock_pin min]
+  set macro_late [clock_arrival $clock_pin max]
+  if {$macro_early eq "" || $macro_late eq ""} continue
+  set early {}
+  set late {}
+  foreach cell $related {
+    set register_clock [lindex [get_pins -of_objects $cell -filter "direction == input && is_register_clock"] 0]
+    set time [clock_arrival $register_clock min]
+    if {$time ne ""} {
+      lappend early $time
+    }
+    set time [clock_arrival $register_clock max]
+    if {$time ne ""} {
+      lappend late $time
+    }
+  }
+  if {[llength $early] == 0 || [llength $late] == 0} continue
+  set lead_min [expr {[tcl::mathfunc::min {*}$early] - $macro_late}]
+  set lead_max [expr {[tcl::mathfunc::max {*}$late] - $macro_early}]
+  set line [format "  %-52s %.3f to %.3f ns, %4d registers %.3f to %.3f ns, lead %.3f to %.3f ns" \
+    $name $macro_early $macro_late [llength $related] [tcl::mathfunc::min {*}$early] \
+    [tcl::mathfunc::max {*}$late] $lead_min $lead_max]
   if {$lead_min < $lead_low || $lead_max > $lead_high} {
     fault "outside the band: $line"
   } else {

@@ -324,13 +324,14 @@ set cts_ndr          root_only
 set clock_limit      3.0
 
 # The SRAM clock pins hang on a branch of their own, taken from the clock
-# port, so that they lead the registers at their pins. The lead must stay
-# in this band at each corner (specification, Memories), in ns.
+# port, so that they lead the registers at their pins. The hold lead and the
+# setup lead must stay in this band at each corner (specification,
+# Memories), in ns.
 set sram_branch_root  sram_clock_root
 set sram_branch_net   clk_sram
 set sram_branch_skew  0.10
 set sram_branch_slew  0.12
-set sram_clock_lead   {slow {0.74 3.40} fast {0.29 1.70}}
+set sram_clock_lead   {slow {0.79 3.40} fast {0.33 1.70}}
 
 # timing repair after the tree
 # Hold is repaired to this margin on top of the constraints' 0.05 ns
