@@ -134,12 +134,37 @@ insertion delay                                  base                   ECO     
                                                                                                ``clock_arrival_pclk_func_slow_1p08V_125C_ns``
 ``pclk``, mean at the registers, fast            0.254 ns               0.254 ns               sign-off
                                                                                                ``clock_arrival_pclk_func_fast_1p32V_m40C_ns``
-``clk_core`` tree path of the models             2.190, 0.952 ns        2.190, 0.952 ns        views check,
-                                                                                               ``clk_core max_clock_tree_path``
+``clk_core`` tree paths of the models, slow      1.978 to 2.190 ns      not built              views check, ``clk_core
+                                                                                               min_clock_tree_path`` and ``max``
+``clk_core`` tree paths of the models, fast      0.844 to 0.952 ns      not built              as above
 ===============================================  =====================  =====================  ===================================
 
 For the ECO the own-check logs are under ``build/gardant_rx-eco/final/``
-(``make eco-own-checks``).
+(``make eco-own-checks``). The tree paths of the models are those of
+``make views`` on the final layout of 56b47b7 with the SRAM branch cut
+(runs/clock_budgets.rst), at a clock slew of 0.1 ns. The models shipped
+in 1.1 still carried the branch as their shortest path (release notes).
+
+SRAM clock branch
+~~~~~~~~~~~~~~~~~
+
+``clk_core`` reaches the registers through one tree from the clock pin.
+The ten SRAM clock pins hang on a short branch of their own, whose root
+buffer is fed by the port net beside the pin, so that the SRAMs are clocked
+1.1 to 1.3 ns (slow) and 0.45 to 0.56 ns (fast) before the registers at
+their pins and their input hold needs no delay cells (specification, Memories, SRAM
+clock lead). The branch reaches the SRAMs at 0.88 to 1.02 ns at slow and
+0.39 to 0.45 ns at fast. Every path between an SRAM and the registers is
+timed and signed off inside the block, and no port path begins or ends at
+an SRAM.
+
+The chip balances ``clk_core`` at the block's pin to the register tree,
+whose mean arrival is 2.125 ns at slow and 0.902 ns at fast, because the
+port budgets count from that mean. A chip tree balanced to the SRAM branch,
+or to a figure between the two, would misplace every port budget of the
+block by up to 1.2 ns. The timing models therefore carry the register tree
+alone: the branch is cut when they are written, and their clock tree paths
+of ``clk_core`` run from the earliest to the latest register.
 
 Resets
 ------

@@ -37,8 +37,15 @@ views, netlists and layouts of both revisions differ from 1.0.1's.
   slow chosen from measured clock power. The clock network takes 15.71 mW
   at the workload (21.58 mW in 1.0.1, 18.36 mW in 1.0), and the block
   74.66 mW (81.88 mW).
-- The mean clock arrival at the registers, which the timing models carry,
-  is 2.125 ns at slow and 0.902 ns at fast (2.297 and 0.994 ns in 1.0.1).
+- The mean clock arrival at the registers is 2.125 ns at slow and 0.902 ns
+  at fast (2.297 and 0.994 ns in 1.0.1), and the chip balances its clock to
+  it (integration notes, Clocks). The timing models do not carry that
+  figure. Their ``clk_core`` clock tree paths run from 0.881 ns, the SRAM
+  branch, to 2.190 ns at slow and from 0.411 to 0.952 ns at fast (at a
+  0.1 ns clock slew), so a chip flow that takes the block's insertion delay
+  from these models must use the maximum path, which lies within 0.07 ns
+  of the mean. Models written by later
+  releases leave the branch out.
 - Each reset's minimum is given as 11 ``clk_core`` cycles (109.1 ns) and 5
   ``pclk`` cycles (100 ns), where 1.0.1's documents called both 100 ns.
 - ``make signoff`` and ``make release`` check the committed IR feed points

@@ -10,8 +10,8 @@ import sys
 SLEW = 0.1    # ns, where the fast and slow tables are compared
 LOAD = 0.02   # pF, the boundary load of the SDC
 CLOCKS = ("clk_core", "pclk")
-SAMPLE = (("clk_core", "max_clock_tree_path"), ("clk_core", "minimum_period"),
-          ("pclk", "max_clock_tree_path"), ("pclk", "minimum_period"),
+SAMPLE = (("clk_core", "min_clock_tree_path"), ("clk_core", "max_clock_tree_path"),
+          ("clk_core", "minimum_period"), ("pclk", "max_clock_tree_path"), ("pclk", "minimum_period"),
           ("soft_valid", "rising_edge"), ("soft_data[0]", "rising_edge"),
           ("apb_prdata[0]", "rising_edge"), ("irq", "rising_edge"), ("scan_out[7]", "rising_edge"))
 DELAY_TYPES = {"rising_edge", "falling_edge", "combinational", "max_clock_tree_path",

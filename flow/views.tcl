@@ -49,6 +49,10 @@ read_sdc $boundary_free
 read_spef $build/final/${design}_$corner.spef
 
 # timing model
+# The SRAM branch is cut here, so that the clock tree paths of clk_core span
+# the registers alone. No port path begins or ends at an SRAM, and the chip
+# balances its clock to the registers (integration notes, Clocks).
+set_disable_timing [get_cells $sram_branch_root]
 write_timing_model -corner $corner -library_name ${design}_$corner $views/${design}_$corner.lib
 
 # The abstract is the same at every corner, so only the slow run writes it.
