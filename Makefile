@@ -43,7 +43,7 @@ FINAL_DB      := $(BUILD)/final/$(DESIGN).odb
 FINAL_DEF     := $(BUILD)/final/$(DESIGN).def
 FINAL_GDS     := $(BUILD)/final/$(DESIGN).gds
 
-.PHONY: all synth floorplan pdn place cts grt route repair final own-checks scan-flush fourstate unit idle-power ir-feed views signoff check-floorplan equiv early bench ci-flow ci picture clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route repair final own-checks scan-skew scan-flush fourstate unit idle-power ir-feed views signoff check-floorplan equiv early bench ci-flow ci picture clean FORCE
 all: final
 
 synth: $(SYNTH_NETLIST)
@@ -171,6 +171,13 @@ own-checks: $(FINAL_GDS)
 	@grep -E "^(FAIL|clock report|sinks|port registers|clk_core clock-pin|pclk clock-pin|SRAM clock lead|  .*/A_CLK )" $(BUILD)/final/clock_slow.log
 	CLOCK_CORNER=fast $(call run_openroad,flow/clock_report.tcl,$(BUILD)/final/clock_fast.log)
 	@grep -E "^(FAIL|clock report|sinks|port registers|clk_core clock-pin|pclk clock-pin|SRAM clock lead|  .*/A_CLK )" $(BUILD)/final/clock_fast.log
+
+# Clock skew of every scan hop on the final layout, by kind of hop, at both
+# corners
+scan-skew: $(FINAL_GDS)
+	SKEW_CORNER=slow $(call run_layout_script,flow/scan_skew.tcl,$(BUILD)/final/scan_skew_slow.log)
+	SKEW_CORNER=fast $(call run_layout_script,flow/scan_skew.tcl,$(BUILD)/final/scan_skew_fast.log)
+	@cat $(BUILD)/final/scan_skew_fast.rpt $(BUILD)/final/scan_skew_slow.rpt
 
 # equivalence of the placed netlist with the RTL
 equiv: $(PLACE_DB)

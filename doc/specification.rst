@@ -915,38 +915,54 @@ skew that a hop takes without a hold cell                0.17
 
 Skew here is the late clock of the capturing flip-flop less the early clock
 of the launching one, once the common part of their clock paths is credited
-back. The routed tree gives at the fast corner:
+back. We first planned the budget from an estimate of the skew (0.10 ns of
+derate between two gate groups, whose paths part near the root, and up to
+0.06 ns between the groups' mean arrivals). It assumed that a hop inside a
+gate group or into an earlier-clocked group keeps its margin and that a hop
+into a later group needs at most one hold cell, which gave one cell for each
+of the 47 hops into a later group at the clock-tree stage of release 1.1,
+and a budget of 50 hold cells on the shift paths.
 
-======================================  ==================================================
-flip-flops                              skew
-======================================  ==================================================
-on one leaf                             below 0.01 ns
-on two leaves of one clock gate         leaf arrivals spread over up to 0.06 ns, and the
-                                        paths part a few levels above the leaves
-behind two clock gates                  0.10 ns of derate, because the paths part near
-                                        the root and the 5% acts on about 1.0 ns on each
-                                        side, plus up to 0.06 ns between the groups' mean
-                                        arrivals and the spread of the leaves
-======================================  ==================================================
+``make scan-skew`` measures the skew of every hop on the final layout at
+each corner in the shift mode, and reports it by kind of hop. A hop goes
+into a later group when the capturing flip-flop's gate group has the later
+mean arrival at that corner. On the final layout of release 1.1 it gives:
 
-A hop between two flip-flops of one gate group therefore keeps its margin,
-and so does a hop into a group that is clocked earlier (0.10 + 0.06 =
-0.16 ns at most). A hop into a later group can fall short by up to
-0.10 + 0.06 + 0.06 - 0.17 = 0.05 ns, which one hold cell covers. The budget
-is one hold cell for each hop from a gate group into a later one. On the
-tree of release 1.1 the order leaves 135 hops between gate groups, 47 of
-them into a later group, so the budget is 50 hold cells on the shift paths.
-The count is printed by the clock-tree stage, and it changes with the tree's
-settings, so the budget is counted again whenever they change.
+============================  ======  ================  ================  ================
+hop                           hops,   skew at fast,     skew at slow,     hold cells on
+                              fast    largest and mean  largest and mean  the links, fast
+============================  ======  ================  ================  ================
+on one leaf                   9,821   0.003, 0.000      0.003, 0.000      none
+between leaves of one gate    2,084   0.099, 0.014      0.224, 0.035      3 on 1 hop
+into an earlier gate group    69      0.089, 0.026      0.198, 0.073      6 on 5 hops
+into a later gate group       66      0.138, 0.070      0.318, 0.153      21 on 14 hops
+============================  ======  ================  ================  ================
 
-The order is taken from the arrivals of the tree before routing, and routing
-moves the groups' mean arrivals against each other by up to 0.06 ns. Some
-hops counted as into an earlier group then take a cell, as do a few long hops
-between distant leaves of one gate, while most hops into a later group take
-none. The budget holds for the total, not for each hop. Because no hop falls
-short by more than a hold cell covers, no lock-up latch is used. A
-``sg13g2_dllrq_1`` would take 7.68 um of row where a hold cell takes at most
-4.32 um.
+At slow the groups fall into 70 earlier and 65 later hops, because the
+groups' order is not quite the same at both corners. Every hop has at
+least 0.095 ns of hold slack at fast and 0.355 ns at slow. Every skew at
+fast lies within the 0.17 ns of the table above. The largest, 0.138 ns from
+``u_sch.chain_prepare`` to ``u_wcb.prepared_burst``, comes closest: that
+hop's clock to Q is 0.13 ns, and without its three hold cells (0.13 ns
+together) its slack would be about 0.03 ns, at the repair margin. At slow a
+hop between two flip-flops on one leaf has at least 0.503 ns of slack, well
+above the largest skew of 0.318 ns.
+
+The premise therefore holds for the skew of the routed tree but not for
+the cells. Hold cells sit on hops of every kind between leaves, and a later
+hop takes up to three. They are added by the repairs before the final
+extraction, on estimated arrivals that move against each other by up to
+0.06 ns when the wires are routed, wherever a hop's slack fell below the
+0.03 ns margin there. The budget of 50 stays as a limit on the total,
+32 on the release 1.1 layout, and the final stage fails above it (section
+Timing in the layout).
+
+A lock-up latch gives a hop half a shift period of hold room, and would pay
+only on a hop whose skew exceeds what a delay cell covers, about 0.17 +
+0.28 = 0.45 ns at fast with one ``sg13g2_dlygate4sd3_1``. The largest
+routed skew is under a third of that, so no lock-up latch is used. A ``sg13g2_dllrq_1`` would also take 7.68 um of row where a hold cell
+takes at most 4.32 um. The skew report is run again whenever the tree's
+settings or the chain order change.
 
 Timing in the layout
 ~~~~~~~~~~~~~~~~~~~~
@@ -966,6 +982,12 @@ The layout reads the constraint files unchanged, with two differences:
 - The timing models are written from the functional file less
   ``set_driving_cell`` and ``set_load``, the boundary that the chip top
   provides (integration notes, section Hand-off views).
+
+The final stage counts the hold cells by the path group of the worst
+fast-corner hold path through each, and fails when more than 1,000 serve
+paths into the SRAMs (section Memories, Hold at the macro inputs) or more
+than 50 serve the shift paths. It then removes its database, so that the
+next build runs it again.
 
 Floorplan
 ---------

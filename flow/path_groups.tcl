@@ -122,6 +122,24 @@ dict for {group count} $counts {
 }
 close $report
 
+# hold-cell budgets
+# A stage over budget removes its database, so that make runs it again.
+if {[info exists ::env(HOLD_CELL_BUDGET)]} {
+  set hold_cell_budget $::env(HOLD_CELL_BUDGET)
+}
+set over {}
+dict for {group budget} $hold_cell_budget {
+  set count [dict get $counts $group]
+  puts "hold cells: $group $count, budget $budget"
+  if {$count > $budget} {
+    lappend over "$group $count over its budget of $budget"
+  }
+}
+if {[llength $over]} {
+  file delete $final/$design.odb
+  error "hold cells: [join $over {, }]"
+}
+
 # SRAM reads: worst path at each corner, and cells hung on the data outputs
 report_checks -path_delay max -scenes func_slow -through $macro_reads -group_path_count 1 \
   -fields {slew cap fanout} > $final/sram_read_path.rpt

@@ -340,6 +340,10 @@ set sram_clock_lead   {slow {0.79 3.40} fast {0.33 1.70}}
 # the closure record.
 set hold_margin 0.03
 
+# Hold cells that the final stage allows by path group, the budgets of the
+# specification (Memories, Scan)
+set hold_cell_budget {sram_write 1000 scan_shift 50}
+
 # global routing
 # Capacity is cut most on the layers that pin access crowds. Metal1 carries
 # the rails and the cells' own pins, so only short hops are routed there.
