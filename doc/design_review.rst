@@ -7,8 +7,9 @@ and one over the budgets, and each fault was reported only with a case that
 fails. A later pass over the plan found cases 16 to 20, and a reading of
 the layout records as a hand-off reader would read them found cases 21 to
 25, a reading of release 1.0 as a chip team reads a block before it
-accepts the hand-off found cases 26 to 30, and a reading of release 1.0.1
-after its sign-off found cases 31 to 35. Every
+accepts the hand-off found cases 26 to 30, a reading of release 1.0.1
+after its sign-off found cases 31 to 35, and a review of the clock plan of
+release 1.1 found cases 36 to 40. Every
 case now has a fix in the specification (doc/specification.rst) or a written
 reason for none, and a test or run that covers it. Bench runs are named by
 their plusargs.
@@ -365,3 +366,82 @@ their plusargs.
        run time and markers are recorded. The three documents now say what
        ended.
      - runs/release_1_1.rst, section Extra DRC rules: at 14:23, on the base GDS the main rules and extra parts 0, 1, 2, 3 and 5 ended with no marker; extra part 4 had not ended after up to 4 h 11 min, and on the ECO GDS the main rules and extra parts 1, 2, 3 and 5 ended with no marker; extra parts 0 and 4 had not ended after up to 1 h 37 min. A part that did not end is not a pass
+   * - 36
+     - The SRAM lead band's low edge (0.74 ns slow, 0.29 ns fast) was held
+       against the late arrival at the registers less the late arrival at
+       ``A_CLK``. The register tree and the SRAM branch share nothing past
+       the port, so a macro's hold check sees about 0.21 ns (slow) and
+       0.09 ns (fast) less lead, and the 0.03 ns repair margin was left out.
+       A rebuild with the fast lead at 0.30 ns passed the check with a hold
+       lead of 0.215 ns, short of the 0.33 ns that the pins need without a
+       cell.
+     - medium
+     - The band is derived again with the early and late derates and the
+       repair margin: the hold lead (early register less late ``A_CLK``)
+       at least 0.79 ns slow and 0.33 ns fast, the setup lead (late
+       register less early ``A_CLK``) at most 3.40 and 1.70 ns (Memories,
+       SRAM clock lead). ``make own-checks`` measures both.
+     - runs/clock_budgets.rst: with one SRAM leaf loaded until ``u_sb[7]``
+       sits at 0.30 ns, the old check passes and the new one fails; the
+       1.1 layout passes with hold leads of 0.937 and 0.370 ns
+   * - 37
+     - The slow model's ``clk_core`` tree paths ran from 0.88 ns, the SRAM
+       branch, to 2.19 ns. The integration notes gave only 2.190 ns and
+       described no branch, and the release notes said the models carry
+       the registers' mean of 2.125 ns. A chip flow that took the block's
+       insertion delay from the shortest path, or from the middle, would
+       misplace every port budget by up to 1.2 ns.
+     - medium
+     - The integration notes (Clocks) describe the branch and say that the
+       chip balances to the register tree, because the port budgets count
+       from its mean. ``flow/views.tcl`` cuts the branch before it writes
+       the models, so their tree paths run from the earliest to the latest
+       register. The 1.1 release notes give what the shipped models carry.
+     - views check, lines ``clk_core min_clock_tree_path`` and
+       ``max_clock_tree_path``: 1.978 to 2.190 ns slow, 0.844 to 0.952 ns
+       fast on the 1.1 layout; only the minimum tables changed
+       (runs/clock_budgets.rst)
+   * - 38
+     - The shift budget of 50 hold cells rested on the premise that hops
+       inside a gate group or into an earlier group keep their margin and
+       that a later hop needs at most one cell, at fast only, while the
+       scan-order build had 14 cells on 7 same-gate hops, 9 on 6
+       earlier-group hops and 23 on 16 later ones. The choice of no lock-up
+       latch rested on the same premise, and nothing failed when
+       ``hold_cells.rpt`` passed 50 on shift paths or 1,000 at the SRAMs.
+     - medium
+     - ``make scan-skew`` measures every hop's skew on the final layout at
+       both corners. On 1.1 the largest is 0.138 ns at fast and 0.318 ns at
+       slow, inside the room of a hop without a cell, so no latch is used,
+       and the budget stays a limit on the total (Scan, Chain order). The
+       final stage fails above either budget and removes its database.
+     - runs/clock_budgets.rst: the skew tables of both corners; the final
+       stage on the 1.1 routed database passes at 32 of 50 and fails with
+       the shift budget lowered to 20
+   * - 39
+     - Release 1.1 clocked the SRAMs from a branch of their own, over 1 ns
+       ahead of the registers, which moved every SRAM check, without a
+       review of the changed clock plan. Its band was held on late arrivals
+       alone (case 36), and neither the models nor the integration notes
+       showed the branch (case 37).
+     - medium
+     - The branch was worked through the SRAM input hold, the write setup,
+       the read setup and hold, the port budgets and the models; cases 36
+       and 37 are what it found. At the 1.1 leads the write setup keeps
+       6.8 ns at fast and the read hold 3.8 ns at slow, and the 3.0 ns
+       insertion limit keeps the lead below 2.0 ns.
+     - ``make own-checks`` (both leads at both corners), sign-off slack,
+       path groups in runs/release_1_1.rst
+   * - 40
+     - Release 1.1 stitched the scan chains again after the tree, by clock
+       branch, which changed the clock plan of test without a review. Its
+       shift budget and the choice of no lock-up latch rested on estimated
+       skew (case 38), and a first build moved a functional pin through a
+       shared repair buffer (runs/scan_order.rst).
+     - medium
+     - The restitching stops the stage when any pin other than a scan pin
+       changes its net, or when a chain's end drives more than its scan
+       output. Every hop's skew is measured on the routed layout at both
+       corners, and the final stage holds the budget (case 38).
+     - ``make equiv`` on the placed netlist, ``make scan-flush`` (8
+       chains), ``make scan-skew``, the final stage's budget check

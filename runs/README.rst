@@ -45,6 +45,7 @@ record_1_1 (base)      fbc6330    sign-off, part  +1.117    0.00       +0.060   
 record_1_1 (ECO)       fbc6330    sign-off, part  +1.117    0.00       +0.060      0         0          3.966 with macros
 release (base)         56b47b7    release         +1.117    0.00       +0.060      0         0          3.966 with macros
 release (ECO)          56b47b7    release, ECO    +1.117    0.00       +0.060      0         0          3.966 with macros
+clock_budgets          56b47b7    final, flow     +0.953    0.00       +0.061      not run   not run    not read
 =====================  =========  ==============  ========  =========  ==========  ========  =========  ==================
 
 The rows of 1472da0, e3c8c49, d2ddb26 and 3ab5d32 are recorded in
@@ -72,3 +73,9 @@ chains of 1.0.1; the branch_and_scan row stopped at global route on one
 Metal3 track at the first route, and gives the clock-tree stage's slack. The
 record_1_1 rows are the ``--record`` runs of the placement, routing, power,
 size and timing checks on a build whose GDS equals the release run's.
+
+The clock_budgets row is recorded in runs/clock_budgets.rst. It is the
+final stage run again on the routed database of 56b47b7 with the scripts
+that the record describes, and it gives that stage's own figures. The same
+record holds the SRAM lead check, the timing models and the scan skew on
+that layout.

@@ -64,9 +64,10 @@ and an empty environment) passed on a clean clone of 602c943 in 550 s.
 | APB clock 50 MHz, asynchronous; modes func and shift | timed, bounded crossings | pass | pass | sign-off slack, crossings, constrained |
 | electrical: slew, load, fanout, a buffer at each port | no miss | pass, 19 of 19 | pass | sign-off electrical |
 | full scan, eight chains | every chain flushes | 6 x 1,702, 1 x 1,697 and 1 x 139 flops, pass | same | `make scan-flush`, `make eco-own-checks` |
-| hold cells on paths into the SRAMs | 1,000 (specification, Memories) | 0 (1,400 in 1.0.1) | 0 | final stage, `hold_cells.rpt` |
-| hold cells on scan-shift paths | 50 (specification, Scan) | 32 (650 in 1.0.1) | 32 | final stage, `hold_cells.rpt` |
+| hold cells on paths into the SRAMs | 1,000 (specification, Memories) | 0 (1,400 in 1.0.1) | 0 | final stage, `hold_cells.rpt`; from release 1.2 the stage fails above the budget |
+| hold cells on scan-shift paths | 50 (specification, Scan) | 32 (650 in 1.0.1) | 32 | final stage, `hold_cells.rpt`; from release 1.2 the stage fails above the budget |
 | SRAM clock lead over the registers at its pins | 0.74 to 3.40 ns slow, 0.29 to 1.70 ns fast | 1.141 to 1.330 ns, 0.454 to 0.560 ns | same | `make own-checks`, `make eco-own-checks` |
+| SRAM hold and setup lead with the derates, band of release 1.2 | hold lead from 0.79 ns slow and 0.33 ns fast, setup lead to 3.40 and 1.70 ns | hold lead from 0.937 and 0.370 ns, setup lead to 1.425 and 0.601 ns | not run | `make own-checks` of release 1.2 on this layout (runs/clock_budgets.rst) |
 | outline, die area | 7,152,000 um2 | die 3,158.4 x 2,264.2 um (7,151,312 um2) | same outline | sign-off goals |
 | ECO: frozen macros, pins, grid, clock tree and grid layers; at most 150 cells added | 150 | | 47 added, 0 moved; frozen 8 of 8 (TopMetal1, TopVia1 included); 64 nets rerouted (goal 64); supply and clock wiring as in the base | sign-off frozen, goals |
 | ECO proved equal to the changed RTL | | | EQUIVALENT in both modes | `make eco-equiv`, sign-off equiv |
@@ -112,6 +113,11 @@ Known weaknesses:
 - The scan order is taken from clock arrivals before routing, so the
   shift hold budget holds for the total and not for each hop, and it is
   counted again whenever the tree's settings change (specification, Scan).
+  `make scan-skew` measures each hop on the routed layout, and the final
+  stage fails above the budget.
+- At fast the SRAM hold lead of release 1.1 is 0.370 ns against the
+  0.33 ns that release 1.2's band asks, so a branch that comes 0.04 ns
+  later fails `make own-checks`.
 - The tree's 0.14 ns leaf slew aim gives the registers slower clock edges,
   and the worst register-to-register setup fell by 0.18 ns at sign-off
   (+1.296 to +1.117 ns).
@@ -158,6 +164,7 @@ Only its verdict SIGNOFF PASS counts as signed off.
 | `make ci` | the test command: unit tests, testbench, coverage and mutants, the flow through placement, equivalence, the early sign-off and the floorplan check, then the ECO's unit test, testbench, coverage and mutants |
 | `make final` | synthesis, floorplan, power grid, placement, clock tree, routing, final DEF and GDS under `build/gardant_rx/` |
 | `make own-checks` | the project's own checks on the final layout (insertion delay, SRAM clock lead against its band, port-register spread, floorplan) |
+| `make scan-skew` | the clock skew of every scan hop on the final layout at both corners, by kind of hop (specification, Scan, Chain order) |
 | `make unit` | the five unit testbenches (capture, register block, estimator, detector, combiner), see tests/README.rst |
 | `make idle-power` | idle against full-load standard-cell power on the final netlist with its parasitics |
 | `make views` | hand-off views of the final layout: GDS, abstract LEF, timing models at the slow and fast corners, netlist, SPEF and the SDC of both modes, see doc/integration.rst |
