@@ -35,8 +35,8 @@ setup lead, highest             1.425            0.601
 new band                        0.79 to 3.40     0.33 to 1.70
 ==============================  ===============  ===============
 
-Both corners pass. At fast the hold lead keeps only 0.04 ns above the low
-edge. Line of the fast report for the worst macro::
+Both corners pass, and the ECO's final DEF gives the same leads to the
+last digit. At fast the hold lead keeps only 0.04 ns above the low edge. Line of the fast report for the worst macro::
 
   u_sb[7].u_buffer.u_sram.g_1024.u_macro/A_CLK  0.389 to 0.430 ns,  225 registers 0.800 to 0.990 ns, lead 0.370 to 0.601 ns
 
@@ -139,8 +139,8 @@ Not run
 -------
 
 - ``make own-checks``, ``make views`` and ``make scan-skew`` as make
-  targets, the ECO revision's checks, views and final stage, and the
-  sign-off command. Each script was run on its own with the build's
+  targets, the ECO revision's views, scan skew and final stage, its
+  own checks other than the clock report, and the sign-off command. Each script was run on its own with the build's
   variables set as the Makefile sets them.
 - The committed views in ``views/`` were not renewed, so until ``make
   views-commit`` writes them from the next layout, the sign-off rebuilt

@@ -67,7 +67,7 @@ and an empty environment) passed on a clean clone of 602c943 in 550 s.
 | hold cells on paths into the SRAMs | 1,000 (specification, Memories) | 0 (1,400 in 1.0.1) | 0 | final stage, `hold_cells.rpt`; from release 1.2 the stage fails above the budget |
 | hold cells on scan-shift paths | 50 (specification, Scan) | 32 (650 in 1.0.1) | 32 | final stage, `hold_cells.rpt`; from release 1.2 the stage fails above the budget |
 | SRAM clock lead over the registers at its pins | 0.74 to 3.40 ns slow, 0.29 to 1.70 ns fast | 1.141 to 1.330 ns, 0.454 to 0.560 ns | same | `make own-checks`, `make eco-own-checks` |
-| SRAM hold and setup lead with the derates, band of release 1.2 | hold lead from 0.79 ns slow and 0.33 ns fast, setup lead to 3.40 and 1.70 ns | hold lead from 0.937 and 0.370 ns, setup lead to 1.425 and 0.601 ns | not run | `make own-checks` of release 1.2 on this layout (runs/clock_budgets.rst) |
+| SRAM hold and setup lead with the derates, band of release 1.2 | hold lead from 0.79 ns slow and 0.33 ns fast, setup lead to 3.40 and 1.70 ns | hold lead from 0.937 and 0.370 ns, setup lead to 1.425 and 0.601 ns | same | the clock report of release 1.2 on the final DEF of each revision (runs/clock_budgets.rst) |
 | outline, die area | 7,152,000 um2 | die 3,158.4 x 2,264.2 um (7,151,312 um2) | same outline | sign-off goals |
 | ECO: frozen macros, pins, grid, clock tree and grid layers; at most 150 cells added | 150 | | 47 added, 0 moved; frozen 8 of 8 (TopMetal1, TopVia1 included); 64 nets rerouted (goal 64); supply and clock wiring as in the base | sign-off frozen, goals |
 | ECO proved equal to the changed RTL | | | EQUIVALENT in both modes | `make eco-equiv`, sign-off equiv |
