@@ -366,13 +366,14 @@ set cts_ndr          root_only
 set clock_limit      3.0
 
 # The SRAM clock pins hang on a branch of their own, taken from the clock
-# port, so that they lead the registers at their pins. The lead must stay
-# in this band at each corner (specification, Memories), in ns.
+# port, so that they lead the registers at their pins. The hold lead and the
+# setup lead must stay in this band at each corner (specification,
+# Memories), in ns.
 set sram_branch_root  sram_clock_root
 set sram_branch_net   clk_sram
 set sram_branch_skew  0.10
 set sram_branch_slew  0.12
-set sram_clock_lead   {slow {0.74 3.40} fast {0.29 1.70}}
+set sram_clock_lead   {slow {0.79 3.40} fast {0.33 1.70}}
 
 # timing repair after the tree
 # Hold is repaired to this margin on top of the constraints' 0.05 ns
@@ -380,6 +381,10 @@ set sram_clock_lead   {slow {0.74 3.40} fast {0.29 1.70}}
 # between the flow's extraction and sign-off's, measured on this design in
 # the closure record.
 set hold_margin 0.03
+
+# Hold cells that the final stage allows by path group, the budgets of the
+# specification (Memories, Scan)
+set hold_cell_budget {sram_write 1000 scan_shift 50}
 
 # global routing
 # Capacity is cut most on the layers that pin access crowds. Metal1 carries
