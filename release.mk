@@ -71,3 +71,14 @@ drc-extra:
 	signoff run $(SIGNOFF_CONFIG) -D decks=extra -D variant=eco -D name_suffix=-eco --only drc \
 	  --out $(ECO_BUILD)/drc_extra || status=1; \
 	exit $$status
+
+# Figure tables of the README, release notes and integration notes, from the
+# reports and own-check logs of a release run. The release runs in a clean
+# clone, so its build folder is named: make release-figures
+# RELEASE_BUILD=CLONE/build RELEASE_COMMIT=COMMIT
+RELEASE_BUILD ?= build
+.PHONY: release-figures
+release-figures:
+	@test -n "$(RELEASE_COMMIT)" || { echo "make release-figures: RELEASE_COMMIT, the release run's commit, is not given"; exit 1; }
+	python3 flow/release_figures.py --commit $(RELEASE_COMMIT) \
+	  $(RELEASE_BUILD)/signoff/$(DESIGN)/report.json $(RELEASE_BUILD)/signoff/$(DESIGN)-eco/report.json

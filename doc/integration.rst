@@ -10,11 +10,13 @@ ports and registers are specified in the Gardant-RX interface document, and
 the function, floorplan and clocking in the Gardant-RX specification.
 
 Two revisions ship with the same outline, pins, power grid and clock tree.
-The section Revisions says which one to take. Every figure on this page
-comes from the release run of commit 56b47b7, which is
-described in the Gardant-RX 1.1 release notes. The last column of each table
-names the report that gives the figure. "Sign-off" means the ``report.json``
-of that revision's sign-off run (``build/signoff/gardant_rx/`` and
+The section Revisions says which one to take. Every measured figure on this
+page comes from the release run that the Gardant-RX release notes describe.
+The tables of figures under Port budgets, Power, Test and Idle and full-load
+power are written by ``flow/release_figures.py`` from that run's sign-off
+reports and own-check logs, and the title of each names the run. The last
+column of each table names the report that gives the figure. "Sign-off"
+means the ``report.json`` of that revision's sign-off run (``build/signoff/gardant_rx/`` and
 ``build/signoff/gardant_rx-eco/``), and the views check is
 ``flow/check_views.py`` at the end of ``make handoff`` and ``make
 eco-handoff``.
@@ -95,16 +97,7 @@ ports                                       clock       budget (max)        firs
 still meets its budget at every corner (sign-off slack). The registers at the
 ports are kept close to the mean arrival:
 
-=======================================  =====================  =====================  ==========================
-figure                                   base                   ECO                    source
-=======================================  =====================  =====================  ==========================
-port registers on clk_core and pclk      252 and 84             252 and 84             sign-off clocks,
-                                                                                       ``port_skew/func/*`` items
-port skew, clk_core at slow (limit       0.077 ns               0.077 ns               sign-off item ``port_skew/func/slow_1p08V_125C/clk_core``
-0.5 ns)
-port-register spread, clk_core at slow   0.126 ns               0.126 ns               ``make own-checks``,
-                                                                                       ``port registers`` line
-=======================================  =====================  =====================  ==========================
+.. include:: figures/port_registers.rst
 
 Clocks
 ------
@@ -195,16 +188,7 @@ straps more sparsely must repeat the block's IR check with its own strap
 positions. The drop from the chip's pads to our TopMetal1 is the chip's own
 share, and it adds to the block's.
 
-=================================================  =====================  =====================  ================================
-figure                                             base                   ECO                    source
-=================================================  =====================  =====================  ================================
-stripe pitch of each net, stripe width             50.4 um, 2.2 um        50.4 um, 2.2 um        LEF view, ``PIN VDD`` and
-                                                                                                 ``PIN VSS``
-static drop at a 100 um strap pitch, VDD           0.0615%                0.0615%                sign-off ir, item ``drop/VDD``
-(limit 3%)
-static drop at a 100 um strap pitch, VSS           0.059167%              0.059167%              sign-off ir, item ``drop/VSS``
-supply current at full load, typical (1.20 V)      68.2 mA                68.3 mA                sign-off ``power_mw`` / 1.20 V
-=================================================  =====================  =====================  ================================
+.. include:: figures/supply.rst
 
 Full-load and idle power are given in the section Idle and full-load power. The supply current is
 that of the typical corner, in the workload's window with the chain busy, so
@@ -236,22 +220,10 @@ Test
 Every flip-flop is a scan flip-flop, stitched into eight chains by clock
 branch after the clock tree (specification, Scan, Chain order). Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``.
 
-=====  ============  =====================  =====================  ===========================
-chain  clock         flip-flops, base       flip-flops, ECO        source
-=====  ============  =====================  =====================  ===========================
-0      ``clk_core``  1,702                  1,702                  ``make scan-flush``,
-                                                                   ``chains.txt``
-1      ``clk_core``  1,702                  1,702                  as above
-2      ``clk_core``  1,702                  1,702                  as above
-3      ``clk_core``  1,702                  1,702                  as above
-4      ``clk_core``  1,702                  1,702                  as above
-5      ``clk_core``  1,702                  1,702                  as above
-6      ``clk_core``  1,697                  1,697                  as above
-7      ``pclk``      139                    139                    as above
-=====  ============  =====================  =====================  ===========================
+.. include:: figures/scan_chains.rst
 
 The ECO's chains come from ``make eco-own-checks``
-(``build/gardant_rx-eco/scan_flush/chains.txt``). A load of the longest
+(``build/gardant_rx-eco/scan_flush/flush.log``). A load of the longest
 chain takes its length times 40 ns.
 
 In test, ``test_mode`` is held high throughout. It opens every clock gate
@@ -292,15 +264,7 @@ Idle means capture running with no burst in process, and full load means
 the chain busy. The own check measures standard cells alone, the SRAMs taken
 out, and sign-off gives the whole block.
 
-===================================================  =====================  =====================  ====================================
-figure                                               base                   ECO                    source
-===================================================  =====================  =====================  ====================================
-whole block at full load, typical                    74.66 mW               74.70 mW               sign-off ``power_mw``
-SRAMs at full load, typical                          6.33 mW                6.33 mW                sign-off ``macro_power_mw``
-standard cells at full load, typical                 68.565 mW              68.568 mW              ``make idle-power``, ``load_mw``
-standard cells in idle, typical                      6.820 mW               6.820 mW               ``make idle-power``, ``idle_mw``
-idle against full load (limit 15%)                   9.95%                  9.95%                  ``make idle-power``, ``ratio_pct``
-===================================================  =====================  =====================  ====================================
+.. include:: figures/power.rst
 
 The ECO's idle figures come from ``make eco-idle-power``. Both windows come
 from the testbench's workload run, whose feed is one sample a cycle, so idle

@@ -66,16 +66,7 @@ folder of the release run and identified by the checksums below.
 Verdicts
 --------
 
-==============  =====================  =====================  ======================================
-revision        verdict                checks passed          source
-==============  =====================  =====================  ======================================
-base            SIGNOFF PASS           31 passed              last line of
-                                                              ``signoff run signoff/gardant_rx.toml
-                                                              --release``
-ECO             SIGNOFF PASS           32 passed              last line of ``signoff run
-                                                              signoff/gardant_rx.toml -D variant=eco
-                                                              -D name_suffix=-eco --release``
-==============  =====================  =====================  ======================================
+.. include:: figures/verdicts.rst
 
 Only SIGNOFF PASS is signed off. The own checks of both revisions (floorplan
 and ECO room, insertion delay and port skew, scan flush, four-state reset,
@@ -90,130 +81,11 @@ Targets and figures
 "Sign-off" names a figure or item of the revision's ``report.json`` in
 ``build/signoff/gardant_rx/`` or ``build/signoff/gardant_rx-eco/``.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 14 16 16 24
+.. include:: figures/targets.rst
 
-   * - target (hand-off sheet)
-     - limit
-     - base
-     - ECO
-     - source
-   * - core clock setup at slow, 1.08 V, 125 C, 5% OCV, 0.30 ns uncertainty
-     - slack >= 0
-     - +1.117 ns
-     - +1.117 ns
-     - sign-off ``setup_slack_ns``
-   * - hold at slow and fast, 50 ps uncertainty, both modes
-     - slack >= 0
-     - +0.060 ns
-     - +0.060 ns
-     - sign-off ``hold_slack_ns``
-   * - scan shift at 25 MHz: setup, hold, recovery, removal
-     - slack >= 0
-     - +4.631, +0.060, +22.207, +0.066 ns
-     - the same
-     - sign-off slack, items ``*/shift/*``
-   * - APB clock 50 MHz, asynchronous, modes func and shift
-     - timed, crossings bounded
-     - pass
-     - pass
-     - sign-off slack, crossings, constrained
-   * - port budgets (4.5, 5.0, 8 ns)
-     - as locked
-     - pass, sdc 23 of 23
-     - pass, sdc 23 of 23
-     - sign-off sdc
-   * - full scan
-     - every chain shifts
-     - FLUSH PASS, 8 chains
-     - FLUSH PASS, 8 chains
-     - ``make scan-flush``, ``make eco-own-checks`` (``FLUSH`` lines)
-   * - outline 1.4:1, starting utilization 52%
-     - die as frozen
-     - 3,158.4 x 2,264.2 um, 56.4%
-     - 3,158.4 x 2,264.2 um, 56.4%
-     - sign-off ``die_width_um``, ``die_height_um``, ``utilisation_pct``
-   * - signals on Metal1 to Metal5, grid on Metal5 and TopMetal1
-     - no signal above Metal5
-     - pass, routing 6 of 6
-     - pass, routing 6 of 6
-     - sign-off routing
-   * - static IR drop per rail
-     - 3%
-     - VDD 0.094%, VSS 0.068%
-     - VDD 0.094%, VSS 0.068%
-     - sign-off ``ir_drop_pct``, items ``drop/VDD``, ``drop/VSS``
-   * - core-clock insertion delay
-     - 3.0 ns at slow
-     - 2.344 ns slow, 0.997 ns fast
-     - 2.344 ns slow, 0.997 ns fast
-     - ``make own-checks``, ``make eco-own-checks`` (``sinks`` lines)
-   * - SRAM clock lead over the registers at its pins
-     - 0.74 to 3.40 ns slow, 0.29 to 1.70 ns fast (specification, Memories)
-     - 1.141 to 1.330 ns slow, 0.454 to 0.560 ns fast
-     - the same
-     - ``make own-checks``, ``make eco-own-checks`` (``A_CLK`` lines)
-   * - hold cells into the SRAMs and on scan shift paths
-     - 1,000 and 50 (specification)
-     - 0 and 32, 114 in all
-     - the same base cells
-     - final stage, ``hold_cells.rpt``
-   * - idle standard-cell power
-     - 15% of full load
-     - 9.95%
-     - 9.95%
-     - ``make idle-power``, ``make eco-idle-power`` (``IDLE_POWER`` line)
-   * - power at the workload, typical; clock network
-     -
-     - 74.66 mW; 15.71 mW
-     - 74.70 mW; 15.71 mW
-     - sign-off ``power_mw``, ``clock_power_mw``
-   * - burst throughput (2,500 cycles at two ACS units, 4,400 at one; the design has one)
-     - 4,400 cycles
-     - 4,228 cycles
-     - 4,228 cycles
-     - sign-off ``bench_burst_cycles``
-   * - soft bits of eight carriers within 400 us
-     - 40,320 cycles
-     - 35,264 cycles
-     - 35,264 cycles
-     - sign-off ``bench_latency_cycles``
-   * - size
-     - as locked
-     - 89,199 synthesized, 83,347 logic
-     - 89,753 synthesized, 83,801 logic
-     - sign-off ``synth_cells``, ``logic_cells``
-   * - ECO: macros, pins, grid and clock tree frozen, at most 150 cells added or moved
-     - 150 cells
-     -
-     - 47 cells added, 0 moved, removed or resized; frozen 8 of 8 with TopMetal1 and TopVia1; 64 nets rerouted (goal at most 64); ``eco wiring check: PASS``
-     - sign-off frozen, ``goals:cells_added``, ``goals:nets_rerouted``, ``make eco-wiring-check``
-   * - ECO proved equal to the changed RTL
-     -
-     -
-     - EQUIVALENT in modes replace and strict; sign-off equiv 6 of 6
-     - ``make eco-equiv``, sign-off equiv
-   * - DRC, LVS, antennas
-     - no marker
-     - pass: drc 3 of 3, lvs 12 of 12, antenna 1 of 1
-     - pass: the same
-     - sign-off drc, lvs, antenna
-   * - DRC with the kit's extra rules
-     - no marker
-     - the main rules and extra parts 0, 1, 2, 3 and 5 ended with no marker; extra part 4 had not ended after up to 4 h 11 min
-     - the main rules and extra parts 1, 2, 3 and 5 ended with no marker; extra parts 0 and 4 had not ended after up to 1 h 37 min
-     - ``make drc-extra`` (runs/release_1_1.rst)
-   * - testbench, coverage, mutants, gate-level simulation
-     - as locked
-     - pass: lines 99.7%, branches 99.3%, mutants 96.7% and 90.0%
-     - pass: lines 99.7%, branches 99.2%, mutants 100% and 85.0%
-     - sign-off bench, coverage, mutants, gatesim
-   * - committed views equal the rebuilt ones
-     - Liberty within 1%, others exact
-     - pass, 5 of 5
-     - pass, 5 of 5
-     - sign-off rebuilt
+The table is written by ``flow/release_figures.py`` from the sign-off
+reports and own-check logs of the release run, which its title names. The
+kit's extra DRC rules ran apart from it (section Open items).
 
 View checksums
 --------------

@@ -27,8 +27,8 @@ on the base and then on the ECO. It exited with 0 after 5,970 s,
 and **both revisions ended SIGNOFF PASS under the release bars** (`gardant_rx`: 31 checks passed; `gardant_rx-eco`: 32 passed; the rest not applicable). Every own check passed in both revisions. Commits after 56b47b7 add only records and
 documents. The run is recorded in runs/release_1_1.rst, the release notes
 are doc/release_notes.rst and the chip team's instructions
-doc/integration.rst. Every figure below comes from that run unless the row
-says otherwise.
+doc/integration.rst. Every figure below comes from that run unless the
+text says otherwise.
 
 Release 1.1 changes no function, target, limit, floorplan or port of
 release 1.0.1 (commit 1d1867e). It recovers the hold cells and clock power
@@ -55,36 +55,51 @@ No RTL changed. `runs/signoff.csv` holds the figures of both revisions from
 GDS as the release. The release run's record check found all 21 recorded figures of each revision within 2%. CI (`.ci/run`, with an empty home folder
 and an empty environment) passed on a clean clone of 602c943 in 550 s.
 
-| target (hand-off sheet) | limit | base | ECO | source |
+The table below is written by `flow/release_figures.py` from the release
+run's sign-off reports (`build/signoff/*/report.json`) and own-check logs,
+and its first line names the run:
+
+<!-- release figures: begin -->
+<!-- Written by flow/release_figures.py; run it again after a release run instead of editing. -->
+
+Release run of 56b47b7 (base GDS `588e42a0`, ECO GDS `9d66e8a8`):
+
+| target | limit | base | ECO | source |
 |---|---|---|---|---|
-| verdict under the release bars | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** | sign-off, `--release` |
-| core clock, setup at slow 1.08 V 125 C, 5% OCV, 0.30 ns uncertainty | slack >= 0 | +1.117 ns | +1.117 ns | sign-off slack |
-| hold at slow and fast, 0.05 ns uncertainty, modes func and shift | slack >= 0 | +0.060 ns | +0.060 ns | sign-off slack |
-| shift mode at 25 MHz: setup, hold, recovery, removal | slack >= 0 | +4.631, +0.060, +22.207, +0.066 ns | same | sign-off slack, mode shift |
+| verdict | SIGNOFF PASS | **SIGNOFF PASS**, 31 checks passed | **SIGNOFF PASS**, 32 checks passed | sign-off, `--release` |
+| core clock, setup at slow 1.08 V 125 C, 5% OCV, 0.30 ns uncertainty | slack >= 0 | +1.117 ns | +1.117 ns | sign-off `setup_slack_func_slow_*` |
+| hold at slow and fast, 0.05 ns uncertainty, modes func and shift | slack >= 0 | +0.060 ns | +0.060 ns | sign-off `hold_slack_ns` |
+| shift mode at 25 MHz: setup, hold, recovery, removal | slack >= 0 | +4.631, +0.060, +22.207, +0.066 ns | +4.631, +0.060, +22.207, +0.066 ns | sign-off slack, items `*/shift/*` |
 | APB clock 50 MHz, asynchronous; modes func and shift | timed, bounded crossings | pass | pass | sign-off slack, crossings, constrained |
-| electrical: slew, load, fanout, a buffer at each port | no miss | pass, 19 of 19 | pass | sign-off electrical |
-| full scan, eight chains | every chain flushes | 6 x 1,702, 1 x 1,697 and 1 x 139 flops, pass | same | `make scan-flush`, `make eco-own-checks` |
-| hold cells on paths into the SRAMs | 1,000 (specification, Memories) | 0 (1,400 in 1.0.1) | 0 | final stage, `hold_cells.rpt` |
-| hold cells on scan-shift paths | 50 (specification, Scan) | 32 (650 in 1.0.1) | 32 | final stage, `hold_cells.rpt` |
-| SRAM clock lead over the registers at its pins | 0.74 to 3.40 ns slow, 0.29 to 1.70 ns fast | 1.141 to 1.330 ns, 0.454 to 0.560 ns | same | `make own-checks`, `make eco-own-checks` |
-| outline, die area | 7,152,000 um2 | die 3,158.4 x 2,264.2 um (7,151,312 um2) | same outline | sign-off goals |
-| ECO: frozen macros, pins, grid, clock tree and grid layers; at most 150 cells added | 150 | | 47 added, 0 moved; frozen 8 of 8 (TopMetal1, TopVia1 included); 64 nets rerouted (goal 64); supply and clock wiring as in the base | sign-off frozen, goals |
-| ECO proved equal to the changed RTL | | | EQUIVALENT in both modes | `make eco-equiv`, sign-off equiv |
-| global-route overflow | 0 | 0 | 0 | the global-route stages fail on any |
-| static IR drop per rail | 3% | 0.094% | 0.094% | sign-off ir |
-| core-clock insertion delay | 3.0 ns | 2.344 ns slow, 0.997 ns fast | same | `make own-checks`, `make eco-own-checks` |
-| port skew, clk_core at slow | 0.5 ns | 0.128 ns | 0.128 ns | sign-off clocks, `port_skew/func` |
-| clock-pin slew at typical | 150 ps | 80.6 ps (58.2 in 1.0.1) | 80.6 ps | sign-off `clock_slew_ps` |
-| idle standard-cell power | 15%, and 10.48% (1.0.1) for this release | 9.95% (6.82 of 68.57 mW) | 9.95% | `make idle-power`, `make eco-idle-power` |
-| power, workload, typical | below 81.88 mW (1.0.1) for this release | 74.66 mW | 74.70 mW | sign-off `power_mw` |
-| clock-network power, workload, typical | 18.36 mW (1.0) for this release | 15.71 mW | 15.71 mW | sign-off `clock_power_mw` |
-| burst throughput at one ACS unit (the sheet gives 2,500 cycles at two units and 4,400 at one; the design has one) | 4,400 cycles | 4,228 cycles | 4,228 cycles | bench workload |
-| latency of eight bursts | 40,320 cycles (400 us) | 35,264 cycles | 35,264 cycles | bench workload |
-| size | 180,000 cells (planned 90,000) | 89,199 synthesized, 83,347 logic | 89,753 synthesized (new synthesis; layout is the base + 47) | sign-off size |
-| DRC, LVS, antennas | no marker | pass | pass | sign-off drc, lvs, antenna (DRC without the kit's extra rules and density; extra rules in the row below) |
-| DRC with the kit's extra rules | no marker | the main rules and extra parts 0, 1, 2, 3 and 5 ended with no marker; extra part 4 had not ended after up to 4 h 11 min | the main rules and extra parts 1, 2, 3 and 5 ended with no marker; extra parts 0 and 4 had not ended after up to 1 h 37 min | `make drc-extra` (runs/release_1_1.rst) |
-| testbench, coverage, mutants, gate simulation, equivalence | | pass (lines 99.7%, branches 99.3%, mutants 96.7% and 90.0%) | pass (lines 99.7%, branches 99.2%, mutants 100% and 85.0%) | sign-off function and logic groups |
-| committed views equal the rebuilt ones | Liberty within 1%, others exact | pass, 5 of 5 | pass, 5 of 5 | sign-off rebuilt |
+| port budgets (4.5, 5.0 and 8 ns) | as locked | pass, sdc 23 of 23 | pass, sdc 23 of 23 | sign-off sdc |
+| electrical: slew, load, fanout, a buffer at each port | no miss | pass, electrical 19 of 19 | pass, electrical 19 of 19 | sign-off electrical |
+| full scan, eight chains | every chain shifts | 6 x 1,702, 1 x 1,697 and 1 x 139 flip-flops, FLUSH PASS | 6 x 1,702, 1 x 1,697 and 1 x 139 flip-flops, FLUSH PASS | `make scan-flush`, `flush.log` |
+| hold cells on paths into the SRAMs | 1,000 (specification, Memories) | 0 | 0 | final stage, `hold_cells.rpt` |
+| hold cells on scan-shift paths | 50 (specification, Scan) | 32 | 32 | final stage, `hold_cells.rpt` |
+| hold cells, all |  | 114 | 114 | final stage, `hold_cells.rpt` |
+| SRAM clock lead over the registers at its pins | 0.74 to 3.40 ns slow, 0.29 to 1.70 ns fast | 1.141 to 1.330 ns slow, 0.454 to 0.560 ns fast | 1.141 to 1.330 ns slow, 0.454 to 0.560 ns fast | `make own-checks`, `A_CLK` lines |
+| outline | 7,152,000 um2 | die 3,158.4 x 2,264.22 um (7,151,312 um2) | die 3,158.4 x 2,264.22 um (7,151,312 um2) | sign-off placement, goals |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal above Metal5 | pass, routing 6 of 6 | pass, routing 6 of 6 | sign-off routing |
+| ECO: frozen macros, pins, grid and clock tree; at most 150 cells added | 150 |  | 47 added; frozen 8 of 8; 64 nets rerouted (goal 64) | sign-off frozen, goals |
+| ECO proved equal to the changed RTL |  |  | pass, equiv 6 of 6 | sign-off equiv, `make eco-equiv` |
+| static IR drop per rail | 3% | VDD 0.094%, VSS 0.068% | VDD 0.094%, VSS 0.068% | sign-off ir, items `drop/VDD`, `drop/VSS` |
+| core-clock insertion delay, latest sink | 3.0 ns at slow | 2.344 ns slow, 0.997 ns fast | 2.344 ns slow, 0.997 ns fast | `make own-checks`, `sinks` lines |
+| port skew, clk_core at slow | 0.5 ns | 0.128 ns | 0.128 ns | sign-off clocks, `port_skew/func/slow_*/clk_core` |
+| clock-pin slew at typical | 150 ps | 80.6 ps | 80.6 ps | sign-off `clock_slew_ps` |
+| idle standard-cell power against full load | 15% | 9.95% (6.820 of 68.565 mW) | 9.95% (6.820 of 68.568 mW) | `make idle-power`, `IDLE_POWER` line |
+| power at the workload, typical; clock network |  | 74.66 mW; 15.71 mW | 74.70 mW; 15.71 mW | sign-off `power_mw`, `clock_power_mw` |
+| burst throughput at one ACS unit | 4,400 cycles | 4,228 cycles | 4,228 cycles | sign-off `bench_burst_cycles` |
+| soft bits of eight carriers within 400 us | 40,320 cycles | 35,264 cycles | 35,264 cycles | sign-off `bench_latency_cycles` |
+| size | 270,000 logic cells (180,000 planned) | 89,199 synthesized, 83,347 logic | 89,753 synthesized, 83,801 logic | sign-off `synth_cells`, `logic_cells` |
+| DRC (without the kit's extra rules), LVS, antennas | no marker | pass, drc 3 of 3; pass, lvs 12 of 12; pass, antenna 1 of 1 | pass, drc 3 of 3; pass, lvs 12 of 12; pass, antenna 1 of 1 | sign-off drc, lvs, antenna |
+| testbench, coverage, mutants, gate simulation | as locked | pass: lines 99.7%, branches 99.3%, mutants 96.7% and 90.0% | pass: lines 99.7%, branches 99.2%, mutants 100.0% and 85.0% | sign-off bench, coverage, mutants, gatesim |
+| committed views equal the rebuilt ones | Liberty within 1%, others exact | pass, rebuilt 5 of 5 | pass, rebuilt 5 of 5 | sign-off rebuilt |
+
+<!-- release figures: end -->
+
+The kit's extra DRC rules ran apart from the release run, on GDS files with
+the same SHA-256 as the release run's (runs/release_1_1.rst, section Extra
+DRC rules), and are listed under the open points below.
 
 What is open: nothing in the sign-off command's terms (`signoff/pending`
 does not exist). The project's own open points:
@@ -165,6 +180,7 @@ Only its verdict SIGNOFF PASS counts as signed off.
 | `make eco-equiv`, `make eco-own-checks`, `make eco-wiring-check`, `make eco-idle-power`, `make eco-views`, `make eco-picture` | the ECO's equivalence proofs, own layout checks (the supply and clock wiring against the base among them), idle power, hand-off views and a picture of its cells in the room |
 | `make signoff` | the own checks, hand-off views and whole sign-off run of the base and of the ECO |
 | `make release` | `make signoff` with the release bars, then the checksums of the views |
+| `make release-figures RELEASE_BUILD=... RELEASE_COMMIT=...` | rewrites the figure table above and the tables in `doc/figures/`, which the release and integration notes include, from a release run's reports and own-check logs |
 | `make drc-extra` | sign-off's DRC with the kit's extra rules on the final GDS of each revision, one after the other (several hours each) |
 | `make views-commit` | writes the committed hand-off views into `views/` |
 | `make power-groups` | the last sign-off run's power of each revision by group of instances (clock network, hold cells, flip-flops, SRAMs, other logic) |
