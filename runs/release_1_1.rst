@@ -118,7 +118,11 @@ all                2,156    114
 =================  =======  =======
 
 By stage, the clock tree's repair added 25 (1,350 in 1.0.1), the repair on
-the global routes 40 (674) and the repair on the extracted wires 48 (124).
+the global routes 41 (674) and the repair on the extracted wires 48 (124).
+The figures of 1.1 come from the cell names in each stage's DEF. The
+global-route stage's log reports 40 hold buffers inserted, but its DEF has
+41 new cells ``hold44723`` to ``hold44763``. The six hold cells of the
+placement stage are all gone after the clock tree, so none counts.
 
 Setup and hold by path group, functional mode, final stage, in ns. 1.0.1's
 final stage did not report setup at the fast corner.
@@ -244,6 +248,26 @@ edge over. Metal4 at 0.10 or 0.05 left a partial gcell at the top-left
 corner of ``u_sb[1]`` (capacity 4) one track over, and a set number of
 router rounds did not clear it. Metal3 keeps 55% of its tracks, with the
 layer 34% used.
+
+Notch vias
+----------
+
+The ``nor3`` output notches have no via site outside them, so their vias are
+left in the notch and counted after each route (runs/release_1_1_faults.rst,
+design review case 34). The route and repair stages of the release build
+report the same counts in ``notch_vias.rpt``:
+
+===================  =========  ==========
+master               instances  notch vias
+===================  =========  ==========
+``sg13g2_buf_4``     647        0
+``sg13g2_nor3_1``    322        23
+``sg13g2_nor3_2``    30         15
+===================  =========  ==========
+
+So 38 vias stand in ``nor3`` notches. Sign-off's routing and DRC checks
+found no marker at them, but no check of the project judges a via in a
+notch, so the count is recorded and not judged.
 
 ECO
 ---

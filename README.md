@@ -106,6 +106,11 @@ does not exist). The project's own open points:
 
 - The kit's extra DRC rules: at 14:23, on the base GDS the main rules and extra parts 0, 1, 2, 3 and 5 ended with no marker; extra part 4 had not ended after up to 4 h 11 min, and on the ECO GDS the main rules and extra parts 1, 2, 3 and 5 ended with no marker; extra parts 0 and 4 had not ended after up to 1 h 37 min. A part that did not end is not a pass (runs/release_1_1.rst, section
   Extra DRC rules).
+- 38 vias stand in the output notches of `nor3` cells (23 of `nor3_1`
+  and 15 of `nor3_2`, `notch_vias.rpt` of the route and repair stages of
+  the release build). They are counted at each route and not judged: no
+  check of the project looks at a via in a notch, and sign-off's routing
+  and DRC checks found no marker there.
 - The hand-off views do not include the routed netlist in the repository:
   the project commits no netlist or layout database. `make handoff` and
   `make eco-handoff` build it (`gzip -n`), and the release notes give its
@@ -140,9 +145,11 @@ Known weaknesses:
   vectors, so the eight carriers' registers start alike, and the first
   reset of the five runs that start from zero is not judged at the ports
   (tb/README.rst).
-- The ECO's patch block spreads over 96 um of its room, because new cells
-  must not stand under the base wires that cross it, so its nets are longer
-  (worst setup slack through it +1.85 ns at slow, in the flow's extraction).
+- The ECO's patch block spreads over 108 um of its room (x 2,812.8 to
+  2,921.3 um), because new cells must not stand under the base wires that
+  cross it, so its nets are longer. The worst setup slack through it is
+  +1.97 ns at slow in the flow's extraction (`patch_setup.rpt` and the DEF
+  of the ECO build of the release run of 56b47b7).
 - The idle-power windows come from the workload's feed of one sample a
   cycle only, and power is measured at the typical corner only.
 - The SRAMs' BIST ports are tied off, so no chip-level memory test reaches
