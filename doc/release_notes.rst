@@ -152,8 +152,11 @@ Known weaknesses
   (911 of 38,988 compare points in the base, sign-off rtl notes).
 - The scan order is taken from clock arrivals before routing, so the
   shift hold budget holds for the total, not for each hop.
-- The tree's 0.14 ns leaf slew aim gives the registers slower clock edges,
-  and the worst register-to-register setup fell by 0.18 ns at sign-off.
+- The worst register-to-register setup fell by 0.18 ns at sign-off, from
+  +1.296 to +1.117 ns. It came with the restitched scan chains, which moved
+  the combiner's registers in placement, and not with the 0.14 ns leaf slew
+  aim, which gives 0.38 ns more than the builder's own aim on the same
+  placement (runs/setup_cause_1_1.rst).
 - The kit has one extraction rules file, so the corner SPEFs are the
   nominal extraction with scaled capacitance.
 - The mutants that survive are listed with their reasons in tb/README.rst

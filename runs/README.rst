@@ -45,6 +45,7 @@ record_1_1 (base)      fbc6330    sign-off, part  +1.117    0.00       +0.060   
 record_1_1 (ECO)       fbc6330    sign-off, part  +1.117    0.00       +0.060      0         0          3.966 with macros
 release (base)         56b47b7    release         +1.117    0.00       +0.060      0         0          3.966 with macros
 release (ECO)          56b47b7    release, ECO    +1.117    0.00       +0.060      0         0          3.966 with macros
+setup_cause_1_1        56b47b7    sign-off, part  +0.733    0.00       +0.057      0         0 router   3.981 with macros
 =====================  =========  ==============  ========  =========  ==========  ========  =========  ==================
 
 The rows of 1472da0, e3c8c49, d2ddb26 and 3ab5d32 are recorded in
@@ -72,3 +73,7 @@ chains of 1.0.1; the branch_and_scan row stopped at global route on one
 Metal3 track at the first route, and gives the clock-tree stage's slack. The
 record_1_1 rows are the ``--record`` runs of the placement, routing, power,
 size and timing checks on a build whose GDS equals the release run's.
+
+The setup_cause_1_1 row is recorded in runs/setup_cause_1_1.rst: the 1.1
+settings with the clock-tree builder's own slew aim, built from the release
+build's placement, with sign-off's slack check alone (``--only slack``).

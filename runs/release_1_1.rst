@@ -145,8 +145,10 @@ scan shift             +8.869  +8.883  +6.143  +0.103  +0.095  +0.352  +0.355
 The SRAM read gains the lead in setup and gives it up in hold, and the SRAM
 write the other way round, as the specification's band expects. The worst
 register-to-register setup is 0.21 ns lower in the flow's extraction (0.18 ns
-at sign-off), on the same combiner path, because the tree with its 0.14 ns
-leaf slew aim reaches the registers with slower edges.
+at sign-off). It came with the chains restitched by clock branch, which
+moved the combiner's registers in placement. The 0.14 ns leaf slew aim is
+not the cause: with the builder's own aim on the same placement, sign-off
+gives +0.733 ns on a tracker path (runs/setup_cause_1_1.rst).
 
 SRAM clock lead
 ---------------
@@ -329,6 +331,6 @@ What was not run or stays open
 - The scan order comes from clock arrivals before routing, so the shift
   budget of 50 holds for the total and not for each hop; it is counted
   again when the tree's settings change.
-- The 0.14 ns leaf slew aim costs the worst register-to-register path
-  0.18 ns of setup at sign-off (+1.296 to +1.117 ns), and the port skew rose
+- The worst register-to-register setup fell by 0.18 ns at sign-off (+1.296
+  to +1.117 ns) with the restitched chains' placement, and the port skew rose
   from 0.077 to 0.128 ns, both well inside their limits.

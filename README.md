@@ -132,9 +132,12 @@ Known weaknesses:
 - The scan order is taken from clock arrivals before routing, so the
   shift hold budget holds for the total and not for each hop, and it is
   counted again whenever the tree's settings change (specification, Scan).
-- The tree's 0.14 ns leaf slew aim gives the registers slower clock edges,
-  and the worst register-to-register setup fell by 0.18 ns at sign-off
-  (+1.296 to +1.117 ns).
+- The worst register-to-register setup fell from +1.296 ns in 1.0.1 to
+  +1.117 ns at sign-off. The chains restitched by clock branch changed the
+  placement of the combiner and tracker registers, and cost 0.42 ns in the
+  flow on their own. The 0.14 ns leaf slew aim is not the cause: with the
+  builder's own aim the same placement gives +0.733 ns at sign-off
+  (runs/setup_cause_1_1.rst).
 - The kit has one extraction rules file, so the slow and fast SPEF are the
   nominal extraction with its capacitance scaled by 1.12 and 0.88, as
   sign-off does.
