@@ -7,8 +7,9 @@ and one over the budgets, and each fault was reported only with a case that
 fails. A later pass over the plan found cases 16 to 20, and a reading of
 the layout records as a hand-off reader would read them found cases 21 to
 25, a reading of release 1.0 as a chip team reads a block before it
-accepts the hand-off found cases 26 to 30, and a reading of release 1.0.1
-after its sign-off found cases 31 to 35. Every
+accepts the hand-off found cases 26 to 30, a reading of release 1.0.1
+after its sign-off found cases 31 to 35, and a reading of the release 1.1
+documents against the release run's reports found cases 36 to 38. Every
 case now has a fix in the specification (doc/specification.rst) or a written
 reason for none, and a test or run that covers it. Bench runs are named by
 their plusargs.
@@ -365,3 +366,44 @@ their plusargs.
        run time and markers are recorded. The three documents now say what
        ended.
      - runs/release_1_1.rst, section Extra DRC rules: at 14:23, on the base GDS the main rules and extra parts 0, 1, 2, 3 and 5 ended with no marker; extra part 4 had not ended after up to 4 h 11 min, and on the ECO GDS the main rules and extra parts 1, 2, 3 and 5 ended with no marker; extra parts 0 and 4 had not ended after up to 1 h 37 min. A part that did not end is not a pass
+   * - 36
+     - The integration notes of release 1.1 said that every figure came from
+       its release run, but gave 1.0.1's port skew (0.077 ns, in 1.1
+       0.128 ns), static drop (0.0615% and 0.0592%, in 1.1 0.094% and
+       0.068%) and supply current (68.2 mA, in 1.1 62.2 mA). A chip team
+       that shares out the 3% drop between levels from them books about a
+       third too little for the block.
+     - medium
+     - The figure tables of the README, the release notes and the
+       integration notes are written by ``flow/release_figures.py`` (``make
+       release-figures``) from the release run's ``report.json`` files and
+       own-check logs, and each names the run and the GDS checksums in its
+       title. It writes nothing when a report or log lacks a figure.
+     - The tables of release 1.1, written from its release run. The same
+       script on a base report without ``power_mw`` stopped with ``no
+       figure power_mw; nothing written``
+   * - 37
+     - The README and the 1.1 release record blamed the 0.14 ns leaf slew
+       aim for the fall of the worst setup from +1.296 to +1.117 ns "on the
+       same combiner path". The sram_branch run (0.14 ns aim, chains of
+       1.0.1) lost only 0.03 ns in the flow, the restitched chains alone lost
+       0.42 ns, and the worst path had moved with placement.
+     - low
+     - The 1.1 settings were built again from the release placement with
+       the builder's own slew aim. Sign-off gave +0.733 ns on a tracker path
+       against the release's +1.117 ns, so the aim gains setup. The
+       documents now give the restitched placement as the cause.
+     - runs/setup_cause_1_1.rst, with a control build at the release
+       settings whose final DEF equals the release run's
+   * - 38
+     - The README gave the ECO patch block's spread and slack of release
+       1.0.1 (96 um, +1.85 ns) without naming a run. No 1.1 record gave the
+       count of vias in the ``nor3`` notches. The hold cells of the 1.1
+       record added up to 113 by stage against 114 in all.
+     - low
+     - The README gives the patch block of the 1.1 release build (108 um,
+       +1.97 ns) and names it. The 1.1 record gives 38 notch vias, and the
+       README says that they are counted and not judged. The global-route
+       stage added 41 hold cells, one more than its log reports.
+     - runs/release_1_1.rst, sections Before and after and Notch vias; the
+       ECO build's ``patch_setup.rpt`` and DEF
