@@ -75,10 +75,12 @@ drc-extra:
 # Figure tables of the README, release notes and integration notes, from the
 # reports and own-check logs of a release run. The release runs in a clean
 # clone, so its build folder is named: make release-figures
-# RELEASE_BUILD=CLONE/build RELEASE_COMMIT=COMMIT
+# RELEASE_BUILD=CLONE/build RELEASE_COMMIT=COMMIT. The base comes first and
+# every other revision's report follows.
 RELEASE_BUILD ?= build
+RELEASE_REPORTS = $(RELEASE_BUILD)/signoff/$(DESIGN)/report.json \
+                  $(sort $(wildcard $(RELEASE_BUILD)/signoff/$(DESIGN)-*/report.json))
 .PHONY: release-figures
 release-figures:
 	@test -n "$(RELEASE_COMMIT)" || { echo "make release-figures: RELEASE_COMMIT, the release run's commit, is not given"; exit 1; }
-	python3 flow/release_figures.py --commit $(RELEASE_COMMIT) \
-	  $(RELEASE_BUILD)/signoff/$(DESIGN)/report.json $(RELEASE_BUILD)/signoff/$(DESIGN)-eco/report.json
+	python3 flow/release_figures.py --commit $(RELEASE_COMMIT) $(RELEASE_REPORTS)
