@@ -46,6 +46,7 @@ record_1_1 (ECO)       fbc6330    sign-off, part  +1.117    0.00       +0.060   
 release (base)         56b47b7    release         +1.117    0.00       +0.060      0         0          3.966 with macros
 release (ECO)          56b47b7    release, ECO    +1.117    0.00       +0.060      0         0          3.966 with macros
 clock_budgets          56b47b7    final, flow     +0.953    0.00       +0.061      not run   not run    not read
+setup_cause_1_1        56b47b7    sign-off, part  +0.733    0.00       +0.057      0         0 router   3.981 with macros
 =====================  =========  ==============  ========  =========  ==========  ========  =========  ==================
 
 The rows of 1472da0, e3c8c49, d2ddb26 and 3ab5d32 are recorded in
@@ -79,3 +80,7 @@ final stage run again on the routed database of 56b47b7 with the scripts
 that the record describes, and it gives that stage's own figures. The same
 record holds the SRAM lead check, the timing models and the scan skew on
 that layout.
+
+The setup_cause_1_1 row is recorded in runs/setup_cause_1_1.rst: the 1.1
+settings with the clock-tree builder's own slew aim, built from the release
+build's placement, with sign-off's slack check alone (``--only slack``).
