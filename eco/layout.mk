@@ -109,3 +109,20 @@ eco-views: eco-final
 eco-picture: eco-final
 	BUILD=$(ECO_BUILD) $(call run_openroad,flow/eco_picture.tcl,$(ECO_FINAL)/eco_picture.log)
 	grep "^eco picture" $(ECO_FINAL)/eco_picture.log
+
+# Mask list: the GDS layers in which a revision differs from the base layout,
+# with the masks that they are made into. Argument: the revision's final
+# folder, and -rd metal_only=1 where a base mask must fail it.
+METAL_FINAL ?= build/$(DESIGN)-metal/final
+
+define mask_list
+	$(KLAYOUT) -zz -r flow/mask_list.py -rd base=$(FINAL_GDS) -rd revision=$(1)/$(DESIGN).gds \
+	  -rd report=$(1)/mask_list.rpt $(2) > $(1)/mask_list.log 2>&1; status=$$?; cat $(1)/mask_list.log; exit $$status
+endef
+
+.PHONY: eco-mask-list metal-mask-list
+eco-mask-list: $(FINAL_GDS) $(ECO_FINAL_GDS)
+	$(call mask_list,$(ECO_FINAL))
+
+metal-mask-list: $(FINAL_GDS) $(METAL_FINAL)/$(DESIGN).gds
+	$(call mask_list,$(METAL_FINAL),-rd metal_only=1)
