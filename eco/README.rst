@@ -283,6 +283,145 @@ and a VDD stripe moved by 420 nm fails it the same way.
 those of the base. The figures of that run, DRC, LVS, IR drop, power,
 crossings and gate-level simulation included, are in runs/eco.rst.
 
+Mask list
+~~~~~~~~~
+
+A revision is ordered from the foundry as the masks in which it differs
+from the base, so the ECO notes must name them. ``flow/mask_list.py``
+compares the final GDS of a revision with that of the base layer by layer
+and names every GDS layer and datatype whose flat geometry differs, with
+the mask that it goes into. It runs in KLayout::
+
+    klayout -zz -r flow/mask_list.py -rd base=BASE.gds -rd revision=REVISION.gds \
+      -rd report=mask_list.rpt [-rd metal_only=1]
+
+===========================  =================================================
+command                      what it compares
+===========================  =================================================
+``make eco-mask-list``       the base final GDS with that of ``gardant_rx-eco``,
+                             report in
+                             ``build/gardant_rx-eco/final/mask_list.rpt``
+``make metal-mask-list``     the base final GDS with that of
+                             ``gardant_rx-metal``, with ``metal_only=1``,
+                             report in
+                             ``build/gardant_rx-metal/final/mask_list.rpt``
+===========================  =================================================
+
+The script exits with 2 when a file can't be read or has more than one top
+cell, and with 1 under ``metal_only=1`` when a base mask differs. A layer
+of class ``no mask`` (pins, text) is listed but does not fail the run.
+
+Both files hold about 1.79 million instances in the top cell (0.79 million
+fill and decap cells and 0.89 million vias among them), so an XOR of every
+layer over the whole die is slow. We compare the hierarchy first. A cell
+below the top counts as the same in both files when its shapes, its
+instances and every cell below it are the same under the same name. In the
+top cell, every instance and every shape is looked up in the other file by
+cell name and placement, or by layer and geometry. An item that is missing
+from the other file, or that places a cell which differs, marks its bounding
+box on each layer that it draws on. Outside those boxes the two files
+contain the same items, so the flat layers can only differ inside them, and
+each marked layer is compared by XOR of the flat shapes under its boxes
+alone. A layer with no marked box is the same in both files. An item that
+is replaced by others of the same geometry (a fill cell placed again where
+it stood, or a wire drawn in two pieces) marks boxes but leaves no XOR area,
+so it is not reported. Labels are compared in the same boxes, by
+string and position.
+
+``-rd full=1`` instead takes the XOR of every layer over the whole layout,
+with both layers kept hierarchical in KLayout's deep shape store on four
+threads (``-rd threads=N``). It does not compare labels, and it counts the
+XOR's polygons in pieces per cell, so its polygon counts are higher. It
+serves to check the quick method. On release 1.1's base and ECO it named
+the same 13 drawn and pin layers with the same XOR areas to the last
+digit, in 15 minutes instead of one.
+
+The layer names are read at run time from the kit's layer properties
+(``sg13g2.lyp`` under ``$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech``), and a
+layer counts as metal or via when the kit's LEF/DEF layer map
+(``sg13g2.map`` there) gives it routing or via shapes. That is Metal1 to
+Metal5, TopMetal1, TopMetal2, Via1 to Via4, TopVia1 and TopVia2. The kit
+gives no mask names or numbers of its own. Its layer table (SG13G2 Layout
+Rules, section 2) names each mask by its layer and gives the mask and
+filler datatypes as added to the layer's drawing at mask generation, so
+the report names a mask by its layer (``Metal2``, ``Via1``, ``Activ``).
+These names must be confirmed with the foundry when the order is placed.
+The datatypes drawing, mask, filler, slit, block and the two OPC datatypes
+go into the layer's mask. Pins, text, wire resistors and the layers that
+section 3.1 of the rules lists as not used for mask generation (DigiBnd,
+SRAM, TEXT and others, with the Substrate and prBoundary markers) are
+reported with class ``no mask``. Two masks are made from other layers
+(sections 2 and 5.11): nSD as NOT(pSD OR nSD.block) and the p-well as
+NOT(NWell OR PWell.block), so a change to pSD or NWell names two masks.
+A layer that the kit does not name is counted as a base layer, with its
+GDS number as the mask name.
+
+The report gives one line per layer that differs: the number of top-level
+items in one file only that draw on it, and the polygons and area of the
+XOR. Release 1.1's ECO against its base gives::
+
+    layer   name                 mask          class         items  polygons       area um2  labels
+    1/0     Activ.drawing        Activ         base           1318      1250        568.794       0
+    5/0     GatPoly.drawing      GatPoly       base           1318      1265        803.416       0
+    6/0     Cont.drawing         Cont          base           1318       784         20.070       0
+    8/0     Metal1.drawing       Metal1        metal/via      1665       358        170.112       0
+    8/2     Metal1.pin           -             no mask        1318       155         30.282       0
+    8/25    Metal1.text          -             no mask        1318         0          0.000    2715
+    10/0    Metal2.drawing       Metal2        metal/via       859       217        411.886       0
+    19/0    Via1.drawing         Via1          metal/via       197       197          6.975       0
+    29/0    Via2.drawing         Via2          metal/via       240       240          8.622       0
+    30/0    Metal3.drawing       Metal3        metal/via       657       160        625.253       0
+    49/0    Via3.drawing         Via3          metal/via       112       112          4.043       0
+    50/0    Metal4.drawing       Metal4        metal/via       281        76        789.045       0
+    66/0    Via4.drawing         Via4          metal/via        48        48          1.733       0
+    67/0    Metal5.drawing       Metal5        metal/via        90        24        206.284       0
+
+    14 of 34 layers differ
+    base masks: Activ Cont GatPoly
+    metal and via masks: Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4
+    mask list: 12 masks, 3 base and 9 metal or via
+
+The ECO therefore needs three base masks (Activ, GatPoly, Cont) and nine
+metal and via masks. Its 47 cells stand where fill cells stood, and the
+NWell and pSD shapes in the room are the same as before, so those two
+layers do not differ. TopMetal1 and TopVia1 do not differ either, as the
+``[frozen]`` table requires. Under ``metal_only=1`` the same comparison
+ends ``mask list: FAIL, 12 masks, 3 of them base masks (Activ Cont
+GatPoly)`` with exit 1.
+
+The script was also run against three copies of the base GDS. The metal
+copy has one Metal2 wire moved by 480 nm and one Via1 via cell removed, the
+cell copy has a 0.2 by 0.2 um pSD box added inside ``sg13g2_inv_1``, and the
+cut copy is the ECO GDS cut after 1 MB. The base of each run is release
+1.1's base GDS.
+
+=================================  ============================================
+revision                           result
+=================================  ============================================
+the base GDS, ``metal_only=1``     0 of 34 layers differ, ``PASS``, exit 0
+metal copy, ``metal_only=1``       Metal1, Metal2 (0.056 um2) and Via1,
+                                   ``PASS``, exit 0
+cell copy, ``metal_only=1``        pSD.drawing in 18,649 polygons (74.596 um2),
+                                   masks pSD and nSD, ``FAIL``, exit 1
+a missing file, the cut copy       ``cannot read``, exit 2
+=================================  ============================================
+
+The cell copy shows that a change inside a library cell is found at every
+instance of the cell, although the top cell is unchanged.
+
+=====================================  ==========  ==========  ===========
+run (release 1.1 GDS, 195 MB each)     read        compare     peak memory
+=====================================  ==========  ==========  ===========
+base against ECO, five runs            9 to 15 s   46 to 56 s  2.4 GB
+base against base                      9 s         48 s        2.4 GB
+cell copy (37,298 marked items)        9 s         191 s       2.4 GB
+base against ECO, ``full=1``           10 s        909 s       4.5 GB
+=====================================  ==========  ==========  ===========
+
+The two layouts take 1.2 GB once read, and the tables of the top cells'
+items most of the rest. The figures of ``gardant_rx-metal`` are given here
+after the release 1.2 build.
+
 Results
 -------
 
@@ -313,14 +452,14 @@ does not reach in ``est_narrow`` is the saturation, which needs a component of
 
 Each test was also seen to fail against the other revision:
 
-==========================================  =================================================
+==========================================  ===============================================
 run                                         result
-==========================================  =================================================
+==========================================  ===============================================
 estimator unit test, base RTL, ECO cases    ``FAIL: 436 errors in 55 cases``
 estimator unit test, ECO RTL, base cases    ``FAIL: 436 errors in 55 cases``
 ECO testbench and cases on the base RTL     ``stores`` fails with 37 soft-bit errors in six
 (``--only bench``)                          bursts, and the other 10 runs pass
-==========================================  =================================================
+==========================================  ===============================================
 
 The first errors were::
 

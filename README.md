@@ -163,6 +163,7 @@ Only its verdict SIGNOFF PASS counts as signed off.
 | `make views` | hand-off views of the final layout: GDS, abstract LEF, timing models at the slow and fast corners, netlist, SPEF and the SDC of both modes, see doc/integration.rst |
 | `make eco-final` | the functional ECO: the patched RTL copy, its synthesis, the patch block and the ECO layout under `build/gardant_rx-eco/`, see eco/README.rst |
 | `make eco-equiv`, `make eco-own-checks`, `make eco-wiring-check`, `make eco-idle-power`, `make eco-views`, `make eco-picture` | the ECO's equivalence proofs, own layout checks (the supply and clock wiring against the base among them), idle power, hand-off views and a picture of its cells in the room |
+| `make eco-mask-list`, `make metal-mask-list` | the GDS layers and masks in which the ECO or the metal revision differs from the base layout, see eco/README.rst |
 | `make signoff` | the own checks, hand-off views and whole sign-off run of the base and of the ECO |
 | `make release` | `make signoff` with the release bars, then the checksums of the views |
 | `make drc-extra` | sign-off's DRC with the kit's extra rules on the final GDS of each revision, one after the other (several hours each) |
