@@ -35,6 +35,16 @@ if {[llength $sram_clocks] != 10} {
 build_clock_tree $cts_max_skew $cts_max_slew -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_size $cts_cluster_size -apply_ndr $cts_ndr
 
+# Buffers between the clock port and the register tree set how far the SRAM
+# branch leads the registers, so they are kept through every repair.
+set index 0
+foreach cell $register_tree_delay {
+  insert_buffer -net [get_nets [$port_net getName]] -buffer_cell [lindex [get_lib_cells */$cell] 0] \
+    -buffer_name register_tree_delay_$index -net_name register_tree_delay_$index
+  set_dont_touch [get_cells register_tree_delay_$index]
+  incr index
+}
+
 # SRAM branch
 # Its root buffer stands beside the clock pin and is fed by the port net,
 # so the branch has none of the register tree's depth. The builder then

@@ -226,7 +226,8 @@ proc centroid {items} {
 # the group that ended the last tile goes first, and the group that the
 # next tile shares goes last, so that the hop between tiles stays on one
 # gate. The others follow by latency, latest first, so that a hop between
-# groups launches from the later one. Leaves and flops go nearest first.
+# groups launches from the later one. Leaves of a gate go latest first as
+# well, and flops of a leaf nearest first.
 proc branch_order {flops tile} {
   set tiles {}
   foreach flop $flops {
@@ -286,8 +287,18 @@ proc branch_order {flops tile} {
       foreach flop [dict get $groups $gate] {
         dict lappend leaves [lindex $flop 4] $flop
       }
-      set centres [lmap leaf [dict keys $leaves] {concat [centroid [dict get $leaves $leaf]] [list $leaf]}]
-      foreach centre [nearest_order $centres $from] {
+      set centres {}
+      foreach leaf [dict keys $leaves] {
+        set sum 0.0
+        foreach flop [dict get $leaves $leaf] {
+          set sum [expr {$sum + [lindex $flop 5]}]
+        }
+        set latency [expr {round(100 * $sum / [llength [dict get $leaves $leaf]])}]
+        lappend centres [concat [centroid [dict get $leaves $leaf]] [list $leaf $latency]]
+      }
+      # A hop between two leaves of one gate launches from the later leaf,
+      # to within 10 ps; leaves closer than that go nearest first.
+      foreach centre [lsort -integer -decreasing -index 3 [nearest_order $centres $from]] {
         foreach flop [nearest_order [dict get $leaves [lindex $centre 2]] $from] {
           lappend order [lindex $flop 2]
           set from [lrange $flop 0 1]

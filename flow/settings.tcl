@@ -373,6 +373,11 @@ set sram_branch_root  sram_clock_root
 set sram_branch_net   clk_sram
 set sram_branch_skew  0.10
 set sram_branch_slew  0.12
+# Cells between the clock port and the register tree. The branch reaches
+# the farthest SRAM over 3 mm of wire in about 1.0 ns at slow whatever the
+# builder's aim, while the register tree's depth moves by 0.2 ns from one
+# placement to the next, so the lead is set on the register side.
+set register_tree_delay {sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_8}
 set sram_clock_lead   {slow {0.79 3.40} fast {0.33 1.70}}
 
 # timing repair after the tree
@@ -392,13 +397,14 @@ set hold_cell_budget {sram_write 1000 scan_shift 50}
 # Metal2 keeps 40% of its tracks. At 35%, the read-mux wires that climb
 # from channel B into the gap between the slot-buffer columns took one track
 # more than six gcells at the gap's mouth had (runs/release_1_0_1.rst).
-# Metal3 keeps 55%. With the chains restitched by clock branch, one Metal3
-# edge at the east mouth of the upper channel of column A was one track over
-# at half capacity, with the layer 37% used.
+# Metal3 keeps 65%. The read-mux selects run along the first mux level of
+# the upper channel of column A, and at its east mouth one Metal3 edge was
+# one track over with half the layer (1.1), then with 55% once the spare
+# cells went in, and the Metal1 edge there with 60% (runs/release_1_2.rst).
 set route_adjustments {
   Metal1 0.80
   Metal2 0.60
-  Metal3 0.45
+  Metal3 0.35
   Metal4 0.15
   Metal5 0.15
 }
