@@ -726,6 +726,20 @@ to 1.05 ns at slow and 0.37 to 0.42 ns at fast, and the setup lead at most
 ``make own-checks`` reports both leads of every macro clock pin at each
 corner and fails outside the band (runs/clock_budgets.rst).
 
+The branch cannot be made much earlier. It crosses about 3 mm of wire from
+the clock pin to the farthest pin edges, and the tree builder's branch took
+1.05 to 1.5 ns at slow for every slew aim and buffer list tried
+(runs/release_1_2.rst). The register tree's depth, however, moves by about
+0.2 ns from one placement to the next. With the spare cells in place it
+came out that much shallower, and the hold lead fell to 0.30 ns at fast,
+below the band. From release 1.2 three ``sg13g2_buf_8`` stand between the
+clock port and the register tree, ahead of the point where the branch
+leaves, and add about 0.3 ns at slow and 0.13 ns at fast to every register
+and none to the macros. The lead then sits near the middle of the band's
+lower half, with about 0.1 ns of margin at fast, and the insertion delay
+stays under its limit by about 0.5 ns. The buffers are dont_touch, so no
+repair takes them away.
+
 Clocks, resets and modes
 ------------------------
 
@@ -812,7 +826,10 @@ total                                      2.36
 
 That leaves about 0.6 ns against the limit. Channel A is reached through
 channel B and the 30 um gap between the two columns, or along the east
-edge of the columns.
+edge of the columns. From release 1.2 three ``sg13g2_buf_8`` between the
+clock port and the register tree add about 0.3 ns at slow to every register
+(Memories, SRAM clock lead). The latest register then sits at about 2.5 ns,
+still 0.5 ns inside the limit.
 
 Port budgets count from the mean clock arrival at the registers, so a
 minimum input delay of zero asks only that a port register's clock lies
@@ -853,7 +870,9 @@ asynchronous in ``shift``, and no chain mixes them.
 Scan
 ~~~~
 
-Every flip-flop is a scan flip-flop, stitched in layout into eight chains.
+Every flip-flop of the function is a scan flip-flop, stitched in layout
+into eight chains. The spare flip-flops (Floorplan, Spare cells) are plain
+``sg13g2_dfrbpq_1`` with every pin tied, and stand in no chain.
 
 ======  ===========  ============================================
 chain   clock        flip-flops (derived)
@@ -890,7 +909,11 @@ visited in serpentine order, and inside a tile by clock gate, so that
 placement already sees scan wires close to the final ones. After the clock
 tree is built, the order is made again by clock branch. Inside a tile every
 gate group forms one stretch, and its leaves (the tree buffers that drive
-the clock pins) follow one another, nearest first. The group that ended the
+the clock pins) follow one another, latest first, so that a hop between two
+leaves of one gate launches from the later one. Leaves within 10 ps of each
+other go nearest first, and so do the flip-flops of a leaf. From release
+1.2 this replaces a nearest-first order of the leaves, which left 9 hold
+cells on 6 such hops in a trial build (runs/release_1_2.rst). The group that ended the
 previous tile starts the tile and a group that the next tile shares ends it,
 so most hops between tiles stay on one gate. The other groups follow by their
 clock arrival at the fast corner, latest first. Chains 0 to 6 take equal
@@ -1107,38 +1130,39 @@ chain. A change unties the inputs it needs and wires the spare in, in metal
 and vias alone.
 
 The kinds follow from the first sizing case, the rounding patch (Functional
-ECO) synthesized with only the spare kinds allowed. It maps onto 60 cells. A
-set adds a little to each kind the patch uses and a few of each kind that a
-change needs besides: XOR and XNOR for arithmetic, multiplexers for
+ECO) synthesized with only the spare kinds allowed, by the metal
+revision's own synthesis step. It maps onto 60 cells. A set adds one or two
+to each kind the patch uses, so that one mapping does not use up a kind,
+and a few of each kind that a change needs besides: XOR and XNOR for arithmetic, multiplexers for
 selection, buffers for long nets, delay cells for hold repair of the
 change's nets, tie cells for constants, and flip-flops.
 
 ==========================  ============  ======
 kind                        patch cells   set
 ==========================  ============  ======
-``sg13g2_inv_1``            11            12
+``sg13g2_inv_1``            11            13
 ``sg13g2_buf_1``            1             2
 ``sg13g2_buf_4``                          2
-``sg13g2_nand2_1``          13            14
-``sg13g2_nor2_1``           15            16
-``sg13g2_xor2_1``                         2
-``sg13g2_xnor2_1``          1             2
-``sg13g2_a21oi_1``          13            14
-``sg13g2_o21ai_1``          5             6
+``sg13g2_nand2_1``          10            14
+``sg13g2_nor2_1``           16            18
+``sg13g2_xor2_1``           1             2
+``sg13g2_xnor2_1``                        2
+``sg13g2_a21oi_1``          14            16
+``sg13g2_o21ai_1``          6             8
 ``sg13g2_mux2_1``                         6
 ``sg13g2_dlygate4sd3_1``                  4
 ``sg13g2_tiehi``            1             2
 ``sg13g2_tielo``                          2
 ``sg13g2_dfrbpq_1``                       4
-sum                         60            88
+sum                         60            95
 ==========================  ============  ======
 
 There are ten sets. The first serves the rounding patch and stands at the
 narrowing registers (region ``wb``, the channel-store write-back). The other
 nine are the reserve for one more change of that size, one in each unit:
 capture, scheduler, read mux, estimator, covariance tracker, combiner,
-detector, output framing and register file. That gives 880 spares and 840
-tie cells, 15,749 um2 in all, or 0.22% of the core.
+detector, output framing and register file. That gives 950 spares and 910
+tie cells, about 16,900 um2 in all, or 0.24% of the core.
 
 Spare flip-flops have their clock tied low as well as their data and reset,
 so they are not on the tree. On the tree each would be a sink that the tree
@@ -1146,16 +1170,21 @@ builder buffers and balances and that draws clock power every cycle while
 serving nothing, and the leaf that a later register needs is not known until
 the change is. With the clock and reset tied low, the flip-flop is no timing
 endpoint and its output stays 0. A change that uses one joins its clock pin
-to the nearest ungated leaf net of its clock, which that revision's sign-off
-lists as a change to the tree, and puts a spare multiplexer ahead of its data
-pin to join a scan chain, since a plain flip-flop and a multiplexer make a
-scan flip-flop.
+to the nearest leaf net of the clock gate that the changed RTL puts the
+register behind, not merely the nearest leaf, because most units sit behind
+the root gate and a register on a free leaf would take one more edge after
+the gate closes. That revision's sign-off lists the flip-flop as a change
+to the tree. A spare multiplexer ahead of its data pin joins it to a scan
+chain, since a plain flip-flop and a multiplexer make a scan flip-flop.
 
 The spacing comes from the wire delay that a change's net may spend. We
-allow 0.25 ns of wire at slow for each net, so that a change as deep as the
-rounding patch (five levels of spares) spends about as much in wire as in
-its gates and stays inside the 3.0 ns that the functional ECO gives its
-patch block. A x1 spare at slow adds about 4.3 ps per fF of load, and a
+allow 0.25 ns of wire at slow on each net that joins a spare to the fixed
+logic, into the change and out of it, which is 0.5 ns on a path. Inside a
+cluster the nets are a few tens of um long and cost about 20 ps each. The
+rounding patch's deepest path runs through 18 spares, so it spends about
+0.4 ns in wire inside its cluster and 0.5 ns at most outside, against the
+1.7 ns of setup slack that the functional ECO left on the write into the
+channel store. A x1 spare at slow adds about 4.3 ps per fF of load, and a
 routed signal wire carries 0.194 fF/um (the kit's 0.173 fF/um at our 1.12
 slow scale), which is 0.83 ps/um. The wire's own RC (2.07 ohm/um) adds
 0.2 fs/um2 times the length squared, or 12 ps at 250 um. The reach is
@@ -1163,7 +1192,7 @@ therefore 250 um (Manhattan) from a change's pins to the spare that serves
 it, and the metal revision's mapping fails when no spare of a kind lies
 within it.
 
-Each set stands as one cluster of 14 rows, 60 by 53 um, that its cells fill
+Each set stands as one cluster of 15 rows, 60 by 57 um, that its cells fill
 to half, so that wires of the neighbouring cells can still pass through it.
 The placement stage puts it, after the first global placement, at the free
 spot nearest the median of its region's registers, which are found by name.
@@ -1175,10 +1204,14 @@ count differs from the table above, a spare is not dont_touch, an input is
 not on its tie net, an output drives a net, or a cell stands in a keep-out.
 
 Most units spread over far more than the reach, so one cluster serves the
-middle of each. The stage's report gives the share of each region's
-registers within reach of its own cluster and of any cluster. A change
-beyond the reach of every cluster spends more wire, or a spare buffer, and
-the metal revision's timing shows what that costs.
+middle of each, and a change elsewhere in a unit can take spares from
+another unit's cluster within reach. The stage's report gives the share of
+each region's registers within reach of its own cluster and of any cluster
+(runs/release_1_2.rst). In the tracker and the combiner that share is only
+a fifth or less, so a change there far from the clusters can't be made in
+metal alone and needs a new base. The metal revision's mapping fails when a
+patch cell's spare lies beyond the reach, so such a change is found before
+any mask is made.
 
 Power grid
 ----------
@@ -1224,6 +1257,6 @@ hold cells at the ports   about 350                                  first full 
 clock insertion           2.4 ns           3.0 ns          0.6 ns    first clock-tree run, insertion script
 IR drop                                    3% a rail                 sign-off grid and IR checks
 ECO space                 about 5,000 um2  150 cells                 ECO run on the frozen database
-spare cells               880, 840 ties                              placement stage's count, metal revision
+spare cells               950, 910 ties                              placement stage's count, metal revision
 spare reach               250 um           0.25 ns a net             metal revision's mapping and timing
 ========================  ===============  ==============  ========  ==========================================

@@ -16,12 +16,13 @@ source $kit/setRC.tcl
 estimate_parasitics -placement
 set_power_activity -input -activity 0.1
 
-# clock buffers, the SRAM branch root and the clock gates
+# clock buffers, the delay ahead of the register tree, the SRAM branch root
+# and the clock gates
 set total 0.0
 set count 0
 foreach inst [get_cells *] {
   set name [get_full_name $inst]
-  if {[string match clkbuf* $name] || $name eq $sram_branch_root
+  if {[string match clkbuf* $name] || [string match register_tree_delay* $name] || $name eq $sram_branch_root
       || [string match sg13g2_slgcp* [get_property $inst ref_name]]} {
     set total [expr {$total + [lindex [sta::instance_power $inst [sta::cmd_scene]] 3]}]
     incr count

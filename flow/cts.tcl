@@ -37,11 +37,18 @@ build_clock_tree $cts_max_skew $cts_max_slew -root_buf $cts_root_buffer -buf_lis
 
 # Buffers between the clock port and the register tree set how far the SRAM
 # branch leads the registers, so they are kept through every repair.
+# The tool appends a number to each name, so a new buffer is found as the
+# one load of the port net.
 set index 0
 foreach cell $register_tree_delay {
   insert_buffer -net [get_nets [$port_net getName]] -buffer_cell [lindex [get_lib_cells */$cell] 0] \
     -buffer_name register_tree_delay_$index -net_name register_tree_delay_$index
-  set_dont_touch [get_cells register_tree_delay_$index]
+  set loads [$port_net getITerms]
+  set buffer [[lindex $loads 0] getInst]
+  if {[llength $loads] != 1 || [[$buffer getMaster] getName] ne $cell} {
+    error "cts: the clock port drives [llength $loads] pins after register_tree_delay_$index went in"
+  }
+  $buffer setDoNotTouch 1
   incr index
 }
 

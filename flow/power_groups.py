@@ -4,12 +4,14 @@ import argparse
 import csv
 import sys
 
-GROUPS = ("clock network", "hold cells", "flip-flops and latches", "SRAMs", "other logic", "fill and taps")
+GROUPS = ("clock network", "hold cells", "flip-flops and latches", "SRAMs", "spare cells", "other logic", "fill and taps")
 
 
 def group_of(instance, cell):
-    if instance.startswith(("clkbuf", "clkload", "sram_clock_root")) or cell.startswith("sg13g2_slgcp"):
+    if instance.startswith(("clkbuf", "clkload", "sram_clock_root", "register_tree_delay")) or cell.startswith("sg13g2_slgcp"):
         return "clock network"
+    if instance.startswith("spare_"):
+        return "spare cells"
     if instance.startswith("hold"):
         return "hold cells"
     if cell.startswith("RM_IHPSG13_"):

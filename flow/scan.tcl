@@ -229,6 +229,7 @@ proc centroid {items} {
 # groups launches from the later one. Leaves of a gate go latest first as
 # well, and flops of a leaf nearest first.
 proc branch_order {flops tile} {
+  global scan_leaf_step
   set tiles {}
   foreach flop $flops {
     lassign $flop x y
@@ -293,11 +294,12 @@ proc branch_order {flops tile} {
         foreach flop [dict get $leaves $leaf] {
           set sum [expr {$sum + [lindex $flop 5]}]
         }
-        set latency [expr {round(100 * $sum / [llength [dict get $leaves $leaf]])}]
+        set latency [expr {round($sum / [llength [dict get $leaves $leaf]] / $scan_leaf_step)}]
         lappend centres [concat [centroid [dict get $leaves $leaf]] [list $leaf $latency]]
       }
       # A hop between two leaves of one gate launches from the later leaf,
-      # to within 10 ps; leaves closer than that go nearest first.
+      # to within a step of the hold repair margin; leaves closer than that
+      # go nearest first.
       foreach centre [lsort -integer -decreasing -index 3 [nearest_order $centres $from]] {
         foreach flop [nearest_order [dict get $leaves [lindex $centre 2]] $from] {
           lappend order [lindex $flop 2]

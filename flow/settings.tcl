@@ -294,15 +294,15 @@ set sram_register_rows 4
 # the rounding patch mapped onto these kinds. Every input of a spare is tied
 # low by its own tie cell, and flip-flops keep their clock tied too.
 set spare_set {
-  sg13g2_inv_1         12
+  sg13g2_inv_1         13
   sg13g2_buf_1          2
   sg13g2_buf_4          2
   sg13g2_nand2_1       14
-  sg13g2_nor2_1        16
+  sg13g2_nor2_1        18
   sg13g2_xor2_1         2
   sg13g2_xnor2_1        2
-  sg13g2_a21oi_1       14
-  sg13g2_o21ai_1        6
+  sg13g2_a21oi_1       16
+  sg13g2_o21ai_1        8
   sg13g2_mux2_1         6
   sg13g2_dlygate4sd3_1  4
   sg13g2_tiehi          2
@@ -346,6 +346,9 @@ set sync_first_stage {*.u_sync*.stage*}
 # Chains are ordered tile by tile, in um. A larger tile joins more of a
 # clock gate's flops into one stretch, at little cost in scan wire.
 set scan_tile 320.0
+# Leaves of one gate whose arrivals fall in one step of this size (the hold
+# repair margin, in ns) are visited nearest first, the steps latest first.
+set scan_leaf_step 0.03
 
 # clock tree
 set cts_root_buffer  sg13g2_buf_16
