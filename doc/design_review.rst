@@ -9,8 +9,11 @@ the layout records as a hand-off reader would read them found cases 21 to
 25, a reading of release 1.0 as a chip team reads a block before it
 accepts the hand-off found cases 26 to 30, a reading of release 1.0.1
 after its sign-off found cases 31 to 35, a review of the clock plan of
-release 1.1 found cases 36 to 40, and a reading of the release 1.1
-documents against the release run's reports found cases 41 to 43. Every
+release 1.1 found cases 36 to 40, a reading of the release 1.1
+documents against the release run's reports found cases 41 to 43, and a
+review of the release 1.2 changes (spare cells, the metal revision, the
+delay ahead of the register tree and the scan leaf order) found cases 44 to
+51. Every
 case now has a fix in the specification (doc/specification.rst) or a written
 reason for none, and a test or run that covers it. Bench runs are named by
 their plusargs.
@@ -487,3 +490,100 @@ their plusargs.
        stage added 41 hold cells, one more than its log reports.
      - runs/release_1_1.rst, sections Before and after and Notch vias; the
        ECO build's ``patch_setup.rpt`` and DEF
+   * - 44
+     - The three buffers ahead of the register tree were marked dont_touch
+       by the names given to the insertion, but the tool appends a number,
+       so the command matched nothing. Its warning is one the stage log
+       filter refuses, so the clock-tree stage stopped, and the buffers
+       were left open to repair.
+     - high
+     - Each buffer is found as the one load of the clock port's net after
+       it goes in, checked to be of the set cell and marked dont_touch
+       there. The stage stops if the port drives anything else.
+     - the clock-tree stage of the release run; the clock report lists the
+       buffers ahead of every register (runs/release_1_2.rst)
+   * - 45
+     - With Metal3 keeping 60% of its tracks, global routing of the 1.2
+       clock-tree database ended with one Metal1 edge over (capacity 19,
+       usage 20) at the east mouth of channel A, where the read-mux selects
+       run along the first mux level. At 55% the same spot had been one
+       Metal3 track over in another trial, and in yet another it routed.
+     - high
+     - Metal3 keeps 65%. A trial build at 65%, another at 60% with Metal2
+       keeping 45%, and the release base routed with no edge over. The spot
+       is named in the settings with its history.
+     - global-route stage, which fails on any overflow; trial builds in
+       runs/release_1_2.rst
+   * - 46
+     - The specification joined a used spare flip-flop to the nearest
+       ungated leaf. Seven of the ten sets serve units behind the root
+       gate, so a register added there in a change would take one more
+       edge after the gate closes, which fails equivalence, and for the
+       combiner's set the nearest ungated sink is 389 um away, beyond the
+       reach.
+     - high
+     - The rule is the nearest leaf of the gate that the changed RTL puts
+       the register behind (Floorplan, Spare cells). The clock tree check
+       of that revision lists the flip-flop.
+     - no run: the rounding change adds no register. A later change that
+       uses a spare flip-flop is proved by that revision's equivalence
+   * - 47
+     - One cluster a unit serves only the middle of each unit. In the
+       tracker 5% of the registers lie within the 250 um reach of its own
+       cluster and 13% of any cluster, so a change to the forgetting-factor
+       update can't be mapped, and the specification said in one place that
+       mapping fails beyond the reach and in another that it spends more
+       wire.
+     - medium
+     - The specification gives the share served in every unit and says
+       that a change beyond every cluster's reach needs a new base. The
+       mapping fails beyond the reach, so such a change is found before any
+       mask is ordered. More and smaller clusters would serve more of a
+       unit but fewer cells at any one spot, and the rounding patch, the
+       sizing case, needs 60 at one spot.
+     - the placement stage's spares report (coverage by unit); the metal
+       revision's mapping report
+   * - 48
+     - The specification gave the rounding patch five levels of spares and
+       0.25 ns of wire on each net. Synthesized with the spare kinds only,
+       its deepest path runs through 18 cells at 2.885 of the 3.0 ns block
+       budget, 19 nets at 0.25 ns would need 4.75 ns, and it took all of the
+       set's a21oi, nor2 and o21ai, so the set had no spare of three kinds
+       left.
+     - medium
+     - The budget is per path: 0.25 ns on each net that leaves the cluster,
+       about 20 ps on each net inside it, against the 1.7 ns of slack that
+       the functional ECO left on the write into the channel store. The set
+       has two more a21oi, nor2 and o21ai and one more inverter than the
+       patch takes.
+     - the metal revision's patch setup report and sign-off slack; the
+       mapping report by kind
+   * - 49
+     - Visiting a gate's leaves latest first by 10 ps steps ended each gate
+       group at its earliest leaf and began the next at its latest: 65 hops
+       into a later group against 48, 15% more scan wire, and 49 shift hold
+       cells against the budget of 50.
+     - low
+     - Leaves within 30 ps, the hold repair margin, keep the nearest-first
+       order, and the steps go latest first. The release base has 59 hops
+       into a later group (47 in 1.1) and 4% more scan wire (402,058 um
+       against 385,109), and 49 shift hold cells, 29 of them on 21 hops into
+       a later group, which stays the budget's thin point.
+     - ``make scan-skew`` and the final stage's budget check on the release
+       base (runs/release_1_2.rst)
+   * - 50
+     - Clock power and the power groups found clock cells by name, so the
+       three buffers ahead of the register tree, which switch every cycle,
+       were counted as other logic.
+     - low
+     - Both count cells named ``register_tree_delay*`` as clock network,
+       and the power groups show the spare cells as a group of their own.
+     - ``make power-groups`` on the release run's power table
+   * - 51
+     - The specification's clock structure, insertion delay and scan
+       sections did not show the buffers ahead of the register tree or the
+       spare flip-flops outside the chains, and the spare table's patch
+       counts did not come from the flow's own synthesis.
+     - low
+     - Those sections and the table are updated.
+     - reading of the specification against the release base

@@ -10,6 +10,7 @@ set buffers  [expr {[info exists ::env(TREE_BUFFERS)] ? $::env(TREE_BUFFERS) : $
 set cluster  [expr {[info exists ::env(TREE_CLUSTER)] ? $::env(TREE_CLUSTER) : $cts_cluster_size}]
 set slew     [expr {[info exists ::env(TREE_SLEW)] ? $::env(TREE_SLEW) : $cts_max_slew}]
 set leaf     [expr {[info exists ::env(TREE_LEAF)] ? [list -sink_clustering_buffer $::env(TREE_LEAF)] : {}}]
+set diameter [expr {[info exists ::env(TREE_DIAMETER)] ? [list -sink_clustering_max_diameter $::env(TREE_DIAMETER)] : {}}]
 
 read_corner_views
 read_db $build/place/$design.odb
@@ -30,7 +31,7 @@ foreach inst [$block getInsts] {
 }
 
 build_clock_tree $cts_max_skew $slew -root_buf $cts_root_buffer -buf_list $buffers \
-  -sink_clustering_size $cluster -apply_ndr $cts_ndr {*}$leaf
+  -sink_clustering_size $cluster -apply_ndr $cts_ndr {*}$leaf {*}$diameter
 
 # SRAM branch
 set root [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] $sram_branch_root]
