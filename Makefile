@@ -84,7 +84,7 @@ FLOW_COMMON := flow/settings.tcl $(MACRO_LIBS)
 
 # The ECO's rules name FLOW_COMMON in their prerequisites, which make expands
 # as it reads them, so they are read after it is set.
-include eco/function.mk eco/layout.mk
+include eco/function.mk eco/layout.mk eco/metal.mk
 
 # synthesis
 $(BUILD)/synth/inputs.sha256: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl FORCE
