@@ -43,7 +43,7 @@ FINAL_DB      := $(BUILD)/final/$(DESIGN).odb
 FINAL_DEF     := $(BUILD)/final/$(DESIGN).def
 FINAL_GDS     := $(BUILD)/final/$(DESIGN).gds
 
-.PHONY: all synth floorplan pdn place cts grt route repair final own-checks scan-flush fourstate unit idle-power ir-feed views signoff check-floorplan equiv early bench ci-flow ci picture clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route repair final own-checks scan-skew scan-flush fourstate unit idle-power ir-feed views signoff check-floorplan equiv early bench ci-flow ci picture clean FORCE
 all: final
 
 synth: $(SYNTH_NETLIST)
@@ -109,7 +109,7 @@ $(PDN_DB): $(BUILD)/pdn/inputs.sha256
 	$(call run_pnr,flow/pdn.tcl,$(@D))
 
 # placement and scan stitching
-$(BUILD)/place/inputs.sha256: $(PDN_DB) $(SDC_FUNC) flow/place.tcl flow/scan.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/place/inputs.sha256: $(PDN_DB) $(SDC_FUNC) flow/place.tcl flow/scan.tcl flow/spares.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$^)
 
 $(PLACE_DB): $(BUILD)/place/inputs.sha256
@@ -171,6 +171,13 @@ own-checks: $(FINAL_GDS)
 	@grep -E "^(FAIL|clock report|sinks|port registers|clk_core clock-pin|pclk clock-pin|SRAM clock lead|  .*/A_CLK )" $(BUILD)/final/clock_slow.log
 	CLOCK_CORNER=fast $(call run_openroad,flow/clock_report.tcl,$(BUILD)/final/clock_fast.log)
 	@grep -E "^(FAIL|clock report|sinks|port registers|clk_core clock-pin|pclk clock-pin|SRAM clock lead|  .*/A_CLK )" $(BUILD)/final/clock_fast.log
+
+# Clock skew of every scan hop on the final layout, by kind of hop, at both
+# corners
+scan-skew: $(FINAL_GDS)
+	SKEW_CORNER=slow $(call run_layout_script,flow/scan_skew.tcl,$(BUILD)/final/scan_skew_slow.log)
+	SKEW_CORNER=fast $(call run_layout_script,flow/scan_skew.tcl,$(BUILD)/final/scan_skew_fast.log)
+	@cat $(BUILD)/final/scan_skew_fast.rpt $(BUILD)/final/scan_skew_slow.rpt
 
 # equivalence of the placed netlist with the RTL
 equiv: $(PLACE_DB)

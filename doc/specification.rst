@@ -675,39 +675,56 @@ From release 1.1 the macros are clocked early by design. We call the lead
 of a macro the clock arrival at the registers that drive or take its pins
 minus the arrival at its ``A_CLK``. The lead adds to every hold check at
 the macro inputs and to the setup of the read, and it takes from the setup
-of the write and from the hold at the read-data registers. It must stay in
-this band at both corners:
+of the write and from the hold at the read-data registers.
+
+The register tree and the macro branch share nothing past the clock port,
+so a check between them gets no common path credited back and sees the 5%
+derate of both paths in full. A hold check at a macro input takes the early
+arrival at the register and the late arrival at ``A_CLK``, and we call
+their difference the hold lead. The write setup and the read hold take the
+late arrival at the register and the early one at ``A_CLK``, the setup
+lead. On the 1.1 layout the hold lead is about 0.21 ns (slow) and 0.09 ns
+(fast) smaller than the difference of the two late arrivals, and the setup
+lead about 0.10 and 0.04 ns larger. Each must stay in this band at both
+corners:
 
 =============================================  ========  ========
 bound                                          slow      fast
 =============================================  ========  ========
-lowest lead (hold at the pins, no delay cell)  0.74 ns   0.29 ns
-highest lead (write setup, read hold)          3.40 ns   1.70 ns
+lowest hold lead (hold at the pins, no cell)   0.79 ns   0.33 ns
+highest setup lead (write setup, read hold)    3.40 ns   1.70 ns
 =============================================  ========  ========
 
-The low edge is the largest input hold time plus the 50 ps hold
-uncertainty less a flip-flop's clock to Q: ``A_DIN`` at slow (1.03 + 0.05
-- 0.34) and ``A_ADDR`` at fast (0.40 + 0.05 - 0.16). A pin whose register
-is that far behind needs no delay cell even with no wire between them.
+The low edge is the largest input hold time, plus the 50 ps hold
+uncertainty and the 0.03 ns margin that hold repair keeps, less a
+flip-flop's clock to Q with the 5% early derate. At slow ``A_DIN`` binds
+(1.03 + 0.05 + 0.03 - 0.95 x 0.34 = 0.79 ns), and at fast ``A_ADDR``
+(0.40 + 0.05 + 0.03 - 0.95 x 0.16 = 0.33 ns). A pin whose register is that
+far behind needs no delay cell even with no wire between them. The repair
+margin counts because repair adds a cell wherever the slack is below it.
 
 The high edge comes from the margins that the lead spends. In 1.0.1 the
 worst SRAM write path had 3.46 ns of setup slack at slow and the worst
 read-data register 1.74 ns of hold slack at fast, each at a lead of at
-least 0.03 ns. So the lead may grow to 3.49 ns at slow and 1.77 ns at
-fast, and the band keeps 0.09 and 0.07 ns of that in reserve. The write's setup at fast
-(about 7 ns) and the read's hold at slow (4.9 ns) bind later. The read's
-setup gains what the lead adds, so it sets no bound. The 3.0 ns insertion
-limit caps the registers at the pins, and with the macro branch at about
-1.0 ns the lead could not pass 2.0 ns at slow anyway.
+least 0.03 ns between the late arrivals. The setup lead was at least as
+large, because the early arrival at ``A_CLK`` comes before its late one.
+So the setup lead may grow to 3.49 ns at slow, where setup repair keeps no
+margin, and to 1.77 - 0.03 = 1.74 ns at fast. The band keeps 0.09 and
+0.04 ns of that in reserve. The write's setup at fast (about 7 ns) and the
+read's hold at slow (4.9 ns) bind later. The read's setup gains what the
+lead adds, so it sets no bound. The 3.0 ns insertion limit caps the
+registers at the pins, and with the macro branch at about 1.0 ns the lead
+could not pass 2.0 ns at slow anyway.
 
 The clock-tree stage takes the ten macro clock pins off the port net
 before it builds the register tree, and then hangs them on a branch of
 their own whose root buffer is fed by the port net beside the clock pin.
 The register tree reaches its sinks at 2.1 to 2.4 ns at slow and the branch
-reaches the macros at about 1.0 ns, so the lead sits well inside the band.
-``make own-checks`` reports every macro clock pin against the band at each
-corner and fails outside it. The measured leads are in the release record
-(runs/release_1_1.rst).
+reaches the macros at about 1.0 ns. On the 1.1 layout the hold lead is 0.94
+to 1.05 ns at slow and 0.37 to 0.42 ns at fast, and the setup lead at most
+1.43 and 0.60 ns. At fast that leaves only 0.04 ns above the low edge.
+``make own-checks`` reports both leads of every macro clock pin at each
+corner and fails outside the band (runs/clock_budgets.rst).
 
 Clocks, resets and modes
 ------------------------
@@ -898,38 +915,54 @@ skew that a hop takes without a hold cell                0.17
 
 Skew here is the late clock of the capturing flip-flop less the early clock
 of the launching one, once the common part of their clock paths is credited
-back. The routed tree gives at the fast corner:
+back. We first planned the budget from an estimate of the skew (0.10 ns of
+derate between two gate groups, whose paths part near the root, and up to
+0.06 ns between the groups' mean arrivals). It assumed that a hop inside a
+gate group or into an earlier-clocked group keeps its margin and that a hop
+into a later group needs at most one hold cell, which gave one cell for each
+of the 47 hops into a later group at the clock-tree stage of release 1.1,
+and a budget of 50 hold cells on the shift paths.
 
-======================================  ==================================================
-flip-flops                              skew
-======================================  ==================================================
-on one leaf                             below 0.01 ns
-on two leaves of one clock gate         leaf arrivals spread over up to 0.06 ns, and the
-                                        paths part a few levels above the leaves
-behind two clock gates                  0.10 ns of derate, because the paths part near
-                                        the root and the 5% acts on about 1.0 ns on each
-                                        side, plus up to 0.06 ns between the groups' mean
-                                        arrivals and the spread of the leaves
-======================================  ==================================================
+``make scan-skew`` measures the skew of every hop on the final layout at
+each corner in the shift mode, and reports it by kind of hop. A hop goes
+into a later group when the capturing flip-flop's gate group has the later
+mean arrival at that corner. On the final layout of release 1.1 it gives:
 
-A hop between two flip-flops of one gate group therefore keeps its margin,
-and so does a hop into a group that is clocked earlier (0.10 + 0.06 =
-0.16 ns at most). A hop into a later group can fall short by up to
-0.10 + 0.06 + 0.06 - 0.17 = 0.05 ns, which one hold cell covers. The budget
-is one hold cell for each hop from a gate group into a later one. On the
-tree of release 1.1 the order leaves 135 hops between gate groups, 47 of
-them into a later group, so the budget is 50 hold cells on the shift paths.
-The count is printed by the clock-tree stage, and it changes with the tree's
-settings, so the budget is counted again whenever they change.
+============================  ======  ================  ================  ================
+hop                           hops,   skew at fast,     skew at slow,     hold cells on
+                              fast    largest and mean  largest and mean  the links, fast
+============================  ======  ================  ================  ================
+on one leaf                   9,821   0.003, 0.000      0.003, 0.000      none
+between leaves of one gate    2,084   0.099, 0.014      0.224, 0.035      3 on 1 hop
+into an earlier gate group    69      0.089, 0.026      0.198, 0.073      6 on 5 hops
+into a later gate group       66      0.138, 0.070      0.318, 0.153      21 on 14 hops
+============================  ======  ================  ================  ================
 
-The order is taken from the arrivals of the tree before routing, and routing
-moves the groups' mean arrivals against each other by up to 0.06 ns. Some
-hops counted as into an earlier group then take a cell, as do a few long hops
-between distant leaves of one gate, while most hops into a later group take
-none. The budget holds for the total, not for each hop. Because no hop falls
-short by more than a hold cell covers, no lock-up latch is used. A
-``sg13g2_dllrq_1`` would take 7.68 um of row where a hold cell takes at most
-4.32 um.
+At slow the groups fall into 70 earlier and 65 later hops, because the
+groups' order is not quite the same at both corners. Every hop has at
+least 0.095 ns of hold slack at fast and 0.355 ns at slow. Every skew at
+fast lies within the 0.17 ns of the table above. The largest, 0.138 ns from
+``u_sch.chain_prepare`` to ``u_wcb.prepared_burst``, comes closest: that
+hop's clock to Q is 0.13 ns, and without its three hold cells (0.13 ns
+together) its slack would be about 0.03 ns, at the repair margin. At slow a
+hop between two flip-flops on one leaf has at least 0.503 ns of slack, well
+above the largest skew of 0.318 ns.
+
+The premise therefore holds for the skew of the routed tree but not for
+the cells. Hold cells sit on hops of every kind between leaves, and a later
+hop takes up to three. They are added by the repairs before the final
+extraction, on estimated arrivals that move against each other by up to
+0.06 ns when the wires are routed, wherever a hop's slack fell below the
+0.03 ns margin there. The budget of 50 stays as a limit on the total,
+32 on the release 1.1 layout, and the final stage fails above it (section
+Timing in the layout).
+
+A lock-up latch gives a hop half a shift period of hold room, and would pay
+only on a hop whose skew exceeds what a delay cell covers, about 0.17 +
+0.28 = 0.45 ns at fast with one ``sg13g2_dlygate4sd3_1``. The largest
+routed skew is under a third of that, so no lock-up latch is used. A ``sg13g2_dllrq_1`` would also take 7.68 um of row where a hold cell
+takes at most 4.32 um. The skew report is run again whenever the tree's
+settings or the chain order change.
 
 Timing in the layout
 ~~~~~~~~~~~~~~~~~~~~
@@ -949,6 +982,12 @@ The layout reads the constraint files unchanged, with two differences:
 - The timing models are written from the functional file less
   ``set_driving_cell`` and ``set_load``, the boundary that the chip top
   provides (integration notes, section Hand-off views).
+
+The final stage counts the hold cells by the path group of the worst
+fast-corner hold path through each, and fails when more than 1,000 serve
+paths into the SRAMs (section Memories, Hold at the macro inputs) or more
+than 50 serve the shift paths. It then removes its database, so that the
+next build runs it again.
 
 Floorplan
 ---------
@@ -1057,6 +1096,90 @@ placement blockage keeps every placement and repair step out of it, and is
 taken away before the last fill, so the strip holds only fill cells. The
 floorplan check fails if less than 5,000 um2 of it is free.
 
+Spare cells
+~~~~~~~~~~~
+
+The base carries spare cells so that a late change of the rounding patch's
+size can be made on wafers held before the first metal, with only the metal
+and via masks made again. Every spare has its inputs tied low through a tie
+cell of its own and its outputs open. Spares are dont_touch and join no scan
+chain. A change unties the inputs it needs and wires the spare in, in metal
+and vias alone.
+
+The kinds follow from the first sizing case, the rounding patch (Functional
+ECO) synthesized with only the spare kinds allowed. It maps onto 60 cells. A
+set adds a little to each kind the patch uses and a few of each kind that a
+change needs besides: XOR and XNOR for arithmetic, multiplexers for
+selection, buffers for long nets, delay cells for hold repair of the
+change's nets, tie cells for constants, and flip-flops.
+
+==========================  ============  ======
+kind                        patch cells   set
+==========================  ============  ======
+``sg13g2_inv_1``            11            12
+``sg13g2_buf_1``            1             2
+``sg13g2_buf_4``                          2
+``sg13g2_nand2_1``          13            14
+``sg13g2_nor2_1``           15            16
+``sg13g2_xor2_1``                         2
+``sg13g2_xnor2_1``          1             2
+``sg13g2_a21oi_1``          13            14
+``sg13g2_o21ai_1``          5             6
+``sg13g2_mux2_1``                         6
+``sg13g2_dlygate4sd3_1``                  4
+``sg13g2_tiehi``            1             2
+``sg13g2_tielo``                          2
+``sg13g2_dfrbpq_1``                       4
+sum                         60            88
+==========================  ============  ======
+
+There are ten sets. The first serves the rounding patch and stands at the
+narrowing registers (region ``wb``, the channel-store write-back). The other
+nine are the reserve for one more change of that size, one in each unit:
+capture, scheduler, read mux, estimator, covariance tracker, combiner,
+detector, output framing and register file. That gives 880 spares and 840
+tie cells, 15,749 um2 in all, or 0.22% of the core.
+
+Spare flip-flops have their clock tied low as well as their data and reset,
+so they are not on the tree. On the tree each would be a sink that the tree
+builder buffers and balances and that draws clock power every cycle while
+serving nothing, and the leaf that a later register needs is not known until
+the change is. With the clock and reset tied low, the flip-flop is no timing
+endpoint and its output stays 0. A change that uses one joins its clock pin
+to the nearest ungated leaf net of its clock, which that revision's sign-off
+lists as a change to the tree, and puts a spare multiplexer ahead of its data
+pin to join a scan chain, since a plain flip-flop and a multiplexer make a
+scan flip-flop.
+
+The spacing comes from the wire delay that a change's net may spend. We
+allow 0.25 ns of wire at slow for each net, so that a change as deep as the
+rounding patch (five levels of spares) spends about as much in wire as in
+its gates and stays inside the 3.0 ns that the functional ECO gives its
+patch block. A x1 spare at slow adds about 4.3 ps per fF of load, and a
+routed signal wire carries 0.194 fF/um (the kit's 0.173 fF/um at our 1.12
+slow scale), which is 0.83 ps/um. The wire's own RC (2.07 ohm/um) adds
+0.2 fs/um2 times the length squared, or 12 ps at 250 um. The reach is
+therefore 250 um (Manhattan) from a change's pins to the spare that serves
+it, and the metal revision's mapping fails when no spare of a kind lies
+within it.
+
+Each set stands as one cluster of 14 rows, 60 by 53 um, that its cells fill
+to half, so that wires of the neighbouring cells can still pass through it.
+The placement stage puts it, after the first global placement, at the free
+spot nearest the median of its region's registers, which are found by name.
+Clusters keep out of each macro with its halo and the four register rows
+along its pins, where pin access is tight, out of the west corridor and the
+column gap, which carry the wires between the channels, and out of the ECO
+room. The stage reports the spares by kind and region and fails when a
+count differs from the table above, a spare is not dont_touch, an input is
+not on its tie net, an output drives a net, or a cell stands in a keep-out.
+
+Most units spread over far more than the reach, so one cluster serves the
+middle of each. The stage's report gives the share of each region's
+registers within reach of its own cluster and of any cluster. A change
+beyond the reach of every cluster spends more wire, or a spare buffer, and
+the metal revision's timing shows what that costs.
+
 Power grid
 ----------
 
@@ -1101,4 +1224,6 @@ hold cells at the ports   about 350                                  first full 
 clock insertion           2.4 ns           3.0 ns          0.6 ns    first clock-tree run, insertion script
 IR drop                                    3% a rail                 sign-off grid and IR checks
 ECO space                 about 5,000 um2  150 cells                 ECO run on the frozen database
+spare cells               880, 840 ties                              placement stage's count, metal revision
+spare reach               250 um           0.25 ns a net             metal revision's mapping and timing
 ========================  ===============  ==============  ========  ==========================================

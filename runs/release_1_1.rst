@@ -118,7 +118,11 @@ all                2,156    114
 =================  =======  =======
 
 By stage, the clock tree's repair added 25 (1,350 in 1.0.1), the repair on
-the global routes 40 (674) and the repair on the extracted wires 48 (124).
+the global routes 41 (674) and the repair on the extracted wires 48 (124).
+The figures of 1.1 come from the cell names in each stage's DEF. The
+global-route stage's log reports 40 hold buffers inserted, but its DEF has
+41 new cells ``hold44723`` to ``hold44763``. The six hold cells of the
+placement stage are all gone after the clock tree, so none counts.
 
 Setup and hold by path group, functional mode, final stage, in ns. 1.0.1's
 final stage did not report setup at the fast corner.
@@ -141,8 +145,10 @@ scan shift             +8.869  +8.883  +6.143  +0.103  +0.095  +0.352  +0.355
 The SRAM read gains the lead in setup and gives it up in hold, and the SRAM
 write the other way round, as the specification's band expects. The worst
 register-to-register setup is 0.21 ns lower in the flow's extraction (0.18 ns
-at sign-off), on the same combiner path, because the tree with its 0.14 ns
-leaf slew aim reaches the registers with slower edges.
+at sign-off). It came with the chains restitched by clock branch, which
+moved the combiner's registers in placement. The 0.14 ns leaf slew aim is
+not the cause: with the builder's own aim on the same placement, sign-off
+gives +0.733 ns on a tracker path (runs/setup_cause_1_1.rst).
 
 SRAM clock lead
 ---------------
@@ -245,6 +251,26 @@ corner of ``u_sb[1]`` (capacity 4) one track over, and a set number of
 router rounds did not clear it. Metal3 keeps 55% of its tracks, with the
 layer 34% used.
 
+Notch vias
+----------
+
+The ``nor3`` output notches have no via site outside them, so their vias are
+left in the notch and counted after each route (runs/release_1_1_faults.rst,
+design review case 34). The route and repair stages of the release build
+report the same counts in ``notch_vias.rpt``:
+
+===================  =========  ==========
+master               instances  notch vias
+===================  =========  ==========
+``sg13g2_buf_4``     647        0
+``sg13g2_nor3_1``    322        23
+``sg13g2_nor3_2``    30         15
+===================  =========  ==========
+
+So 38 vias stand in ``nor3`` notches. Sign-off's routing and DRC checks
+found no marker at them, but no check of the project judges a via in a
+notch, so the count is recorded and not judged.
+
 ECO
 ---
 
@@ -305,6 +331,6 @@ What was not run or stays open
 - The scan order comes from clock arrivals before routing, so the shift
   budget of 50 holds for the total and not for each hop; it is counted
   again when the tree's settings change.
-- The 0.14 ns leaf slew aim costs the worst register-to-register path
-  0.18 ns of setup at sign-off (+1.296 to +1.117 ns), and the port skew rose
+- The worst register-to-register setup fell by 0.18 ns at sign-off (+1.296
+  to +1.117 ns) with the restitched chains' placement, and the port skew rose
   from 0.077 to 0.128 ns, both well inside their limits.
