@@ -17,7 +17,7 @@ METAL_FINAL_GDS     := $(METAL_FINAL)/$(DESIGN).gds
 METAL_THREADS := 4
 
 # Spare kinds of the layout settings, and every cell of the library
-SPARE_KINDS = $(shell echo 'source flow/settings.tcl; puts [lsort -unique $$spare_set]' | \
+SPARE_KINDS = $(shell echo 'source flow/settings.tcl; puts [lsort [dict keys $$spare_set]]' | \
   DESIGN=$(DESIGN) BUILD=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) \
   MACRO_LIB_DIR=$(MACRO_LIB_DIR) tclsh)
 liberty_cells = $(shell sed -nE 's/^\s*cell\s*\(\s*"?(\w+)"?\s*\).*/\1/p' $(1))

@@ -131,11 +131,163 @@ foreach inst [$block getInsts] {
 }
 puts "metal: $spare_count spare cells in the base layout, [llength [concat {*}[dict values $spares]]] free"
 
+# spares with an output shut in
+# The base was routed with the spares' outputs open, so its wires may run
+# over an output pin where the router never needed a way in. Inputs were
+# reached by the tie nets. A spare counts as shut in when its output has no
+# place for a via that lies this far inside the pin (half a cut and the
+# Metal1 enclosure) and this far from another net's Metal2 (the spacing and
+# half a via pad), tried on a 50 nm grid. The estimate nets lose their
+# wires, so they do not count.
+set inset     [expr {round(0.105 * $dbu)}]
+set clearance [expr {round(0.31 * $dbu)}]
+proc overlaps {a b margin} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  expr {$ax0 < $bx1 + $margin && $bx0 < $ax1 + $margin && $ay0 < $by1 + $margin && $by0 < $ay1 + $margin}
+}
+
+proc shape_via {shape} {
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} {
+    set via [$shape getVia]
+  }
+  return $via
+}
+
+proc box_list {box} {
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+set areas {}
+dict for {kind list} $spares {
+  foreach spare $list {
+    set inst [lindex $spare 0]
+    regexp {^spare_([a-z]+)_} [$inst getName] -> region
+    lassign [box_list [$inst getBBox]] x0 y0 x1 y1
+    if {[dict exists $areas $region]} {
+      lassign [dict get $areas $region] ax0 ay0 ax1 ay1
+      set x0 [expr {min($x0, $ax0)}]
+      set y0 [expr {min($y0, $ay0)}]
+      set x1 [expr {max($x1, $ax1)}]
+      set y1 [expr {max($y1, $ay1)}]
+    }
+    dict set areas $region [list $x0 $y0 $x1 $y1]
+  }
+}
+
+set skipped [lmap net $touched {$net getName}]
+set metal2 {}
+set shape [odb::new_dbShape]
+set shapes [odb::new_dbWireShapeItr]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net getName] in $skipped} continue
+  set box [$wire getBBox]
+  if {$box eq "NULL"} continue
+  set near {}
+  dict for {region area} $areas {
+    if {[overlaps [box_list $box] $area $clearance]} {
+      lappend near $region
+    }
+  }
+  if {[llength $near] == 0} continue
+  odb::dbWireShapeItr_begin $shapes $wire
+  while {[odb::dbWireShapeItr_next $shapes $shape]} {
+    if {[$shape isVia]} {
+      set via [shape_via $shape]
+      set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+    } else {
+      set layers [list [[$shape getTechLayer] getName]]
+    }
+    if {"Metal2" ni $layers} continue
+    set rect [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    foreach region $near {
+      if {[overlaps $rect [dict get $areas $region] $clearance]} {
+        dict lappend metal2 $region [list [$net getName] $rect]
+      }
+    }
+  }
+}
+
+# A via place on a 50 nm grid in a box, clear of the Metal2 given
+proc via_place {box rects clearance} {
+  lassign $box bx0 by0 bx1 by1
+  for {set x $bx0} {$x <= $bx1} {incr x 50} {
+    for {set y $by0} {$y <= $by1} {incr y 50} {
+      set free 1
+      foreach rect $rects {
+        lassign $rect x0 y0 x1 y1
+        if {$x > $x0 - $clearance && $x < $x1 + $clearance && $y > $y0 - $clearance && $y < $y1 + $clearance} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# 0 when the output has a via place on the pin, 1 when it has one only
+# beside the pin inside the cell, reached on Metal1, and 2 when it has none
+proc shut_in {inst rects inset clearance} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set pin [box_list [$iterm getBBox]]
+    set near {}
+    foreach item $rects {
+      lassign $item net rect
+      if {[overlaps [box_list [$inst getBBox]] $rect $clearance]} {
+        lappend near $rect
+      }
+    }
+    lassign $pin px0 py0 px1 py1
+    if {[via_place [list [expr {$px0 + $inset}] [expr {$py0 + $inset}] [expr {$px1 - $inset}] [expr {$py1 - $inset}]] \
+         $near $clearance]} {
+      return 0
+    }
+    lassign [box_list [$inst getBBox]] cx0 cy0 cx1 cy1
+    if {[via_place [list [expr {$cx0 + $inset}] [expr {$py0 + $inset}] [expr {$cx1 - $inset}] [expr {$py1 - $inset}]] \
+         $near $clearance]} {
+      return 1
+    }
+    return 2
+  }
+  return 0
+}
+
+set usable {}
+set shut {}
+set last_resort {}
+dict for {kind list} $spares {
+  foreach spare $list {
+    set inst [lindex $spare 0]
+    regexp {^spare_([a-z]+)_} [$inst getName] -> region
+    set rects [expr {[dict exists $metal2 $region] ? [dict get $metal2 $region] : {}}]
+    set level [shut_in $inst $rects $inset $clearance]
+    if {$level < 2} {
+      dict lappend usable $kind $spare
+    } else {
+      lappend shut [$inst getName]
+    }
+    if {$level == 1} {
+      dict set last_resort [$inst getName] 1
+    }
+  }
+}
+set spares $usable
+puts "metal: [llength $shut] free spares left out, their output shut in by base wires: $shut"
+puts "metal: [dict size $last_resort] spares taken last, their output reached beside the pin: [dict keys $last_resort]"
+
 # spare for each patch cell
 # A cell's anchor is the centroid of the fixed pins that its nets reach, or
 # of all fixed pins where it reaches only other patch cells. Pairs of cell
 # and spare within reach are taken nearest first, so that every cell gets
-# the nearest spare that a nearer cell left free.
+# the nearest spare that a nearer cell left free, and spares reached only
+# beside their output pin come last.
 set reach [expr {$spare_reach * $dbu}]
 set anchors {}
 set pairs {}
@@ -156,7 +308,8 @@ foreach {name master pins} $patch_cells {
     lassign $spare inst x y
     set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
     if {$distance <= $reach} {
-      lappend pairs [list $distance $name [$inst getName]]
+      set rank [expr {[dict exists $last_resort [$inst getName]] ? $distance + 2 * $reach : $distance}]
+      lappend pairs [list $rank $name [$inst getName] $distance]
     }
   }
 }
@@ -164,7 +317,7 @@ foreach {name master pins} $patch_cells {
 set mapping {}
 set taken {}
 foreach pair [lsort -real -index 0 $pairs] {
-  lassign $pair distance name spare
+  lassign $pair rank name spare distance
   if {[dict exists $mapping $name] || [dict exists $taken $spare]} continue
   dict set mapping $name [list $spare $distance]
   dict set taken $spare $name
@@ -250,14 +403,6 @@ dict for {port iterm} $write_pins {
 }
 global_connect
 puts "metal: [dict size $cleared] tie nets cleared, [llength $created_nets] new nets"
-
-proc shape_via {shape} {
-  set via [$shape getTechVia]
-  if {$via eq "NULL"} {
-    set via [$shape getVia]
-  }
-  return $via
-}
 
 proc check_route_markers {report} {
   set file [open $report]
