@@ -7,7 +7,7 @@ HANDOFF_FILES := $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN).v
 # committed, like the GDS, DEF and SPEF.
 COMMITTED_VIEWS := $(filter-out %.v.gz,$(HANDOFF_FILES))
 
-.PHONY: handoff eco-handoff views-commit release
+.PHONY: handoff eco-handoff metal-handoff views-commit release
 
 # Hand-off form of the views in one build folder, in views/handoff there.
 # Each file starts with a line that names the make targets that wrote it. In
@@ -49,11 +49,15 @@ handoff: views
 eco-handoff: eco-views
 	$(call make_handoff,$(ECO_BUILD),$(DESIGN)-eco,eco-views,eco-handoff)
 
-# committed copies of both hand-off sets
-views-commit: handoff eco-handoff
-	mkdir -p views/$(DESIGN) views/$(DESIGN)-eco
+metal-handoff: metal-views
+	$(call make_handoff,$(METAL_BUILD),$(DESIGN)-metal,metal-views,metal-handoff)
+
+# committed copies of the three hand-off sets
+views-commit: handoff eco-handoff metal-handoff
+	mkdir -p views/$(DESIGN) views/$(DESIGN)-eco views/$(DESIGN)-metal
 	cp $(addprefix $(BUILD)/views/handoff/,$(COMMITTED_VIEWS)) views/$(DESIGN)/
 	cp $(addprefix $(ECO_BUILD)/views/handoff/,$(COMMITTED_VIEWS)) views/$(DESIGN)-eco/
+	cp $(addprefix $(METAL_BUILD)/views/handoff/,$(COMMITTED_VIEWS)) views/$(DESIGN)-metal/
 
 # Both revisions from the sources, with the release bars of the sign-off run
 # and the checksums of the views

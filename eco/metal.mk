@@ -28,7 +28,7 @@ METAL_SYNTH_USABLE := sg13g2_slgcp_1
 METAL_DONT_USE = $(filter-out $(SPARE_KINDS) $(METAL_SYNTH_USABLE),$(call liberty_cells,$(firstword $(SYNTH_LIBS))))
 
 .PHONY: metal-synth metal-final metal-equiv metal-equiv-proof metal-own-checks metal-wiring-check \
-        metal-ir-feed-check metal-idle-power metal-views metal-handoff metal-gatesim
+        metal-ir-feed-check metal-idle-power metal-views metal-gatesim
 
 metal-synth: $(METAL_PATCH_NETLIST)
 
@@ -113,9 +113,6 @@ metal-idle-power: eco-src metal-final
 
 metal-views: metal-final
 	$(call make_views,$(METAL_BUILD))
-
-metal-handoff: metal-views
-	$(call make_handoff,$(METAL_BUILD),$(DESIGN)-metal,metal-views,metal-handoff)
 
 # The ECO's testbench and cases on the synthesized and final netlists
 metal-gatesim: eco-src eco-synth metal-final
