@@ -288,6 +288,13 @@ puts "metal: [dict size $last_resort] spares taken last, their output reached be
 # and spare within reach are taken nearest first, so that every cell gets
 # the nearest spare that a nearer cell left free, and spares reached only
 # beside their output pin come last.
+# A constant of the patch is taken from a spare that keeps its inputs tied
+# low: a nand gives the high level and a mux the low one. The kit's tie
+# cells stand in the spare sets without a connection, and sign-off counts
+# such a cell as added once it drives a net. The patch uses most of the
+# inverters, so the nand is taken.
+set tie_spares {sg13g2_tiehi sg13g2_nand2_1 sg13g2_tielo sg13g2_mux2_1}
+
 set reach [expr {$spare_reach * $dbu}]
 set anchors {}
 set pairs {}
@@ -300,11 +307,12 @@ foreach {name master pins} $patch_cells {
   }
   set anchor [expr {[llength $points] > 0 ? [centroid $points] : $patch_centre}]
   dict set anchors $name $anchor
-  if {![dict exists $spares $master]} {
+  set kind [expr {[dict exists $tie_spares $master] ? [dict get $tie_spares $master] : $master}]
+  if {![dict exists $spares $kind]} {
     error "metal: the patch cell $name is a $master, of which the base has no free spare"
   }
   lassign $anchor anchor_x anchor_y
-  foreach spare [dict get $spares $master] {
+  foreach spare [dict get $spares $kind] {
     lassign $spare inst x y
     set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
     if {$distance <= $reach} {
@@ -351,7 +359,8 @@ global_route -start_incremental
 # spares untied and wired to the patch nets
 # New nets read as those of a block u_round inside the narrowing stage, so
 # that the patch stands out in the netlist and in sign-off's reports. A
-# spare's tie net loses every load, and its wire is cleared.
+# spare's tie net loses every load, and its wire is cleared, except where
+# the spare stands for a constant.
 set prefix u_est.u_narrow.u_round.
 set used {}
 set cleared {}
@@ -360,8 +369,15 @@ foreach {name master pins} $patch_cells {
   set inst [$block findInst [lindex [dict get $mapping $name] 0]]
   lappend used $inst
   $inst setDoNotTouch 0
+  if {[dict exists $tie_spares $master]} {
+    set output [lindex [lmap iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set iterm
+    }] 0]
+    set pins [list [[$output getMTerm] getName] [lindex $pins 1]]
+  }
   foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal]} continue
+    if {![$iterm isInputSignal] || [dict exists $tie_spares $master]} continue
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
     $net setDoNotTouch 0
