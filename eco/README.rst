@@ -469,3 +469,133 @@ The first errors were::
 
 Gate-level simulation and equivalence of the ECO need its netlist and ran
 in the whole sign-off of runs/eco.rst.
+
+Metal revision
+--------------
+
+``gardant_rx-metal`` makes the same rounding change on the spare cells of
+the base layout, so that only metal and via masks change. It carries the
+patched RTL and testbench of the ECO, and its sign-off configuration,
+``signoff/gardant_rx.metal.toml``, reads the ECO's ``design.json`` and takes
+the ECO's synthesized netlist as its reference, since that is the same
+patched RTL through the same script and settings::
+
+    make eco-src eco-synth metal-final
+    signoff run signoff/gardant_rx.toml -D variant=metal -D name_suffix=-metal
+
+Each of the ten spare sets holds the 88 cells of ``spare_set`` in
+``flow/settings.tcl``. ``make metal-synth`` writes the patch block as
+``make eco-patch`` does and synthesizes it with every cell of the library
+set dont_use but the spare kinds and the clock gate, which synthesis
+needs in its list. The list is read from the Liberty when make runs, and
+the target fails if the netlist holds a kind outside the spare set. The
+block has 60 cells:
+
+================================================  ======
+cell                                              count
+================================================  ======
+``nor2_1``                                        16
+``a21oi_1``                                       14
+``inv_1``                                         11
+``nand2_1``                                       10
+``o21ai_1``                                       6
+``buf_1``, ``xor2_1``, ``tiehi``                  1 each
+================================================  ======
+
+``flow/metal.tcl`` reads the base final database and finds the 17 load-mux
+write pins and the drivers of the 17 estimate nets as ``flow/eco.tcl``
+does. Each patch cell is anchored at the centroid of those fixed pins that
+its nets reach, or of all 34 where it reaches only other patch cells, and
+takes the nearest free spare of its kind within ``spare_reach`` (250 um,
+Manhattan). Pairs are taken nearest first. The base was routed with the
+spares' outputs open, so a base wire may cover an output pin. A spare whose
+output has no place for a via clear of other nets' Metal2 on the pin is
+taken only after every other spare in reach (55 of 880). The patch's one
+constant, the tie-high that drives ``dropped_n``, is taken from a spare
+``nand2_1`` that keeps its inputs tied low. The tie spares stand in the base
+with no connection, and sign-off counts such a cell as added once it drives
+a net. The mapping is written to ``spare_map.rpt``. The other used spares'
+inputs are untied, their tie nets lose every load and their wires, and the
+patch nets and the 17 write pins are connected. No cell is created, moved
+or removed, and the fill stays.
+
+The 60 new nets and the 17 estimate nets are routed with every other routed
+net held as special wires, as in the ECO. An antenna fault gets metal
+bridges only, and the stage fails on one that two rounds leave, on any
+router marker, and on a patch path that misses after two rounds of repair
+with spare buffers and delay cells. The stage writes the database, DEF,
+netlist and SPEF and reports timing at both corners as the ECO does.
+
+The metal revision's targets are in ``eco/metal.mk``:
+
+==============================  ================================================
+command                         what it does
+==============================  ================================================
+``make metal-synth``            the patch block from the spare kinds, into
+                                ``build/gardant_rx-metal/synth/``
+``make metal-final``            ``flow/metal.tcl`` on the base final database
+                                and the GDS merge
+``make metal-equiv``            the two proofs of ``make eco-equiv`` with the
+                                metal revision's final netlist
+``make metal-own-checks``       the wiring check against the base, the spare
+                                kinds, floorplan check, clock report at both
+                                corners and the scan flush
+``make metal-mask-list``        the masks that differ from the base, failing on
+                                any base mask
+``make metal-ir-feed-check``,   IR feed points, idle power with the ECO's
+``make metal-idle-power``,      testbench, hand-off views, and the ECO's
+``make metal-handoff``,         testbench on the synthesized and final
+``make metal-gatesim``          netlists in sign-off's gate simulation
+==============================  ================================================
+
+Results on the base of release 1.2 with spare cells (43ec87d), at afadc00,
+from ``make metal-final metal-equiv metal-own-checks metal-mask-list`` and
+``signoff run signoff/gardant_rx.toml -D variant=metal -D
+name_suffix=-metal --only frozen,goals,equiv,routing,timing``:
+
+===========================================  ====================================
+figure                                       result
+===========================================  ====================================
+patch cells mapped, kinds                    60 of 60, 8 kinds, all from the
+                                             ``wb`` set
+distance to the anchor                       92 um mean, 212 um at most
+nets rerouted                                136 (60 new, 17 estimate nets,
+                                             59 tie nets cleared)
+other nets rewired                           0, supply and clock wiring as in
+                                             the base (``make metal-own-checks``)
+router markers, antenna violations           0, 0, no bridge added
+worst slack through the patch (flow)         setup +1.697 ns at slow, hold
+                                             +0.409 ns
+setup at slow, hold at fast (flow)           +1.231 ns, +0.064 ns
+repair                                       none needed
+masks that differ from the base              9, Metal1 to Metal5 and Via1 to
+                                             Via4, no base mask
+equivalence, ``make metal-equiv``            EQUIVALENT in both proofs
+scan flush                                   pass, 8 chains
+layout stage                                 1 min 15 s with the GDS merge
+sign-off frozen, equiv, routing              pass, 10, 6 and 6 items
+sign-off timing group                        pass, setup +1.356 ns at slow, hold
+                                             +0.067 ns at fast
+sign-off goals                               ``cells_added`` 0 (at most 0),
+                                             ``nets_rerouted`` 136 (at most 136)
+===========================================  ====================================
+
+The sign-off run ended SIGNOFF FAIL on its goals check alone, because the
+limits file's goals on the bench's cycle counts and the die area have no
+figure in a run without the bench and placement checks. The bench, gate
+simulation, DRC, LVS, antenna, IR and power checks of this revision were
+not run. runs/metal_spares.rst has the record of these runs.
+
+The first run picked an inverter whose output lies under a Metal2 wire of
+a base net, and the router left one short there, because held wires do not
+move. The first sign-off run took the tie-high from a tie spare and found
+``cells_added: 1 (at most 0)``, although the placed cells and every base
+layer were unchanged. The two rules above came from those runs.
+With the write pins of ``narrowed[3]`` and ``narrowed[4]`` swapped in a copy
+of the final netlist, the layout proof ends NOT-EQUIVALENT. The clock
+report of ``make metal-own-checks`` fails on the SRAM clock lead of the
+eight slot buffers at slow, and of those and the covariance store at fast.
+The same script fails the base layout in the same way at slow, with the
+same figures, because the base was built before the clock-tree settings and
+the lead band (now 0.79 ns at slow and 0.33 ns at fast) changed. The patch
+changes no clock wiring, so the metal revision follows the base there.

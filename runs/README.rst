@@ -47,6 +47,9 @@ release (base)         56b47b7    release         +1.117    0.00       +0.060   
 release (ECO)          56b47b7    release, ECO    +1.117    0.00       +0.060      0         0          3.966 with macros
 clock_budgets          56b47b7    final, flow     +0.953    0.00       +0.061      not run   not run    not read
 setup_cause_1_1        56b47b7    sign-off, part  +0.733    0.00       +0.057      0         0 router   3.981 with macros
+metal_spares (1)       a451702    metal layout    not read  not read   not read    0         1 router   not read
+metal_spares (2)       488062a    sign-off, part  +1.356    0.00       +0.067      0         0          not read
+metal_spares (3)       afadc00    sign-off, part  +1.356    0.00       +0.067      0         0          not read
 =====================  =========  ==============  ========  =========  ==========  ========  =========  ==================
 
 The rows of 1472da0, e3c8c49, d2ddb26 and 3ab5d32 are recorded in
@@ -84,3 +87,8 @@ that layout.
 The setup_cause_1_1 row is recorded in runs/setup_cause_1_1.rst: the 1.1
 settings with the clock-tree builder's own slew aim, built from the release
 build's placement, with sign-off's slack check alone (``--only slack``).
+
+The metal_spares rows are recorded in runs/metal_spares.rst. The first is
+the metal revision's layout stage that stopped on one router marker, the
+other two are ``--only frozen,goals,equiv,routing,timing`` runs on its
+layout, the first of which failed its ``cells_added`` goal.
