@@ -581,13 +581,18 @@ sign-off goals                               ``cells_added`` 0 (at most 0),
 sign-off gatesim, ``make metal-gatesim``     pass, 24 of 24 (the ECO's 12 runs
                                              on both netlists)
 idle power, ``make metal-idle-power``        9.57% (6.672 of 69.748 mW)
+sign-off structure, placement, grid,         pass
+antenna, macros
+sign-off power, ir                           pass, 75.88 mW at typical, drop
+                                             0.078%
 ===========================================  ====================================
 
 The sign-off run ended SIGNOFF FAIL on its goals check alone, because the
 limits file's goals on the bench's cycle counts and the die area have no
-figure in a run without the bench and placement checks. The bench, DRC,
-LVS, antenna, IR and power checks of sign-off were not run on this
-revision. runs/metal_spares.rst has the record of these runs.
+figure in a run without the bench and placement checks. The structure,
+placement, grid, antenna and macro checks passed in a run of their own,
+and the power and IR checks in another. The bench, crossings, DRC and LVS
+checks of sign-off were not run on this revision. runs/metal_spares.rst has the record of these runs.
 
 The first run picked an inverter whose output lies under a Metal2 wire of
 a base net, and the router left one short there, because held wires do not
