@@ -578,8 +578,8 @@ sign-off timing group                        pass, setup +1.356 ns at slow, hold
                                              +0.067 ns at fast
 sign-off goals                               ``cells_added`` 0 (at most 0),
                                              ``nets_rerouted`` 136 (at most 136)
-sign-off gatesim, ``make metal-gatesim``     pass, 24 of 24 (the ECO's 12 runs
-                                             on both netlists)
+sign-off gatesim, ``make metal-gatesim``     pass, 24 of 24 items (the ECO's
+                                             bench on both netlists)
 idle power, ``make metal-idle-power``        9.57% (6.672 of 69.748 mW)
 sign-off structure, placement, grid,         pass
 antenna, macros
@@ -592,7 +592,8 @@ limits file's goals on the bench's cycle counts and the die area have no
 figure in a run without the bench and placement checks. The structure,
 placement, grid, antenna and macro checks passed in a run of their own,
 and the power and IR checks in another. The bench, crossings, DRC and LVS
-checks of sign-off were not run on this revision. runs/metal_spares.rst has the record of these runs.
+checks of sign-off were not run on this revision. runs/metal_spares.rst
+has the record of these runs.
 
 The first run picked an inverter whose output lies under a Metal2 wire of
 a base net, and the router left one short there, because held wires do not
@@ -607,3 +608,5 @@ The same script fails the base layout in the same way at slow, with the
 same figures, because the base was built before the clock-tree settings and
 the lead band (now 0.79 ns at slow and 0.33 ns at fast) changed. The patch
 changes no clock wiring, so the metal revision follows the base there.
+The slow report stops ``make metal-own-checks``, so the fast report and the
+scan flush above were run with the target's own commands after it.
