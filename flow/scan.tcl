@@ -226,8 +226,10 @@ proc centroid {items} {
 # the group that ended the last tile goes first, and the group that the
 # next tile shares goes last, so that the hop between tiles stays on one
 # gate. The others follow by latency, latest first, so that a hop between
-# groups launches from the later one. Leaves and flops go nearest first.
+# groups launches from the later one. Leaves of a gate go latest first as
+# well, and flops of a leaf nearest first.
 proc branch_order {flops tile} {
+  global scan_leaf_step
   set tiles {}
   foreach flop $flops {
     lassign $flop x y
@@ -286,8 +288,19 @@ proc branch_order {flops tile} {
       foreach flop [dict get $groups $gate] {
         dict lappend leaves [lindex $flop 4] $flop
       }
-      set centres [lmap leaf [dict keys $leaves] {concat [centroid [dict get $leaves $leaf]] [list $leaf]}]
-      foreach centre [nearest_order $centres $from] {
+      set centres {}
+      foreach leaf [dict keys $leaves] {
+        set sum 0.0
+        foreach flop [dict get $leaves $leaf] {
+          set sum [expr {$sum + [lindex $flop 5]}]
+        }
+        set latency [expr {round($sum / [llength [dict get $leaves $leaf]] / $scan_leaf_step)}]
+        lappend centres [concat [centroid [dict get $leaves $leaf]] [list $leaf $latency]]
+      }
+      # A hop between two leaves of one gate launches from the later leaf,
+      # to within a step of the hold repair margin; leaves closer than that
+      # go nearest first.
+      foreach centre [lsort -integer -decreasing -index 3 [nearest_order $centres $from]] {
         foreach flop [nearest_order [dict get $leaves [lindex $centre 2]] $from] {
           lappend order [lindex $flop 2]
           set from [lrange $flop 0 1]
