@@ -287,28 +287,36 @@ endef
 views: $(FINAL_GDS)
 	$(call make_views,$(BUILD))
 
-# Both revisions, the base and then the functional ECO on its layout, each
-# with its hand-off views, which the sign-off run holds the committed ones to.
-# The base run goes on in the background while the ECO is built, and the
-# ECO's run starts when it has ended: two sign-off runs side by side ran out
+# The three revisions, the base, the functional ECO on its layout and the
+# metal revision on its spares, each with its hand-off views, which the
+# sign-off run holds the committed ones to. The base run goes on in the
+# background while the ECO and the metal revision are built, and the other
+# two runs follow one after the other: two sign-off runs side by side ran out
 # of the machine's 47 GB in their DRC and LVS steps (release run of e3c8c49,
-# runs/release.rst), and both runs with --record write runs/signoff.csv.
-# The base run's output follows the ECO's. Every own check and
-# sign-off run goes ahead after a failure, so that one pass lists every miss;
-# the target still fails if any of them failed. The IR feed points are
-# checked first, against the base's final DEF before any run and against the
-# ECO's before its own run, which is left out if they differ.
+# runs/release.rst), and every run with --record writes runs/signoff.csv.
+# The base run's output follows the others. Every own check and sign-off run
+# goes ahead after a failure, so that one pass lists every miss; the target
+# still fails if any of them failed. The IR feed points are checked first,
+# against the base's final DEF before any run and against each revision's
+# before its own run, which is left out if they differ.
 signoff: $(FINAL_GDS) ir-feed-check
 	@status=0; \
-	$(MAKE) -k own-checks scan-flush fourstate idle-power handoff || status=1; \
+	$(MAKE) -k own-checks scan-skew scan-flush fourstate idle-power handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) > $(BUILD)/signoff_run.log 2>&1 & base=$$!; \
-	$(MAKE) -k eco-unit eco-fourstate eco-equiv eco-own-checks eco-idle-power eco-handoff || status=1; \
+	$(MAKE) -k eco-unit eco-fourstate eco-equiv eco-own-checks eco-idle-power eco-handoff eco-mask-list || status=1; \
+	$(MAKE) -k metal-equiv metal-own-checks metal-idle-power metal-handoff metal-mask-list || status=1; \
 	eco_feed=0; $(MAKE) eco-ir-feed-check || eco_feed=1; \
+	metal_feed=0; $(MAKE) metal-ir-feed-check || metal_feed=1; \
 	wait $$base || status=1; \
 	if [ $$eco_feed -eq 0 ]; then \
 	  signoff run $(SIGNOFF_CONFIG) -D variant=eco -D name_suffix=-eco $(SIGNOFF_ARGS) || status=1; \
 	else \
 	  echo "make signoff: the ECO's sign-off run is left out, its IR feed points differ"; status=1; \
+	fi; \
+	if [ $$metal_feed -eq 0 ]; then \
+	  signoff run $(SIGNOFF_CONFIG) -D variant=metal -D name_suffix=-metal $(SIGNOFF_ARGS) || status=1; \
+	else \
+	  echo "make signoff: the metal revision's sign-off run is left out, its IR feed points differ"; status=1; \
 	fi; \
 	echo "make signoff: base revision's run, from $(BUILD)/signoff_run.log"; \
 	cat $(BUILD)/signoff_run.log; \
@@ -320,6 +328,7 @@ signoff: $(FINAL_GDS) ir-feed-check
 power-groups:
 	python3 flow/power_groups.py build/signoff/$(DESIGN)/power/instances.tsv
 	python3 flow/power_groups.py build/signoff/$(DESIGN)-eco/power/instances.tsv
+	python3 flow/power_groups.py build/signoff/$(DESIGN)-metal/power/instances.tsv
 
 # testbench and design checks
 bench:

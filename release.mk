@@ -59,21 +59,23 @@ views-commit: handoff eco-handoff metal-handoff
 	cp $(addprefix $(ECO_BUILD)/views/handoff/,$(COMMITTED_VIEWS)) views/$(DESIGN)-eco/
 	cp $(addprefix $(METAL_BUILD)/views/handoff/,$(COMMITTED_VIEWS)) views/$(DESIGN)-metal/
 
-# Both revisions from the sources, with the release bars of the sign-off run
-# and the checksums of the views
+# The three revisions from the sources, with the release bars of the
+# sign-off run and the checksums of the views
 release: $(FINAL_GDS) ir-feed-check
 	$(MAKE) signoff SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)"
-	cat $(BUILD)/views/checksums.sha256 $(ECO_BUILD)/views/checksums.sha256
+	cat $(BUILD)/views/checksums.sha256 $(ECO_BUILD)/views/checksums.sha256 $(METAL_BUILD)/views/checksums.sha256
 
 # DRC with the kit's extra rules on each revision's final GDS, each run in
-# its own output folder. It takes over an hour a revision, so the two run
-# one after the other, outside make signoff.
+# its own output folder. It takes hours a revision, so the three run one
+# after the other, outside make signoff.
 .PHONY: drc-extra
 drc-extra:
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D decks=extra --only drc --out $(BUILD)/drc_extra || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D decks=extra -D variant=eco -D name_suffix=-eco --only drc \
 	  --out $(ECO_BUILD)/drc_extra || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D decks=extra -D variant=metal -D name_suffix=-metal --only drc \
+	  --out $(METAL_BUILD)/drc_extra || status=1; \
 	exit $$status
 
 # Figure tables of the README, release notes and integration notes, from the

@@ -1,7 +1,9 @@
-# Gardant-RX sign-off configuration, both revisions
+# Gardant-RX sign-off configuration, all three revisions
 # The base revision is signed off with the defaults. The functional ECO is
-# the variant eco: -D variant=eco -D name_suffix=-eco. The DRC with the
-# kit's extra rules is the decks variant extra: -D decks=extra.
+# the variant eco: -D variant=eco -D name_suffix=-eco, and the same change on
+# the spare cells the variant metal: -D variant=metal -D name_suffix=-metal.
+# The DRC with the kit's extra rules is the decks variant extra:
+# -D decks=extra.
 include = ["signoff/gardant_rx.limits.toml", "signoff/ir_feed.toml", "signoff/gardant_rx.$variant.toml",
            "signoff/decks.$decks.toml"]
 name = "gardant_rx$name_suffix"
