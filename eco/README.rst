@@ -585,14 +585,16 @@ sign-off structure, placement, grid,         pass
 antenna, macros
 sign-off power, ir                           pass, 75.88 mW at typical, drop
                                              0.078%
+sign-off drc                                 pass, main rules (no extra rules
+                                             or density), 1,504 s
 ===========================================  ====================================
 
 The sign-off run ended SIGNOFF FAIL on its goals check alone, because the
 limits file's goals on the bench's cycle counts and the die area have no
 figure in a run without the bench and placement checks. The structure,
 placement, grid, antenna and macro checks passed in a run of their own,
-and the power and IR checks in another. The bench, crossings, DRC and LVS
-checks of sign-off were not run on this revision. runs/metal_spares.rst
+and the power and IR checks and the DRC in two more. The bench,
+crossings and LVS checks of sign-off were not run on this revision. runs/metal_spares.rst
 has the record of these runs.
 
 The first run picked an inverter whose output lies under a Metal2 wire of

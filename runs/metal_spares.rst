@@ -57,6 +57,8 @@ setup at slow, hold at fast        +1.356, +0.067 ns    +1.356, +0.067 ns
 Both runs ended SIGNOFF FAIL on the goals check alone, because the three
 goals of the limits file that need the bench and placement checks
 (``bench_burst_cycles``, ``bench_latency_cycles``, ``die_area_um2``) have no
-figure in a run that leaves those checks out. The bench, gate-level
-simulation, DRC, LVS, antenna, IR and power checks were not run on this
-revision in these runs.
+figure in a run that leaves those checks out. Later runs on the layout of
+afadc00 passed the gate simulation, the structure, placement, grid,
+antenna and macro checks, power and IR, and DRC without the extra rules
+(eco/README.rst, section Metal revision). The bench, crossings and LVS
+checks were not run on this revision.
