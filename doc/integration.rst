@@ -9,17 +9,18 @@ north edge. It holds ten SRAMs in a die of 3,158.4 x 2,264.2 um. The
 ports and registers are specified in the Gardant-RX interface document, and
 the function, floorplan and clocking in the Gardant-RX specification.
 
-Two revisions ship with the same outline, pins, power grid and clock tree.
-The section Revisions says which one to take. Every measured figure on this
+Three revisions ship with the same outline, pins, power grid and clock
+tree. The section Revisions says which one to take. Every measured figure on this
 page comes from the release run that the Gardant-RX release notes describe.
 The tables of figures under Port budgets, Power, Test and Idle and full-load
 power are written by ``flow/release_figures.py`` from that run's sign-off
 reports and own-check logs, and the title of each names the run. The last
 column of each table names the report that gives the figure. "Sign-off"
-means the ``report.json`` of that revision's sign-off run (``build/signoff/gardant_rx/`` and
-``build/signoff/gardant_rx-eco/``), and the views check is
-``flow/check_views.py`` at the end of ``make handoff`` and ``make
-eco-handoff``.
+means the ``report.json`` of that revision's sign-off run
+(``build/signoff/gardant_rx/``, ``build/signoff/gardant_rx-eco/`` and
+``build/signoff/gardant_rx-metal/``), and the views check is
+``flow/check_views.py`` at the end of ``make handoff``, ``make
+eco-handoff`` and ``make metal-handoff``.
 
 Pins
 ----
@@ -112,50 +113,54 @@ clock          function                      scan test       uncertainty signed 
 
 The chip's clock jitter must fit within the uncertainty above. ``clk_core``
 enters on the south edge and ``pclk`` on the north edge. The insertion delay
-inside the block is held to 3.0 ns at the slow corner:
+inside the block is held to 3.0 ns at the slow corner. The three revisions
+share the clock tree, so their figures are the same:
 
-===============================================  =====================  =====================  ===================================
-insertion delay                                  base                   ECO                    source
-===============================================  =====================  =====================  ===================================
-``clk_core``, latest sink, slow                  2.344 ns               2.344 ns               ``make own-checks``, ``clock_slow.log``
-``clk_core``, latest sink, fast                  0.997 ns               0.997 ns               ``make own-checks``, ``clock_fast.log``
-``clk_core``, mean at the registers, slow        2.125 ns               2.125 ns               sign-off
-                                                                                               ``clock_arrival_clk_core_func_slow_1p08V_125C_ns``
-``clk_core``, mean at the registers, fast        0.902 ns               0.902 ns               sign-off
-                                                                                               ``clock_arrival_clk_core_func_fast_1p32V_m40C_ns``
-``pclk``, mean at the registers, slow            0.595 ns               0.595 ns               sign-off
-                                                                                               ``clock_arrival_pclk_func_slow_1p08V_125C_ns``
-``pclk``, mean at the registers, fast            0.254 ns               0.254 ns               sign-off
-                                                                                               ``clock_arrival_pclk_func_fast_1p32V_m40C_ns``
-``clk_core`` tree paths of the models, slow      1.978 to 2.190 ns      not built              views check, ``clk_core
-                                                                                               min_clock_tree_path`` and ``max``
-``clk_core`` tree paths of the models, fast      0.844 to 0.952 ns      not built              as above
-===============================================  =====================  =====================  ===================================
+===============================================  =====================  ====================================================
+insertion delay                                  all three revisions    source
+===============================================  =====================  ====================================================
+``clk_core``, latest sink, slow                  2.589 ns               ``make own-checks``, ``clock_slow.log``
+``clk_core``, latest sink, fast                  1.127 ns               ``make own-checks``, ``clock_fast.log``
+``clk_core``, mean at the registers, slow        2.341 ns               sign-off
+                                                                        ``clock_arrival_clk_core_func_slow_1p08V_125C_ns``
+``clk_core``, mean at the registers, fast        1.017 ns               sign-off
+                                                                        ``clock_arrival_clk_core_func_fast_1p32V_m40C_ns``
+``pclk``, mean at the registers, slow            0.613 ns               sign-off
+                                                                        ``clock_arrival_pclk_func_slow_1p08V_125C_ns``
+``pclk``, mean at the registers, fast            0.263 ns               sign-off
+                                                                        ``clock_arrival_pclk_func_fast_1p32V_m40C_ns``
+``clk_core`` tree paths of the models, slow      2.201 to 2.447 ns      views check, ``clk_core min_clock_tree_path`` and
+                                                                        ``max_clock_tree_path``
+``clk_core`` tree paths of the models, fast      0.960 to 1.085 ns      as above
+===============================================  =====================  ====================================================
 
-For the ECO the own-check logs are under ``build/gardant_rx-eco/final/``
-(``make eco-own-checks``). The tree paths of the models are those of
-``make views`` on the final layout of 56b47b7 with the SRAM branch cut
-(runs/clock_budgets.rst), at a clock slew of 0.1 ns. The models shipped
-in 1.1 still carried the branch as their shortest path (release notes).
+The own-check logs are under ``build/gardant_rx/final/``,
+``build/gardant_rx-eco/final/`` and ``build/gardant_rx-metal/final/``, and
+the sign-off figures in each revision's ``report.json``. The tree paths of
+the models are those of ``make views`` on the final layout with the SRAM
+branch cut, at a clock slew of 0.1 ns, and they are the same in the three
+sets of models. The models shipped in 1.1 still carried the branch as their
+shortest path (release notes).
 
 SRAM clock branch
 ~~~~~~~~~~~~~~~~~
 
-``clk_core`` reaches the registers through one tree from the clock pin.
-The ten SRAM clock pins hang on a short branch of their own, whose root
-buffer is fed by the port net beside the pin, so that the SRAMs are clocked
-1.1 to 1.3 ns (slow) and 0.45 to 0.56 ns (fast) before the registers at
-their pins and their input hold needs no delay cells (specification, Memories, SRAM
-clock lead). The branch reaches the SRAMs at 0.88 to 1.02 ns at slow and
-0.39 to 0.45 ns at fast. Every path between an SRAM and the registers is
-timed and signed off inside the block, and no port path begins or ends at
-an SRAM.
+``clk_core`` reaches the registers through three buffers at the clock pin
+and then one tree. The ten SRAM clock pins hang on a short branch of their
+own, whose root buffer is fed by the port net ahead of those three buffers,
+so that the SRAMs are clocked before the registers at their pins and their
+input hold needs no delay cells (specification, Memories, SRAM clock lead).
+The branch reaches the SRAMs at 0.86 to 0.99 ns at slow and 0.38 to 0.45 ns
+at fast. Taken with the derates, the registers at the pins follow by at
+least 1.13 ns at slow and 0.47 ns at fast, and by at most 1.71 and 0.75 ns.
+Every path between an SRAM and the registers is timed and signed off inside
+the block, and no port path begins or ends at an SRAM.
 
 The chip balances ``clk_core`` at the block's pin to the register tree,
-whose mean arrival is 2.125 ns at slow and 0.902 ns at fast, because the
+whose mean arrival is 2.341 ns at slow and 1.017 ns at fast, because the
 port budgets count from that mean. A chip tree balanced to the SRAM branch,
 or to a figure between the two, would misplace every port budget of the
-block by up to 1.2 ns. The timing models therefore carry the register tree
+block by up to 1.5 ns. The timing models therefore carry the register tree
 alone: the branch is cut when they are written, and their clock tree paths
 of ``clk_core`` run from the earliest to the latest register.
 
@@ -298,30 +303,37 @@ at a real sample rate (one sample in about 350 cycles) is lower.
 Revisions
 ---------
 
-==================  =========================================================  ==============================
-revision            channel-store write-back                                   views
-==================  =========================================================  ==============================
-``gardant_rx``      each estimate component truncated, the dropped bit kept    ``views/gardant_rx/``
-``gardant_rx-eco``  each component rounded to nearest with saturation          ``views/gardant_rx-eco/``
-==================  =========================================================  ==============================
+====================  =========================================================  ==============================
+revision              channel-store write-back                                   views
+====================  =========================================================  ==============================
+``gardant_rx``        each estimate component truncated, the dropped bit kept    ``views/gardant_rx/``
+``gardant_rx-eco``    each component rounded to nearest with saturation          ``views/gardant_rx-eco/``
+``gardant_rx-metal``  as ``gardant_rx-eco``, made on the base's spare cells      ``views/gardant_rx-metal/``
+====================  =========================================================  ==============================
 
 The functional ECO is described in eco/README.rst. It adds cells in a strip
 kept free under the channel store and changes no macro, pin, grid or clock
-tree (sign-off frozen check of the ECO's run), so the two revisions drop into
-the same place and differ only in their netlist and timing models. Take the
-base revision until the operator has approved rounding in drive tests, then
-the ECO. Each revision has its own sign-off verdict in the release notes.
+tree (sign-off frozen check of the ECO's run), so the revisions drop into
+the same place and differ only in their netlist and timing models. The
+metal revision makes the same change on spare cells of the base with only
+the metal and via masks of Metal1 to Metal5 and Via1 to Via4 changed, so
+wafers of the base held before the first metal can be finished as it. The
+ECO needs a base mask set of its own. Take the base revision until the
+operator has approved rounding in drive tests, then the metal revision for
+wafers already started and either for new ones. Each revision has its own
+sign-off verdict in the release notes.
 
 Hand-off views
 --------------
 
-``make views`` and ``make eco-views`` write the views of each revision from
-its final database, netlist and SPEF, and rerun no layout step. ``make
-handoff`` and ``make eco-handoff`` put them into the form that is committed,
-with a first line in each file that names the make targets that wrote it,
+``make views``, ``make eco-views`` and ``make metal-views`` write the views
+of each revision from its final database, netlist and SPEF, and rerun no
+layout step. ``make handoff``, ``make eco-handoff`` and ``make
+metal-handoff`` put them into the form that is committed, with a first line
+in each file that names the make targets that wrote it,
 and compress the routed netlist (``gzip -n``, so that a rebuild gives the
 same bytes). ``make views-commit`` copies the abstract, the models and the
-SDCs of both revisions into ``views/``.
+SDCs of the three revisions into ``views/``.
 
 =========================  ==========================================================  ========================================
 file in ``views/REV/``     content                                                     made by

@@ -735,9 +735,10 @@ came out that much shallower, and the hold lead fell to 0.30 ns at fast,
 below the band. From release 1.2 three ``sg13g2_buf_8`` stand between the
 clock port and the register tree, ahead of the point where the branch
 leaves, and add about 0.3 ns at slow and 0.13 ns at fast to every register
-and none to the macros. The lead then sits near the middle of the band's
-lower half, with about 0.1 ns of margin at fast, and the insertion delay
-stays under its limit by about 0.5 ns. The buffers are dont_touch, so no
+and none to the macros. On the release 1.2 layout the hold lead is at
+least 1.13 ns at slow and 0.47 ns at fast, 0.34 and 0.14 ns above the low
+edge, the setup lead at most 1.71 and 0.75 ns, and the insertion delay
+2.59 ns at slow, 0.41 ns inside its limit. The buffers are dont_touch, so no
 repair takes them away.
 
 Clocks, resets and modes
@@ -910,12 +911,13 @@ placement already sees scan wires close to the final ones. After the clock
 tree is built, the order is made again by clock branch. Inside a tile every
 gate group forms one stretch, and its leaves (the tree buffers that drive
 the clock pins) follow one another, latest first, so that a hop between two
-leaves of one gate launches from the later one. Leaves within 10 ps of each
-other go nearest first, and so do the flip-flops of a leaf. From release
-1.2 this replaces a nearest-first order of the leaves, which left 9 hold
-cells on 6 such hops in a trial build (runs/release_1_2.rst). The group that ended the
-previous tile starts the tile and a group that the next tile shares ends it,
-so most hops between tiles stay on one gate. The other groups follow by their
+leaves of one gate launches from the later one. Leaves whose arrivals fall
+in one 30 ps step (the hold repair margin) go nearest first, and so do the
+flip-flops of a leaf. From release 1.2 this replaces a nearest-first order
+of the leaves, which left 9 hold cells on 6 such hops in a trial build
+(runs/release_1_2.rst). The group that ended the previous tile starts the
+tile and a group that the next tile shares ends it, so most hops between
+tiles stay on one gate. The other groups follow by their
 clock arrival at the fast corner, latest first. Chains 0 to 6 take equal
 shares of the ``clk_core`` flip-flops in this order, and chain 7 takes the
 ``pclk`` ones.
@@ -1133,9 +1135,13 @@ The kinds follow from the first sizing case, the rounding patch (Functional
 ECO) synthesized with only the spare kinds allowed, by the metal
 revision's own synthesis step. It maps onto 60 cells. A set adds one or two
 to each kind the patch uses, so that one mapping does not use up a kind,
-and a few of each kind that a change needs besides: XOR and XNOR for arithmetic, multiplexers for
-selection, buffers for long nets, delay cells for hold repair of the
-change's nets, tie cells for constants, and flip-flops.
+and a few of each kind that a change needs besides: XOR and XNOR for
+arithmetic, multiplexers for selection, buffers for long nets, delay cells
+for hold repair of the change's nets, tie cells for constants, and
+flip-flops. Note that a tie spare stands with its output unconnected, so
+sign-off counts it as an added cell once a change connects it. The metal
+revision therefore takes its one constant from a spare ``nand2_1`` whose
+inputs stay tied low.
 
 ==========================  ============  ======
 kind                        patch cells   set
@@ -1162,7 +1168,7 @@ narrowing registers (region ``wb``, the channel-store write-back). The other
 nine are the reserve for one more change of that size, one in each unit:
 capture, scheduler, read mux, estimator, covariance tracker, combiner,
 detector, output framing and register file. That gives 950 spares and 910
-tie cells, about 16,900 um2 in all, or 0.24% of the core.
+tie cells, 16,819.5 um2 in all, or 0.24% of the core.
 
 Spare flip-flops have their clock tied low as well as their data and reset,
 so they are not on the tree. On the tree each would be a sink that the tree
@@ -1199,9 +1205,14 @@ spot nearest the median of its region's registers, which are found by name.
 Clusters keep out of each macro with its halo and the four register rows
 along its pins, where pin access is tight, out of the west corridor and the
 column gap, which carry the wires between the channels, and out of the ECO
-room. The stage reports the spares by kind and region and fails when a
-count differs from the table above, a spare is not dont_touch, an input is
-not on its tie net, an output drives a net, or a cell stands in a keep-out.
+room. They may stand in the middle of channels A and B, because the read
+mux and much of the detector are placed there and the channels are tight
+only at their pin edges (Regions). A first build that kept the sets out of
+the whole slot-buffer block put those two units' sets 470 and 1,265 um from
+their registers. The stage reports the spares by kind and region and fails
+when a count differs from the table above, a spare is not dont_touch, an
+input is not on its tie net, an output drives a net, or a cell stands in a
+keep-out.
 
 Most units spread over far more than the reach, so one cluster serves the
 middle of each, and a change elsewhere in a unit can take spares from
