@@ -16,7 +16,7 @@ COMMITTED_VIEWS := $(filter-out %.v.gz,$(HANDOFF_FILES))
 # name and time out of the archive, so a rebuild gives the same bytes.
 # Arguments: build folder, revision, views target, hand-off target.
 define make_handoff
-	rm -rf $(1)/views/handoff $(1)/views/checksums.sha256
+	rm -rf $(1)/views/handoff $(1)/views/checksums.sha256 $(1)/views/handoff_check.log
 	mkdir -p $(1)/views/handoff
 	{ echo "# $(2) abstract, written by make $(3) and make $(4)"; \
 	  sed '1{/^# generated-by:/d}' $(1)/views/$(DESIGN).lef; } > $(1)/views/handoff/$(DESIGN).lef
@@ -35,7 +35,9 @@ define make_handoff
 	zcat -f $(addprefix $(1)/views/handoff/,$(HANDOFF_FILES)) | grep 'generated-by'; test $$? -eq 1
 	python3 flow/check_views.py --top $(DESIGN) --lef $(1)/views/handoff/$(DESIGN).lef \
 	  --slow $(1)/views/handoff/$(DESIGN)_slow.lib --fast $(1)/views/handoff/$(DESIGN)_fast.lib \
-	  --netlist $(1)/views/handoff/$(DESIGN).v.gz --def $(1)/final/$(DESIGN).def
+	  --netlist $(1)/views/handoff/$(DESIGN).v.gz --def $(1)/final/$(DESIGN).def \
+	  > $(1)/views/handoff_check.log || { cat $(1)/views/handoff_check.log; exit 1; }
+	cat $(1)/views/handoff_check.log
 	sha256sum $(addprefix $(1)/views/handoff/,$(HANDOFF_FILES)) \
 	  $(1)/final/$(DESIGN).gds $(1)/final/$(DESIGN).def $(1)/final/$(DESIGN).spef \
 	  $(1)/final/$(DESIGN)_slow.spef $(1)/final/$(DESIGN)_fast.spef > $(1)/views/checksums.sha256.new

@@ -162,6 +162,25 @@ def latest_sink(rev, corner):
     return rev.own(clock_log(corner), r"^sinks \d+, .* latest ([\d.]+) ns").group(1)
 
 
+def sram_arrivals(rev, corner):
+    found = rev.own(clock_log(corner), r"/A_CLK\s+([\d.]+) to ([\d.]+) ns,", every=True)
+    return f"{min(Decimal(low) for low, _ in found)} to {max(Decimal(high) for _, high in found)} ns"
+
+
+def clock_arrival(rev, clock, corner):
+    return f"{fixed(rev.figure(f'clock_arrival_{clock}_func_{corner}_ns'), 3)} ns"
+
+
+def model_paths(rev, corner):
+    found = dict((kind, (slow, fast)) for kind, slow, fast in rev.own(
+        "views/handoff_check.log",
+        r"^ok\s+clk_core (min|max)_clock_tree_path from .*: slow ([\d.]+) ns, fast ([\d.]+) ns$", every=True))
+    if set(found) != {"min", "max"}:
+        raise Missing(f"{rev.build}/views/handoff_check.log: no min and max clock tree path of clk_core")
+    index = 0 if corner == "slow" else 1
+    return f"{found['min'][index]} to {found['max'][index]} ns"
+
+
 def port_registers(rev):
     return rev.own(clock_log("slow"), r"^port registers (\d+), .* furthest from the mean ([\d.]+) ns$").groups()
 
@@ -246,9 +265,10 @@ def targets(revisions):
         ("outline", f"{count(base.limit('goals', 'die_area_um2'))} um2", dimensions, "sign-off placement, goals"),
         ("signals on Metal1 to Metal5, grid on Metal5 and TopMetal1", "no signal above Metal5",
          lambda rev: rev.passed("routing"), "sign-off routing"),
-        ("ECO: frozen macros, pins, grid and clock tree; at most 150 cells added", "150", frozen,
-         "sign-off frozen, goals"),
-        ("ECO proved equal to the changed RTL", "", eco_proof, "sign-off equiv, `make eco-equiv`"),
+        ("ECO and metal revision: frozen macros, pins, grid and clock tree; cells added",
+         "150 (ECO), 0 (metal revision)", frozen, "sign-off frozen, goals"),
+        ("ECO and metal revision proved equal to the changed RTL", "", eco_proof,
+         "sign-off equiv, `make eco-equiv`, `make metal-equiv`"),
         ("static IR drop per rail", f"{base.limit('ir', 'drop/VDD')}%",
          lambda rev: f"VDD {fixed(ir_drop(rev, 'VDD'), 3)}%, VSS {fixed(ir_drop(rev, 'VSS'), 3)}%",
          "sign-off ir, items `drop/VDD`, `drop/VSS`"),
@@ -315,6 +335,31 @@ def integration_tables(revisions):
             + [f"{fixed(Decimal(str(rev.figure('power_mw'))) / SUPPLY_VOLTS, 1)} mA" for rev in revisions]
             + [f"sign-off ``power_mw`` / {SUPPLY_VOLTS} V"],
         ])
+
+    clock_rows = []
+    for corner, name in (("slow", SLOW), ("fast", FAST)):
+        clock_rows.append([f"``clk_core``, latest sink, {corner}"] + [f"{latest_sink(rev, corner)} ns" for rev in revisions]
+                          + [f"``make own-checks``, ``clock_{corner}.log``"])
+    for clock in ("clk_core", "pclk"):
+        for corner, name in (("slow", SLOW), ("fast", FAST)):
+            clock_rows.append([f"``{clock}``, mean at the registers, {corner}"]
+                              + [clock_arrival(rev, clock, name) for rev in revisions]
+                              + [f"sign-off ``clock_arrival_{clock}_func_{name}_ns``"])
+    for corner in ("slow", "fast"):
+        clock_rows.append([f"``clk_core`` tree paths of the models, {corner}"]
+                          + [model_paths(rev, corner) for rev in revisions]
+                          + ["views check of ``make handoff``, ``min_clock_tree_path`` and ``max_clock_tree_path``"])
+    for corner in ("slow", "fast"):
+        clock_rows.append([f"SRAM clock pins, arrival by the branch, {corner}"]
+                          + [sram_arrivals(rev, corner) for rev in revisions]
+                          + [f"``make own-checks``, ``clock_{corner}.log``, ``A_CLK`` lines"])
+    bands = dict(zip(("slow", "fast"), re.findall(r"([\d.]+ to [\d.]+ ns)", lead_band(revisions[0]))))
+    for corner in ("slow", "fast"):
+        clock_rows.append([f"SRAM lead over the registers at its pins, least hold to most setup lead, {corner} "
+                           f"(band {bands[corner]})"]
+                          + [leads(rev, corner) for rev in revisions]
+                          + [f"``make own-checks``, ``clock_{corner}.log``, ``A_CLK`` lines"])
+    tables["clocks"] = (["figure"] + [rev.label for rev in revisions] + ["source"], clock_rows)
 
     chain_rows = []
     for chain, clock, length in chains(revisions[0]):

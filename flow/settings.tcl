@@ -360,10 +360,17 @@ set cts_root_buffer  sg13g2_buf_16
 # the leaves 8% more and 125 ps. The builder's own leaf slew aim of 84 ps
 # took 23% more and made the tree 0.45 ns later, an aim of 0.12 ns 9% more.
 # Leaves of six took as much power as leaves of eight, with 144 ps.
+# On the spare-cell placement of release 1.2 the 1.1 aim of 0.14 ns gave
+# 2,433 buffers and 16.58 mW by the same estimate, over 1.1's figure. An aim
+# of 0.16 ns gave 1,898 buffers, 15.82 mW and 115 ps of skew against 133,
+# 0.18 ns 15.84 mW with the tree 0.2 ns later, and buf_2 forced at the
+# leaves 16.63 mW (runs/release_1_2.rst, Clock power). The largest clock-pin
+# slew at slow is then about 0.17 ns, against the 150 ps at typical that
+# sign-off allows.
 set cts_buffers      {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 # The kit's cells allow a fanout of 8, on clock nets too.
 set cts_cluster_size 8
-set cts_max_slew     0.14
+set cts_max_slew     0.16
 set cts_max_skew     0.25
 set cts_ndr          root_only
 set clock_limit      3.0
