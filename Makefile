@@ -343,6 +343,19 @@ PICTURE_STAGE ?= place
 picture: $(BUILD)/$(PICTURE_STAGE)/$(DESIGN).odb
 	PICTURE_STAGE=$(PICTURE_STAGE) $(call run_openroad,flow/picture.tcl,$(BUILD)/$(PICTURE_STAGE)/picture.log)
 
+# One region's spare cluster in the final layout of the base or of the
+# metal revision, spares and their tie cells highlighted
+SPARE_REGION ?= wb
+.PHONY: spare-picture metal-spare-picture
+spare-picture: $(FINAL_GDS)
+	SPARE_REGION=$(SPARE_REGION) $(call run_openroad,flow/spare_picture.tcl,$(BUILD)/final/spare_picture.log)
+	grep "^spare picture" $(BUILD)/final/spare_picture.log
+
+metal-spare-picture: metal-final
+	BUILD=$(METAL_BUILD) SPARE_REGION=$(SPARE_REGION) \
+	  $(call run_openroad,flow/spare_picture.tcl,$(METAL_BUILD)/final/spare_picture.log)
+	grep "^spare picture" $(METAL_BUILD)/final/spare_picture.log
+
 ci-flow: place check-floorplan
 
 ci: unit bench ci-flow equiv early eco-unit eco-bench
