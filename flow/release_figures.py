@@ -225,8 +225,12 @@ def size(rev):
 
 
 def coverage(rev):
-    return (f"lines {fixed(rev.figure('lines_percent'), 1)}%, branches {fixed(rev.figure('branches_percent'), 1)}%, "
-            f"mutants {fixed(rev.figure('mutants_percent'), 1)}% and {fixed(rev.figure('control_mutants_percent'), 1)}%")
+    lines = f"lines {fixed(rev.figure('lines_percent'), 1)}%, branches {fixed(rev.figure('branches_percent'), 1)}%"
+    if rev.check("mutants")["status"] != "pass":
+        # a mutants check that did not run gives no figure: say how it ended
+        return f"{lines}, mutants check {rev.check('mutants')['status']}"
+    return (f"{lines}, mutants {fixed(rev.figure('mutants_percent'), 1)}% and "
+            f"{fixed(rev.figure('control_mutants_percent'), 1)}%")
 
 
 def layout_checks(rev):
