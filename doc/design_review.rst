@@ -13,7 +13,7 @@ release 1.1 found cases 36 to 40, a reading of the release 1.1
 documents against the release run's reports found cases 41 to 43, and a
 review of the release 1.2 changes (spare cells, the metal revision, the
 delay ahead of the register tree and the scan leaf order) found cases 44 to
-51. Every
+51, and its first release candidate's clock power case 52. Every
 case now has a fix in the specification (doc/specification.rst) or a written
 reason for none, and a test or run that covers it. Bench runs are named by
 their plusargs.
@@ -565,10 +565,11 @@ their plusargs.
        cells against the budget of 50.
      - low
      - Leaves within 30 ps, the hold repair margin, keep the nearest-first
-       order, and the steps go latest first. The release base has 59 hops
-       into a later group (47 in 1.1) and 4% more scan wire (402,058 um
-       against 385,109), and 49 shift hold cells, 29 of them on 21 hops into
-       a later group, which stays the budget's thin point.
+       order, and the steps go latest first. With the 0.16 ns leaf slew
+       aim (case 52) the release base has 58 hops into a later group at the
+       clock-tree stage (47 in 1.1) and 3% more scan wire (398,497 um
+       against 385,109), and 31 shift hold cells, 22 of them on 17 hops
+       into a later group at fast. The first candidate, at 0.14 ns, had 49.
      - ``make scan-skew`` and the final stage's budget check on the release
        base (runs/release_1_2.rst)
    * - 50
@@ -587,3 +588,18 @@ their plusargs.
      - low
      - Those sections and the table are updated.
      - reading of the specification against the release base
+   * - 52
+     - With the leaf slew aim of 1.1 (0.14 ns), the spare-cell placement
+       gave a register tree of 2,433 buffers with 1,998 leaves, against
+       2,304 and 1,837 in 1.1, and the clock network took 15.87 mW at the
+       workload, over the 15.71 mW that release 1.2 was to keep. The aim
+       had been chosen on 1.1's placement between 0.12 and 0.14 ns only.
+     - medium
+     - Three settings were studied on the release placement: the
+       clustering diameter, the leaf slew aim and ``buf_2`` forced at the
+       leaves. An aim of 0.16 ns gave the least estimated power, with 535
+       buffers fewer and less skew, and it is the setting. The largest
+       clock-pin slew grows with it, and sign-off's clocks check holds that
+       to 150 ps at typical.
+     - the tree study (runs/release_1_2.rst, Clock power); sign-off's power
+       and clocks checks and ``make power-groups`` on the release run

@@ -114,32 +114,17 @@ clock          function                      scan test       uncertainty signed 
 The chip's clock jitter must fit within the uncertainty above. ``clk_core``
 enters on the south edge and ``pclk`` on the north edge. The insertion delay
 inside the block is held to 3.0 ns at the slow corner. The three revisions
-share the clock tree, so their figures are the same:
+share the clock tree. The table is written by ``flow/release_figures.py``
+from the release run that its title names:
 
-===============================================  =====================  ====================================================
-insertion delay                                  all three revisions    source
-===============================================  =====================  ====================================================
-``clk_core``, latest sink, slow                  2.589 ns               ``make own-checks``, ``clock_slow.log``
-``clk_core``, latest sink, fast                  1.127 ns               ``make own-checks``, ``clock_fast.log``
-``clk_core``, mean at the registers, slow        2.341 ns               sign-off
-                                                                        ``clock_arrival_clk_core_func_slow_1p08V_125C_ns``
-``clk_core``, mean at the registers, fast        1.017 ns               sign-off
-                                                                        ``clock_arrival_clk_core_func_fast_1p32V_m40C_ns``
-``pclk``, mean at the registers, slow            0.613 ns               sign-off
-                                                                        ``clock_arrival_pclk_func_slow_1p08V_125C_ns``
-``pclk``, mean at the registers, fast            0.263 ns               sign-off
-                                                                        ``clock_arrival_pclk_func_fast_1p32V_m40C_ns``
-``clk_core`` tree paths of the models, slow      2.201 to 2.447 ns      views check, ``clk_core min_clock_tree_path`` and
-                                                                        ``max_clock_tree_path``
-``clk_core`` tree paths of the models, fast      0.960 to 1.085 ns      as above
-===============================================  =====================  ====================================================
+.. include:: figures/clocks.rst
 
 The own-check logs are under ``build/gardant_rx/final/``,
-``build/gardant_rx-eco/final/`` and ``build/gardant_rx-metal/final/``, and
-the sign-off figures in each revision's ``report.json``. The tree paths of
-the models are those of ``make views`` on the final layout with the SRAM
-branch cut, at a clock slew of 0.1 ns, and they are the same in the three
-sets of models. The models shipped in 1.1 still carried the branch as their
+``build/gardant_rx-eco/final/`` and ``build/gardant_rx-metal/final/``, the
+views check's under ``views/`` of each build folder, and the sign-off figures
+in each revision's ``report.json``. The tree paths of the models are those
+of ``make views`` on the final layout with the SRAM branch cut, at a clock
+slew of 0.1 ns. The models shipped in 1.1 still carried the branch as their
 shortest path (release notes).
 
 SRAM clock branch
@@ -150,19 +135,19 @@ and then one tree. The ten SRAM clock pins hang on a short branch of their
 own, whose root buffer is fed by the port net ahead of those three buffers,
 so that the SRAMs are clocked before the registers at their pins and their
 input hold needs no delay cells (specification, Memories, SRAM clock lead).
-The branch reaches the SRAMs at 0.86 to 0.99 ns at slow and 0.38 to 0.45 ns
-at fast. Taken with the derates, the registers at the pins follow by at
-least 1.13 ns at slow and 0.47 ns at fast, and by at most 1.71 and 0.75 ns.
-Every path between an SRAM and the registers is timed and signed off inside
-the block, and no port path begins or ends at an SRAM.
+The table above gives the branch's arrival at the SRAM pins and the lead of
+the registers at those pins, taken with the derates, against the band that
+the specification derives. Every path between an SRAM and the registers is
+timed and signed off inside the block, and no port path begins or ends at
+an SRAM.
 
-The chip balances ``clk_core`` at the block's pin to the register tree,
-whose mean arrival is 2.341 ns at slow and 1.017 ns at fast, because the
-port budgets count from that mean. A chip tree balanced to the SRAM branch,
-or to a figure between the two, would misplace every port budget of the
-block by up to 1.5 ns. The timing models therefore carry the register tree
-alone: the branch is cut when they are written, and their clock tree paths
-of ``clk_core`` run from the earliest to the latest register.
+The chip balances ``clk_core`` at the block's pin to the register tree's
+mean arrival (table above), because the port budgets count from that mean.
+A chip tree balanced to the SRAM branch, or to a figure between the two,
+would misplace every port budget of the block by up to 1.5 ns. The timing
+models therefore carry the register tree alone: the branch is cut when they
+are written, and their clock tree paths of ``clk_core`` run from the
+earliest to the latest register, within 0.2 ns of the mean.
 
 Resets
 ------
@@ -426,7 +411,16 @@ Known weaknesses
 - The supply current and power are measured at the typical corner only.
 - The release's DRC runs without density and without the kit's extra
   rules, and the SRAMs are black boxes to DRC and LVS (sign-off drc and lvs
-  notes). The extra rules ran apart from the release run: at 14:23, on the base GDS the main rules and extra parts 0, 1, 2, 3 and 5 ended with no marker; extra part 4 had not ended after up to 4 h 11 min, and on the ECO GDS the main rules and extra parts 1, 2, 3 and 5 ended with no marker; extra parts 0 and 4 had not ended after up to 1 h 37 min. A part that did not end is not a pass (runs/release_1_1.rst, section Extra DRC rules).
+  notes). The extra rules ran apart from the release run, on the base GDS
+  alone: the main rules and extra parts 1, 2, 3 and 5 ended with no
+  marker, and extra parts 0 and 4 had not ended after 4 h 30 min at 00:35. A part
+  that did not end is not a pass (runs/release_1_2.rst, section Extra DRC
+  rules).
+- The ECO's sign-off in the release run ended SIGNOFF FAIL on its mutants
+  check alone, which could not start one bench run (a fault of the sign-off
+  command's harness); that check passed when run again alone, but no whole
+  ``--release`` run of the ECO passed in release 1.2 (release notes, Open
+  items).
 - The kit has one extraction rules file, so the slow and fast SPEF are
   the nominal extraction with its capacitance scaled, as sign-off does, and
   not extractions at the corners' own rules.

@@ -1,25 +1,209 @@
-Gardant-RX 1.1 release notes
+Gardant-RX 1.2 release notes
 ============================
 
-Release 1.1 hands two revisions of ``gardant_rx`` to chip integration: the
-base revision and its functional ECO, which rounds channel estimates to
+Release 1.2 hands three revisions of ``gardant_rx`` to chip integration:
+the base revision, its functional ECO, which rounds channel estimates to
 nearest with saturation in the channel-store write-back where the base
-truncates them (eco/README.rst). They share outline, pins, power grid and
-clock tree. How to place, connect, time and test the block is in the
-Gardant-RX integration notes.
+truncates them (eco/README.rst), and ``gardant_rx-metal``, which makes the
+same change on the base's spare cells in metal and vias alone. They share
+outline, pins, power grid and clock tree, and the metal revision shares
+every placed cell of the base. How to place, connect, time and test the
+block is in the Gardant-RX integration notes.
 
-The release commit is 56b47b7. Every figure below comes from one release
+The release commit is 82c3196. Every figure below comes from one release
 run on a clean clone of that commit with an empty home folder::
 
     make release THREADS=8
 
-It rebuilt both revisions from the sources, ran the own checks, built the
-hand-off views, and ran the sign-off command with the release bars on each
-revision, where an open item fails, the ECO's after the base's. It exited
-with 0 after 5,970 s (runs/release_1_1.rst).
+It rebuilt the three revisions from the sources, ran the own checks, built
+the hand-off views, and ran the sign-off command with the release bars on
+each revision, where an open item fails: the base, then the ECO, then the
+metal revision. The run ended SIGNOFF PASS for the base (31 checks passed) and for the
+metal revision (32 passed), and SIGNOFF FAIL for the ECO, whose mutants
+check alone failed: it could not start one bench run (``Text file busy``, a
+fault of the sign-off command's own harness). Run again alone on the release
+build, that check passed, but the ECO's release sign-off stays open (below).
+Every own check passed, and ``make release`` exited with 2 for the ECO's
+verdict.
 
-Changes from 1.0.1
-------------------
+Changes from 1.1
+----------------
+
+Release 1.2 changes no function, target, limit, floorplan, port or RTL. The
+views, netlists and layouts of the base and the ECO differ from 1.1's.
+
+- The base carries ten sets of 95 spare cells, each input tied low through
+  a tie cell of its own, one set at the channel-store write-back and one in
+  each of nine units (specification, Floorplan, Spare cells). They take
+  16,819.5 um2 and 0.17 uW of leakage, and no spare flip-flop is on the
+  clock tree.
+- ``gardant_rx-metal`` is new. A wafer lot of the base held before the first
+  metal can be finished as it with the nine metal and via masks of Metal1 to
+  Metal5 and Via1 to Via4 made again (eco/README.rst, Mask list).
+  ``gardant_rx-eco`` still needs a new base mask set (Activ, GatPoly and
+  Cont differ).
+- The clock tree's leaves aim at a slew of 0.16 ns at slow (0.14 ns in
+  1.1). On the spare-cell placement the old aim made a register tree of
+  2,433 buffers and took the clock network to 15.87 mW, over 1.1's
+  15.71 mW. The new aim makes 1,898 buffers, and the clock network takes
+  15.00 mW (runs/release_1_2.rst, Clock power).
+- Three ``sg13g2_buf_8`` stand between the clock port and the register
+  tree, so the registers' clock arrives about 0.3 ns later at slow than it
+  would and the SRAMs lead them inside the band that the specification now
+  derives with the derates (Memories, SRAM clock lead). The latest register
+  sits at 2.525 ns at slow.
+- The timing models leave the SRAM branch out, so their ``clk_core`` clock
+  tree paths span the registers alone (integration notes, Clocks).
+- The figure tables of these notes, the integration notes and the README
+  are written from the release run's reports by ``flow/release_figures.py``.
+
+What ships
+----------
+
+==================================  ======================================  ======================================  ======================================
+item                                base                                    ECO                                     metal revision
+==================================  ======================================  ======================================  ======================================
+abstract, timing models (slow,      ``views/gardant_rx/``                   ``views/gardant_rx-eco/``               ``views/gardant_rx-metal/``
+fast), SDC of both modes
+routed netlist (``gzip -n``)        ``build/gardant_rx/views/handoff/``,    ``build/gardant_rx-eco/views/``         ``build/gardant_rx-metal/views/``
+                                    ``make handoff``                        ``handoff/``, ``make eco-handoff``      ``handoff/``, ``make metal-handoff``
+merged GDS, final DEF, SPEF         ``build/gardant_rx/final/``,            ``build/gardant_rx-eco/final/``,        ``build/gardant_rx-metal/final/``,
+(nominal, slow, fast)               ``make final``                          ``make eco-final``                      ``make metal-final``
+masks that differ from the base                                             12: Activ, GatPoly, Cont, Metal1 to     9: Metal1 to Metal5, Via1 to Via4
+                                                                            Metal5, Via1 to Via4
+==================================  ======================================  ======================================  ======================================
+
+The GDS holds the kit's cell and SRAM layouts, and the project commits no
+netlist or layout database, so the netlists, GDS, DEF and SPEF are
+delivered from the build folder of the release run and identified by the
+checksums below. The mask names are the kit's layer names (eco/README.rst,
+Mask list), to be confirmed with the foundry when the order is placed.
+
+Verdicts
+--------
+
+.. include:: figures/verdicts.rst
+
+Only SIGNOFF PASS is signed off. Every own check of the release run passed.
+
+Targets and figures
+-------------------
+
+"Sign-off" names a figure or item of the revision's ``report.json`` in
+``build/signoff/gardant_rx/``, ``build/signoff/gardant_rx-eco/`` or
+``build/signoff/gardant_rx-metal/``.
+
+.. include:: figures/targets.rst
+
+The table is written by ``flow/release_figures.py`` from the sign-off
+reports and own-check logs of the release run, which its title names. The
+kit's extra DRC rules ran apart from it (section Open items).
+
+View checksums
+--------------
+
+SHA-256 of each delivered file, from ``views/checksums.sha256`` of each
+revision's build folder, which ``make handoff``, ``make eco-handoff`` and
+``make metal-handoff`` write in the release run. The committed views equal
+the built ones (sign-off rebuilt check), so their sums hold for ``views/``
+too.
+
+Base revision (``build/gardant_rx/views/checksums.sha256``)::
+
+    5b4198d104063e3996b89f8e763fbee04c3fa9be5949a76159642736f07e6d13  gardant_rx.lef
+    8c22ef94a4de4555c7abead1dba6ab779c80d985b5528a1f1a08c0e8a14d51a0  gardant_rx_slow.lib
+    3d500f5aad700466b9268316f098f2111c5dcfdb3c9e2dc8907f9cc5800a6650  gardant_rx_fast.lib
+    902ca8a522c7e9ea56173ff8db7204277430b3521761ae4dae4af168749b77e4  gardant_rx.v.gz
+    f4a961d4a233208ec998b0f7ba2b04a0c81858b75189a71477be30f8a519d115  gardant_rx_func.sdc
+    40ef2a1510b897a2f3f7b0b17b8048d2e0b3a93fa5aa6894f734aa8ef6417cd7  gardant_rx_shift.sdc
+    2de9313ce989907d2d066d4786f6eaf9d1329417abeb9d7520fb4832f83dfe15  gardant_rx.gds
+    0f03b50a70a3f08c0fec4a7d0f1b8ba58e653409c03973be5b3827cca36499b0  gardant_rx.def
+    0338e529580948e91d6f68fe3cb2d3ed30f7c9203c6525bcff3ddf827892af8b  gardant_rx.spef
+    545bf29c8ac8c593fe2fcfbd57071f565031e6a065e351d02e7a8065940e35ee  gardant_rx_slow.spef
+    a3a60152e1cc02254df30e7363bdf82616e45f47a33cf034a109c6ee1407127d  gardant_rx_fast.spef
+
+ECO revision (``build/gardant_rx-eco/views/checksums.sha256``)::
+
+    c77fd873f7385159b16a2bdaa09e9ca900a4f3dea6b1f24f5a0ba7c940ead5d4  gardant_rx.lef
+    2893db0ae83e504fe1b91e8aa2d98c5b08d4ad545a63130747066251477710d4  gardant_rx_slow.lib
+    51a21abc7f4591a6e12a20e23ca953a69bac20cf56556fd36bed41413522282a  gardant_rx_fast.lib
+    d5e73e8128f67aa91497823483761ea10b089edc8033e89579f523e313ec50b8  gardant_rx.v.gz
+    3fcab5c6d6049a7d3d177d1bc72ec98d0eb70a52f951db5d331b7d9143cdd7c1  gardant_rx_func.sdc
+    eba909a03863d7eab8b4bc3c6dcf44568c03dd14f39a44ad308b7e2c4f041c07  gardant_rx_shift.sdc
+    dbd41ed8c82179555035f089f7c0a8e8fb8ffae866d74c4b515defe5cf2f3786  gardant_rx.gds
+    0303ed7069ddea77f3faeed5ef3d0fea40e7f310007ee642d7f1a95c7a49e980  gardant_rx.def
+    ca00944b501e3206b92153b3cc73c8bd145211385eb8d03efafbcff10236557b  gardant_rx.spef
+    d6983880562a3d85ea48067bc4bd68abcf7e690b4421f50baae6045f194e8f71  gardant_rx_slow.spef
+    496de55159eb953f0e776ef3c42871028f8b5156c0e9b3460fcf71c36e295773  gardant_rx_fast.spef
+
+Metal revision (``build/gardant_rx-metal/views/checksums.sha256``)::
+
+    202720384ba7ac80c0198d9d87c8924cbd578ab4043fe3ccdab3547e33620c59  gardant_rx.lef
+    ca87f015178b23e101aa7a92d1722f5d4797809012d6bf72f60bffbffd7e2e5e  gardant_rx_slow.lib
+    9bfcb689429b61b9abbab2d389d3c0f8f38eac7744126d424086e6edc66a853d  gardant_rx_fast.lib
+    c279378d7b92b302411321bb14557540289e7b8578fc13e0955db89acd3375e9  gardant_rx.v.gz
+    91a73e3fcf17c7c33108b1c98fade0fa5fed1469b3ed71ee331fe2b74fecbfd5  gardant_rx_func.sdc
+    be436aa0e43cead17232860c02d9706041ee115697029a29a66c02a10737e55a  gardant_rx_shift.sdc
+    bb07b853e4ce4d78b70a12e9d21d3b3d00d59dc780ef925fa0765ee4f0f35877  gardant_rx.gds
+    32e7b1a130a70816ceda64537a3c011df1257e0d9b39b15cf2b8c7dd6f6c4d38  gardant_rx.def
+    c28317060578866a8fbca2256475c20a29af151f41121f84751c7232dc1ef2f7  gardant_rx.spef
+    f109244060b5590b857bf96cffe892a00a4bf6597728b01d9153bcae2efb6801  gardant_rx_slow.spef
+    09494735ba495b61b6d1e4950c0a587e05d031e155f0cee30cf7ab9f83b104ad  gardant_rx_fast.spef
+
+The GDS is written without time stamps, and the flow runs with a fixed
+thread count, so a rebuild of the release commit is meant to give the same
+bytes in every file.
+
+Open items
+----------
+
+- The ECO's release sign-off: in the release run it ended SIGNOFF FAIL on
+  its mutants check alone, which could not start one bench run (``Text
+  file busy``, a fault of the sign-off command's own harness, seen once).
+  Run again alone on the release build, the check passed with 100% and 85%
+  of the mutants caught, but no whole ``--release`` run of the ECO has
+  passed in this release (runs/release_1_2.rst). The release commit has no
+  ``signoff/pending``, because no item fails when run again.
+
+- The DRC with the kit's extra rules (runs/release_1_2.rst, section Extra
+  DRC rules): on the base GDS the main rules and extra parts 1, 2,
+  3 and 5 ended with no marker, and extra parts 0 and 4 had not ended
+  after 4 h 30 min at 00:35 (runs/release_1_2.rst, section Extra DRC rules). The
+  ECO's and the metal revision's GDS were not run with the extra rules,
+  for want of memory beside the release run.
+
+Known weaknesses
+----------------
+
+- The soft values are close to hard decisions, because survivors usually
+  merge within the decision delay of 8.
+- The first burst of a carrier and timeslot after a core reset starts from
+  an identity covariance, and at a 0 dB interferer it can lose many bits.
+- A kept channel estimate carries the previous frame's carrier phase.
+- Below about -20 dBFS input the weights saturate.
+- The combiner and tracker keep pace at one and two ACS units, but not at
+  three or four.
+- One spare cluster serves the middle of each unit, and in the tracker and
+  the combiner only 13% and 21% of the registers lie within reach of any
+  cluster, so a late change there may need a new base (specification,
+  Floorplan, Spare cells). A tie spare counts as an added cell once a
+  change connects it, so constants come from spare gates with tied inputs.
+- The release's DRC runs without density, the SRAMs are black boxes to DRC
+  and LVS, and the rtl check rests on random cycles where its proof is
+  incomplete (sign-off rtl notes).
+- The kit has one extraction rules file, so the corner SPEFs are the
+  nominal extraction with scaled capacitance.
+- The mutants that survive are listed with their reasons in tb/README.rst.
+  The testbench is locked, so survivors get no new test.
+- The testbench's random start values repeat one 32-bit word over wide
+  vectors, so the eight carriers' registers start alike.
+- The idle-power windows come from the workload's feed of one sample a cycle
+  only, and power is measured at the typical corner only.
+- The SRAMs' BIST ports are tied off, so no chip-level memory test reaches
+  them, and no scan test patterns are delivered.
+
+Release 1.1, changes from 1.0.1
+-------------------------------
 
 Release 1.1 changes no function, target, limit, floorplan, port or RTL. The
 views, netlists and layouts of both revisions differ from 1.0.1's.
@@ -52,130 +236,6 @@ views, netlists and layouts of both revisions differ from 1.0.1's.
   against each revision's final DEF, and the ``buf_4`` notch blockage is
   read from the cell's pin shapes.
 
-What ships
-----------
-
-==================================  ============================================  ===========================================
-item                                base                                          ECO
-==================================  ============================================  ===========================================
-abstract, timing models (slow,      ``views/gardant_rx/``                         ``views/gardant_rx-eco/``
-fast), SDC of both modes
-routed netlist (``gzip -n``)        ``build/gardant_rx/views/handoff/``, built    ``build/gardant_rx-eco/views/handoff/``,
-                                    by ``make handoff``, not committed            built by ``make eco-handoff``, not committed
-merged GDS, final DEF, SPEF         ``build/gardant_rx/final/``, built by         ``build/gardant_rx-eco/final/``, built by
-(nominal, slow, fast)               ``make final``, not committed                 ``make eco-final``, not committed
-==================================  ============================================  ===========================================
-
-The GDS holds the kit's cell and SRAM layouts, and the project commits no
-netlist or layout database, so these files are delivered from the build
-folder of the release run and identified by the checksums below.
-
-Verdicts
---------
-
-.. include:: figures/verdicts.rst
-
-Only SIGNOFF PASS is signed off. The own checks of both revisions (floorplan
-and ECO room, insertion delay and port skew, scan flush, four-state reset,
-idle power, and for the ECO its unit test, equivalence proofs and the
-supply and clock wiring check against the base) passed in both revisions.
-The own checks include the SRAM clock lead against its band at both
-corners.
-
-Targets and figures
--------------------
-
-"Sign-off" names a figure or item of the revision's ``report.json`` in
-``build/signoff/gardant_rx/`` or ``build/signoff/gardant_rx-eco/``.
-
-.. include:: figures/targets.rst
-
-The table is written by ``flow/release_figures.py`` from the sign-off
-reports and own-check logs of the release run, which its title names. The
-kit's extra DRC rules ran apart from it (section Open items).
-
-View checksums
---------------
-
-SHA-256 of each delivered file, from ``build/gardant_rx/views/checksums.sha256``
-and ``build/gardant_rx-eco/views/checksums.sha256``, which ``make handoff`` and
-``make eco-handoff`` write. The committed views equal the built ones (sign-off
-rebuilt check), so their sums hold for ``views/`` too.
-
-Base revision (``build/gardant_rx/views/checksums.sha256``)::
-
-    ffc9b5e756bbfd3521907a87a422b55794c5157b4d53f7b597abde04f9d9b29d  gardant_rx.lef
-    23b89ffe9a81e0610241ea97fdccb53ff426411b8a4e4cfcd8a5017da1a6e1d2  gardant_rx_slow.lib
-    3ac6cfb30c26ca322e7b8c945b300d33c593be46ebb5729aee2fc9511ffd972f  gardant_rx_fast.lib
-    cdb1d28a57b671dd75042329425129e207031e64d0065e76fed32ad2d989cec1  gardant_rx.v.gz
-    f4a961d4a233208ec998b0f7ba2b04a0c81858b75189a71477be30f8a519d115  gardant_rx_func.sdc
-    40ef2a1510b897a2f3f7b0b17b8048d2e0b3a93fa5aa6894f734aa8ef6417cd7  gardant_rx_shift.sdc
-    588e42a0059c8604531908a19526009a1ed02f1a430ac57d3cf9f7a332d4c8ea  gardant_rx.gds
-    38ab36fbf28f5edaf4c577e48deccd58d37aaf1e2a842c798bc8122355a17c2f  gardant_rx.def
-    3bbce01881e588cd372285006be2ed47b79a4970c83e7494f73bba9da158a340  gardant_rx.spef
-    402b48dbfd18a65d0fb3042beea095e543d8bba59ad65cc5ddb2a839119f6723  gardant_rx_slow.spef
-    50399d9cae1b8e7562a2bcde7bb93c1fe2cedc2760606322758a31196fcec223  gardant_rx_fast.spef
-
-ECO revision (``build/gardant_rx-eco/views/checksums.sha256``)::
-
-    7b6cd1bd0bbe001516d4e89b6fcebbce20303b23a2ca6dacd4daa3dee0b4e1cb  gardant_rx.lef
-    88d253b16c4ffeac092a3e6864831f9af220433070cf662a123cfd811e0d7a8c  gardant_rx_slow.lib
-    0eb16792ec9c909df78a4a104d372b06b87d66d215f22cf73c42ad56f077c4cc  gardant_rx_fast.lib
-    c7e592bf1e064fbf02f1057263af2a52e21134fad854f769ad8f0ab089755efa  gardant_rx.v.gz
-    3fcab5c6d6049a7d3d177d1bc72ec98d0eb70a52f951db5d331b7d9143cdd7c1  gardant_rx_func.sdc
-    eba909a03863d7eab8b4bc3c6dcf44568c03dd14f39a44ad308b7e2c4f041c07  gardant_rx_shift.sdc
-    9d66e8a8bd29f7b89af1af1b9aaf6bdb910d3a3f7f230e0807877c058ac7aaed  gardant_rx.gds
-    812d45ccb0f0dacad6971af3a3a508789f8d52d281c79582da7111863dc82024  gardant_rx.def
-    33cd118f21f2f620411758c02067b86da8ed04cc8938d5256e17575208b4d30b  gardant_rx.spef
-    cf43466994b5c9a340a7451b5d28ece7a80ea4754bf698f85dfbaba13960b560  gardant_rx_slow.spef
-    31691174cdea295148a1fae93276b3fb460d8344a63a81151f2a6d25170f112f  gardant_rx_fast.spef
-
-The GDS is written without time stamps, and the flow runs with a fixed
-thread count, so a rebuild of the release commit is meant to give the same
-bytes in every file.
-
-Open items
-----------
-
-None in the sign-off command's terms: the release commit has no
-``signoff/pending``, and the release bars allow nothing open. The project's
-own open point is the DRC with the kit's extra rules (runs/release_1_1.rst,
-section Extra DRC rules): at 14:23, on the base GDS the main rules and extra parts 0, 1, 2, 3 and 5 ended with no marker; extra part 4 had not ended after up to 4 h 11 min, and on the ECO GDS the main rules and extra parts 1, 2, 3 and 5 ended with no marker; extra parts 0 and 4 had not ended after up to 1 h 37 min. A part that did not end is not a pass.
-
-Known weaknesses
-----------------
-
-- The soft values are close to hard decisions, because survivors usually
-  merge within the decision delay of 8.
-- The first burst of a carrier and timeslot after a core reset starts from
-  an identity covariance, and at a 0 dB interferer it can lose many bits.
-- A kept channel estimate carries the previous frame's carrier phase.
-- Below about -20 dBFS input the weights saturate.
-- The combiner and tracker keep pace at one and two ACS units, but not at
-  three or four.
-- The release's DRC runs without density, the SRAMs are black boxes to DRC
-  and LVS, and the kit's extra rules had not all ended (table above).
-- The rtl check rests on random cycles where its proof is incomplete
-  (911 of 38,988 compare points in the base, sign-off rtl notes).
-- The scan order is taken from clock arrivals before routing, so the
-  shift hold budget holds for the total, not for each hop.
-- The worst register-to-register setup fell by 0.18 ns at sign-off, from
-  +1.296 to +1.117 ns. It came with the restitched scan chains, which moved
-  the combiner's registers in placement, and not with the 0.14 ns leaf slew
-  aim, which gives 0.38 ns more than the builder's own aim on the same
-  placement (runs/setup_cause_1_1.rst).
-- The kit has one extraction rules file, so the corner SPEFs are the
-  nominal extraction with scaled capacitance.
-- The mutants that survive are listed with their reasons in tb/README.rst
-  (3 survivors in each revision's draw). The testbench is locked for this
-  release, so the base draw's new survivor got no test.
-- The testbench's random start values repeat one 32-bit word over wide
-  vectors, so the eight carriers' registers start alike.
-- The idle-power windows come from the workload's feed of one sample a cycle
-  only, and power is measured at the typical corner only.
-- The SRAMs' BIST ports are tied off, so no chip-level memory test reaches
-  them, and no scan test patterns are delivered.
-
 Rebuilding
 ----------
 
@@ -185,8 +245,8 @@ From a clean checkout of the release commit::
 
     make release THREADS=8
 
-rebuilds both revisions and their views, and ends with the checksums above.
-Each sign-off run fails its rebuilt check if a committed view differs from
-the one just built. To renew the committed views after a layout change,
-``make views-commit`` writes both sets into ``views/``, which are then
-committed before the release run.
+rebuilds the three revisions and their views, and ends with the checksums
+above. Each sign-off run fails its rebuilt check if a committed view
+differs from the one just built. To renew the committed views after a
+layout change, ``make views-commit`` writes the three sets into ``views/``,
+which are then committed before the release run.

@@ -736,9 +736,10 @@ below the band. From release 1.2 three ``sg13g2_buf_8`` stand between the
 clock port and the register tree, ahead of the point where the branch
 leaves, and add about 0.3 ns at slow and 0.13 ns at fast to every register
 and none to the macros. On the release 1.2 layout the hold lead is at
-least 1.13 ns at slow and 0.47 ns at fast, 0.34 and 0.14 ns above the low
-edge, the setup lead at most 1.71 and 0.75 ns, and the insertion delay
-2.59 ns at slow, 0.41 ns inside its limit. The buffers are dont_touch, so no
+least 1.05 ns at slow and 0.46 ns at fast, 0.26 and 0.13 ns above the low
+edge, the setup lead at most 1.63 and 0.67 ns, and the insertion delay
+2.525 ns at slow, 0.475 ns inside its limit (``make own-checks`` in the
+release run, runs/release_1_2.rst). The buffers are dont_touch, so no
 repair takes them away.
 
 Clocks, resets and modes

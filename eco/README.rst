@@ -209,8 +209,8 @@ frozen, goals and routing checks were run on it again, and its other
 figures come from its own reports and the release run. The second column is
 the new stage on the same base layout of release 1.0; the figures on the
 re-closed base of release 1.0.1 are in runs/release_1_0_1.rst, and those
-on the base of release 1.1, where the ECO was rebuilt unchanged, in
-runs/release_1_1.rst.
+on the bases of releases 1.1 and 1.2, where the ECO was rebuilt unchanged,
+in runs/release_1_1.rst and runs/release_1_2.rst.
 
 =========================================  ===============  ===============
 figure                                     release 1.0      new stage
@@ -483,7 +483,7 @@ patched RTL through the same script and settings::
     make eco-src eco-synth metal-final
     signoff run signoff/gardant_rx.toml -D variant=metal -D name_suffix=-metal
 
-Each of the ten spare sets holds the 88 cells of ``spare_set`` in
+Each of the ten spare sets holds the 95 cells of ``spare_set`` in
 ``flow/settings.tcl``. ``make metal-synth`` writes the patch block as
 ``make eco-patch`` does and synthesizes it with every cell of the library
 set dont_use but the spare kinds and the clock gate, which synthesis
@@ -510,7 +510,8 @@ takes the nearest free spare of its kind within ``spare_reach`` (250 um,
 Manhattan). Pairs are taken nearest first. The base was routed with the
 spares' outputs open, so a base wire may cover an output pin. A spare whose
 output has no place for a via clear of other nets' Metal2 on the pin is
-taken only after every other spare in reach (55 of 880). The patch's one
+taken only after every other spare in reach (81 of the 950 on the release
+base). The patch's one
 constant, the tie-high that drives ``dropped_n``, is taken from a spare
 ``nand2_1`` that keeps its inputs tied low. The tie spares stand in the base
 with no connection, and sign-off counts such a cell as added once it drives
@@ -548,54 +549,37 @@ command                         what it does
 ``make metal-gatesim``          netlists in sign-off's gate simulation
 ==============================  ================================================
 
-Results on the base of release 1.2 with spare cells (43ec87d), at afadc00,
-from ``make metal-final metal-equiv metal-own-checks metal-mask-list`` and
-``signoff run signoff/gardant_rx.toml -D variant=metal -D
-name_suffix=-metal --only frozen,goals,equiv,routing,timing``:
+Results on the release 1.2 base, from ``make metal-final metal-equiv
+metal-own-checks metal-mask-list metal-idle-power`` and a whole sign-off run
+(``signoff run signoff/gardant_rx.toml -D variant=metal -D
+name_suffix=-metal --record``) on a build whose final GDS equals the
+release run's:
 
 ===========================================  ====================================
 figure                                       result
 ===========================================  ====================================
 patch cells mapped, kinds                    60 of 60, 8 kinds, all from the
                                              ``wb`` set
-distance to the anchor                       92 um mean, 212 um at most
+distance to the anchor                       87 um mean, 211 um at most
 nets rerouted                                136 (60 new, 17 estimate nets,
                                              59 tie nets cleared)
 other nets rewired                           0, supply and clock wiring as in
                                              the base (``make metal-own-checks``)
 router markers, antenna violations           0, 0, no bridge added
-worst slack through the patch (flow)         setup +1.697 ns at slow, hold
-                                             +0.409 ns
-setup at slow, hold at fast (flow)           +1.231 ns, +0.064 ns
+worst slack through the patch (flow)         setup +1.679 ns at slow, hold
+                                             +0.417 ns
+setup at slow, hold at fast (flow)           +1.100 ns, +0.062 ns, as the base
 repair                                       none needed
 masks that differ from the base              9, Metal1 to Metal5 and Via1 to
                                              Via4, no base mask
 equivalence, ``make metal-equiv``            EQUIVALENT in both proofs
-scan flush                                   pass, 8 chains
-layout stage                                 1 min 15 s with the GDS merge
-sign-off frozen, equiv, routing              pass, 10, 6 and 6 items
-sign-off timing group                        pass, setup +1.356 ns at slow, hold
-                                             +0.067 ns at fast
-sign-off goals                               ``cells_added`` 0 (at most 0),
-                                             ``nets_rerouted`` 136 (at most 136)
-sign-off gatesim, ``make metal-gatesim``     pass, 24 of 24 items (the ECO's
-                                             bench on both netlists)
-idle power, ``make metal-idle-power``        9.57% (6.672 of 69.748 mW)
-sign-off structure, placement, grid,         pass
-antenna, macros
-sign-off power, ir                           pass, 75.88 mW at typical, drop
-                                             0.078%
-sign-off drc                                 pass, main rules (no extra rules
-                                             or density), 1,504 s
+own checks                                   floorplan, clock report at both
+                                             corners (SRAM leads as the base),
+                                             scan flush of 8 chains: pass
+idle power, ``make metal-idle-power``        9.92% (6.719 of 67.713 mW), limit 15%
+sign-off                                     SIGNOFF PASS under ``--release``, 32 checks
+                                             passed (release run of 82c3196)
 ===========================================  ====================================
-
-The sign-off run ended SIGNOFF FAIL on its goals check alone, because the
-limits file's goals on the bench's cycle counts and the die area have no
-figure in a run without the bench and placement checks. The structure,
-placement, grid, antenna and macro checks passed in a run of their own,
-and the power and IR checks and the DRC in two more. The bench,
-crossings and LVS checks of sign-off were not run on this revision. runs/metal_spares.rst
-has the record of these runs.
 
 The first run picked an inverter whose output lies under a Metal2 wire of
 a base net, and the router left one short there, because held wires do not
@@ -603,12 +587,9 @@ move. The first sign-off run took the tie-high from a tie spare and found
 ``cells_added: 1 (at most 0)``, although the placed cells and every base
 layer were unchanged. The two rules above came from those runs.
 With the write pins of ``narrowed[3]`` and ``narrowed[4]`` swapped in a copy
-of the final netlist, the layout proof ends NOT-EQUIVALENT. The clock
-report of ``make metal-own-checks`` fails on the SRAM clock lead of the
-eight slot buffers at slow, and of those and the covariance store at fast.
-The same script fails the base layout in the same way at slow, with the
-same figures, because the base was built before the clock-tree settings and
-the lead band (now 0.79 ns at slow and 0.33 ns at fast) changed. The patch
-changes no clock wiring, so the metal revision follows the base there.
-The slow report stops ``make metal-own-checks``, so the fast report and the
-scan flush above were run with the target's own commands after it.
+of the final netlist, the layout proof ends NOT-EQUIVALENT. On the first
+spare base (43ec87d), built before the buffers ahead of the register tree,
+the clock report of ``make metal-own-checks`` failed the SRAM clock lead of
+the metal revision as it failed that base's (runs/metal_spares.rst). The
+patch changes no clock wiring, so the metal revision follows the base
+there, and on the release base both pass.

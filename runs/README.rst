@@ -50,6 +50,22 @@ setup_cause_1_1        56b47b7    sign-off, part  +0.733    0.00       +0.057   
 metal_spares (1)       a451702    metal layout    not read  not read   not read    0         1 router   not read
 metal_spares (2)       488062a    sign-off, part  +1.356    0.00       +0.067      0         0          not read
 metal_spares (3)       afadc00    sign-off, part  +1.356    0.00       +0.067      0         0          not read
+spares_first           43ec87d    final, flow     +1.231    0.00       +0.064      0         0 router   3.991 with macros
+tree_delay (H)         43ec87d+   final, flow     +1.201    0.00       +0.063      0         0 router   not read
+leaf_order (I)         43ec87d+   global route    not read  not read   not read    1         not run    not read
+leaf_order (J)         43ec87d+   final, flow     +0.934    0.00       +0.065      0         0 router   not read
+leaf_order (K)         43ec87d+   final, flow     +0.801    0.00       +0.062      0         0 router   not read
+base_1_2               2626ab5    final, flow     +0.904    0.00       +0.055      0         0 router   3.991 with macros
+record_1_2 (base)      2626ab5    sign-off, part  +1.050    0.00       +0.055      0         0          3.991 with macros
+record_1_2 (ECO)       2626ab5    sign-off, part  +1.051    0.00       +0.055      0         0          3.992 with macros
+record_1_2 (metal)     4643e04    sign-off        +1.051    0.00       +0.055      0         0          3.991 with macros
+leaf_slew_016          e6b3ab5+   sign-off, part  +1.236    0.00       +0.062      0         0 router   3.985 with macros
+record_1_2 (base)      1022220    sign-off, part  +1.236    0.00       +0.062      0         0          3.985 with macros
+record_1_2 (ECO)       1022220    sign-off, part  +1.236    0.00       +0.062      0         0          3.985 with macros
+record_1_2 (metal)     1022220    sign-off, part  +1.236    0.00       +0.062      0         0          3.985 with macros
+release_1_2 (base)     82c3196    release         +1.236    0.00       +0.062      0         0          3.985 with macros
+release_1_2 (ECO)      82c3196    release, ECO    +1.236    0.00       +0.062      0         0          3.985 with macros
+release_1_2 (metal)    82c3196    release, metal  +1.236    0.00       +0.062      0         0          3.985 with macros
 =====================  =========  ==============  ========  =========  ==========  ========  =========  ==================
 
 The rows of 1472da0, e3c8c49, d2ddb26 and 3ab5d32 are recorded in
@@ -87,6 +103,24 @@ that layout.
 The setup_cause_1_1 row is recorded in runs/setup_cause_1_1.rst: the 1.1
 settings with the clock-tree builder's own slew aim, built from the release
 build's placement, with sign-off's slack check alone (``--only slack``).
+
+The rows from spares_first to the last record_1_2 are recorded in
+runs/release_1_2.rst. The leaf_slew_016 row is a build of e6b3ab5 with the
+clock tree's leaf slew aim at 0.16 ns, with sign-off's power, slack, clocks
+and electrical checks (section Clock power there); its GDS equals the
+release run's. The record_1_2 rows of 2626ab5 and 4643e04 hold the first
+candidate's figures, those of 1022220 the figures that runs/signoff.csv
+holds for the release. The release_1_2 rows are the release run of 82c3196
+(runs/release_1_2.rst), in which the base and the metal revision ended
+SIGNOFF PASS and the ECO SIGNOFF FAIL on its mutants check alone, which
+could not start one bench run.
+The rows marked 43ec87d+ are trial builds from the placement of 43ec87d
+with the settings that the record gives (buffers ahead of the register
+tree, Metal3 capacity, leaf order), in folders of their own. The record_1_2
+rows are ``--record`` runs of the size, placement, power, timing and
+routing checks, but the metal revision's of 4643e04, which is a whole
+sign-off run. Those of 1022220 ran on builds whose GDS equals the release
+run's.
 
 The metal_spares rows are recorded in runs/metal_spares.rst. The first is
 the metal revision's layout stage that stopped on one router marker, the

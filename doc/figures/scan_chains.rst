@@ -1,16 +1,18 @@
-.. Written by flow/release_figures.py from the release run of 56b47b7.
+.. Written by flow/release_figures.py from the release run of 82c3196.
    Run it again after a release run instead of editing this file.
 
-.. list-table:: Release run of 56b47b7 (base GDS ``588e42a0``, ECO GDS ``9d66e8a8``)
+.. list-table:: Release run of 82c3196 (base GDS ``2de9313c``, ECO GDS ``dbd41ed8``, metal GDS ``bb07b853``)
    :header-rows: 1
 
    * - chain
      - clock
      - flip-flops, base
      - flip-flops, ECO
+     - flip-flops, metal
      - source
    * - 0
      - ``clk_core``
+     - 1,702
      - 1,702
      - 1,702
      - ``make scan-flush``, ``flush.log``
@@ -18,9 +20,11 @@
      - ``clk_core``
      - 1,702
      - 1,702
+     - 1,702
      - ``make scan-flush``, ``flush.log``
    * - 2
      - ``clk_core``
+     - 1,702
      - 1,702
      - 1,702
      - ``make scan-flush``, ``flush.log``
@@ -28,9 +32,11 @@
      - ``clk_core``
      - 1,702
      - 1,702
+     - 1,702
      - ``make scan-flush``, ``flush.log``
    * - 4
      - ``clk_core``
+     - 1,702
      - 1,702
      - 1,702
      - ``make scan-flush``, ``flush.log``
@@ -38,14 +44,17 @@
      - ``clk_core``
      - 1,702
      - 1,702
+     - 1,702
      - ``make scan-flush``, ``flush.log``
    * - 6
      - ``clk_core``
      - 1,697
      - 1,697
+     - 1,697
      - ``make scan-flush``, ``flush.log``
    * - 7
      - ``pclk``
+     - 139
      - 139
      - 139
      - ``make scan-flush``, ``flush.log``

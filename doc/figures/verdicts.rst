@@ -1,7 +1,7 @@
-.. Written by flow/release_figures.py from the release run of 56b47b7.
+.. Written by flow/release_figures.py from the release run of 82c3196.
    Run it again after a release run instead of editing this file.
 
-.. list-table:: Release run of 56b47b7 (base GDS ``588e42a0``, ECO GDS ``9d66e8a8``)
+.. list-table:: Release run of 82c3196 (base GDS ``2de9313c``, ECO GDS ``dbd41ed8``, metal GDS ``bb07b853``)
    :header-rows: 1
    :widths: 20 50 30
 
@@ -12,5 +12,8 @@
      - SIGNOFF PASS, 31 checks passed
      - ``--release``
    * - ECO
+     - SIGNOFF FAIL, 31 checks passed
+     - ``--release``
+   * - metal
      - SIGNOFF PASS, 32 checks passed
      - ``--release``
