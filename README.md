@@ -68,7 +68,8 @@ carries for late changes:
 `runs/signoff.csv` holds the figures of the three revisions from
 `--record` runs on builds with the same GDS as the release run's. CI (`.ci/run`, with an empty environment, so with no home folder and only
 the default search path) passed on a clean clone of bff7c49 in 907 s; the
-commits after it change documents only.
+commits after it change documents and `flow/release_figures.py` only, which
+CI does not run.
 
 The table below is written by `flow/release_figures.py` from the release
 run's sign-off reports (`build/signoff/*/report.json`) and own-check logs,
