@@ -198,7 +198,7 @@ fourstate:
 # Unit testbenches, each in its own simulator run. Cases are written
 # afresh into the build folder on every run.
 UNIT_DIR     := $(BUILD)/unit
-UNIT_TARGETS := unit-cap unit-reg unit-est unit-det unit-wcb
+UNIT_TARGETS := unit-cap unit-reg unit-est unit-det unit-wcb unit-wcb2 unit-engine unit-div
 DET_CASES    := ties coarse extreme small edge spread
 DET_DUMPS    := $(DET_CASES) burst
 
@@ -238,6 +238,62 @@ unit-wcb:
 	python3 model/gardant_rx_model.py dump --out $(UNIT_DIR)/wcb/cases/burst --seed 1 --carrier 3 --timeslot 2 \
 	  --interferer 3 --interferer-sequence 3 --cir 3
 	$(call run_unit,wcb_tb,tests/unit/wcb_tb.f,+dump=$(UNIT_DIR)/wcb/cases/burst +reset_dump=$(UNIT_DIR)/wcb/cases/reset,$(UNIT_DIR)/wcb)
+
+# A copy of the package at two ACS units and a file list that takes it,
+# written afresh into a run's folder. Arguments: file list, folder. Both
+# substitutions must hit exactly one line, or a run could build at the
+# released size and pass unseen.
+define unit_two_units
+	rm -rf $(2) && mkdir -p $(2)
+	test "$$(grep -c '^ *localparam int ACS_UNITS *= *[0-9]*;' rtl/gardant_rx_pkg.sv)" -eq 1 \
+	  || { echo "rtl/gardant_rx_pkg.sv: no single ACS_UNITS line to set"; exit 1; }
+	sed 's/^\( *localparam int ACS_UNITS *= *\)[0-9]*;/\12;/' rtl/gardant_rx_pkg.sv > $(2)/gardant_rx_pkg.sv
+	test "$$(grep -c '^rtl/gardant_rx_pkg.sv$$' $(1))" -eq 1 \
+	  || { echo "$(1): no single line rtl/gardant_rx_pkg.sv to replace"; exit 1; }
+	sed 's|^rtl/gardant_rx_pkg.sv$$|$(2)/gardant_rx_pkg.sv|' $(1) > $(2)/$(notdir $(1))
+endef
+
+# The combiner at two ACS units with the pace checks, on the bursts of
+# unit-wcb, on single bursts of other carriers, timeslots, channels,
+# interferers and forgetting shifts, and on three bursts of one carrier and
+# timeslot seeded from the covariance store, each in a run of its own.
+unit-wcb2:
+	$(call unit_two_units,tests/unit/wcb_tb.f,$(UNIT_DIR)/wcb2)
+	python3 model/gardant_rx_model.py dump --out $(UNIT_DIR)/wcb2/cases/reset --seed 2 --carrier 3 --timeslot 2
+	python3 model/gardant_rx_model.py dump --out $(UNIT_DIR)/wcb2/cases/burst --seed 1 --carrier 3 --timeslot 2 \
+	  --interferer 3 --interferer-sequence 3 --cir 3
+	python3 model/gardant_rx_model.py dump --out $(UNIT_DIR)/wcb2/cases/flat --seed 4 --carrier 0 --timeslot 0 \
+	  --channel flat
+	python3 model/gardant_rx_model.py dump --out $(UNIT_DIR)/wcb2/cases/strong --seed 5 --carrier 7 --timeslot 3 \
+	  --interferer 2 --interferer-sequence 2 --cir 0 --ff-shift 2
+	python3 model/gardant_rx_model.py dump --out $(UNIT_DIR)/wcb2/cases/quiet --seed 6 --carrier 5 --timeslot 1 \
+	  --snr 35 --backoff 20 --ff-shift 1
+	python3 model/gardant_rx_model.py dump --out $(UNIT_DIR)/wcb2/cases/noisy --seed 7 --carrier 2 --timeslot 3 \
+	  --sequence 2 --snr 5 --interferer 1 --interferer-sequence 1 --cir 10 --ff-shift 3
+	python3 model/gardant_rx_model.py dump --out $(UNIT_DIR)/wcb2/cases/stored --bursts 3 --seed 11 --carrier 4 \
+	  --timeslot 1 --interferer 3 --interferer-sequence 3 --cir 3
+	$(call run_unit,wcb_tb,$(UNIT_DIR)/wcb2/wcb_tb.f,+pace +dump=$(UNIT_DIR)/wcb2/cases/burst \
+	  +reset_dump=$(UNIT_DIR)/wcb2/cases/reset,$(UNIT_DIR)/wcb2/burst)
+	$(call run_unit,wcb_tb,$(UNIT_DIR)/wcb2/wcb_tb.f,+pace +dump=$(UNIT_DIR)/wcb2/cases/flat \
+	  +carrier=0 +timeslot=0,$(UNIT_DIR)/wcb2/flat)
+	$(call run_unit,wcb_tb,$(UNIT_DIR)/wcb2/wcb_tb.f,+pace +dump=$(UNIT_DIR)/wcb2/cases/strong \
+	  +carrier=7 +timeslot=3 +ff_shift=2,$(UNIT_DIR)/wcb2/strong)
+	$(call run_unit,wcb_tb,$(UNIT_DIR)/wcb2/wcb_tb.f,+pace +dump=$(UNIT_DIR)/wcb2/cases/quiet \
+	  +carrier=5 +timeslot=1 +ff_shift=1,$(UNIT_DIR)/wcb2/quiet)
+	$(call run_unit,wcb_tb,$(UNIT_DIR)/wcb2/wcb_tb.f,+pace +dump=$(UNIT_DIR)/wcb2/cases/noisy \
+	  +carrier=2 +timeslot=3 +ff_shift=3,$(UNIT_DIR)/wcb2/noisy)
+	$(call run_unit,wcb_tb,$(UNIT_DIR)/wcb2/wcb_tb.f,+pace +bursts=3 +dump=$(UNIT_DIR)/wcb2/cases/stored \
+	  +carrier=4 +timeslot=1,$(UNIT_DIR)/wcb2/stored)
+
+# The weight engine alone at two ACS units, with the longest job that the
+# combiner takes without a wait as its bound
+unit-engine:
+	$(call unit_two_units,tests/unit/wce.f,$(UNIT_DIR)/engine)
+	$(call run_unit,wce_tb,$(UNIT_DIR)/engine/wce.f,,$(UNIT_DIR)/engine)
+
+# every divisor through the pivot divider at two and four bits a cycle
+unit-div:
+	$(call run_unit,div_tb,tests/unit/div.f,,$(UNIT_DIR)/div)
 
 # IR feed points for sign-off, from the final DEF
 ir-feed: $(FINAL_GDS)

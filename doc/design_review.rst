@@ -603,3 +603,17 @@ their plusargs.
        to 150 ps at typical.
      - the tree study (runs/release_1_2.rst, Clock power); sign-off's power
        and clocks checks and ``make power-groups`` on the release run
+   * - 53
+     - At two ACS units a weight engine job took 158 to 163 busy cycles on
+       ordinary bursts, and more with small pivots, against the 155 that a
+       block of 160 cycles leaves. The chain waited 1 to 5 cycles at every
+       block boundary from block 2 on, so the data words of a half left up
+       to 23 cycles apart instead of 20.
+     - medium
+     - From two units the divider takes four quotient bits a cycle and the
+       normalization all sixteen values at once, so the longest job, every
+       pivot at its smallest, takes 149 busy cycles. The design at one unit
+       synthesizes to the same netlist.
+     - ``make unit-wcb2`` (pace checks at two units, six runs),
+       ``make unit-engine`` (longest job against the bound) and ``make
+       unit-div`` (every divisor); runs/pace_two_units.rst

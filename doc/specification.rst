@@ -545,6 +545,32 @@ is the smallest accepted.
 A slot lasts 14.17 ms (1,428,000 cycles), so a full queue keeps the chain busy
 for about 1.4% of the time.
 
+Weight pace
+~~~~~~~~~~~
+
+The weights of block j serve block j + 2, and the engine takes the snapshot
+of block j + 1 straight from the tracker's update pass, so every snapshot job
+must end within one block for the chain to keep its pace. At two units a
+block of 16 steps lasts 160 cycles. The snapshot's first word reaches the
+engine two cycles after the update of the block's last step, and the step
+that ends the next block can start only in the cycle after ``done`` has
+closed the job, so a job may keep the engine busy for at most 155 cycles
+(tests/README.rst, Pace at two ACS units). The seed jobs of the forward half
+and of a prepared burst start when the last block of a half takes its
+weights. They have that block's 14 steps and the turn of the half, since the
+next half's first ``z`` also waits for its first five sample vectors.
+
+A job's length depends on the data only through its four divides, one cycle
+for each quotient step from the top bit that the pivot's length allows. From
+two units the divider takes four quotient bits a cycle (at most 8 cycles, for
+a pivot of 1) and the normalization takes all sixteen values in one cycle.
+The longest job then has every pivot at its smallest, as from an all-zero
+covariance, and takes 149 busy cycles against 146 to 147 for the model's
+bursts (``make unit-engine`` and ``make unit-wcb2``). At one unit the block
+lasts 288 cycles, and the divider takes two bits a cycle and the
+normalization one value a cycle. At three and four units the block is
+shorter again (128 and 96 cycles) and the engine does not keep pace.
+
 Measured figures
 ~~~~~~~~~~~~~~~~
 

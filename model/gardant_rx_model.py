@@ -960,6 +960,9 @@ def main():
     dump.add_argument("--carrier", type=int, default=0)
     dump.add_argument("--timeslot", type=int, default=0)
     dump.add_argument("--eco", action="store_true", help="round the channel-store write-back")
+    dump.add_argument("--bursts", type=int, default=1,
+                      help="consecutive bursts of the carrier and timeslot, seeds SEED and up, "
+                           "sharing the stores, written into OUT/b0, OUT/b1 and so on")
     check = commands.add_parser("check", help="decode synthetic bursts and check the bit errors")
     check.add_argument("--seeds", type=int, default=10)
     args = parser.parse_args()
@@ -967,18 +970,23 @@ def main():
     if args.command == "check":
         return 1 if run_checks(args.seeds) else 0
 
-    slot = channel.make_slot(seed=args.seed, sequence=args.sequence, snr_db=args.snr,
-                             kind=args.channel, interferer_sequence=args.interferer_sequence,
-                             cir_db=args.cir, backoff_db=args.backoff)
-    result = dump_burst(args.out, slot["samples"], args.carrier, args.timeslot, args.interferer,
-                        args.ff_shift, args.threshold, Stores(), args.eco)
-    soft = data_bits_from_words(result["words"])
-    errors = sum(1 for value, bit in zip(soft, slot["data_bits"]) if (value < 0) != bool(bit))
-    with open(os.path.join(args.out, "case.txt"), "w") as handle:
-        handle.write(" ".join(sys.argv[1:]) + "\n")
-        handle.write(f"sequence found {result['seq']}, hard-decision errors {errors} of 432\n")
-    print(f"wrote {args.out}: sequence {result['seq']}, header {result['header']:08x}, "
-          f"hard-decision errors {errors} of 432")
+    if args.bursts < 1:
+        parser.error("--bursts must be 1 or more")
+    stores = Stores()
+    for burst in range(args.bursts):
+        folder = args.out if args.bursts == 1 else os.path.join(args.out, f"b{burst}")
+        slot = channel.make_slot(seed=args.seed + burst, sequence=args.sequence, snr_db=args.snr,
+                                 kind=args.channel, interferer_sequence=args.interferer_sequence,
+                                 cir_db=args.cir, backoff_db=args.backoff)
+        result = dump_burst(folder, slot["samples"], args.carrier, args.timeslot, args.interferer,
+                            args.ff_shift, args.threshold, stores, args.eco)
+        soft = data_bits_from_words(result["words"])
+        errors = sum(1 for value, bit in zip(soft, slot["data_bits"]) if (value < 0) != bool(bit))
+        with open(os.path.join(folder, "case.txt"), "w") as handle:
+            handle.write(" ".join(sys.argv[1:]) + "\n")
+            handle.write(f"burst {burst}, sequence found {result['seq']}, hard-decision errors {errors} of 432\n")
+        print(f"wrote {folder}: sequence {result['seq']}, header {result['header']:08x}, "
+              f"hard-decision errors {errors} of 432")
     return 0
 
 

@@ -1,5 +1,8 @@
-// Reciprocal pivot floor(2^30 / divisor), two quotient bits a cycle
-module wcb_divider (
+// Reciprocal pivot floor(2^30 / divisor), two quotient bits a cycle, or
+// four with QUAD
+module wcb_divider #(
+  parameter bit QUAD = 1'b0
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        start,
@@ -11,7 +14,9 @@ module wcb_divider (
   // A divisor of bit length n leaves quotient bits 31 - n and up at zero,
   // so the division starts at the odd bit h at or just above 31 - n. Only
   // bit 30 of the dividend is set, so the partial remainder ahead of bit h
-  // is 2^(29 - h), or zero when h is 31.
+  // is 2^(29 - h), or zero when h is 31. With QUAD, index p covers bits
+  // 4p + 3 .. 4p, h is the bit 4p + 3 at or above 31 - n, and bit 30 enters
+  // as the second bit of index 7, so the first two stages serve both.
   logic [4:0]  length;
   logic [3:0]  first_pair;
   logic [15:0] first_remainder_value;
@@ -23,11 +28,20 @@ module wcb_divider (
         length = 5'(bit_index + 1);
       end
     end
-    first_pair = 4'((6'd31 - 6'(length)) >> 1);
-    if (first_pair == 4'd15) begin
-      first_remainder_value = 16'd0;
+    if (QUAD) begin
+      first_pair = 4'((6'd31 - 6'(length)) >> 2);
+      if (first_pair == 4'd7) begin
+        first_remainder_value = 16'd0;
+      end else begin
+        first_remainder_value = 16'd1 << (5'd26 - {first_pair[2:0], 2'b00});
+      end
     end else begin
-      first_remainder_value = 16'd1 << (5'd28 - {first_pair, 1'b0});
+      first_pair = 4'((6'd31 - 6'(length)) >> 1);
+      if (first_pair == 4'd15) begin
+        first_remainder_value = 16'd0;
+      end else begin
+        first_remainder_value = 16'd1 << (5'd28 - {first_pair, 1'b0});
+      end
     end
   end
 
@@ -44,8 +58,14 @@ module wcb_divider (
   logic [16:0] second_partial;
   logic        second_bit;
   logic [15:0] second_remainder;
+  logic [16:0] third_partial;
+  logic        third_bit;
+  logic [15:0] third_remainder;
+  logic [16:0] fourth_partial;
+  logic        fourth_bit;
+  logic [15:0] fourth_remainder;
 
-  assign dividend_low = (pair_index == 4'd15);
+  assign dividend_low = QUAD ? (pair_index == 4'd7) : (pair_index == 4'd15);
 
   assign first_partial = {remainder, 1'b0};
   assign first_bit = (first_partial >= {1'b0, divisor_held});
@@ -54,6 +74,14 @@ module wcb_divider (
   assign second_partial = {first_remainder, dividend_low};
   assign second_bit = (second_partial >= {1'b0, divisor_held});
   assign second_remainder = second_bit ? 16'(second_partial - {1'b0, divisor_held}) : second_partial[15:0];
+
+  assign third_partial = {second_remainder, 1'b0};
+  assign third_bit = (third_partial >= {1'b0, divisor_held});
+  assign third_remainder = third_bit ? 16'(third_partial - {1'b0, divisor_held}) : third_partial[15:0];
+
+  assign fourth_partial = {third_remainder, 1'b0};
+  assign fourth_bit = (fourth_partial >= {1'b0, divisor_held});
+  assign fourth_remainder = fourth_bit ? 16'(fourth_partial - {1'b0, divisor_held}) : fourth_partial[15:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -76,8 +104,13 @@ module wcb_divider (
       remainder <= first_remainder_value;
       quotient_bits <= 31'd0;
     end else if (busy) begin
-      remainder <= second_remainder;
-      quotient_bits <= {quotient_bits[28:0], first_bit, second_bit};
+      if (QUAD) begin
+        remainder <= fourth_remainder;
+        quotient_bits <= {quotient_bits[26:0], first_bit, second_bit, third_bit, fourth_bit};
+      end else begin
+        remainder <= second_remainder;
+        quotient_bits <= {quotient_bits[28:0], first_bit, second_bit};
+      end
     end
   end
 

@@ -4,8 +4,10 @@
 // L D L^H with right-looking column updates, so each pivot's divide starts
 // as soon as its last update lands and the forward solves run beside it.
 // The back substitution interleaves the three taps. From two ACS units on a
-// second multiplier sums the gain and shares the taps, and at one unit the
-// main multiplier does all of it within the 288-cycle block.
+// second multiplier sums the gain and shares the taps, the divider takes four
+// quotient bits a cycle and the normalization all sixteen values at once, so
+// that a job with the smallest pivots still fits the 160-cycle block. At one
+// unit the main multiplier does all of it within the 288-cycle block.
 module wcb_weight_engine
   import gardant_rx_pkg::*;
 (
@@ -81,7 +83,7 @@ module wcb_weight_engine
   // and forms every tap.
   localparam bit SECOND = (ACS_UNITS >= 2);
   localparam int MAIN_GROUPS = SECOND ? 2 : 5;
-  localparam int NORM_LANES = SECOND ? 4 : 1;
+  localparam int NORM_LANES = SECOND ? 16 : 1;
   localparam int NORM_CYCLES = 16 / NORM_LANES;
 
   // At one unit the main multiplier forms a complex product from three real
@@ -295,7 +297,9 @@ module wcb_weight_engine
   logic [30:0] divider_quotient;
   logic        divide_launched;
 
-  wcb_divider u_divider (
+  wcb_divider #(
+    .QUAD (SECOND)
+  ) u_divider (
     .clk      (clk),
     .rst_n    (rst_n),
     .start    (divider_start),

@@ -66,6 +66,8 @@ record_1_2 (metal)     1022220    sign-off, part  +1.236    0.00       +0.062   
 release_1_2 (base)     82c3196    release         +1.236    0.00       +0.062      0         0          3.985 with macros
 release_1_2 (ECO)      82c3196    release, ECO    +1.236    0.00       +0.062      0         0          3.985 with macros
 release_1_2 (metal)    82c3196    release, metal  +1.236    0.00       +0.062      0         0          3.985 with macros
+pace_two_units (1)     d376525    synthesis       -2.04     -1054.6    not run     not run   not run    3.988 with macros
+pace_two_units (2)     d376525+   synthesis       -1.95     -1215.0    not run     not run   not run    4.029 with macros
 =====================  =========  ==============  ========  =========  ==========  ========  =========  ==================
 
 The rows of 1472da0, e3c8c49, d2ddb26 and 3ab5d32 are recorded in
@@ -126,3 +128,11 @@ The metal_spares rows are recorded in runs/metal_spares.rst. The first is
 the metal revision's layout stage that stopped on one router marker, the
 other two are ``--only frozen,goals,equiv,routing,timing`` runs on its
 layout, the first of which failed its ``cells_added`` goal.
+
+The pace_two_units rows are recorded in runs/pace_two_units.rst. They are
+synthesis runs of the whole design at two ACS units, before and after the
+weight engine's divider takes four bits a cycle, with the synthesis
+estimate by ideal clocks. The same record holds the unit-test runs at two
+units. runs/seed_study.rst records a run of the reference model alone
+(``model/seed_study.py``), the stored covariance seed against the identity
+seed with an interferer that changes every frame, and has no row here.

@@ -115,6 +115,7 @@ module wcb_tb;
   bit no_prepare = 0;
   int current_half = 0;
   int cycle = 0;
+  bit pace = 0;
 
   always @(posedge clk) begin
     cycle++;
@@ -316,6 +317,41 @@ module wcb_tb;
     updating_before = dut.u_cov.updating;
   end
 
+  // First z of a half held back by its weights alone, the samples being
+  // in the ring already
+  int weight_wait = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && dut.half_begin) begin
+      weight_wait = 0;
+    end else if (rst_n && dut.active && dut.produced == 7'd0 && !dut.have_weights && !dut.next_valid
+                 && !dut.stream_busy && 8'(dut.arrived) >= 8'd5) begin
+      weight_wait++;
+    end
+  end
+
+  // A seed job runs ahead of its burst when it is accepted before
+  // chain_start and was not held until the running burst had written back
+  // the same store entry.
+  bit seed_accepted = 0;
+  bit seed_held = 0;
+  bit seed_ahead = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n || dut.chain_start) begin
+      seed_ahead = rst_n && seed_accepted && !seed_held;
+      seed_accepted = 0;
+      seed_held = 0;
+    end else begin
+      if (dut.stream_accept && dut.stream_next) begin
+        seed_accepted = 1;
+      end
+      if (dut.stream_request && dut.stream_next && dut.u_cov.stream_blocked) begin
+        seed_held = 1;
+      end
+    end
+  end
+
   // The next burst's descriptor is put on the start inputs with
   // chain_prepare, as the scheduler does once its estimate is done.
   string next_folder = "";
@@ -366,6 +402,23 @@ module wcb_tb;
       if (trace_stalls && stall_cycles != stall_before) begin
         $display("half %0d step %0d waited %0d cycles for z_valid", half, step, stall_cycles - stall_before);
       end
+      if (trace_stalls && step == 0 && weight_wait > 0) begin
+        $display("half %0d first z waited %0d cycles for its weights", half, weight_wait);
+      end
+
+      // pace
+      if (pace && step > 0 && stall_cycles != stall_before) begin
+        errors++;
+        $display("PACE FAIL half %0d step %0d: waited %0d cycles for z_valid", half, step, stall_cycles - stall_before);
+      end
+
+      // A backward half whose seed job could not run ahead of the burst may
+      // wait for its seed weights.
+      if (pace && step == 0 && weight_wait > 0 && (half == 1 || seed_ahead)) begin
+        errors++;
+        $display("PACE FAIL half %0d: first z waited %0d cycles for its weights with its samples ready", half, weight_wait);
+      end
+
       check($sformatf("half %0d step %0d z", half, step), 512'(z), 512'(exp_z(half, step)));
       for (int age = 0; age < 5; age++) begin
         check($sformatf("half %0d step %0d f_%0d", half, step, age),
@@ -477,6 +530,10 @@ module wcb_tb;
     no_prepare = $test$plusargs("no_prepare");
     trace_engine = $test$plusargs("trace_engine");
     trace_stalls = $test$plusargs("trace_stalls");
+    pace = $test$plusargs("pace");
+    if (pace && (step_slack != 0 || rd_latency != 5 || prepare_gap != 1)) begin
+      $fatal(1, "+pace needs the default step slack, read latency and prepare gap");
+    end
 
     repeat (3) @(posedge clk);
     rst_n <= 1'b1;

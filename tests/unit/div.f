@@ -1,0 +1,2 @@
+rtl/wcb_divider.sv
+tests/unit/div_tb.sv
