@@ -169,11 +169,16 @@ reference for what follows.
      - 11 ``clk_core`` cycles (109.1 ns) and 5 ``pclk`` cycles (100 ns), so
        109.1 ns at the functional clocks
      - Clears capture, the burst queue, the chain, the output stage, every
-       register and the valid bits of both stores. Samples are ignored,
-       ``soft_valid`` is low, an APB transfer ends with PSLVERR and read
-       data 0, and ``irq`` falls within three ``pclk`` cycles. Samples are
-       taken from the third ``clk_core`` edge after release, and APB
-       transfers are served normally from 5 ``pclk`` cycles after it.
+       register and the valid bits of both stores. Samples are ignored and
+       ``soft_valid`` is low. An APB transfer whose setup phase starts
+       during the reset ends with PSLVERR and read data 0, unless
+       ``presetn`` rose less than two ``pclk`` cycles before that setup
+       phase and the reset ends less than 20.16 ns (two ``pclk`` cycles less
+       two ``clk_core`` cycles) after the setup phase starts. Such a transfer
+       may instead wait and be served normally. ``irq`` falls within three
+       ``pclk`` cycles. Samples are taken from the third ``clk_core`` edge
+       after release, and APB transfers are served normally from 5 ``pclk``
+       cycles after it.
    * - ``presetn``
      - as ``rst_core_n``
      - Clears the APB side of the bridge. PREADY, PSLVERR, PRDATA and
@@ -406,6 +411,13 @@ Known weaknesses
   merge within the decision delay of 8.
 - The first burst of a carrier and timeslot after a core reset starts from
   an identity covariance, and at a 0 dB interferer it can lose many bits.
+- The stored covariance describes the previous frame's interference, so
+  against an interferer whose channel changes from one frame to the next the
+  stored seed can lose more bits than the identity seed. With an interferer
+  6 dB below the wanted user and new channels in every frame, 36 of 80
+  bursts from the stored seed lost more than 4 of their 432 bits (881 bits
+  in all, 70 at worst), against 4 bursts (90 bits, 38 at worst) from the
+  identity seed (runs/seed_study.rst, ``python3 model/seed_study.py``).
 - A kept channel estimate carries the previous frame's carrier phase.
 - Below about -20 dBFS input the whitening weights saturate.
 - The supply current and power are measured at the typical corner only.

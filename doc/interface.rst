@@ -42,6 +42,13 @@ comes straight from a register. ``soft_ready`` drives the output stage's load
 directly: a word is transferred in every cycle in which ``soft_valid`` and
 ``soft_ready`` are both high, and ``soft_data`` holds until then.
 
+An APB access crosses to ``clk_core`` and back through two-flop
+synchronizers. The access phase of a transfer lasts at most 9 ``pclk``
+cycles at the functional clocks. The handshake takes 8 at the worst phase of
+the two clocks, for a transfer that follows the previous one at once or for
+the first one after ``presetn``, and one more is allowed for a synchronizer
+that resolves an edge late.
+
 Samples
 -------
 
@@ -91,7 +98,8 @@ Registers
 ---------
 
 Registers are 32 bits wide at word addresses. Reads of unlisted addresses
-return 0 and writes to them have no effect. Neither gives an error.
+return 0 and writes to them have no effect. Neither gives an error. Bits
+outside the fields read 0, and writes to them have no effect.
 
 =========================  =====  ====  =============================================================
 address                    name   type  fields
@@ -100,17 +108,26 @@ address                    name   type  fields
 0x004                      IRQ    W1C   7:0 burst done by carrier, 15:8 overrun by carrier,
                                         23:16 slot length error by carrier
 0x008                      IRQEN  RW    enables, same bit positions as IRQ, reset 0
-0x00C                      STAT   RO    0 chain busy, 8:4 bursts queued
+0x00C                      STAT   RO    0 chain busy: a burst is in the estimator or the chain, until
+                                        the chain has finished it (Conflicts); its last words may
+                                        still wait in the output FIFO,
+                                        8:4 bursts waiting in the queue, without those in the
+                                        estimator and the chain
 0x100 + 0x10·c             CFG    RW    1:0 interferer training sequence (0 none, 1 to 3),
                                         5:4 forgetting shift ``ff_shift``, reset 0
 0x104 + 0x10·c             THR    RW    training-energy threshold, reset 0
 0x108 + 0x10·c             LAST   RO    header word of carrier c's last burst
-0x10C + 0x10·c             CNT    RO    15:0 bursts sent, 31:16 slots dropped by overrun
+0x10C + 0x10·c             CNT    RO    15:0 bursts sent, 31:16 slots dropped by overrun,
+                                        each count wraps from 65,535 to 0
 =========================  =====  ====  =============================================================
 
 ``c`` is the carrier, 0 to 7. A carrier's configuration (CFG, THR) is sampled
 when its burst is taken from the queue, so a write during a carrier's burst
 takes effect from that carrier's next burst.
+
+The burst-done bit of IRQ, LAST and the bursts-sent count change together, one
+``clk_core`` cycle after the burst's last data word is accepted. ``irq``
+follows IRQ & IRQEN within one ``clk_core`` cycle and three ``pclk`` cycles.
 
 Resets
 ------
@@ -125,8 +142,13 @@ and the reset ports act directly.
 reset           cleared                                                         seen at the ports
 ==============  ==============================================================  ===============================================================
 ``rst_core_n``  capture (every carrier waits for its next slot tag change),     Samples are ignored and ``soft_valid`` is low. An APB transfer
-                the burst queue and busy halves, the chain and output stage,    started during the reset ends with PSLVERR and read data 0.
-                every register, the valid bits of both stores                   ``irq`` falls within three ``pclk`` cycles.
+                the burst queue and busy halves, the chain and output stage,    whose setup phase starts during the reset ends with PSLVERR and
+                every register, the valid bits of both stores                   read data 0, unless ``presetn`` rose less than two ``pclk``
+                                                                                cycles before that setup phase and the reset ends less than
+                                                                                20.16 ns (two ``pclk`` cycles less two ``clk_core`` cycles)
+                                                                                after the setup phase starts. Such a transfer may instead wait
+                                                                                and be served normally. ``irq`` falls within three ``pclk``
+                                                                                cycles.
 ``presetn``     the APB side of the bridge                                      PREADY, PSLVERR, PRDATA and ``irq`` are low. The core, its
                                                                                 registers and the sample and soft-bit traffic carry on.
 ==============  ==============================================================  ===============================================================
@@ -146,7 +168,9 @@ one register access in full, otherwise the access does not take place. A
 write is therefore done entirely or not at all, and the core side of the
 bridge returns to idle by itself.
 
-Both clocks must run during a reset, and each reset, ``rst_core_n`` and
+``pclk`` may stop between transfers outside a reset, and ``irq`` then follows
+the status once ``pclk`` runs again. Both clocks must run during a reset, and
+each reset, ``rst_core_n`` and
 ``presetn`` alike, must be held low for at least 5 ``pclk`` cycles (100 ns)
 and 11 ``clk_core`` cycles (109.1 ns). At the functional clocks the core
 count is the longer, so each reset must last at least 109.1 ns. The 11 core
@@ -168,8 +192,8 @@ After a reset ends:
   ``rst_core_n`` rises. Capture then writes nothing for a carrier until its
   slot tag changes.
 * An APB transfer may start in the first ``pclk`` cycle after ``presetn``
-  rises. It is served normally, with PREADY held low for a few more cycles
-  while the synchronizers settle.
+  rises. It is served normally, with PREADY held low while the
+  synchronizers settle.
 * An APB transfer whose setup phase starts 5 or more ``pclk`` cycles after
   ``rst_core_n`` rises is served normally. One that starts earlier may still
   end with PSLVERR, because the core's reset reaches the APB side through a

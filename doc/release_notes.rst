@@ -179,6 +179,13 @@ Known weaknesses
   merge within the decision delay of 8.
 - The first burst of a carrier and timeslot after a core reset starts from
   an identity covariance, and at a 0 dB interferer it can lose many bits.
+- The stored covariance describes the previous frame's interference, so
+  against an interferer whose channel changes from one frame to the next the
+  stored seed can lose more bits than the identity seed. With an interferer
+  6 dB below the wanted user and new channels in every frame, 36 of 80
+  bursts from the stored seed lost more than 4 of their 432 bits (881 bits
+  in all, 70 at worst), against 4 bursts (90 bits, 38 at worst) from the
+  identity seed (runs/seed_study.rst, ``python3 model/seed_study.py``).
 - A kept channel estimate carries the previous frame's carrier phase.
 - Below about -20 dBFS input the weights saturate.
 - The combiner and tracker keep pace at one and two ACS units, but not at

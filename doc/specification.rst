@@ -266,8 +266,8 @@ Weights from a covariance ``R`` (seed or snapshot) and ``hh``:
    for ``n = -2 .. 2``.
 
 Combined stream: ``z_k = sat16((sum over l, β of conj(w_l[β]) · y_(k+l)[β]) >>> 14)``,
-so ``z_k = sum over n of g_n · d_(k-n)`` plus residual noise, with ``g_0`` real
-and the main tap.
+so ``z_k = sum over n of g_n · d_(k-n)`` plus residual noise, with ``g_0`` the
+main tap, nearly real (its imaginary part is kept).
 
 The detector reads, for step ``t``, the observation ``z_(t-2)`` (forward) or
 ``z_(t+2)`` (backward) and the taps by symbol age ``f_0 .. f_4``:

@@ -148,6 +148,13 @@ Known weaknesses:
   merge within the decision delay of 8.
 - The first burst of a carrier and timeslot after a reset starts from an
   identity covariance, and at a 0 dB interferer it can lose many bits.
+- The stored covariance describes the previous frame's interference, so
+  against an interferer whose channel changes from one frame to the next the
+  stored seed can lose more bits than the identity seed. With an interferer
+  6 dB below the wanted user and new channels in every frame, 36 of 80
+  bursts from the stored seed lost more than 4 of their 432 bits (881 bits
+  in all, 70 at worst), against 4 bursts (90 bits, 38 at worst) from the
+  identity seed (runs/seed_study.rst, `python3 model/seed_study.py`).
 - A kept channel estimate carries the previous frame's carrier phase.
 - Below about -20 dBFS input the weights saturate.
 - The combiner and tracker keep pace at one and two ACS units, but not at
@@ -208,7 +215,7 @@ Only its verdict SIGNOFF PASS counts as signed off.
 | `make final` | synthesis, floorplan, power grid, placement, clock tree, routing, final DEF and GDS under `build/gardant_rx/` |
 | `make own-checks` | the project's own checks on the final layout (insertion delay, SRAM clock lead against its band, port-register spread, floorplan) |
 | `make scan-skew` | the clock skew of every scan hop on the final layout at both corners, by kind of hop (specification, Scan, Chain order) |
-| `make unit` | the five unit testbenches (capture, register block, estimator, detector, combiner), see tests/README.rst |
+| `make unit` | the unit testbenches (capture, register block, estimator, detector, combiner at one and two ACS units, weight engine and divider at two units), see tests/README.rst |
 | `make idle-power` | idle against full-load standard-cell power on the final netlist with its parasitics |
 | `make views` | hand-off views of the final layout: GDS, abstract LEF, timing models at the slow and fast corners, netlist, SPEF and the SDC of both modes, see doc/integration.rst |
 | `make eco-final` | the functional ECO: the patched RTL copy, its synthesis, the patch block and the ECO layout under `build/gardant_rx-eco/`, see eco/README.rst |
