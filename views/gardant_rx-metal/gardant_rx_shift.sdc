@@ -66,9 +66,9 @@ set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[7]}]
 
 # scan_en across the clocks
 # Each budget of scan_en counts from its own clock's mean arrival, and pclk's
-# lies about 1.4 ns ahead of clk_core's at slow. The clk_core flops are held
-# against their own budget, so their hold check against the pclk budget is
-# void.
+# tree is far shorter than clk_core's, so its arrival lies ahead at slow. The
+# clk_core flops are held against their own budget, so their hold check
+# against the pclk budget is void.
 set_false_path -hold -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk_core]
 
 # register bridge, pclk to clk_core
