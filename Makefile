@@ -43,7 +43,7 @@ FINAL_DB      := $(BUILD)/final/$(DESIGN).odb
 FINAL_DEF     := $(BUILD)/final/$(DESIGN).def
 FINAL_GDS     := $(BUILD)/final/$(DESIGN).gds
 
-.PHONY: all synth floorplan pdn place cts grt route repair final own-checks scan-skew scan-flush fourstate unit idle-power ir-feed views signoff check-floorplan equiv early bench ci-flow ci picture clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route repair final own-checks scan-skew scan-flush fourstate unit idle-power ir-feed views signoff check-floorplan equiv final-equiv early bench ci-flow ci picture clean FORCE
 all: final
 
 synth: $(SYNTH_NETLIST)
@@ -182,6 +182,12 @@ scan-skew: $(FINAL_GDS)
 # equivalence of the placed netlist with the RTL
 equiv: $(PLACE_DB)
 	$(call run_equiv,$(BUILD)/equiv)
+
+# equivalence of the routed netlist of the final stage with the RTL, the
+# same two proofs as make equiv with the final netlist in place of the
+# placed one
+final-equiv: $(FINAL_GDS)
+	$(call run_equiv,$(BUILD)/final_equiv,$(BUILD)/final/$(DESIGN).v)
 
 # constraints and taps on the placed DEF
 early: $(PLACE_DB)
