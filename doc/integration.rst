@@ -428,11 +428,6 @@ Known weaknesses
   marker, and extra parts 0 and 4 had not ended after 4 h 30 min at 00:35. A part
   that did not end is not a pass (runs/release_1_2.rst, section Extra DRC
   rules).
-- The ECO's sign-off in the release run ended SIGNOFF FAIL on its mutants
-  check alone, which could not start one bench run (a fault of the sign-off
-  command's harness); that check passed when run again alone, but no whole
-  ``--release`` run of the ECO passed in release 1.2 (release notes, Open
-  items).
 - The kit has one extraction rules file, so the slow and fast SPEF are
   the nominal extraction with its capacitance scaled, as sign-off does, and
   not extractions at the corners' own rules.

@@ -1,7 +1,7 @@
-Gardant-RX 1.2 release notes
-============================
+Gardant-RX 1.2.1 release notes
+==============================
 
-Release 1.2 hands three revisions of ``gardant_rx`` to chip integration:
+Release 1.2.1 hands three revisions of ``gardant_rx`` to chip integration:
 the base revision, its functional ECO, which rounds channel estimates to
 nearest with saturation in the channel-store write-back where the base
 truncates them (eco/README.rst), and ``gardant_rx-metal``, which makes the
@@ -10,7 +10,7 @@ outline, pins, power grid and clock tree, and the metal revision shares
 every placed cell of the base. How to place, connect, time and test the
 block is in the Gardant-RX integration notes.
 
-The release commit is 82c3196. Every figure below comes from one release
+The release commit is b52da37. Every figure below comes from one release
 run on a clean clone of that commit with an empty home folder::
 
     make release THREADS=8
@@ -18,44 +18,49 @@ run on a clean clone of that commit with an empty home folder::
 It rebuilt the three revisions from the sources, ran the own checks, built
 the hand-off views, and ran the sign-off command with the release bars on
 each revision, where an open item fails: the base, then the ECO, then the
-metal revision. The run ended SIGNOFF PASS for the base (31 checks passed) and for the
-metal revision (32 passed), and SIGNOFF FAIL for the ECO, whose mutants
-check alone failed: it could not start one bench run (``Text file busy``, a
-fault of the sign-off command's own harness). Run again alone on the release
-build, that check passed, but the ECO's release sign-off stays open (below).
-Every own check passed, and ``make release`` exited with 2 for the ECO's
-verdict.
+metal revision. The run ended SIGNOFF PASS for all three (30, 31 and 31
+checks passed), every own check passed, and ``make release`` exited with 0
+(runs/release_1_2_1.rst). The clone had no copy of the specification's
+locked files beside it, so sign-off's lock check was not applicable in the
+run; run in the working checkout at the release commit, it passed for each
+revision.
 
-Changes from 1.1
+Changes from 1.2
 ----------------
 
-Release 1.2 changes no function, target, limit, floorplan, port or RTL. The
-views, netlists and layouts of the base and the ECO differ from 1.1's.
+Release 1.2.1 changes no target, limit, floorplan or port, and at one ACS
+unit, the configuration that is laid out, no function. Its netlists,
+layouts, abstracts, timing models and functional-mode SDC are those of 1.2,
+byte for byte (release 1.2: commit 82c3196).
 
-- The base carries ten sets of 95 spare cells, each input tied low through
-  a tie cell of its own, one set at the channel-store write-back and one in
-  each of nine units (specification, Floorplan, Spare cells). They take
-  16,819.5 um2 and 0.17 uW of leakage, and no spare flip-flop is on the
-  clock tree.
-- ``gardant_rx-metal`` is new. A wafer lot of the base held before the first
-  metal can be finished as it with the nine metal and via masks of Metal1 to
-  Metal5 and Via1 to Via4 made again (eco/README.rst, Mask list).
-  ``gardant_rx-eco`` still needs a new base mask set (Activ, GatPoly and
-  Cont differ).
-- The clock tree's leaves aim at a slew of 0.16 ns at slow (0.14 ns in
-  1.1). On the spare-cell placement the old aim made a register tree of
-  2,433 buffers and took the clock network to 15.87 mW, over 1.1's
-  15.71 mW. The new aim makes 1,898 buffers, and the clock network takes
-  15.00 mW (runs/release_1_2.rst, Clock power).
-- Three ``sg13g2_buf_8`` stand between the clock port and the register
-  tree, so the registers' clock arrives about 0.3 ns later at slow than it
-  would and the SRAMs lead them inside the band that the specification now
-  derives with the derates (Memories, SRAM clock lead). The latest register
-  sits at 2.525 ns at slow.
-- The timing models leave the SRAM branch out, so their ``clk_core`` clock
-  tree paths span the registers alone (integration notes, Clocks).
-- The figure tables of these notes, the integration notes and the README
-  are written from the release run's reports by ``flow/release_figures.py``.
+- From two ACS units the weight engine's divider takes four quotient bits a
+  cycle and its normalization all sixteen values in one cycle. Every weight
+  job of the combiner, the seed jobs of the forward half and of a prepared
+  burst included, then ends within the block that the chain gives it, and
+  at two units the data words of a half leave 20 cycles apart at every
+  block boundary, where in 1.2 the first word of a block from the second
+  on could wait longer (specification, Sizing and throughput, Weight pace).
+  Synthesized at two units, the design has 122,974 cells against 1.2's
+  118,470 (runs/pace_two_units.rst); it is not laid out at two units.
+- Three unit tests are new: ``make unit-wcb2``, ``make unit-engine`` and
+  ``make unit-div``. Each failed on the RTL of 1.2.
+- The routed netlist of each revision was proved equal to the changed RTL
+  (runs/release_1_2_1.rst, Same layout as 1.2).
+- The interface states what bits outside the register fields read and what
+  writes to them do, that both counts of CNT wrap, when the burst-done bit,
+  LAST and the bursts-sent count change, what STAT's chain-busy bit and
+  queue count cover, that ``irq`` follows IRQ & IRQEN within one
+  ``clk_core`` and three ``pclk`` cycles, that an access phase lasts at most
+  9 ``pclk`` cycles at the functional clocks, that ``pclk`` may stop between
+  transfers, and which transfer that starts near the end of the core reset
+  is served normally. The integration notes repeat the last.
+- The specification calls g_0 the main tap, nearly real, as the design
+  keeps its imaginary part.
+- Known weaknesses: the stored covariance seed against an interferer whose
+  channel changes from frame to frame (below).
+- The shift-mode SDC's comment above the ``scan_en`` hold exception no
+  longer quotes an arrival figure; the shift-mode SDC of each revision
+  differs from 1.2's by that comment alone.
 
 What ships
 ----------
@@ -115,7 +120,7 @@ Base revision (``build/gardant_rx/views/checksums.sha256``)::
     3d500f5aad700466b9268316f098f2111c5dcfdb3c9e2dc8907f9cc5800a6650  gardant_rx_fast.lib
     902ca8a522c7e9ea56173ff8db7204277430b3521761ae4dae4af168749b77e4  gardant_rx.v.gz
     f4a961d4a233208ec998b0f7ba2b04a0c81858b75189a71477be30f8a519d115  gardant_rx_func.sdc
-    40ef2a1510b897a2f3f7b0b17b8048d2e0b3a93fa5aa6894f734aa8ef6417cd7  gardant_rx_shift.sdc
+    89bfb50720013eabeb9e9e7682bc60f40c6663f9164e53d701acc3e018ed55ef  gardant_rx_shift.sdc
     2de9313ce989907d2d066d4786f6eaf9d1329417abeb9d7520fb4832f83dfe15  gardant_rx.gds
     0f03b50a70a3f08c0fec4a7d0f1b8ba58e653409c03973be5b3827cca36499b0  gardant_rx.def
     0338e529580948e91d6f68fe3cb2d3ed30f7c9203c6525bcff3ddf827892af8b  gardant_rx.spef
@@ -129,7 +134,7 @@ ECO revision (``build/gardant_rx-eco/views/checksums.sha256``)::
     51a21abc7f4591a6e12a20e23ca953a69bac20cf56556fd36bed41413522282a  gardant_rx_fast.lib
     d5e73e8128f67aa91497823483761ea10b089edc8033e89579f523e313ec50b8  gardant_rx.v.gz
     3fcab5c6d6049a7d3d177d1bc72ec98d0eb70a52f951db5d331b7d9143cdd7c1  gardant_rx_func.sdc
-    eba909a03863d7eab8b4bc3c6dcf44568c03dd14f39a44ad308b7e2c4f041c07  gardant_rx_shift.sdc
+    dfb79ae37c80a3995756929283397cf510f4efce97bff9c2f23bab88471708f5  gardant_rx_shift.sdc
     dbd41ed8c82179555035f089f7c0a8e8fb8ffae866d74c4b515defe5cf2f3786  gardant_rx.gds
     0303ed7069ddea77f3faeed5ef3d0fea40e7f310007ee642d7f1a95c7a49e980  gardant_rx.def
     ca00944b501e3206b92153b3cc73c8bd145211385eb8d03efafbcff10236557b  gardant_rx.spef
@@ -143,7 +148,7 @@ Metal revision (``build/gardant_rx-metal/views/checksums.sha256``)::
     9bfcb689429b61b9abbab2d389d3c0f8f38eac7744126d424086e6edc66a853d  gardant_rx_fast.lib
     c279378d7b92b302411321bb14557540289e7b8578fc13e0955db89acd3375e9  gardant_rx.v.gz
     91a73e3fcf17c7c33108b1c98fade0fa5fed1469b3ed71ee331fe2b74fecbfd5  gardant_rx_func.sdc
-    be436aa0e43cead17232860c02d9706041ee115697029a29a66c02a10737e55a  gardant_rx_shift.sdc
+    4aa9265815959a2a3ec698ea8adc40774fa75f3b04c0501eb6d5d37a719c5b52  gardant_rx_shift.sdc
     bb07b853e4ce4d78b70a12e9d21d3b3d00d59dc780ef925fa0765ee4f0f35877  gardant_rx.gds
     32e7b1a130a70816ceda64537a3c011df1257e0d9b39b15cf2b8c7dd6f6c4d38  gardant_rx.def
     c28317060578866a8fbca2256475c20a29af151f41121f84751c7232dc1ef2f7  gardant_rx.spef
@@ -156,14 +161,6 @@ bytes in every file.
 
 Open items
 ----------
-
-- The ECO's release sign-off: in the release run it ended SIGNOFF FAIL on
-  its mutants check alone, which could not start one bench run (``Text
-  file busy``, a fault of the sign-off command's own harness, seen once).
-  Run again alone on the release build, the check passed with 100% and 85%
-  of the mutants caught, but no whole ``--release`` run of the ECO has
-  passed in this release (runs/release_1_2.rst). The release commit has no
-  ``signoff/pending``, because no item fails when run again.
 
 - The DRC with the kit's extra rules (runs/release_1_2.rst, section Extra
   DRC rules): on the base GDS the main rules and extra parts 1, 2,
@@ -208,6 +205,37 @@ Known weaknesses
   only, and power is measured at the typical corner only.
 - The SRAMs' BIST ports are tied off, so no chip-level memory test reaches
   them, and no scan test patterns are delivered.
+
+Release 1.2, changes from 1.1
+-----------------------------
+
+Release 1.2 changes no function, target, limit, floorplan, port or RTL. The
+views, netlists and layouts of the base and the ECO differ from 1.1's.
+
+- The base carries ten sets of 95 spare cells, each input tied low through
+  a tie cell of its own, one set at the channel-store write-back and one in
+  each of nine units (specification, Floorplan, Spare cells). They take
+  16,819.5 um2 and 0.17 uW of leakage, and no spare flip-flop is on the
+  clock tree.
+- ``gardant_rx-metal`` is new. A wafer lot of the base held before the first
+  metal can be finished as it with the nine metal and via masks of Metal1 to
+  Metal5 and Via1 to Via4 made again (eco/README.rst, Mask list).
+  ``gardant_rx-eco`` still needs a new base mask set (Activ, GatPoly and
+  Cont differ).
+- The clock tree's leaves aim at a slew of 0.16 ns at slow (0.14 ns in
+  1.1). On the spare-cell placement the old aim made a register tree of
+  2,433 buffers and took the clock network to 15.87 mW, over 1.1's
+  15.71 mW. The new aim makes 1,898 buffers, and the clock network takes
+  15.00 mW (runs/release_1_2.rst, Clock power).
+- Three ``sg13g2_buf_8`` stand between the clock port and the register
+  tree, so the registers' clock arrives about 0.3 ns later at slow than it
+  would and the SRAMs lead them inside the band that the specification now
+  derives with the derates (Memories, SRAM clock lead). The latest register
+  sits at 2.525 ns at slow.
+- The timing models leave the SRAM branch out, so their ``clk_core`` clock
+  tree paths span the registers alone (integration notes, Clocks).
+- The figure tables of these notes, the integration notes and the README
+  are written from the release run's reports by ``flow/release_figures.py``.
 
 Release 1.1, changes from 1.0.1
 -------------------------------

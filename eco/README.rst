@@ -578,7 +578,11 @@ own checks                                   floorplan, clock report at both
                                              scan flush of 8 chains: pass
 idle power, ``make metal-idle-power``        9.92% (6.719 of 67.713 mW), limit 15%
 sign-off                                     SIGNOFF PASS under ``--release``, 32 checks
-                                             passed (release run of 82c3196)
+                                             passed (release run of 82c3196);
+                                             31 passed, the lock check not
+                                             applicable, in the release run of
+                                             b52da37 (release 1.2.1), on the same
+                                             GDS
 ===========================================  ====================================
 
 The first run picked an inverter whose output lies under a Metal2 wire of

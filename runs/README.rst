@@ -68,6 +68,9 @@ release_1_2 (ECO)      82c3196    release, ECO    +1.236    0.00       +0.062   
 release_1_2 (metal)    82c3196    release, metal  +1.236    0.00       +0.062      0         0          3.985 with macros
 pace_two_units (1)     d376525    synthesis       -2.04     -1054.6    not run     not run   not run    3.988 with macros
 pace_two_units (2)     d376525+   synthesis       -1.95     -1215.0    not run     not run   not run    4.029 with macros
+release_1_2_1 (base)   b52da37    release         +1.236    0.00       +0.062      0         0          3.985 with macros
+release_1_2_1 (ECO)    b52da37    release, ECO    +1.236    0.00       +0.062      0         0          3.985 with macros
+release_1_2_1 (metal)  b52da37    release, metal  +1.236    0.00       +0.062      0         0          3.985 with macros
 =====================  =========  ==============  ========  =========  ==========  ========  =========  ==================
 
 The rows of 1472da0, e3c8c49, d2ddb26 and 3ab5d32 are recorded in
@@ -136,3 +139,9 @@ estimate by ideal clocks. The same record holds the unit-test runs at two
 units. runs/seed_study.rst records a run of the reference model alone
 (``model/seed_study.py``), the stored covariance seed against the identity
 seed with an interferer that changes every frame, and has no row here.
+
+The release_1_2_1 rows are the release run of b52da37 (runs/release_1_2_1.rst),
+in which all three revisions ended SIGNOFF PASS on the same GDS as the
+release run of 1.2. The same record holds the equivalence proofs of the
+routed netlists against the changed RTL and the extra DRC rules run after
+it.

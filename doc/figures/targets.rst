@@ -1,7 +1,7 @@
-.. Written by flow/release_figures.py from the release run of 82c3196.
+.. Written by flow/release_figures.py from the release run of b52da37.
    Run it again after a release run instead of editing this file.
 
-.. list-table:: Release run of 82c3196 (base GDS ``2de9313c``, ECO GDS ``dbd41ed8``, metal GDS ``bb07b853``)
+.. list-table:: Release run of b52da37 (base GDS ``2de9313c``, ECO GDS ``dbd41ed8``, metal GDS ``bb07b853``)
    :header-rows: 1
    :widths: 28 14 18 18 18 22
 
@@ -13,9 +13,9 @@
      - source
    * - verdict
      - SIGNOFF PASS
+     - SIGNOFF PASS, 30 checks passed
      - SIGNOFF PASS, 31 checks passed
-     - SIGNOFF FAIL, 31 checks passed
-     - SIGNOFF PASS, 32 checks passed
+     - SIGNOFF PASS, 31 checks passed
      - sign-off, ``--release``
    * - core clock, setup at slow 1.08 V 125 C, 5% OCV, 0.30 ns uncertainty
      - slack >= 0
@@ -170,8 +170,8 @@
    * - testbench, coverage, mutants, gate simulation
      - as locked
      - pass: lines 99.7%, branches 99.3%, mutants 100.0% and 90.0%
-     - fail: lines 99.7%, branches 99.2%, mutants check error
-     - pass: lines 99.7%, branches 99.2%, mutants 100.0% and 85.0%
+     - pass: lines 99.7%, branches 99.2%, mutants 100.0% and 90.0%
+     - pass: lines 99.7%, branches 99.2%, mutants 100.0% and 90.0%
      - sign-off bench, coverage, mutants, gatesim
    * - committed views equal the rebuilt ones
      - Liberty within 1%, others exact

@@ -17,59 +17,55 @@ The picture is the routed base revision of commit 82c3196, made by `make
 picture PICTURE_STAGE=final` on a build whose final DEF has the same SHA-256
 (`0f03b50a`) as that of the release run below.
 
-## Status: release 1.2
+## Status: release 1.2.1
 
-Release 1.2 is commit 82c3196. `make release THREADS=8` on a clean clone
+Release 1.2.1 is commit b52da37. `make release THREADS=8` on a clean clone
 of that commit, with an empty build folder and home folder, rebuilt the
 three revisions from the sources, ran every own check, built the hand-off
 views and ran the sign-off command with `--release`, which allows nothing
-open, on the base, then on the ECO, then on the metal revision. The run ended SIGNOFF PASS for the base (31 checks passed) and for the
-metal revision (32 passed), and SIGNOFF FAIL for the ECO, whose mutants
-check alone failed: it could not start one bench run (`Text file busy`, a
-fault of the sign-off command's own harness). Run again alone on the release
-build, that check passed, but the ECO's release sign-off stays open (below).
-Every own check passed, and `make release` exited with 2 for the ECO's
-verdict.
-The run is recorded in runs/release_1_2.rst, the release notes are
-doc/release_notes.rst and the chip team's instructions doc/integration.rst.
-Every figure below comes from that run unless the text says otherwise.
+open, on the base, then on the ECO, then on the metal revision. It ended
+**SIGNOFF PASS** for all three (30, 31 and 31 checks passed), and every own
+check passed. The clone had no copy of the specification's locked files
+beside it, so the lock check was not applicable there; run in the working
+checkout at b52da37, it passed for each revision. The run is recorded in
+runs/release_1_2_1.rst, the release notes are doc/release_notes.rst and the
+chip team's instructions doc/integration.rst. Every figure below comes from
+that run unless the text says otherwise.
 
-Release 1.2 changes no function, target, limit, floorplan or port of
-release 1.1 (commit 56b47b7), and no RTL. It adds what a production base
-carries for late changes:
+Release 1.2.1 changes, from release 1.2 (commit 82c3196):
 
-- Ten sets of 95 spare cells, each spare tied low through a tie cell of its
-  own, one set at the channel-store write-back and one in each of nine
-  units (specification, Floorplan, Spare cells). The placement stage puts
-  them after global placement and fails when a count by kind and region
-  differs from the settings. They take 16,819.5 um2 and 0.17 uW of leakage.
-- A third revision, `gardant_rx-metal`, makes the rounding change of the
-  functional ECO on those spares in metal and vias alone: the patch is
-  synthesized from the spare kinds, each of its 60 cells is mapped onto a
-  spare within 250 um of its pins, and only the patch's nets are routed.
-  The mask list (eco/README.rst) names nine metal and via masks and no base
-  mask. `gardant_rx-eco` is rebuilt on the new base, with 47 cells added.
-- The clock tree's leaves aim at a slew of 0.16 ns at slow (0.14 ns in
-  1.1). With the old aim the spare-cell placement took the clock network to
-  15.87 mW, over 1.1's 15.71 mW; with the new one it takes 15.00 mW, with
-  1,898 register-tree buffers against 2,433 and 134 hold cells against 243
-  (runs/release_1_2.rst, Clock power).
-- The SRAM lead band is held on the early register arrival against the
-  late SRAM clock, with the derates and the hold repair margin, and three
-  buffers ahead of the register tree keep the lead inside it (specification,
-  Memories, SRAM clock lead). The final stage fails above either hold-cell
-  budget, and `make scan-skew` measures every scan hop's skew.
-- The figure tables of this README and of the release and integration
-  notes are written from the release run's reports by
-  `flow/release_figures.py`.
-- The faults found in 1.1 and in the review of these changes each have a
-  row in doc/design_review.rst (cases 36 to 52).
+- Weight pace at two ACS units. From two units the weight engine's divider
+  takes four quotient bits a cycle and its normalization all sixteen values
+  in one cycle, so every weight job, the seed jobs included, ends within
+  the block that the chain gives it, and the data words of a half leave 20
+  cycles apart at every block boundary (specification, Sizing and
+  throughput, Weight pace; design review, case 53). `make unit-wcb2`,
+  `make unit-engine` and `make unit-div` are new and each failed on the RTL
+  of 1.2 (runs/pace_two_units.rst).
+- At one ACS unit, the configuration that is laid out, the synthesized
+  netlist is unchanged byte for byte, and the release run rebuilt the
+  layouts, netlists and views of 1.2 with the same SHA-256, except the
+  shift-mode SDC, whose comment changed. The routed netlists were proved
+  equal to the changed RTL (`make final-equiv` for the base, `make
+  eco-equiv` and `make metal-equiv` for the other two; runs/release_1_2_1.rst,
+  Same layout as 1.2). The picture above is therefore that of this release.
+- The interface now states what bits outside the register fields read,
+  that CNT's counts wrap, when a sent burst shows in IRQ, CNT and LAST, what
+  STAT's chain-busy bit and queue count cover, the `irq` latency, the
+  longest access phase of an APB transfer (9 `pclk` cycles), that `pclk`
+  may stop between transfers, and which transfer that starts near the end
+  of the core reset is served. The specification calls g_0 nearly real,
+  and the known weaknesses below name the stored covariance seed against an
+  interferer that changes from frame to frame.
+- The ECO's release sign-off, open in 1.2 on a fault of the sign-off
+  command's harness, passed in this run.
 
 `runs/signoff.csv` holds the figures of the three revisions from
-`--record` runs on builds with the same GDS as the release run's. CI (`.ci/run`, with an empty environment, so with no home folder and only
-the default search path) passed on a clean clone of bff7c49 in 907 s; the
-commits after it change documents and `flow/release_figures.py` only, which
-CI does not run.
+`--record` runs of release 1.2 on builds with the same GDS as this release
+run's. CI (`.ci/run`, with an empty environment, so with no home folder
+and only the default search path) passed on a clean clone of b52da37 in
+495 s; the commits after it change documents and add `make final-equiv`,
+which CI does not run.
 
 The table below is written by `flow/release_figures.py` from the release
 run's sign-off reports (`build/signoff/*/report.json`) and own-check logs,
@@ -78,11 +74,11 @@ and its first line names the run:
 <!-- release figures: begin -->
 <!-- Written by flow/release_figures.py; run it again after a release run instead of editing. -->
 
-Release run of 82c3196 (base GDS `2de9313c`, ECO GDS `dbd41ed8`, metal GDS `bb07b853`):
+Release run of b52da37 (base GDS `2de9313c`, ECO GDS `dbd41ed8`, metal GDS `bb07b853`):
 
 | target | limit | base | ECO | metal | source |
 |---|---|---|---|---|---|
-| verdict | SIGNOFF PASS | **SIGNOFF PASS**, 31 checks passed | **SIGNOFF FAIL**, 31 checks passed | **SIGNOFF PASS**, 32 checks passed | sign-off, `--release` |
+| verdict | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks passed | **SIGNOFF PASS**, 31 checks passed | **SIGNOFF PASS**, 31 checks passed | sign-off, `--release` |
 | core clock, setup at slow 1.08 V 125 C, 5% OCV, 0.30 ns uncertainty | slack >= 0 | +1.236 ns | +1.236 ns | +1.236 ns | sign-off `setup_slack_func_slow_*` |
 | hold at slow and fast, 0.05 ns uncertainty, modes func and shift | slack >= 0 | +0.062 ns | +0.062 ns | +0.062 ns | sign-off `hold_slack_ns` |
 | shift mode at 25 MHz: setup, hold, recovery, removal | slack >= 0 | +4.755, +0.062, +21.369, +0.087 ns | +4.755, +0.062, +21.369, +0.087 ns | +4.755, +0.062, +21.369, +0.087 ns | sign-off slack, items `*/shift/*` |
@@ -108,7 +104,7 @@ Release run of 82c3196 (base GDS `2de9313c`, ECO GDS `dbd41ed8`, metal GDS `bb07
 | soft bits of eight carriers within 400 us | 40,320 cycles | 35,264 cycles | 35,264 cycles | 35,264 cycles | sign-off `bench_latency_cycles` |
 | size | 270,000 logic cells (180,000 planned) | 89,199 synthesized, 83,347 logic | 89,753 synthesized, 83,801 logic | 89,753 synthesized, 83,801 logic | sign-off `synth_cells`, `logic_cells` |
 | DRC (without the kit's extra rules), LVS, antennas | no marker | pass, drc 3 of 3; pass, lvs 12 of 12; pass, antenna 1 of 1 | pass, drc 3 of 3; pass, lvs 12 of 12; pass, antenna 1 of 1 | pass, drc 3 of 3; pass, lvs 12 of 12; pass, antenna 1 of 1 | sign-off drc, lvs, antenna |
-| testbench, coverage, mutants, gate simulation | as locked | pass: lines 99.7%, branches 99.3%, mutants 100.0% and 90.0% | fail: lines 99.7%, branches 99.2%, mutants check error | pass: lines 99.7%, branches 99.2%, mutants 100.0% and 85.0% | sign-off bench, coverage, mutants, gatesim |
+| testbench, coverage, mutants, gate simulation | as locked | pass: lines 99.7%, branches 99.3%, mutants 100.0% and 90.0% | pass: lines 99.7%, branches 99.2%, mutants 100.0% and 90.0% | pass: lines 99.7%, branches 99.2%, mutants 100.0% and 90.0% | sign-off bench, coverage, mutants, gatesim |
 | committed views equal the rebuilt ones | Liberty within 1%, others exact | pass, rebuilt 5 of 5 | pass, rebuilt 5 of 5 | pass, rebuilt 5 of 5 | sign-off rebuilt |
 
 <!-- release figures: end -->
@@ -117,16 +113,9 @@ The kit's extra DRC rules ran apart from the release run, on a base GDS
 with the same SHA-256 as the release run's (runs/release_1_2.rst, section
 Extra DRC rules), and are listed under the open points below.
 
-What is open:
+What is open (`signoff/pending` does not exist: no sign-off item is open
+against a limit or against the sign-off command):
 
-- The ECO's release sign-off. In the release run the sign-off of
-  `gardant_rx-eco` ended SIGNOFF FAIL on its mutants check alone, which
-  could not start one bench run (`Text file busy`, a fault of the sign-off
-  command's own harness, seen once). Run again alone on the release build,
-  the check passed (100% and 85% of the mutants caught), but no whole
-  `--release` run of the ECO has passed in this release
-  (runs/release_1_2.rst). `signoff/pending` does not exist, because no item
-  fails when run again.
 - The kit's extra DRC rules: on the base GDS the main rules and extra parts 1, 2,
   3 and 5 ended with no marker, and extra parts 0 and 4 had not ended
   after 4 h 30 min at 00:35 (runs/release_1_2.rst, section Extra DRC rules). The
@@ -172,8 +161,10 @@ Known weaknesses:
 - The kit has one extraction rules file, so the slow and fast SPEF are the
   nominal extraction with its capacitance scaled by 1.12 and 0.88, as
   sign-off does.
-- Three mutant survivors in each revision's draw have no test that fails on
-  them; tb/README.rst gives the reasons. The testbench is locked, so the
+- Two control mutants survived in each revision's draw of the release run
+  (the covariance write count without a reset, the trellis square-stage
+  valid stuck high), and earlier draws left others; no test fails on them,
+  and tb/README.rst gives the reasons. The testbench is locked, so the
   base draw's survivor from 1.1 got no test.
 - The random start values of the testbench repeat one 32-bit word over wide
   vectors, so the eight carriers' registers start alike, and the first
@@ -196,10 +187,10 @@ Known weaknesses:
 | [doc/specification.rst](doc/specification.rst) | function, bit-exact arithmetic, sizes, floorplan, clocks and power grid |
 | [doc/interface.rst](doc/interface.rst) | ports, word formats, registers, resets and conflicts |
 | [doc/integration.rst](doc/integration.rst) | notes for chip integration |
-| [doc/release_notes.rst](doc/release_notes.rst) | release 1.2: what ships, verdicts, figures, checksums, how to rebuild |
+| [doc/release_notes.rst](doc/release_notes.rst) | release 1.2.1: what ships, verdicts, figures, checksums, how to rebuild |
 | [doc/design_review.rst](doc/design_review.rst) | the plan's review and the layout findings, with the test or run that covers each |
 | [eco/README.rst](eco/README.rst) | the functional ECO and the metal revision: the change, patches, layout scripts, mask list and results |
-| [runs/README.rst](runs/README.rst) | the run table and a record of each run that decided something; runs/release_1_2.rst is the release run of 1.2, runs/release_1_1.rst that of 1.1, runs/release_1_0_1.rst that of 1.0.1 and runs/release.rst that of 1.0 |
+| [runs/README.rst](runs/README.rst) | the run table and a record of each run that decided something; runs/release_1_2_1.rst is the release run of 1.2.1, runs/release_1_2.rst that of 1.2, runs/release_1_1.rst that of 1.1, runs/release_1_0_1.rst that of 1.0.1 and runs/release.rst that of 1.0 |
 | [tools/README.rst](tools/README.rst) | which tool runs each step, and their versions |
 
 ## Building and testing
@@ -213,6 +204,7 @@ Only its verdict SIGNOFF PASS counts as signed off.
 |---|---|
 | `make ci` | the test command: unit tests, testbench, coverage and mutants, the flow through placement, equivalence, the early sign-off and the floorplan check, then the ECO's unit test, testbench, coverage and mutants |
 | `make final` | synthesis, floorplan, power grid, placement, clock tree, routing, final DEF and GDS under `build/gardant_rx/` |
+| `make final-equiv` | the equivalence proofs of `make equiv` (RTL against the synthesized netlist, that against the layout's) with the final stage's routed netlist |
 | `make own-checks` | the project's own checks on the final layout (insertion delay, SRAM clock lead against its band, port-register spread, floorplan) |
 | `make scan-skew` | the clock skew of every scan hop on the final layout at both corners, by kind of hop (specification, Scan, Chain order) |
 | `make unit` | the unit testbenches (capture, register block, estimator, detector, combiner at one and two ACS units, weight engine and divider at two units), see tests/README.rst |
