@@ -423,11 +423,10 @@ Known weaknesses
 - The supply current and power are measured at the typical corner only.
 - The release's DRC runs without density and without the kit's extra
   rules, and the SRAMs are black boxes to DRC and LVS (sign-off drc and lvs
-  notes). The extra rules ran apart from the release run, on the base GDS
-  alone: the main rules and extra parts 1, 2, 3 and 5 ended with no
-  marker, and extra parts 0 and 4 had not ended after 4 h 30 min at 00:35. A part
-  that did not end is not a pass (runs/release_1_2.rst, section Extra DRC
-  rules).
+  notes). The extra rules ran apart from the release run: on each
+  revision's GDS the main rules, the wells and extra parts 1, 2, 3 and 5
+  ended with no marker, and extra parts 0 and 4 ended on none. A part that
+  did not end is not a pass (release notes, Open items).
 - The kit has one extraction rules file, so the slow and fast SPEF are
   the nominal extraction with its capacitance scaled, as sign-off does, and
   not extractions at the corners' own rules.

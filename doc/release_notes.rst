@@ -162,12 +162,14 @@ bytes in every file.
 Open items
 ----------
 
-- The DRC with the kit's extra rules (runs/release_1_2.rst, section Extra
-  DRC rules): on the base GDS the main rules and extra parts 1, 2,
-  3 and 5 ended with no marker, and extra parts 0 and 4 had not ended
-  after 4 h 30 min at 00:35 (runs/release_1_2.rst, section Extra DRC rules). The
-  ECO's and the metal revision's GDS were not run with the extra rules,
-  for want of memory beside the release run.
+- The DRC with the kit's extra rules, which the release run leaves out. On each
+  revision's GDS the main rules, the wells and extra parts 1, 2, 3 and 5
+  ended with no marker, and extra parts 0 and 4 have ended on none: on the
+  base GDS, run for 1.2 on the same file, they had not ended after 4 h 30
+  min, and on the ECO's and the metal revision's they were stopped
+  unended after 3 h 9 min and 2 h 47 min
+  (runs/release_1_2_1.rst and runs/release_1_2.rst, sections Extra DRC
+  rules).
 
 Known weaknesses
 ----------------

@@ -125,10 +125,35 @@ not ended.
 
 After the release run, ``signoff run signoff/gardant_rx.toml -D
 decks=extra -D variant=eco -D name_suffix=-eco --only drc`` started at
-15:12 on the ECO's GDS of the release build, in a folder of its own, and
-the same with ``-D variant=metal -D name_suffix=-metal`` at 15:35 on the
-metal revision's GDS. No part of either had ended when this record was
-written, so the extra rules of both revisions stay open.
+15:12 on the ECO's GDS of the release build (``dbd41ed8``), in a folder of
+its own, and the same with ``-D variant=metal -D name_suffix=-metal`` at
+15:35 on the metal revision's GDS (``bb07b853``). Each held its GDS to the
+database first, and its parts started at 15:21 and 15:43. Times are the
+parts' own, from the first time stamp of each part's log to its report
+file, in seconds; markers are the items of each part's report, ECO then
+metal, read when it ended. The state is that at 18:30, when both runs
+were stopped:
+
+=================================  ================  ================  ========
+part                               ECO time (s)      metal time (s)    markers
+=================================  ================  ================  ========
+main rules, front end, in tiles    582               580               0, 0
+main rules, back end, in tiles     509               552               0, 0
+wells                              934               904               0, 0
+extra part 0 (front end)           stopped, 11,343   stopped, 10,005   not read
+extra part 1 (LU)                  1,247             1,251             0, 0
+extra part 2 (LU)                  1,140             1,145             0, 0
+extra part 3 (LU)                  1,102             1,078             0, 0
+extra part 4 (LU)                  stopped, 11,343   stopped, 10,005   not read
+extra part 5 (Slt, fill)           617               591               0, 0
+=================================  ================  ================  ========
+
+Every part that ended found no marker, on both revisions. Parts 0 and 4
+had run 3 h 9 min on the ECO and 2 h 47 min on the metal revision with no
+report when they were stopped, so that the release could be recorded. A part that did not end is not a pass, and the
+sign-off command gives its verdict only when all parts have ended, so
+neither run has one: the extra rules stay open on parts 0 and 4 of all
+three revisions.
 
 What was not run
 ----------------

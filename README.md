@@ -109,18 +109,22 @@ Release run of b52da37 (base GDS `2de9313c`, ECO GDS `dbd41ed8`, metal GDS `bb07
 
 <!-- release figures: end -->
 
-The kit's extra DRC rules ran apart from the release run, on a base GDS
-with the same SHA-256 as the release run's (runs/release_1_2.rst, section
-Extra DRC rules), and are listed under the open points below.
+The kit's extra DRC rules ran apart from the release run, on GDS files
+with the same SHA-256 as the release run's (runs/release_1_2_1.rst and,
+for the base, runs/release_1_2.rst, sections Extra DRC rules), and are
+listed under the open points below.
 
 What is open (`signoff/pending` does not exist: no sign-off item is open
 against a limit or against the sign-off command):
 
-- The kit's extra DRC rules: on the base GDS the main rules and extra parts 1, 2,
-  3 and 5 ended with no marker, and extra parts 0 and 4 had not ended
-  after 4 h 30 min at 00:35 (runs/release_1_2.rst, section Extra DRC rules). The
-  ECO's and the metal revision's GDS were not run with the extra rules,
-  for want of memory beside the release run.
+- The kit's extra DRC rules, which the release run leaves out. On each
+  revision's GDS the main rules, the wells and extra parts 1, 2, 3 and 5
+  ended with no marker, and extra parts 0 and 4 have ended on none: on the
+  base GDS, run for 1.2 on the same file, they had not ended after 4 h 30
+  min, and on the ECO's and the metal revision's they were stopped
+  unended after 3 h 9 min and 2 h 47 min
+  (runs/release_1_2_1.rst and runs/release_1_2.rst, sections Extra DRC
+  rules).
 - 39 vias stand in the output notches of `nor3` cells (14 of `nor3_1` and
   25 of `nor3_2`, `notch_vias.rpt` of the route and repair stages). They
   are counted at each route and not judged: no check of the project looks
